@@ -1,0 +1,432 @@
+==========================================================
+LBM collide-and-stream engine: specification
+==========================================================
+
+.. ---------------------------------------------------------------------------
+.. specification.rst : function, formats, timing and floorplan
+.. ---------------------------------------------------------------------------
+
+1. Design
+=========
+
+``lbm_engine`` advances a window of up to 192 fluid nodes of a D3Q19 lattice by
+one time step for each start command. It uses pull streaming, in-place
+bounce-back on solid links and incompressible BGK collision under a constant
+body force along x. It is a flat ASAP7 hard macro with ten SRAM macros, closed
+at 1.2 GHz (833.3 ps) at SS, 0.63 V, 100 C with OCV, with hold also closed at
+FF. The chip holds 64 engines, each paired with one HBM3 pseudo-channel over
+128-bit AXI4-Stream ports, and configured over a daisy-chained register ring.
+Ports, registers, packet and frame formats are given in the interface
+specification. Figures that rest on the abstract SRAM models are estimates.
+
+The sizing parameter ``LANES`` sets the number of collide lanes (5 by
+default). The node interval is ceil(20/``LANES``) cycles, so 5 and 6 lanes
+both give 4 cycles (300 M node updates per second) and 4 lanes give 5.
+
+2. Lattice and populations
+==========================
+
+2.1 Velocities
+--------------
+
+Population ``i`` has velocity ``c_i``, weight ``w_i`` and opposite
+``opp(i)`` as listed below. Population 19 is a pad that always reads and is
+written as zero.
+
+==== ============ ====== ======== ==== ============ ====== ========
+ i    c_i          w_i    opp(i)   i    c_i          w_i    opp(i)
+==== ============ ====== ======== ==== ============ ====== ========
+ 0    ( 0, 0, 0)   1/3    0        10   (-1, 1, 0)   1/36   9
+ 1    ( 1, 0, 0)   1/18   2        11   ( 1, 0, 1)   1/36   12
+ 2    (-1, 0, 0)   1/18   1        12   (-1, 0,-1)   1/36   11
+ 3    ( 0, 1, 0)   1/18   4        13   ( 1, 0,-1)   1/36   14
+ 4    ( 0,-1, 0)   1/18   3        14   (-1, 0, 1)   1/36   13
+ 5    ( 0, 0, 1)   1/18   6        15   ( 0, 1, 1)   1/36   16
+ 6    ( 0, 0,-1)   1/18   5        16   ( 0,-1,-1)   1/36   15
+ 7    ( 1, 1, 0)   1/36   8        17   ( 0, 1,-1)   1/36   18
+ 8    (-1,-1, 0)   1/36   7        18   ( 0,-1, 1)   1/36   17
+ 9    ( 1,-1, 0)   1/36   10
+==== ============ ====== ======== ==== ============ ====== ========
+
+2.2 Slots and neighbor lists
+----------------------------
+
+Each node of the window has a slot number ``s``. Slots 0 to N-1 hold the fluid
+nodes that a step updates, with N taken from the NODES register (1 to 192).
+Slots N to 203 hold halo nodes, which a step only reads and which the stream
+writes between steps. N plus the halo must fit in 204 slots, so a window of
+192 fluid nodes has at most 12 halo nodes.
+
+The neighbor list of fluid slot ``s`` holds, for each direction ``i`` from 1
+to 18, a 9-bit field ``{solid, nbr[7:0]}``. ``nbr`` is the slot of the
+upstream node at ``x - c_i``, from which population ``i`` is pulled. A solid
+flag of 1 marks the link as a wall. A non-solid field with ``nbr`` of 204 or
+more is an error: the link is taken as solid and STATUS.error is set. The
+neighbor number of a solid link is ignored.
+
+2.3 Streaming
+-------------
+
+A step reads copy ``cur`` and writes copy ``!cur`` of the population memory.
+For fluid node ``n`` the pre-collision population ``i`` is
+
+* population 0 of slot ``n``, for ``i`` = 0,
+* population ``i`` of slot ``nbr_i``, for a fluid link,
+* population ``opp(i)`` of slot ``n``, for a solid link (in-place bounce-back).
+
+Each node therefore needs 19 reads of copy ``cur`` and 5 writes of copy
+``!cur``. Reads and writes use different copies, so no read-after-write
+hazard exists inside a step. ``cur`` toggles when the last write of a step has
+retired, and it is 0 after a core reset.
+
+3. Formats and collision
+========================
+
+3.1 Formats
+-----------
+
+The formats below are the only ones visible outside the lanes.
+
+================ ======== ============= =======================================
+ quantity         bits     fraction      meaning
+================ ======== ============= =======================================
+ d_i              s16      14            population deviation from w_i
+ rho, ux, uy, uz  s20      18            moments
+ usq, eq_i        s20      18            squared speed, equilibrium deviation
+ OMEGA            u16      14            relaxation rate
+ FORCE (g)        s16      18            body acceleration along x
+ MOMENTUM         s40      18            sum of ux over a step's fluid nodes
+================ ======== ============= =======================================
+
+Every narrowing rounds to nearest with ties to even (written ``rne(v, k)``
+for dropping ``k`` fraction bits) and then saturates to the target width
+(written ``sat_w``). Widening and exact sums are not narrowings.
+
+3.2 Moments
+-----------
+
+For each node, with all sums exact:
+
+* ``rho = sat20(4 * sum(d_i))`` over i = 0 to 18,
+* ``ux = sat20(4 * sum(c_ix * d_i))``, and likewise ``uy`` and ``uz``,
+  where the factor 4 stands for a left shift by 4 bits (Q.14 to Q.18),
+* ``usq = sat20(rne(ux*ux + uy*uy + uz*uz, 18))``.
+
+The velocity is the momentum sum, because the model is incompressible and
+needs no divide.
+
+3.3 Equilibrium, force and relaxation
+-------------------------------------
+
+For each population ``i`` of the node, again with exact intermediate values
+unless a narrowing is named:
+
+#. ``cu = c_ix*ux + c_iy*uy + c_iz*uz`` (exact, Q.18, 21 bits)
+#. ``t2 = rne(9 * cu * cu, 19)`` (4.5 cu^2 in Q.18)
+#. ``t3 = rne(3 * usq, 1)`` (1.5 usq in Q.18)
+#. ``a = rho + 3*cu + t2 - t3`` (exact, Q.18)
+#. ``eq = sat20(rne(a * W_i, 18))``
+#. ``diff = eq - 16*d_i`` (exact, Q.18)
+#. ``v = 2^18 * d_i + OMEGA * diff + c_ix * g * K_i`` (exact, Q.32)
+#. ``d_i' = sat16(rne(v, 18))``
+
+The weight and force constants are the integers below. ``W`` is ``w_i``
+rounded to 18 fraction bits and ``K`` is ``3 w_i`` rounded to 14 fraction
+bits.
+
+============= ========= =========
+ population    W_i       K_i
+============= ========= =========
+ 0             87381     0
+ 1 to 6        14564     2731
+ 7 to 18       7282      1365
+============= ========= =========
+
+``t2`` and ``t3`` cannot overflow their intermediate widths, so they need no
+saturation. Population 19 is written as zero.
+
+3.4 Momentum
+------------
+
+The momentum accumulator adds each fluid node's ``ux`` (Q.18, sign-extended)
+into 40 bits, wrapping. It is cleared when the core accepts a start, and its
+sum is loaded into the MOMENTUM result register at done. Software derives
+permeability from it.
+
+4. Memory map
+=============
+
+4.1 Population banks
+--------------------
+
+Eight 256x64 banks hold the populations. Word ``k`` (0 to 4) of slot ``s``
+holds populations 4k to 4k+3, with the lowest population in bits 15:0. The
+word address is ``w = 5*s + k`` (0 to 1019). The bank is ``w[2:0]``, the row
+is ``w[9:3]`` and the SRAM address is ``{copy, row}``. Consecutive words of a
+node therefore fall in consecutive banks, and the two copies are the two
+halves of every bank. Rows 127 of each copy hold words 1016 to 1023, of which
+1020 to 1023 are unused.
+
+4.2 Neighbor macros
+-------------------
+
+Two 256x128 macros hold the neighbor lists. Word ``s`` of NBR0 holds
+directions 1 to 9 and word ``s`` of NBR1 directions 10 to 18. Field ``j``
+(0 to 8) lies in bits ``9j+8:9j``, with the solid flag in bit ``9j+8``, and
+holds direction ``j+1`` in NBR0 and ``j+10`` in NBR1. Bits 127:81 are stored
+and ignored.
+
+5. Step operation
+=================
+
+5.1 Start and done
+------------------
+
+A start is written to CTRL over the register ring. The ring side accepts it
+only when no start is outstanding, the core is idle and out of reset, and
+NODES is 1 to 192. Otherwise the start is refused and only STATUS.error is
+set. An accepted start copies NODES, OMEGA and FORCE into hold registers that
+stay stable until the step ends, and crosses to the core. The core accepts it
+when no stream packet is in progress (a start that arrives during a packet
+waits until the packet has ended), copies the configuration, clears the
+momentum accumulator and walks the slots 0 to N-1 in order. Done is raised
+after the last write of the step has retired. The core then loads the
+MOMENTUM and STEP_CYCLES result registers, toggles ``cur`` and returns done to
+the ring side, which copies both results and sets STATUS.done.
+
+5.2 Pipeline
+------------
+
+The units, in data-flow order, are listed below with their work.
+
+==================== ==========================================================
+ unit                 work
+==================== ==========================================================
+ stream_port          skid buffers on both streams, packet decode, loads and
+                      unloads while no step runs
+ step_control         start, slot walk, done after the last write, ``cur``,
+                      configuration hold, step cycle count
+ index_fetch          reads both neighbor macros for a slot and registers the
+                      18 fields
+ bank_addr            source slot and population per direction, word address,
+                      bank, row and lane
+ bank_arbiter         request window of two nodes, one grant per bank per
+                      cycle, mask and replay, write-queue drain
+ pop_bank (x8)        SRAM wrapper with address and data registers in front
+                      and the read register behind
+ gather_xbar          16-bit lane select per bank and tag-steered write into
+                      the collide buffer
+ collide_buffer       five node entries of 19 x 16 bits with valid bits
+ moments              node register, rho, u and usq, and the issue schedule
+ collide_lane (xL)    equilibrium, force and relaxation of one population per
+                      cycle
+ writeback_packer     five words per node into a two-word queue per bank
+ momentum_acc         40-bit sum of ux over the step
+ ring_node            ring frames, registers and the crossings to the core
+==================== ==========================================================
+
+The conflict-free latency of one node, counted from the cycle in which its
+index read address is presented, is given below.
+
+======= ======================================================================
+ cycle   stage
+======= ======================================================================
+ 0       index read address at both neighbor macros
+ 1       neighbor words registered
+ 2       19 read requests built and registered in a window slot
+ 3 to 6  grants, one per bank per cycle, replay of the rest
+ 4 to 7  bank address registers drive the SRAMs
+ 5 to 8  read data registered behind each bank
+ 6 to 9  lane select and crossbar write into the collide buffer
+======= ======================================================================
+
+The last population is in the collide buffer by the end of cycle 9. A node
+that waits in the index register for a free window slot or collide-buffer
+entry adds its wait to this figure, and the limit is 12 cycles without
+conflicts. A node is conflict-free when none of its reads loses a bank to
+another node's read or to a write.
+
+5.3 Arbitration
+---------------
+
+The request window has two slots, each holding one node's 19 read requests
+with a pending bit each, its collide-buffer entry and an age. A node moves
+from the index register into a free slot when a collide-buffer entry is free,
+and it allocates the entry at the tail of the five-entry FIFO. A slot is free
+from the cycle after its last read was granted. When both slots are free the
+entering node is the older one, and when the older slot's last read is
+granted the other slot becomes the older.
+
+Each bank serves one access per cycle. Its priority is:
+
+#. a write queue that holds two words writes its head,
+#. the older slot's lowest-numbered pending read of that bank,
+#. a write queue that holds one word writes its head,
+#. the newer slot's lowest-numbered pending read of that bank.
+
+A grant clears its pending bit in the same cycle, so a request that lost its
+bank is replayed in the next cycle. Read data reaches the collide buffer
+three cycles after its grant. The head entry of the collide buffer, once all
+19 populations are valid, is copied into the node register of the moments
+unit, at most once every node interval, and freed in the same cycle.
+
+The write-back packer collects a node's results into five words and puts each
+word into the two-word queue of its bank. A node's five words fall in five
+different banks, and words for one bank arrive at least six cycles apart at a
+four-cycle interval, so a queue that is full drains before the next word
+arrives. The protocol check records the proof.
+
+5.4 Lane schedule
+-----------------
+
+The moments unit issues a node to the lanes in ceil(20/``LANES``)
+consecutive cycles. In issue cycle ``k`` lane ``l`` takes population
+``k*LANES + l``. A population number of 19 or more is idle, and population 19
+is written as zero. With 5 lanes, cycle 0 takes populations 0 to 4, cycle 1
+takes 5 to 9, cycle 2 takes 10 to 14 and cycle 3 takes 15 to 19.
+
+The moments of a node are held in a register of each lane stage that uses
+them, loaded when the node's first issue cycle reaches that stage, so every
+lane sees its node's moments for the four cycles of that node.
+
+5.5 Throughput figures
+----------------------
+
+The sustained figure is the node interval, measured per step from the cycle
+in which the core accepts start to done (the STEP_CYCLES register), summed
+over the steps of the workload and divided by the node updates. Fill and
+drain are included. The required value is at most 5.0 cycles per node
+(1.25 times the conflict-free interval), and the target of the cycle model is
+4.8. The stream exchange and the ring command loop between steps are measured
+separately as the between-step figure, in core cycles from done to the next
+accepted start, and the start-to-start interval per node is reported beside
+both.
+
+6. Clocks, resets and crossings
+===============================
+
+6.1 Clocks
+----------
+
+``clk`` runs the core at 833.3 ps. ``ring_clk`` runs the register ring at
+5 ns and is asynchronous to ``clk``. In scan shift both run at 10 ns. The
+SRAM clock pins hang on the register tree of ``clk``.
+
+6.2 Resets
+----------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring side. Both are active
+low and asynchronous at the pins. Each is synchronized in its own domain by a
+two-flop reset synchronizer and acts synchronously, because the kit's scan
+flops have no asynchronous reset. Each domain also receives the other domain's
+reset through a synchronizer of its own, which clears its end of the start and
+done crossings. Control registers are reset. Data registers behind a valid
+bit are not.
+
+Each reset must be held low for at least 40 ns (8 ``ring_clk`` cycles) with
+both clocks running. That covers the two-flop synchronizer in each domain,
+the clearing of the start request and its view in the other domain, and the
+stream port's skid buffers.
+
+A reset of the core alone (``rst_n``) has these effects:
+
+* A step in progress ends at once. Populations already written stay in
+  copy ``!cur``, ``cur`` returns to 0 and the accumulator is cleared.
+* ``s_axis_tready`` and ``m_axis_tvalid`` are low while the core is in reset.
+  A packet in progress is cut. After the reset the stream port discards input
+  beats up to and including the first beat with ``tlast``, and sends a single
+  reset-marker beat with ``tlast`` before any other output.
+* The ring side sees the core as busy, so a start is refused. A start that was
+  outstanding is dropped, STATUS.busy clears and STATUS.error is set. A done
+  that had already been returned before the reset reached the ring side is
+  reported as usual.
+
+A reset of the ring side alone (``ring_rst_n``) has these effects:
+
+* The ring registers return to their reset values and STATUS reads busy until
+  the core is seen idle. The engine neither takes nor forwards ring bytes
+  while in reset, and after it only takes a frame whose first byte follows a
+  cycle with ``ring_in_frame`` low.
+* An outstanding start is dropped on the ring side. A step that the core has
+  already accepted runs to its end and returns no done. A start refused this
+  way can have reached the core with part of its configuration reset, in
+  which case the core runs that step with a node count no larger than the one
+  written, and returns no done.
+* The next start is accepted only once the core is idle, so a done always
+  belongs to the start that it answers.
+
+6.3 Crossings
+-------------
+
+The crossings between the two domains are listed below.
+
+==================== =========== =================================================
+ signal               direction   scheme
+==================== =========== =================================================
+ start request        ring > core two-flop synchronizer, four-phase level
+ configuration hold   ring > core qualified by the synchronized start request
+ done acknowledge     core > ring two-flop synchronizer, four-phase level
+ core busy            core > ring two-flop synchronizer, resets to busy
+ cur                  core > ring two-flop synchronizer, read when not busy
+ error event          core > ring toggle, two-flop synchronizer and edge detect
+ MOMENTUM, STEP_CYCLES core > ring qualified by the synchronized acknowledge
+ rst_n                to ring     reset synchronizer
+ ring_rst_n           to core     reset synchronizer
+==================== =========== =================================================
+
+7. Scan and clock gating
+========================
+
+The design has full scan in eight chains, stitched by location after the
+first global placement. Chain 7 holds the ring domain and chains 0 to 6 the
+core flops, so no chain crosses a clock domain and no lockup latch is needed.
+Flops are swapped to SDFH cells after the floorplan, and the inverting scan
+output is accounted for in the chain order. ``scan_en`` drives every scan
+enable and the test enable of every clock gate. Shift runs at 10 ns on both
+clocks. Clock gates are ICG cells behind the ``clock_gate`` wrapper.
+
+8. Floorplan
+============
+
+The outline is a 1.6:1 rectangle, wider than tall, sized so that standard
+cells and macros fill 53% of the core at the first placement. It is derived
+from the first synthesis in the run record of the first floorplan. The macros
+keep R0 or MY orientation because their pins lie on M4 along one long edge.
+
+================================ ==============================================
+ region                           content
+================================ ==============================================
+ west edge                        ``s_axis_*`` lower half, ``clk`` and
+                                  ``rst_n`` middle, ``m_axis_*`` upper half
+ west strip                       ``stream_port``
+ west centre                      NBR0 (MY) and NBR1 (R0) facing a channel
+                                  with ``index_fetch``, ``bank_addr`` east
+ north row                        banks 0 to 3 as two facing pairs
+ south row                        banks 4 to 7 as two facing pairs
+ centre band                      arbiter and bank registers at the channel
+                                  mouths, crossbar, collide buffer, moments,
+                                  packer
+ east half                        collide lanes and momentum accumulator
+ north-east corner                25 x 25 um keep-out, no cells and no routing
+                                  on M1 to M4
+ south edge                       ``ring_*`` west part, ``scan_*`` east part
+================================ ==============================================
+
+Signals route on M1 to M7 and cross the macros on M5 to M7. The power grid has
+M1 rails, stacked vias to M8 and M9 straps, and block supply pins on M9. The
+static IR drop is at most 2% per rail with 3 mW for each 256x64 macro and
+5 mW for each 256x128 macro.
+
+9. Timing budget
+================
+
+A core path has 833.3 ps less 25 ps of setup uncertainty and the flop's
+clock-to-output and setup, with 5% OCV on cells and nets. The SRAM models are
+typical-only, so their arcs carry a 10% derate and all figures that rest on
+them are estimates. The SRAM read output (218 ps typical) goes straight into
+a register. The stream ports have 330 ps outside and the ring ports 2.5 ns
+outside, both counted from the mean clock arrival, so the port registers must
+sit within 30 ps of the mean insertion delay. Synthesis maps LVT first with
+SLVT and RVT allowed. At timing closure SLVT is at most 25% of cells, and the
+leakage ECO then swaps cells with slack to RVT until RVT is at least 35% of
+cells.
