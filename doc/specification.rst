@@ -107,9 +107,9 @@ for dropping ``k`` fraction bits) and then saturates to the target width
 
 For each node, with all sums exact:
 
-* ``rho = sat20(4 * sum(d_i))`` over i = 0 to 18,
-* ``ux = sat20(4 * sum(c_ix * d_i))``, and likewise ``uy`` and ``uz``,
-  where the factor 4 stands for a left shift by 4 bits (Q.14 to Q.18),
+* ``rho = sat20(16 * sum(d_i))`` over i = 0 to 18,
+* ``ux = sat20(16 * sum(c_ix * d_i))``, and likewise ``uy`` and ``uz``,
+  where the factor 16 is the shift from 14 to 18 fraction bits,
 * ``usq = sat20(rne(ux*ux + uy*uy + uz*uz, 18))``.
 
 The velocity is the momentum sum, because the model is incompressible and
@@ -121,7 +121,8 @@ needs no divide.
 For each population ``i`` of the node, again with exact intermediate values
 unless a narrowing is named:
 
-#. ``cu = c_ix*ux + c_iy*uy + c_iz*uz`` (exact, Q.18, 21 bits)
+#. ``cu = c_ix*ux + c_iy*uy + c_iz*uz`` (exact, Q.18, 22 bits, since
+   ``-ux - uy`` reaches 2^20)
 #. ``t2 = rne(9 * cu * cu, 19)`` (4.5 cu^2 in Q.18)
 #. ``t3 = rne(3 * usq, 1)`` (1.5 usq in Q.18)
 #. ``a = rho + 3*cu + t2 - t3`` (exact, Q.18)
