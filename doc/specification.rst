@@ -244,19 +244,28 @@ index read address is presented, is given below.
 The last population is in the collide buffer by the end of cycle 9. A node
 that waits in the index register for a free window slot or collide-buffer
 entry adds its wait to this figure, and the limit is 12 cycles without
-conflicts. A node is conflict-free when none of its reads loses a bank to
-another node's read or to a write.
+conflicts. A node is conflict-free when it reads no bank more than four
+times and none of its reads loses a bank to another node's read or to a
+write. A node that reads one bank five or more times needs that many grant
+cycles, and the porous workload has such nodes (cycle model record).
 
 5.3 Arbitration
 ---------------
+
+The index read of the next slot is issued only when no index read is in
+flight and the index register is empty or its node moves into the window in
+that cycle, so neighbor words never overwrite a node that waits. This allows
+one index read every two cycles, which is enough for a four-cycle interval.
 
 The request window has two slots, each holding one node's 19 read requests
 with a pending bit each, its collide-buffer entry and an age. A node moves
 from the index register into a free slot when a collide-buffer entry is free,
 and it allocates the entry at the tail of the five-entry FIFO. A slot is free
-from the cycle after its last read was granted. When both slots are free the
-entering node is the older one, and when the older slot's last read is
-granted the other slot becomes the older.
+from the cycle after its last read was granted. The entering node is the
+older one when the other slot is free or has its last read granted in that
+cycle, and when the older slot's last read is granted the other slot becomes
+the older. Both rules came from the protocol check, which found a lost
+older slot and an overwritten index register under the first reading.
 
 Each bank serves one access per cycle. Its priority is:
 
