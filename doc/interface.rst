@@ -81,9 +81,15 @@ Population words are numbered as in the memory map of the specification
 ``first + count`` at most 512. For an odd count the upper half of the last
 payload beat is ignored.
 
-An unload is answered on ``m_axis`` by a copy of its header beat followed by
-ceil(count/2) data beats laid out as in a load, with ``tlast`` on the last
-beat. Unload responses leave in the order of their requests.
+An unload is answered on ``m_axis`` by a copy of its header beat, reserved
+bits included, followed by ceil(count/2) data beats laid out as in a load,
+with ``tlast`` on the last beat. For an odd count the upper half of the last
+data beat is zero. Unload responses leave in the order of their requests.
+
+A load stores every bit that it carries, bits 63:48 of a node's word 4 (the
+pad population 19) included, and an unload returns the stored bits. A step
+writes the pad as zero. The count and range checks apply to opcodes 1 to 3
+only, so a no-operation header ignores its other fields.
 
 2.2 Malformed packets
 ---------------------
@@ -151,7 +157,9 @@ is never torn. A write is committed in the cycle after the frame bit falls,
 and only if all its data bytes arrived inside the frame. A frame cut short is
 dropped and sets STATUS.error, read or write. Bytes past the register's
 width are forwarded unchanged and ignored. An access to an unknown register
-address sets STATUS.error and reads as zero.
+address sets STATUS.error and reads as zero. A write to a read-only register
+(STATUS, MOMENTUM, STEP_CYCLES) is ignored without an error, and CTRL reads
+as zero.
 
 After a ring reset an engine takes a frame only if its first byte follows a
 cycle with ``ring_in_frame`` low, which may lie within the reset. The tail of

@@ -455,16 +455,30 @@ module collide_lane #(
     result <= relaxed;
   end
 
+`ifndef SYNTHESIS
+  // Checks start after the first reset, because the synchronized reset is
+  // still low in the first cycles of a simulation.
+  // verilator lint_off PROCASSINIT
+  logic checks_armed = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Assertions
   // ==========================================================================
   // The hold registers are loaded at phase 0 only, so a node must be issued
   // in consecutive cycles with consecutive phases.
   a_phase_order: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !checks_armed)
     !(issue_valid && issue_phase != 2'd0) || (valid[0] && phase[0] == issue_phase - 2'd1)
   );
 
   a_lanes: assert property (@(posedge clk) LANES >= 5 && LANE < LANES);
+`endif
 
 endmodule

@@ -343,11 +343,25 @@ module moments #(
   assign res_phase = result_phase[LANE_LATENCY];
   assign res_slot  = result_slot[LANE_LATENCY];
 
+`ifndef SYNTHESIS
+  // Checks start after the first reset, because the synchronized reset is
+  // still low in the first cycles of a simulation.
+  // verilator lint_off PROCASSINIT
+  logic checks_armed = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  a_take_valid: assert property (@(posedge clk) disable iff (rst) !head_take || head_valid);
+  a_take_valid: assert property (@(posedge clk) disable iff (rst || !checks_armed) !head_take || head_valid);
 
   a_phases: assert property (@(posedge clk) PHASES <= 4);
+`endif
 
 endmodule

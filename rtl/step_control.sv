@@ -1,0 +1,146 @@
+// ============================================================================
+// step_control.sv : step start, slot walk and done
+// ============================================================================
+module step_control (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        start,
+  input  logic [7:0]  start_nodes,
+  input  logic [15:0] start_omega,
+  input  logic [15:0] start_force,
+
+  output logic        step_active,
+  output logic        done,
+  output logic        cur,
+  output logic [15:0] cfg_omega,
+  output logic [15:0] cfg_force,
+  output logic [15:0] step_cycles,
+  output logic        clear_acc,
+
+  output logic        walk_valid,
+  output logic [7:0]  walk_slot,
+  input  logic        walk_take,
+
+  input  logic        node_retired,
+  input  logic        writes_idle
+);
+
+  // ==========================================================================
+  // Configuration
+  // ==========================================================================
+
+  logic [7:0] nodes;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      nodes     <= '0;
+      cfg_omega <= '0;
+      cfg_force <= '0;
+    end else if (start) begin
+      nodes     <= start_nodes;
+      cfg_omega <= start_omega;
+      cfg_force <= start_force;
+    end
+  end
+
+  assign clear_acc = start;
+
+  // ==========================================================================
+  // Slot walk
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_valid <= 1'b0;
+      walk_slot  <= '0;
+    end else if (start) begin
+      walk_valid <= start_nodes != '0;
+      walk_slot  <= '0;
+    end else if (walk_take) begin
+      walk_valid <= walk_slot + 8'd1 != nodes;
+      walk_slot  <= walk_slot + 8'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Retire and done
+  // ==========================================================================
+
+  logic [7:0]  retired;
+  logic [15:0] cycle_count;
+  logic        finish;
+
+  assign finish = step_active & ~done & (retired == nodes) & writes_idle;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retired <= '0;
+    end else if (start) begin
+      retired <= '0;
+    end else if (node_retired) begin
+      retired <= retired + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step_active <= 1'b0;
+      done        <= 1'b0;
+      cur         <= 1'b0;
+    end else begin
+      step_active <= start | (step_active & ~done);
+      done        <= finish;
+      cur         <= cur ^ done;
+    end
+  end
+
+  // Step length, saturating
+  // The count is kept in two bytes, with the upper byte stepped from a
+  // compare of the lower one, to avoid a 16-bit carry chain.
+  logic [7:0] count_low;
+  logic [7:0] count_high;
+  logic       counting;
+
+  assign cycle_count = {count_high, count_low};
+  assign counting    = step_active & ~&cycle_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_low   <= '0;
+      count_high  <= '0;
+      step_cycles <= '0;
+    end else begin
+      if (start) begin
+        count_low  <= 8'd1;
+        count_high <= '0;
+      end else if (counting) begin
+        count_low <= count_low + 8'd1;
+        if (&count_low) begin
+          count_high <= count_high + 8'd1;
+        end
+      end
+      if (done) begin
+        step_cycles <= cycle_count;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Checks start after the first reset, because the synchronized reset is
+  // still low in the first cycles of a simulation.
+  // verilator lint_off PROCASSINIT
+  logic checks_armed = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) start |-> ~step_active);
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) walk_take |-> walk_valid);
+`endif
+
+endmodule
