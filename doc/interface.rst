@@ -123,7 +123,9 @@ during the step.
 After a core reset the stream port drops input beats up to and including the
 first beat with ``tlast``, and sends one reset-marker beat (opcode 15, all
 other bits 0) with ``tlast`` before any other output. The fabric must send a
-one-beat no-operation packet first after every core reset. That packet either
+one-beat no-operation packet first after every core reset, once ``rst_n``
+has risen. The reset acts within three ``clk`` cycles after ``rst_n``
+falls, and a beat taken in those cycles counts as part of the cut packet. That packet either
 ends the cut packet's tail or is dropped itself, so the next packet is
 decoded from its header. The marker closes an unload response that the reset
 cut.
