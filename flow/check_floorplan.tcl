@@ -1,0 +1,328 @@
+# =============================================================================
+# check_floorplan.tcl : placed layout against floorplan and scan targets
+# =============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram_256x128.lef
+read_def $::env(PLACED_DEF)
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [expr {double([$block getDefUnits])}]
+set failures 0
+
+proc verdict {ok text} {
+    global failures
+    if {$ok} {
+        puts "PASS  $text"
+    } else {
+        puts "FAIL  $text"
+        incr failures
+    }
+}
+
+proc area_um2 {master} {
+    global dbu
+    return [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+}
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
+
+# =============================================================================
+# Utilization at the first placement
+# =============================================================================
+
+# Cells, taps and macros of the first placement, read from its DEF by the
+# masters of this library.
+set used 0.0
+set components 0
+set in_components 0
+set def [open $::env(GLOBAL_DEF)]
+while {[gets $def line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} {
+        set in_components 1
+    } elseif {[string match "END COMPONENTS*" $line]} {
+        break
+    } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master_name]} {
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} {
+            verdict 0 "first placement: unknown master $master_name"
+            continue
+        }
+        set used [expr {$used + [area_um2 $master]}]
+        incr components
+    }
+}
+close $def
+set utilization [expr {100.0 * $used / $core_area}]
+verdict [expr {$components > 0 && abs($utilization - $flow(utilization)) <= 2.0}] \
+    [format "utilization at first placement %.1f%% (%d instances), target %.1f%% +-2" \
+        $utilization $components $flow(utilization)]
+
+# =============================================================================
+# Keep-out
+# =============================================================================
+
+lassign $flow(keepout) keepout_width keepout_height
+set keepout_x0 [expr {[$die xMax] - round($keepout_width * $dbu)}]
+set keepout_y0 [expr {[$die yMax] - round($keepout_height * $dbu)}]
+set keepout_x1 [$die xMax]
+set keepout_y1 [$die yMax]
+
+proc in_keepout {box} {
+    global keepout_x0 keepout_y0 keepout_x1 keepout_y1
+    return [expr {[$box xMax] > $keepout_x0 && [$box xMin] < $keepout_x1 &&
+                  [$box yMax] > $keepout_y0 && [$box yMin] < $keepout_y1}]
+}
+
+set cells_inside {}
+foreach inst [$block getInsts] {
+    if {[in_keepout [$inst getBBox]]} {
+        lappend cells_inside [$inst getName]
+    }
+}
+verdict [expr {[llength $cells_inside] == 0}] \
+    "keep-out holds no cell ([llength $cells_inside] found[expr {[llength $cells_inside] ? ", first [lindex $cells_inside 0]" : ""}])"
+
+set shapes_inside 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                set layers [list [$via getBottomLayer] [$via getTopLayer]]
+            } else {
+                set layers [list [$box getTechLayer]]
+            }
+            foreach layer $layers {
+                if {$layer ne "NULL" && [$layer getName] in $flow(keepout_layers) && [in_keepout $box]} {
+                    incr shapes_inside
+                }
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] in $flow(keepout_layers) && [in_keepout $box]} {
+                incr shapes_inside
+            }
+        }
+    }
+}
+verdict [expr {$shapes_inside == 0}] "keep-out holds no shape on $flow(keepout_layers) ($shapes_inside found)"
+
+set blocked {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] <= $keepout_x0 && [$box yMin] <= $keepout_y0 &&
+        [$box xMax] >= $keepout_x1 && [$box yMax] >= $keepout_y1} {
+        lappend blocked [[$box getTechLayer] getName]
+    }
+}
+set missing {}
+foreach layer $flow(keepout_layers) {
+    if {$layer ni $blocked} {
+        lappend missing $layer
+    }
+}
+verdict [expr {[llength $missing] == 0}] "keep-out has routing blockages on $flow(keepout_layers) (missing: $missing)"
+
+set placement_blocked 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMin] <= $keepout_x0 && [$box yMin] <= $keepout_y0 &&
+        [$box xMax] >= $keepout_x1 && [$box yMax] >= $keepout_y1} {
+        set placement_blocked 1
+    }
+}
+verdict $placement_blocked "keep-out has a hard placement blockage"
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+# Each rule names the ports, the edge and the share of that edge, from its
+# lower or left end, within which every pin must lie.
+set pin_rules {
+    {s_axis_*}                 west  0.00 0.50
+    {clk rst_n}                west  0.45 0.55
+    {m_axis_*}                 west  0.50 1.00
+    {ring_* ring_clk ring_rst_n} south 0.00 0.50
+    {scan_*}                   south 0.50 1.00
+}
+set die_width  [$die dx]
+set die_height [$die dy]
+foreach {patterns edge from to} $pin_rules {
+    set wrong {}
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set hit 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set hit 1
+            }
+        }
+        if {!$hit} continue
+        incr count
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 - [$die xMin]}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 - [$die yMin]}]
+        switch $edge {
+            west  { set ok [expr {[$box xMin] == [$die xMin] && $y >= $from * $die_height && $y <= $to * $die_height}] }
+            south { set ok [expr {[$box yMin] == [$die yMin] && $x >= $from * $die_width && $x <= $to * $die_width}] }
+        }
+        if {!$ok} {
+            lappend wrong $name
+        }
+    }
+    verdict [expr {$count > 0 && [llength $wrong] == 0}] \
+        "pins $patterns on the $edge edge between $from and $to ($count pins, [llength $wrong] misplaced [lrange $wrong 0 2])"
+}
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+set macros 0
+set wrong {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    incr macros
+    if {[$inst getOrient] ni {R0 MY} || ![$inst isFixed]} {
+        lappend wrong "[$inst getName] [$inst getOrient]"
+    }
+}
+verdict [expr {$macros == 10 && [llength $wrong] == 0}] \
+    "10 fixed macros in R0 or MY ($macros found, wrong: $wrong)"
+
+# =============================================================================
+# Scan chains
+# =============================================================================
+
+# The clock port behind a pin, through buffers, inverters and clock gates.
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set next NULL
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            foreach input [[$driver getInst] getITerms] {
+                if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+                    set next [$input getNet]
+                }
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# The scan input or scan output that a net leads to, through the buffers
+# and inverters that repair may have put on the way.
+proc next_scan_stop {net} {
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                return [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return [list flop [$iterm getInst]]
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return {}
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        dict set flops [$inst getName] 0
+    }
+}
+for {set chain 0} {$chain < $flow(scan_chains)} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set expected [expr {$chain == $flow(ring_chain) ? "ring_clk" : "clk"}]
+    set length 0
+    set domains {}
+    set last ""
+    set end ""
+    while {1} {
+        lassign [next_scan_stop $net] kind stop
+        if {$kind ne "flop" || [dict get $flops [$stop getName]]} {
+            set end $stop
+            break
+        }
+        dict set flops [$stop getName] 1
+        dict set domains [clock_port [$stop findITerm CLK]] 1
+        set last [$stop getName]
+        incr length
+        set net [[$stop findITerm QN] getNet]
+    }
+    set ok [expr {$length > 0 && $end eq "scan_out\[$chain\]" &&
+                  [dict keys $domains] eq [list $expected] &&
+                  ![regexp {(^|\.)stage1([^.]*)$} $last]}]
+    verdict $ok "chain $chain: $length flops on [dict keys $domains] (expected $expected), last $last, ends at $end"
+}
+set unchained [llength [lsearch -all [dict values $flops] 0]]
+verdict [expr {$unchained == 0}] "every scan flop on a chain ($unchained left out of [dict size $flops])"
+
+# =============================================================================
+# Routing layers
+# =============================================================================
+
+set tech [ord::get_db_tech]
+lassign [split $flow(signal_layers) -] low high
+set top_signal [[$tech findLayer M7] getRoutingLevel]
+verdict [expr {[[$tech findLayer $high] getRoutingLevel] <= $top_signal &&
+               [[$tech findLayer $low] getRoutingLevel] >= 1}] \
+    "signal layers $flow(signal_layers) within M1-M7"
+
+set high_wires 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getShapes] {
+        if {[[$shape getTechLayer] getRoutingLevel] > $top_signal} {
+            incr high_wires
+        }
+    }
+}
+verdict [expr {$high_wires == 0}] "no signal wire above M7 ($high_wires found)"
+
+puts [expr {$failures ? "check_floorplan: $failures failed" : "check_floorplan: all passed"}]
+exit [expr {$failures ? 1 : 0}]

@@ -1,0 +1,79 @@
+# =============================================================================
+# settings.tcl : block settings by flow stage
+# =============================================================================
+
+# =============================================================================
+# Design
+# =============================================================================
+
+set flow(top)                 lbm_engine
+set flow(func_sdc)            constraints/lbm_engine.func.sdc
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# cells plus macros over the core at the first placement, in percent
+set flow(utilization)         53.0
+set flow(aspect)              1.6
+set flow(core_margin)         2.16
+set flow(site)                asap7sc7p5t
+
+# macro arrangement, in um
+set flow(stream_strip)        18.0
+set flow(nbr_channel)         10.0
+set flow(bank_channel)        10.0
+set flow(nbr_to_banks)        16.2
+set flow(macro_halo)          {1.0 0.54}
+
+# keep-out in the north-east corner of the die, in um
+set flow(keepout)             {25.0 25.0}
+set flow(keepout_layers)      {M1 M2 M3 M4}
+
+# pins
+set flow(pin_layer_west)      M4
+set flow(pin_layer_south)     M5
+set flow(ring_pin_span)       {0.05 0.30}
+set flow(scan_pin_span)       {0.55 0.80}
+
+# taps
+set flow(tap_cell)            TAPCELL_ASAP7_75t_R
+set flow(tap_distance)        25.0
+
+# =============================================================================
+# Power grid
+# =============================================================================
+
+set flow(rail_width)          0.018
+set flow(m9_width)            1.0
+set flow(m9_pitch)            5.4
+set flow(m9_offset)           1.35
+set flow(m8_width)            0.08
+set flow(m8_rows)             21
+set flow(via_pitch_m6_m7)     {0.34 0.08}
+set flow(via_pitch_m8_m9)     0.114
+set flow(m8_resistance)       8.4e-3
+set flow(m9_resistance)       8.9e-3
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+set flow(signal_layers)       M2-M7
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+set flow(scan_chains)         8
+set flow(ring_chain)          7
+set flow(scan_band)           5.4
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+set flow(place_density)       0.60
+set flow(place_seed)          1
+set flow(setup_margin)        0.0
+set flow(dont_use)            {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* DHL* DLL*}
