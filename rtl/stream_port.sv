@@ -620,7 +620,16 @@ module stream_port (
     assign out_entries[e] = entry;
   end
 
-  assign out_head = out_entries[out_read_ptr];
+  // The pointer never passes OUT_DEPTH - 1. The loop keeps the unused codes
+  // on entry 0 rather than reading past the array.
+  always_comb begin
+    out_head = out_entries[0];
+    for (int e = 1; e < OUT_DEPTH; e++) begin
+      if (out_read_ptr == 3'(e)) begin
+        out_head = out_entries[e];
+      end
+    end
+  end
   assign out_pop  = (out_count != 3'd0) & (~out_valid | m_axis_tready);
 
   always_ff @(posedge clk) begin
