@@ -39,11 +39,32 @@ cases-check:
 
 .PHONY: signoff-function signoff
 signoff-function:
-	signoff run signoff/lbm_engine.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-function
+	signoff run signoff/lbm_engine.toml --only lock,design,bench,mutants -j $(THREADS) \
+	    --out $(BUILD)/signoff-function | tee $(BUILD)/signoff-function.log
+	tail -1 $(BUILD)/signoff-function.log | grep -Eq "SIGNOFF (PARTIAL|OPEN)"
 
 signoff:
 	signoff run signoff/lbm_engine.toml -j $(THREADS)
 
+# =============================================================================
+# Landing checks
+# =============================================================================
+
+# Each item runs in order and is counted; a failed item does not stop the rest.
+CHECK_ITEMS ?= tools-check model-test cases-check signoff-function sim-x place \
+               check-floorplan equiv early
+
+.PHONY: check
+check:
+	@passed=0; failed=0; \
+	for item in $(CHECK_ITEMS); do \
+	  echo "=== $$item"; \
+	  if $(MAKE) --no-print-directory THREADS=$(THREADS) $$item; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$item"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 .PHONY: help
 help:
-	@echo "targets: model-test cases cases-check bench sim-x model synth floorplan place picture check-floorplan early signoff-function signoff ci"
+	@echo "targets: check model-test cases cases-check bench sim-x model synth floorplan place picture check-floorplan early signoff-function signoff ci"

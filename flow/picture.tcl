@@ -14,7 +14,7 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(DEF)
 
 # The supply straps would hide the cells, so supply nets are left out.
-save_image -width 1600 \
+save_image -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1600}] \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(IMAGE)
