@@ -399,9 +399,13 @@ clocks. Clock gates are ICG cells behind the ``clock_gate`` wrapper.
 ============
 
 The outline is a 1.6:1 rectangle, wider than tall, sized so that standard
-cells and macros fill 53% of the core at the first placement. It is derived
-from the first synthesis in the run record of the first floorplan. The macros
-keep R0 or MY orientation because their pins lie on M4 along one long edge.
+cells and macros fill 53% of the core at the first placement. The floorplan
+script derives it from the synthesized netlist: the cell area, the growth of
+the scan swap and the 8,427 um2 of the macros, divided by 0.53, give the core
+area. The first synthesis (8,427 um2 of cells and 893 um2 of scan growth) gave a core of
+231.2 x 144.7 um and a die of 235.5 x 149.0 um, against the plan's estimate
+of 212 x 133 um. The macros keep R0 or MY orientation because their pins lie
+on M4 along one long edge.
 
 ================================ ==============================================
  region                           content
