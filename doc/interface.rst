@@ -187,11 +187,14 @@ The registers are listed below.
                                      saturating at 65535, reset 0
 ====== =========== ======= ======== ====================================================
 
-STATUS.busy is high while a start is outstanding, while its handshake has
-not returned to idle, and while the core is running a step or is in reset.
-STATUS.done is set when a step's results have been copied and the handshake
-has returned to idle, so a start written after done reads high is accepted.
-It is cleared when a start is accepted. STATUS.error is sticky. STATUS.cur
+STATUS.busy is high while a start is outstanding or held, while the core is
+running a step or is in reset, and after a ring reset until the start
+handshake is idle. STATUS.done is set when a step's results have been copied
+to MOMENTUM and STEP_CYCLES, and busy is low from then on. A start written
+after done reads high is therefore accepted. If the handshake of the last
+step has not yet returned to idle, which takes a few ``ring_clk`` cycles, the
+start is held and issued as soon as it has. Done is cleared when a start is
+accepted. STATUS.error is sticky. STATUS.cur
 gives the copy that the next step reads, and is valid while busy is low. All
 bits are 0 after a ring reset, except busy, which stays high until the core
 is seen idle.

@@ -312,6 +312,14 @@ separately as the between-step figure, in core cycles from done to the next
 accepted start, and the start-to-start interval per node is reported beside
 both.
 
+The start-to-start interval is held to the same 5.0 cycles per node. Results
+of a step stay readable in MOMENTUM and STEP_CYCLES until the next done, so
+the host loop keeps the ring off the path between steps: it polls STATUS for
+done, exchanges the halo over the stream, writes the next start, and reads
+the finished step's results while the next step runs. A start written while
+the last handshake is still returning to idle is held rather than refused, so
+done is reported as soon as the results are copied.
+
 6. Clocks, resets and crossings
 ===============================
 

@@ -327,24 +327,32 @@ def workload_case(steps=5):
     case.configure(window.nodes, OMEGA_1P25, FORCE_1EM3)
     case.drain()
 
+    # The host loop keeps the ring off the path between steps: after done it
+    # exchanges the halo and starts the next step at once, and reads the
+    # finished step's STEP_CYCLES and MOMENTUM while the next one runs.
     state = {site: window.pops[0][slot] for slot, site in enumerate(lattice.order)}
+    case.comment("step 1")
+    case.start()
     for step in range(steps):
-        case.comment("step %d" % (step + 1))
-        case.step(window.nodes)
+        case.lines.append("wait_done")
         state, momentum = lattice.step(state, OMEGA_1P25, lbm.to_signed(FORCE_1EM3, 16))
         assert momentum == case.engine.momentum
         for slot, site in enumerate(lattice.order):
             assert case.engine.read_slot(case.engine.cur, slot)[:lbm.POPULATIONS] == state[site]
-        if step == steps - 1:
-            break
-        copy = case.engine.cur
-        first_word = lbm.word_address(first_source, 0)
-        count = lbm.word_address(halo, 0) - first_word
-        case.comment("halo exchange in copy %d" % copy)
-        case.unload(copy, first_word, count)
-        words = [case.engine.read_word(copy, first_word + j) for j in range(count)]
-        case.stream(lbm.load_population_packet(copy, lbm.word_address(halo, 0), words))
-        case.drain()
+        if step < steps - 1:
+            copy = case.engine.cur
+            first_word = lbm.word_address(first_source, 0)
+            count = lbm.word_address(halo, 0) - first_word
+            case.comment("halo exchange in copy %d" % copy)
+            case.unload(copy, first_word, count)
+            words = [case.engine.read_word(copy, first_word + j) for j in range(count)]
+            case.stream(lbm.load_population_packet(copy, lbm.word_address(halo, 0), words))
+            case.drain()
+            case.comment("step %d, then the results of step %d" % (step + 2, step + 1))
+            case.start()
+        case.lines.append("step_figure %d" % window.nodes)
+        case.lines.append("momentum %010x" % momentum)
+    case.status(lbm.STATUS_DONE | lbm.STATUS_ERROR | lbm.STATUS_CUR)
     case.unload_results(window.nodes)
     case.drain()
     return case.save()

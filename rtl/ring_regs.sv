@@ -137,22 +137,38 @@ module ring_regs (
   logic result_take;
   logic done_wait;
   logic start_drop;
+  logic start_queued;
+  logic queue_ok;
+  logic start_issue;
 
-  assign busy         = start_request | ack_sync | busy_sync | core_rst_ring;
+  // A start written while the acknowledge of the last step is still falling
+  // is held and issued once it has fallen, so done can be reported as soon
+  // as the results are taken.
+  assign busy         = start_request | start_queued | (ack_sync & ~done_wait) | busy_sync | core_rst_ring;
+  assign queue_ok     = done_wait & ack_sync;
   assign nodes_ok     = (nodes != 8'd0) & (nodes <= MAX_NODES);
   assign start_write  = write_ctrl & commit_data[0];
-  assign start_accept = start_write & ~busy & nodes_ok;
+  assign start_accept = start_write & nodes_ok & ~busy;
   assign start_refuse = start_write & ~start_accept;
+  assign start_issue  = start_queued & ~ack_sync & ~core_rst_ring;
   assign result_take  = start_request & ack_sync & ~core_rst_ring;
-  assign start_drop   = start_request & core_rst_ring;
+  assign start_drop   = (start_request | start_queued) & core_rst_ring;
 
   always_ff @(posedge ring_clk) begin
     if (crossing_clear) begin
       start_request <= 1'b0;
-    end else if (start_accept) begin
-      start_request <= 1'b1;
-    end else if (result_take) begin
-      start_request <= 1'b0;
+      start_queued  <= 1'b0;
+    end else begin
+      if (start_accept && queue_ok) begin
+        start_queued <= 1'b1;
+      end else if (start_issue) begin
+        start_queued <= 1'b0;
+      end
+      if ((start_accept && !queue_ok) || start_issue) begin
+        start_request <= 1'b1;
+      end else if (result_take) begin
+        start_request <= 1'b0;
+      end
     end
   end
 
@@ -186,8 +202,6 @@ module ring_regs (
     end
   end
 
-  // Done waits for the acknowledge to fall, so a start written after done
-  // reads high finds the handshake idle.
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       done_wait   <= 1'b0;
@@ -200,7 +214,7 @@ module ring_regs (
       end
       if (start_accept) begin
         status_done <= 1'b0;
-      end else if (done_wait && !ack_sync) begin
+      end else if (result_take) begin
         status_done <= 1'b1;
       end
     end
