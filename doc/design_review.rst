@@ -61,7 +61,8 @@ plan as it stood, and the table gives the design's answer.
                                                              one-beat no-operation packet first
  S3    a start refused for a bad NODES value        medium   NODES checked on the ring side before the    ``errors`` (NODES 0 and 193, then a valid
        blocks every later start                              start flag is set                            start)
- S4    the per-step figure leaves out the halo      medium   open: the per-step and start-to-start        ``workload`` prints both figures
-       exchange and ring loop that every step                figures are both measured, and overlapping
-       needs                                                 the stream with a step is not built
+ S4    the per-step figure leaves out the halo      medium   start-to-start held to 5.0 too: done is      ``workload`` prints both figures (4.15
+       exchange and ring loop that every step                reported when the results are taken, a       per step, 4.84 start to start)
+       needs                                                 start written meanwhile is held, and the
+                                                             host reads results during the next step
 ===== ============================================ ======== =========================================== ==========================================
