@@ -18,6 +18,9 @@ EQUIV_TOOL    ?= eqcheck
 SYNTH_RUN      = $(SYNTH_TOOL) tools/synth.tcl
 # layout stage script, run to its end
 PNR_RUN        = $(PNR_TOOL) -exit
+# tree options of the layout tool's own: skew bounded, so that port
+# registers stay near the mean arrival
+PNR_CTS_OPTIONS ?= -max_skew 25
 
 # =============================================================================
 # Equivalence of the placed netlist with the RTL
