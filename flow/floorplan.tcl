@@ -54,7 +54,7 @@ set row_height  [um [$site getHeight]]
 
 set core_area   [expr {($cell_area + $swap_area + $macro_area) / ($flow(utilization) / 100.0)}]
 set core_height [expr {sqrt($core_area / $flow(aspect))}]
-set rows        [expr {int(ceil($core_height / $row_height))}]
+set rows        [expr {int(ceil($core_height / $row_height / $flow(row_step))) * $flow(row_step)}]
 set sites       [expr {int(ceil($core_height * $flow(aspect) / $site_width))}]
 set core_width  [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]

@@ -1,5 +1,5 @@
 # =============================================================================
-# flow.mk : synthesis, floorplan and placement stages
+# flow.mk : layout stages from synthesis to GDS
 # =============================================================================
 
 THREADS      ?= 8
@@ -20,9 +20,16 @@ FLOW_NETLIST        := $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 FLOW_FLOORPLAN      := $(FLOW_BUILD)/floorplan/$(FLOW_TOP).odb
 FLOW_PLACED         := $(FLOW_BUILD)/place/$(FLOW_TOP).def
 FLOW_PLACED_NETLIST := $(FLOW_BUILD)/place/$(FLOW_TOP).v
+FLOW_PLACED_DB      := $(FLOW_BUILD)/place/$(FLOW_TOP).odb
+FLOW_CTS            := $(FLOW_BUILD)/cts/$(FLOW_TOP).odb
+FLOW_ROUTED         := $(FLOW_BUILD)/route/$(FLOW_TOP).odb
+FLOW_FINAL_DEF      := $(FLOW_BUILD)/final/$(FLOW_TOP).def
+FLOW_FINAL_NETLIST  := $(FLOW_BUILD)/final/$(FLOW_TOP).v
+FLOW_GDS            := $(FLOW_BUILD)/final/$(FLOW_TOP).gds
 FLOW_PICTURE        := $(FLOW_BUILD)/placed.png
+FLOW_ROUTED_PICTURE := $(FLOW_BUILD)/routed.png
 
-.PHONY: synth floorplan place picture check-floorplan early
+.PHONY: synth floorplan place cts route gds final picture picture-routed check-floorplan early signoff-only
 
 # =============================================================================
 # Synthesis
@@ -60,6 +67,53 @@ $(FLOW_PLACED) $(FLOW_PLACED_NETLIST) &: $(FLOW_FLOORPLAN) $(FLOW_SCRIPTS) flow/
 	    || { tail -20 $(@D)/place.log; exit 1; }
 
 # =============================================================================
+# Clock trees and repair at both corners
+# =============================================================================
+
+cts: $(FLOW_CTS)
+
+$(FLOW_CTS): $(FLOW_PLACED) $(FLOW_SCRIPTS) flow/cts.tcl flow/report.tcl
+	rm -rf $(@D) && mkdir -p $(@D)
+	STAGE_DIR=$(@D) PLACED_DB=$(FLOW_PLACED_DB) CTS_OPTIONS="$(PNR_CTS_OPTIONS)" \
+	    $(PNR_RUN) flow/cts.tcl > $(@D)/cts.log 2>&1 \
+	    || { tail -20 $(@D)/cts.log; exit 1; }
+
+# =============================================================================
+# Global and detailed routing, fill, final DEF and netlist
+# =============================================================================
+
+route: $(FLOW_ROUTED)
+
+$(FLOW_ROUTED) $(FLOW_FINAL_DEF) $(FLOW_FINAL_NETLIST) &: $(FLOW_CTS) $(FLOW_SCRIPTS) flow/route.tcl flow/report.tcl
+	rm -rf $(FLOW_BUILD)/route && mkdir -p $(FLOW_BUILD)/route $(FLOW_BUILD)/final
+	STAGE_DIR=$(FLOW_BUILD)/route FINAL_DIR=$(FLOW_BUILD)/final CTS_DB=$(FLOW_CTS) \
+	    $(PNR_RUN) flow/route.tcl > $(FLOW_BUILD)/route/route.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/route/route.log; exit 1; }
+
+# =============================================================================
+# GDS
+# =============================================================================
+
+# The cells keep the kit's layouts as instances. The SRAMs have none and
+# stay empty.
+GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(FLOW_GDS)
+
+$(FLOW_GDS): $(FLOW_FINAL_DEF) flow/gds.py
+	klayout -zz -r flow/gds.py \
+	    -rd def_file=$(FLOW_FINAL_DEF) -rd gds_file=$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
+	    -rd allow_empty='fakeram_.*' > $(FLOW_BUILD)/final/gds.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/final/gds.log; exit 1; }
+
+final: $(FLOW_GDS) $(FLOW_FINAL_DEF) $(FLOW_FINAL_NETLIST)
+
+# =============================================================================
 # Picture and checks
 # =============================================================================
 
@@ -70,9 +124,22 @@ $(FLOW_PICTURE): $(FLOW_PLACED) flow/picture.tcl
 	    openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
 
+picture-routed: $(FLOW_ROUTED_PICTURE)
+
+$(FLOW_ROUTED_PICTURE): $(FLOW_FINAL_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_FINAL_DEF) IMAGE=$@ \
+	    openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/picture-routed.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/picture-routed.log; exit 1; }
+
 check-floorplan: $(FLOW_PLACED)
 	GLOBAL_DEF=$(FLOW_BUILD)/place/$(FLOW_TOP).global.def PLACED_DEF=$(FLOW_PLACED) \
 	    openroad -no_splash -exit flow/check_floorplan.tcl
 
 early: $(FLOW_PLACED)
 	signoff run signoff/$(FLOW_TOP).toml --early $(FLOW_PLACED) --out build/signoff-early
+
+# A few sign-off checks on the layout that stands, between layouts.
+CHECKS ?= slack,electrical
+
+signoff-only:
+	signoff run signoff/$(FLOW_TOP).toml --only $(CHECKS) --out build/signoff-only

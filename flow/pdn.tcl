@@ -16,11 +16,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # stacks. A wider stack would close the vertical tracks under every strap.
 # The M8 straps run midway between two rails, where the stacks leave room,
 # and an odd number of rows between the two nets keeps that true for both.
+# pdngen places a strap's centre line at the offset.
 # The M9 pitch puts a strap of each net across every pin channel.
 set row_site   [[lindex [[ord::get_db_block] getRows] 0] getSite]
 set row_height [expr {[$row_site getHeight] / double([[ord::get_db_block] getDefUnits])}]
 set m8_pitch  [expr {2 * $flow(m8_rows) * $row_height}]
-set m8_offset [expr {1.5 * $row_height - $flow(m8_width) / 2}]
+set m8_offset [expr {1.5 * $row_height}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 

@@ -1,5 +1,5 @@
 # =============================================================================
-# picture.tcl : layout picture of a placed DEF
+# picture.tcl : layout picture of a placed or routed DEF
 # =============================================================================
 
 set platform $::env(PLATFORM_DIR)

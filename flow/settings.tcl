@@ -18,6 +18,9 @@ set flow(utilization)         53.0
 set flow(aspect)              1.6
 set flow(core_margin)         2.16
 set flow(site)                asap7sc7p5t
+# The north macros sit flush with the core top, and their M4 pins meet the
+# 48 nm tracks only where the core height is a multiple of 2.16 um, 8 rows.
+set flow(row_step)            8
 
 # macro arrangement, in um
 set flow(stream_strip)        18.0
@@ -56,10 +59,39 @@ set flow(m8_resistance)       8.4e-3
 set flow(m9_resistance)       8.9e-3
 
 # =============================================================================
+# Clock tree
+# =============================================================================
+
+# clock wires are estimated on M5, where the tree is routed
+set flow(clock_layer)         M5
+set flow(clock_root_buffer)   BUFx24_ASAP7_75t_L
+set flow(clock_buffers)       {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# clock pin slew at SS, which keeps the typical corner under 60 ps
+set flow(clock_max_slew)      60.0
+set flow(sram_clock_pin)      clk
+# gap between an SRAM clock buffer and the end of its macro, in um
+set flow(sram_buffer_gap)     1.0
+
+set flow(port_buffer)         BUFx4_ASAP7_75t_R
+
+# Repair margins, in ps. Detailed routing took up to 13 ps of hold from a
+# scan path that met with 6 ps at global route.
+set flow(hold_margin)         15.0
+
+# =============================================================================
 # Routing
 # =============================================================================
 
 set flow(signal_layers)       M2-M7
+
+# detailed routing starts only from a global route this close to closure, in ps
+set flow(route_wns_floor)     -20.0
+set flow(route_hold_floor)    -10.0
+
+# every threshold flavour needs fill of its own implant
+set flow(fill_cells)          {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
+                               DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*
+                               FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # =============================================================================
 # Scan

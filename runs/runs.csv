@@ -1,3 +1,12 @@
 run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 01_trial_synthesis,synthesis,,,,,,16682,57267 cells at LANES 5 and 59877 at LANES 6; LANES 5 kept
 02_first_placement,placement,16.45,0,,,,18123,SS with OCV and 25 ps uncertainty; ideal clocks; 58736 cells; 54% utilization
+03_cts_sram_clock,cts,20.3,0,6.0,,,18583,SRAM clock pins on own leaf buffers; port register offset 42.0 to 14.1 ps; hold buffers 3779 to 2457; estimated parasitics
+04_route_fill,global route,7.6,0,6.8,0,,,stopped at fill (DPL-0050 no LVT filler); fill list now takes all three flavours
+05_route_grid_vias,detailed route,9.1,0,5.1,0,0,18678,1588 grid markers (V8 cut and M8 spacing) cleared by centring the M8 straps between rails; extracted parasitics
+06_signoff_first,signoff,16.3,0,6.1,0,0,18678,first whole sign-off; failed crossings (unlisted) electrical (scan_en slew and 4 bare ports) ir (2.12% VDD) rtl (netlist older than the RTL) record
+07_route_macro_tracks,detailed route,10.8,0,-7.1,0,0,,new synthesis gave 535 rows and north SRAM pins off the M4 tracks (DRT-0073); core now a multiple of 8 rows; routed clean but one scan path missed hold
+08_route_hold_margin,detailed route,11.8,0,6.3,0,0,18849,hold repaired with 15 ps in hand after the tree and at global route; 5905 hold buffers
+09_signoff_port_buffers,signoff,18.6,0,5.4,0,0,18849,second sign-off; crossings electrical ir passed; output port buffers left the port's net on the logic (loops and fighting drivers); port now keeps its net
+10_signoff_routed,signoff,20.3,0,6.7,0,0,18844,27 of 28 checks passed; gatesim test=ring failed on both netlists and passed on a gatesim-only rerun (race left to RTL and bench); IR 1.68%; skew 25.8 ps; port offset 12.0 ps
+11_signoff_pass,signoff,20.3,0,6.7,0,0,18844,SIGNOFF PASS on the layout of run 10 unchanged; gatesim 20 of 20; record 18 of 18

@@ -50,3 +50,45 @@ input_ns  = [0.0, 0.330]
 output_ns = [0.0, 0.330]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
+
+# Crossings between clk and ring_clk, and the two asynchronous resets.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.u_ring_regs.start_request"]
+reason = "start request, a four-phase level into the core through u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.ack", "u_ring_node.busy_level", "u_step_control.cur", "u_ring_node.error_toggle"]
+reason = "done acknowledge, core busy and cur levels and the error toggle, each into the ring domain through its own sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.u_ring_regs.hold_nodes", "u_ring_node.u_ring_regs.hold_omega", "u_ring_node.u_ring_regs.hold_force"]
+reason = "configuration hold, held by the ring side while the start request is up and copied by the core only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.result_momentum", "u_ring_node.result_cycles"]
+reason = "MOMENTUM and STEP_CYCLES result copies, loaded before the acknowledge rises and read by the ring side only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "core reset pin, into a reset_sync in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+reason = "ring reset pin, into a reset_sync in each domain"
+
+# Code that no input reaches
+[[coverage.exclude]]
+module = "stream_port"
+text   = ["default: begin"]
+reason = "the decoder state only ever holds the six codes that its own arms assign, so the default arm of the state case is never taken"
+
+[[coverage.exclude]]
+module = "collide_lane"
+text   = ["eq_floor[25]"]
+reason = "t2 is never negative and rho, 3 cu and t3 are bounded, so a is at least -1.31e6 for population 0, -2.88e6 for the faces and -4.46e6 for the edges (Q.18), and a times W_i over 2^18 stays above -4.4e5, well inside the lower saturation of eq at -2^19"

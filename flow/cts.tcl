@@ -1,0 +1,212 @@
+# =============================================================================
+# cts.tcl : clock trees, port budgets and repair at both corners
+# =============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report.tcl]
+
+set out_dir $::env(STAGE_DIR)
+file mkdir $out_dir
+
+read_db $::env(PLACED_DB)
+load_constraints
+set_routing_layers -signal $flow(signal_layers)
+
+set block [ord::get_db_block]
+
+# =============================================================================
+# SRAM clock pins
+# =============================================================================
+
+# The tree builder gives the SRAMs a macro tree of their own, clocked well
+# ahead of the registers. Their clock pins are taken off before the tree, and
+# after it each gets a leaf buffer of its own, driven from the parent net of
+# the nearest leaf of the register tree.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm $flow(sram_clock_pin)]
+    dict set sram_pins $pin [[$pin getNet] getName]
+    $pin disconnect
+}
+
+# =============================================================================
+# Trees
+# =============================================================================
+
+set_wire_rc -clock -layer $flow(clock_layer)
+set_max_transition -clock_path $flow(clock_max_slew) [all_clocks]
+
+clock_tree_synthesis \
+    -root_buf $flow(clock_root_buffer) \
+    -buf_list $flow(clock_buffers) \
+    {*}$::env(CTS_OPTIONS)
+
+# Buffers reached from a net through buffers alone, with the registers that
+# each drives. Clock gates end the search, so only ungated leaves are found.
+proc clock_leaves {net} {
+    set leaves {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                incr registers
+            } elseif {[string match BUF* $master]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$registers && $driver ne "NULL"} {
+            lappend leaves [$driver getInst]
+        }
+    }
+    return $leaves
+}
+
+set leaves {}
+foreach pin [dict keys $sram_pins] {
+    set root [$block findNet [dict get $sram_pins $pin]]
+    if {![dict exists $leaves $root]} {
+        dict set leaves $root [clock_leaves $root]
+    }
+    lassign [$pin getAvgXY] ok pin_x pin_y
+    set nearest ""
+    set nearest_distance 1e30
+    foreach buffer [dict get $leaves $root] {
+        set box [$buffer getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) +
+                            abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+        if {$distance < $nearest_distance} {
+            set nearest $buffer
+            set nearest_distance $distance
+        }
+    }
+    set parent [[$nearest findITerm A] getNet]
+    $pin connect $parent
+
+    # The buffer stands at the mouth of the SRAM's pin channel, on the side
+    # of the leaf. At the channel's closed end, where a short row has one
+    # supply stack, two such buffers gave the largest static drop.
+    set dbu [expr {double([$block getDefUnits])}]
+    set macro [[$pin getInst] getBBox]
+    set leaf_y [expr {([[$nearest getBBox] yMin] + [[$nearest getBBox] yMax]) / 2}]
+    if {$leaf_y < ([$macro yMin] + [$macro yMax]) / 2} {
+        set buffer_y [expr {[$macro yMin] / $dbu - $flow(sram_buffer_gap)}]
+    } else {
+        set buffer_y [expr {[$macro yMax] / $dbu + $flow(sram_buffer_gap)}]
+    }
+    set sram [[$pin getInst] getName]
+    set name [string map {\\ "" [ "" ] "" . _} $sram]
+    insert_buffer -load_pins [list "$sram/$flow(sram_clock_pin)"] \
+        -buffer_cell [[$nearest getMaster] getName] \
+        -location [list [expr {$pin_x / $dbu}] $buffer_y] \
+        -buffer_name clkbuf_${name} -net_name clknet_${name}
+    puts [format "cts: %s clocked from the parent of %s, %.1f um away" $sram [$nearest getName] \
+        [expr {$nearest_distance / $dbu}]]
+}
+
+# A clock with few registers can be left without a tree, which sign-off
+# fails, so its port then gets one buffer.
+foreach clock_port {clk ring_clk} {
+    set net [[$block findBTerm $clock_port] getNet]
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 1
+        }
+    }
+    if {!$buffered} {
+        insert_buffer -net $clock_port -buffer_cell $flow(clock_root_buffer) \
+            -buffer_name ${clock_port}_root -net_name ${clock_port}_root
+        puts "cts: $clock_port had no tree and got a root buffer"
+    }
+}
+
+# =============================================================================
+# Port buffers
+# =============================================================================
+
+# Repair can take out the buffer between a port and its logic, and a chain
+# end of even length leaves scan_out on a net that feeds logic. Such ports
+# get a buffer of their own, kept by dont_touch.
+proc bare_port {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            if {[llength [$net getITerms]] > 1 || ![regexp {^(BUF|INV)} $master]} {
+                return 1
+            }
+        } elseif {![regexp {^(BUF|INV|SDFH)} $master]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL" || $name in {clk ring_clk} || ![bare_port $bterm]} continue
+    set label [string map {[ _ ] ""} $name]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        # The port keeps its net, whose name the netlist gives the port, and
+        # the logic moves to a new one.
+        set outer [$bterm getNet]
+        set inner [odb::dbNet_create $block ${label}_core]
+        foreach iterm [$outer getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $flow(port_buffer)] ${label}_port_buffer]
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $outer
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+    } else {
+        set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell $flow(port_buffer) \
+            -buffer_name ${label}_port_buffer -net_name ${label}_port]
+    }
+    lappend port_buffers [get_full_name $buffer]
+    puts "cts: $name got a port buffer"
+}
+global_connect
+foreach buffer $port_buffers {
+    set_dont_touch [get_cells $buffer]
+}
+
+# =============================================================================
+# Port budgets and repair
+# =============================================================================
+
+# Port delays count from the mean arrival of the tree just built.
+set ::clock_tree_built 1
+load_constraints
+estimate_parasitics -placement
+
+# scan_en is held by case analysis and would keep its loads without
+# -case_ports.
+repair_design -case_ports
+repair_timing -setup -setup_margin $flow(setup_margin)
+repair_timing -hold -hold_margin $flow(hold_margin)
+
+detailed_placement
+check_placement
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+estimate_parasitics -placement
+stage_reports $out_dir cts
+
+write_db $out_dir/$flow(top).odb
