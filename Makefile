@@ -14,6 +14,8 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 include model/murphi/model.mk
+include flow/checks.mk
+include tests/scan/scan.mk
 
 # =============================================================================
 # Reference model and cases
@@ -67,4 +69,4 @@ check:
 
 .PHONY: help
 help:
-	@echo "targets: check model-test cases cases-check bench sim-x model synth floorplan place picture check-floorplan early signoff-function signoff ci"
+	@echo "targets: check model-test cases cases-check bench sim-x model synth floorplan place cts route gds final picture picture-routed check-floorplan check-vt scan-shift equiv early signoff-only signoff-function signoff"

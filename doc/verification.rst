@@ -95,20 +95,25 @@ the run draws random choices. The runs and what each covers are listed below.
  ``bounce_back``     a wall-heavy window that fills the write queue of every bank
  ``streams``         the streams case under random idle cycles and backpressure,
                      then every malformed packet of the interface table followed
-                     by a packet that must decode from its header, one to four
-                     error events in consecutive cycles, reserved header bits, a start during a load (the step waits), a start during
-                     an unload held by backpressure, a packet during a step (it
-                     waits), an unload cut by a core reset
+                     by a packet that must decode from its header (a neighbor
+                     load whose header carries ``tlast`` among them), one to
+                     four error events in consecutive cycles, reserved header
+                     bits, a start during a load (the step waits), a start
+                     during an unload held by backpressure, a packet during a
+                     step (it waits), an unload cut by a core reset
  ``ring``            every register written and read back, frames cut after each
-                     byte, unknown addresses, bytes past the width, hop counts 1,
-                     2, 100, 254 and 255, results read while busy, start and
-                     configuration written during a step, error clear with a
-                     refused start, an error event swept across a clear
+                     byte, unknown addresses, bytes past the width (frames of up
+                     to 14 bytes), hop counts 1, 2, 100, 254 and 255, results
+                     read while busy, start and configuration written during a
+                     step, error clear with a refused start, a second start
+                     written 0 to 39 ring cycles after the first, an error event
+                     swept across a clear
  ``resets``          each reset alone and both together, 40 ns long, at every core
                      cycle of a start crossing and of a done crossing, in mid-step,
-                     in mid-packet (input and unload), from random traffic, a ring
-                     reset in mid-frame, an access in the first cycle after each
-                     reset
+                     in mid-packet (input and unload), a core reset in each of the
+                     16 cycles after an unload header with and without
+                     backpressure, from random traffic, a ring reset in
+                     mid-frame, an access in the first cycle after each reset
  ``errors``          NODES 0, 193 and 255 (refused, error set, nothing else
                      changed), a later start, one fluid node, two neighbor numbers
                      of 204 or more in adjacent nodes, then the errors case
@@ -124,8 +129,9 @@ The runs of the sign-off configuration are ``+test=workload``,
 ``+test=conflict_free``, ``+test=bounce_back``, ``+test=streams +seed=1``,
 ``+test=ring``, ``+test=resets +seed=3``, ``+test=errors``,
 ``+test=random +seed=1``, ``+test=random +seed=2`` and ``+test=arbitration``.
-Together they take about 15 s on RTL, of which the ``resets`` run takes 7 s.
-In the last run on the current RTL every run passed, with no note.
+Together they take about 14 s on RTL in Verilator, of which the ``resets``
+run takes 7 s and the ``ring`` run 2 s. In the last run on the current RTL
+every run passed, with no note.
 
 2.1 Review findings and required cases
 --------------------------------------
@@ -166,6 +172,15 @@ names is covered by the run and check given below.
  (3)    a start refused for a bad NODES value must not    ``errors``: a step after NODES 0,
         block later starts                                193 and 255
  (4)    the sustained and start-to-start figures          ``workload``: both printed
+ (5)    a start written as a step ends must be refused    ``ring``: the second start of
+        while busy and accepted once done is set          each pair is refused up to some
+                                                          delay and accepted from then on,
+                                                          and STATUS.cur shows whether the
+                                                          second step ran
+ (6)    after a core reset the marker is the only beat    ``resets``: a reset in each cycle
+        before the next response, even with reads of      of an unload's reads, then an
+        a cut unload in flight                            unload whose response must follow
+                                                          the marker directly
 ====== ================================================= ==================================
 
 2.2 Protocol check counterexamples
@@ -225,16 +240,167 @@ of the steps.
  figure                         value    limit
 ============================== ======== ==============================
  node_interval                  4.15     at most 5.0 (target 4.8)
- between_step_cycles            186.0    none, reported
- start_to_start_interval        5.47     none, reported
+ between_step_cycles            84.0     none, reported
+ start_to_start_interval        4.84     at most 5.0
 ============================== ======== ==============================
 
 Every step of the workload took 796 cycles for 192 nodes. The conflict-free
 steps took 283 and 539 cycles for 64 and 128 nodes, exactly 4 cycles per
 added node.
 
-5. Limits
-=========
+5. Coverage
+===========
+
+The coverage check of the sign-off command runs every run of the sign-off
+configuration on the RTL and counts lines and branches over all runs
+together. Its bar is 90% of each. The figures before and after the tests
+added for it are given below.
+
+=================== ======================== ========================
+ figure              before                   now
+=================== ======================== ========================
+ lines               1020 of 1024 (99.6%)     1021 of 1021 (100%)
+ branches            376 of 380 (98.9%)       380 of 380 (100%)
+=================== ======================== ========================
+
+The points that were open, and what closed each, are listed below. The held
+start of the ring side was added to the RTL after the first count and was
+open in the same way until the start sweep of the ``ring`` run reached it.
+
+====================================== ==============================================
+ point                                  closed by
+====================================== ==============================================
+ ``stream_port``, a neighbor-load        ``streams``: malformed packet 27
+ header with ``tlast``
+ ``ring_frame``, byte position held      ``ring``: frames of 12 data bytes for NODES,
+ at 7 in a long frame                    FORCE and another engine
+ ``ring_regs``, start held while the     ``ring``: a second start written 0 to 39 ring
+ acknowledge falls, then issued          cycles after the first
+ ``stream_port``, default arm of the     exclusion: the state register only holds the
+ decoder's state case                    six codes that the arms assign
+ ``collide_lane``, lower saturation      exclusion: for every population ``a * W_i``
+ of ``eq``                               over 2^18 stays above -4.4e5, far from
+                                         -2^19, because ``t2`` is never negative
+====================================== ==============================================
+
+Both exclusions stand in the sign-off configuration with their reasons.
+The bound on ``eq`` follows from the operand ranges of the specification
+section 3. ``a`` is at least -1.31e6 for population 0 (``rho`` and ``t3``
+at their floors), -2.88e6 for the faces and -4.46e6 for the edges, where
+``3 cu`` reaches -3 * 2^20. The upper saturation is reached by the runs.
+
+6. Mutants
+==========
+
+The mutant check draws 30 mutants over all modules and 20 more in control
+logic, and its bars are 26 of 30 and 14 of 20 caught. A mutant is caught
+when a run fails or hangs. The results of the last two draws are given
+below.
+
+======== =========== ================ ======== ========== ================
+ seed     draw        caught           hung     survived   replaced
+======== =========== ================ ======== ========== ================
+ 1        all         23               6        1          1 equivalent
+ 1        control     11               8        1          1 set aside
+ 2        all         24               6        0          none
+ 2        control     14               6        0          none
+======== =========== ================ ======== ========== ================
+
+Each run takes about 250 s with four threads. Both survivors come from the
+first draw, were worked through by hand and are answered below.
+
+* ``stream_port``, the reset of ``return_valid`` removed (seed 1, control).
+  ``return_valid`` is a four-stage shift register, and the decoder is held in
+  its flush state while ``rst`` is high, so no read issues and the register
+  is empty after four cycles of ``rst``. The reset marker outranks a read
+  return in the output buffer during those cycles. A reset of the specified
+  40 ns holds ``rst`` high for about 48 cycles, so the mutant cannot be seen
+  at the ports under any input that the specification allows. The
+  ``resets`` run now sweeps a core reset over every cycle of an unload's
+  reads and checks that only the marker and then the next response leave.
+  A copy of the RTL with the mutant passes that run, and fails it only when
+  the reset is shortened to 2.5 ns (three ``clk`` cycles), below the minimum
+  of the specification section 6.2, where the RTL's own assertion on read
+  returns fires.
+* ``ring_regs``, ``queue_ok`` stuck at 1 in the condition that sets the held
+  start (seed 1, all). A start accepted with the handshake idle then also
+  sets ``start_queued``, and since the acknowledge cannot rise within one
+  ``ring_clk`` cycle of a new request, the held start is issued in the next
+  cycle onto a request that is already high and clears itself. Busy, the
+  request, the configuration hold and the drop on a core reset are the same
+  in every cycle, so the mutant is equivalent. The prover of the check did
+  not finish within its time and left it as a survivor.
+
+7. Scan shift check
+===================
+
+The sign-off command does not trace scan chains, so the shift of every chain
+is simulated on the stitched netlist. ``tests/scan/scan_shift_tb.sv``
+instantiates the netlist with ``scan_en`` high and both clocks at 10 ns,
+shifts a pattern into all eight chains (eight ones, eight zeros, then the
+bits of a 32-bit LFSR) for twice the longest chain, and compares every
+``scan_out`` with the bit that entered its chain as many cycles earlier as
+the chain has flops. The lengths come from the chain report of the
+placement. Cell models are made from the typical Liberty files of the three
+Vt libraries. Flops, buffers, inverters and tie cells keep their function,
+and every other logic cell is an empty box whose outputs read 0. Shift uses
+none of them, and a chain, scan enable or clock that ran through one would
+fail the check, so the boxes can only make it stricter. They bring the
+build from about 130 s to about 60 s. Every clock gate of the kit, of any
+size and Vt, takes the testbench's clock-gate model, the SRAMs take the
+models of ``tb/models`` and the tap, fill and decap cells take the kit's
+empty modules. It is run from the project's root as::
+
+    make scan-shift                                           # placed netlist
+    make scan-shift SCAN_NETLIST=build/flow/final/lbm_engine.v  # routed
+    make scan-shift SCAN_BREAK=3                              # broken copy
+
+``SCAN_BREAK=N`` runs the check on a copy of the netlist in which the second
+flop of chain N takes its scan input from ``scan_in[N]``, so the chain skips
+its first flop. The chains hold 1,716 or 1,717 flops each in chains 0 to 6
+and 230 ring-domain flops in chain 7. The results are given below, with the
+time of the whole target.
+
+=========================== ================================ ===========
+ netlist                     result                           time
+=========================== ================================ ===========
+ placed                      pass, 0 of 15,354 bits wrong     66 s
+ routed                      pass, 0 of 15,354 bits wrong     60 s
+ placed, chain 3 broken      fail, 872 of 1,733 bits wrong    65 s
+                             in chain 3, as intended
+=========================== ================================ ===========
+
+8. Vt check
+===========
+
+``flow/check_vt.tcl`` reads a DEF with the technology, cell and SRAM LEFs,
+counts the standard cells by threshold flavour from the suffix of their
+master (``_SL``, ``_L``, ``_R``) and prints the SLVT, LVT and RVT shares.
+Tap, fill and decap cells and the SRAM macros are left out of the count. It
+fails when SLVT exceeds ``SLVT_MAX`` (25% by default, the specification's
+limit at timing closure), when ``RVT_MIN`` is set and RVT is below it (35%
+after the leakage ECO), when a cell has no flavour suffix, and when the DEF
+is missing or holds no standard cells. It is run as::
+
+    make check-vt                                   # placed DEF
+    make check-vt VT_DEF=build/flow/final/lbm_engine.def RVT_MIN=35
+
+The results of the last runs are given below.
+
+=========================== ========= ========= ========= ==================
+ DEF                         SLVT      LVT       RVT       result
+=========================== ========= ========= ========= ==================
+ placed                      10.84%    20.58%    68.58%    pass
+ routed                      11.22%    19.24%    69.53%    pass
+ placed, ``SLVT_MAX=5``      10.84%                        fail, as intended
+ placed, ``RVT_MIN=70``                          68.58%    fail, as intended
+=========================== ========= ========= ========= ==================
+
+The placed DEF holds 58,381 counted cells beside 5,510 taps, and the routed
+DEF 66,759 beside 5,510 taps, 34,315 fill and 55,540 decap cells.
+
+9. Limits
+==========
 
 The points below are not checked at the ports, or are left open by the
 specification and therefore not judged.
@@ -248,4 +414,9 @@ specification and therefore not judged.
 * STATUS.error after a core reset with no start outstanding, and after a frame
   whose head arrived during a ring reset, is not judged.
 * ``m_axis_tdata`` while ``m_axis_tvalid`` is low, ``scan_out``, and the upper
-  half of the last response beat of an odd unload are not checked.
+  half of the last response beat of an odd unload are not checked by the
+  testbench. The scan shift check covers the shift path only, and no capture
+  cycle with ``scan_en`` low is simulated on the netlist.
+* A core reset shorter than 40 ns and the latency from a CTRL write to the
+  core's acceptance are outside the specification and not judged, so the two
+  mutants of section 6 stay survivors.

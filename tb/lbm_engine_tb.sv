@@ -121,6 +121,8 @@ module lbm_engine_tb;
   int           step_nodes   = 0;
   logic [39:0]  predicted_momentum = '0;
   bit           predicted_known    = 0;
+  logic [39:0]  completed_momentum = '0;
+  bit           completed_known    = 0;
   int           error_mark   = 0;
   bit           step_nodes_error = 0;
 
@@ -395,6 +397,8 @@ module lbm_engine_tb;
       end
     end
     if ((status & ST_BUSY) != 0) fail($sformatf("%s: STATUS %02h has done and busy together", what, status));
+    completed_momentum = predicted_momentum;
+    completed_known    = predicted_known;
     done_seen.push_back(result.commit_time);
     step_running = 0;
   endtask
@@ -707,8 +711,10 @@ module lbm_engine_tb;
           momentum_reg = momentum;
           if (momentum !== c.data[39:0])
             fail($sformatf("%s line %0d: MOMENTUM %h, expected %h", path, c.line, momentum, c.data[39:0]));
-          if (predicted_known && predicted_momentum != c.data[39:0])
-            note($sformatf("%s line %0d: bench model momentum %h differs from the case", path, c.line, predicted_momentum));
+          // a read during a step returns the last completed step's sum
+          if (completed_known && completed_momentum != c.data[39:0])
+            note($sformatf("%s line %0d: bench model momentum %h differs from the case", path, c.line,
+                           completed_momentum));
         end
         "end": begin
           seen_end = 1;
@@ -917,6 +923,52 @@ module lbm_engine_tb;
   // ==========================================================================
   // Register ring
   // ==========================================================================
+  // A second start written k ring cycles after the first one commits, for k
+  // across the end of the first step. It is refused while busy and accepted
+  // once done is set, so the outcome can change from refused to accepted
+  // only once. STATUS.cur tells whether the second step ran.
+  task automatic start_after_done_sweep();
+    realtime     commit;
+    logic [39:0] momentum;
+    int          cycles;
+    int          status;
+    int          accepted_from;
+    bit          accepted;
+    string       what;
+
+    make_window(3, 5, 20, 1500);
+    load_window(1, 1);
+    set_config(3, OMEGA_TYPICAL, FORCE_TYPICAL);
+    drain(5000, "start after done setup");
+    clear_error();
+    accepted_from = -1;
+    for (int delay = 0; delay < 40; delay++) begin
+      what = $sformatf("start written %0d ring cycles after the last start", delay);
+      start_step(1, commit);
+      wait_ring_cycles(delay);
+      ctrl_write(1, commit);
+      wait_not_busy(status, 20000, what);
+      accepted = (status & ST_ERROR) == 0;
+      if ((status & ST_DONE) == 0) fail($sformatf("%s: STATUS %02h without done", what, status));
+      if (accepted) begin
+        model.step(3, omega_reg, force_reg, predicted_momentum, predicted_known, step_nodes_error);
+        if (accepted_from < 0) accepted_from = delay;
+      end else if (accepted_from >= 0) begin
+        fail($sformatf("%s: refused after an earlier delay was accepted", what));
+      end
+      step_running = 0;
+      read_results(momentum, cycles);
+      check_momentum(momentum, what);
+      if (((status & ST_CUR) != 0) != (model.cur != 0))
+        fail($sformatf("%s: STATUS %02h, cur differs from the steps run", what, status));
+      clear_error();
+    end
+    if (accepted_from < 0) fail("start after done: no second start was accepted");
+    if (accepted_from == 0) fail("start after done: the sweep did not begin while the step was busy");
+    $display("ring: a start written %0d or more ring cycles after the last one was accepted", accepted_from);
+    check_window_results("start after done");
+  endtask
+
   task automatic test_ring();
     ring_result_t result;
     logic [39:0]  value;
@@ -959,6 +1011,12 @@ module lbm_engine_tb;
     nodes_reg = 8'h2a;
     u_ring.access(0, 0, REG_OMEGA, 40'h99_88_77_00_00, 5, -1, 1, result);
     if (result.value[15:0] != omega_reg) fail("OMEGA read with extra bytes");
+    u_ring.access(0, 1, REG_FORCE, 40'h00_00_00_81_7e, 12, -1, 1, result);
+    reg_expect(REG_FORCE, 16'h817e, "FORCE written in a frame of 14 bytes");
+    force_reg = 16'h817e;
+    u_ring.access(0, 0, REG_FORCE, '0, 12, -1, 1, result);
+    if (result.value[15:0] != force_reg) fail("FORCE read in a frame of 14 bytes");
+    u_ring.access(3, 1, REG_NODES, 40'h00_00_00_00_66, 10, -1, 1, result);
     status_expect(ST_ERROR, 0, "extra bytes set no error");
 
     // unknown register addresses
@@ -1063,6 +1121,8 @@ module lbm_engine_tb;
     check_momentum(value, "clear and start");
     status_expect(8'h07, ST_DONE, "after clear and start");
 
+    start_after_done_sweep();
+
     // an error event against a clear: never lost once the clear has passed
     results.delete();
     for (int offset = 0; offset < 48; offset += 2) begin
@@ -1164,6 +1224,7 @@ module lbm_engine_tb;
         u_source.push(1, random128());
       end
       24: u_source.push(1, header(1, 1, 1002, 3));
+      27: u_source.push(1, header(2, 0, 20, 4));
       // no tlast on the last payload beat
       25: begin
         u_source.push(0, header(1, 0, 1003, 3));
@@ -1203,7 +1264,7 @@ module lbm_engine_tb;
     clear_error();
 
     // each malformed kind, then a packet that must decode from its header
-    for (int kind = 0; kind < 27; kind++) begin
+    for (int kind = 0; kind < 28; kind++) begin
       errors_before = model.error_events;
       send_malformed(kind);
       send_unload(0, 996, 24);
@@ -1621,6 +1682,41 @@ module lbm_engine_tb;
     if (kind != 0 && (status & (ST_DONE | ST_ERROR)) != 0) fail($sformatf("%s: STATUS %02h after a ring reset", what, status));
   endtask
 
+  // A core reset in each cycle of an unload whose reads are in flight. After
+  // the marker only the response to the next unload may appear.
+  task automatic reset_unload_reads();
+    logic [63:0] words [$];
+    longint      taken_before;
+    longint      markers_before;
+    int          status;
+    string       what;
+
+    words.delete();
+    for (int w = 0; w < 48; w++) words.push_back(random64());
+    send_pop_load(0, 600, words);
+    drain(5000, "unload sweep setup");
+    u_source.gap_percent = 0;
+    for (int round = 0; round < 2; round++)
+      for (int offset = 0; offset < 16; offset++) begin
+        what = $sformatf("core reset %0d cycles after an unload header%s", offset,
+                         round ? " under backpressure" : "");
+        u_sink.ready_percent = round ? 50 : 100;
+        markers_before = u_sink.markers_seen;
+        taken_before = u_source.beats_taken;
+        send_unload(0, 600, 40);
+        // the model must see the header before the reset begins
+        wait (u_source.beats_taken > taken_before && u_source.taken.size() == 0);
+        wait_core_cycles(offset);
+        pulse_core_reset(RESET_NS);
+        send_unload(0, 600 + offset, 7);
+        drain(5000, what);
+        if (u_sink.markers_seen != markers_before + 1)
+          fail($sformatf("%s: %0d reset markers", what, u_sink.markers_seen - markers_before));
+      end
+    u_sink.ready_percent = 100;
+    wait_not_busy(status, 20000, "unload sweep");
+  endtask
+
   // A ring reset that cuts a frame, and a frame whose head arrives in reset
   task automatic ring_reset_frames();
     ring_result_t result;
@@ -1691,6 +1787,7 @@ module lbm_engine_tb;
     reset_mid_packet(0, 1);
     reset_mid_packet(2, 1);
     for (int kind = 0; kind < 3; kind++) reset_mid_unload(kind);
+    reset_unload_reads();
     ring_reset_frames();
     make_window(3, 5, 20, 1500);
     reset_random_state(6);

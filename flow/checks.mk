@@ -1,0 +1,12 @@
+# =============================================================================
+# checks.mk : project checks on the layout
+# =============================================================================
+
+VT_DEF ?= build/flow/place/lbm_engine.def
+
+.PHONY: check-vt
+
+# SLVT_MAX and RVT_MIN pass through to the script, RVT_MIN=35 after recovery
+check-vt:
+	DEF=$(VT_DEF) PLATFORM_DIR=$(PLATFORM_DIR) SLVT_MAX=$(SLVT_MAX) RVT_MIN=$(RVT_MIN) \
+	    openroad -no_splash -exit flow/check_vt.tcl
