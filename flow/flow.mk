@@ -32,12 +32,34 @@ FLOW_ROUTED_PICTURE := $(FLOW_BUILD)/routed.png
 .PHONY: synth floorplan place cts route gds final picture picture-routed check-floorplan early signoff-only
 
 # =============================================================================
+# Content stamps
+# =============================================================================
+
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each stage depends on a stamp that holds the checksums of its inputs and is
+# rewritten only when they differ, so a fresh checkout or a touched file with
+# the same content leaves the stage standing.
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+
+define flow_stamp
+$(FLOW_STAMPS)/$(1).sha: flow-force | $(3)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: flow-force
+flow-force:
+
+# =============================================================================
 # Synthesis
 # =============================================================================
 
 synth: $(FLOW_NETLIST)
 
-$(FLOW_NETLIST): $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
+$(eval $(call flow_stamp,synth,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk,))
+
+$(FLOW_NETLIST): $(FLOW_STAMPS)/synth.sha
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(SYNTH_RUN) $(@D) $(FLOW_TOP) $(FLOW_SDC) $(RTL_FILES) > $(@D)/synth.log 2>&1 \
 	    || { tail -20 $(@D)/synth.log; exit 1; }
@@ -48,7 +70,9 @@ $(FLOW_NETLIST): $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
 
 floorplan: $(FLOW_FLOORPLAN)
 
-$(FLOW_FLOORPLAN): $(FLOW_NETLIST) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
+$(eval $(call flow_stamp,floorplan,$(FLOW_SCRIPTS) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl,$(FLOW_NETLIST)))
+
+$(FLOW_FLOORPLAN): $(FLOW_STAMPS)/floorplan.sha
 	rm -rf $(@D) && mkdir -p $(@D)
 	STAGE_DIR=$(@D) NETLIST=$(FLOW_NETLIST) \
 	    $(PNR_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
@@ -60,7 +84,9 @@ $(FLOW_FLOORPLAN): $(FLOW_NETLIST) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pdn.t
 
 place: $(FLOW_PLACED)
 
-$(FLOW_PLACED) $(FLOW_PLACED_NETLIST) &: $(FLOW_FLOORPLAN) $(FLOW_SCRIPTS) flow/place.tcl flow/scan.tcl
+$(eval $(call flow_stamp,place,$(FLOW_SCRIPTS) flow/place.tcl flow/scan.tcl,$(FLOW_FLOORPLAN)))
+
+$(FLOW_PLACED) $(FLOW_PLACED_NETLIST) &: $(FLOW_STAMPS)/place.sha
 	rm -rf $(@D) && mkdir -p $(@D)
 	STAGE_DIR=$(@D) FLOORPLAN_DB=$(FLOW_FLOORPLAN) \
 	    $(PNR_RUN) flow/place.tcl > $(@D)/place.log 2>&1 \
@@ -72,7 +98,9 @@ $(FLOW_PLACED) $(FLOW_PLACED_NETLIST) &: $(FLOW_FLOORPLAN) $(FLOW_SCRIPTS) flow/
 
 cts: $(FLOW_CTS)
 
-$(FLOW_CTS): $(FLOW_PLACED) $(FLOW_SCRIPTS) flow/cts.tcl flow/report.tcl
+$(eval $(call flow_stamp,cts,$(FLOW_SCRIPTS) flow/cts.tcl flow/report.tcl tools/tools.mk,$(FLOW_PLACED)))
+
+$(FLOW_CTS): $(FLOW_STAMPS)/cts.sha
 	rm -rf $(@D) && mkdir -p $(@D)
 	STAGE_DIR=$(@D) PLACED_DB=$(FLOW_PLACED_DB) CTS_OPTIONS="$(PNR_CTS_OPTIONS)" \
 	    $(PNR_RUN) flow/cts.tcl > $(@D)/cts.log 2>&1 \
@@ -84,7 +112,9 @@ $(FLOW_CTS): $(FLOW_PLACED) $(FLOW_SCRIPTS) flow/cts.tcl flow/report.tcl
 
 route: $(FLOW_ROUTED)
 
-$(FLOW_ROUTED) $(FLOW_FINAL_DEF) $(FLOW_FINAL_NETLIST) &: $(FLOW_CTS) $(FLOW_SCRIPTS) flow/route.tcl flow/report.tcl
+$(eval $(call flow_stamp,route,$(FLOW_SCRIPTS) flow/route.tcl flow/report.tcl,$(FLOW_CTS)))
+
+$(FLOW_ROUTED) $(FLOW_FINAL_DEF) $(FLOW_FINAL_NETLIST) &: $(FLOW_STAMPS)/route.sha
 	rm -rf $(FLOW_BUILD)/route && mkdir -p $(FLOW_BUILD)/route $(FLOW_BUILD)/final
 	STAGE_DIR=$(FLOW_BUILD)/route FINAL_DIR=$(FLOW_BUILD)/final CTS_DB=$(FLOW_CTS) \
 	    $(PNR_RUN) flow/route.tcl > $(FLOW_BUILD)/route/route.log 2>&1 \
@@ -103,7 +133,9 @@ GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 
 gds: $(FLOW_GDS)
 
-$(FLOW_GDS): $(FLOW_FINAL_DEF) flow/gds.py
+$(eval $(call flow_stamp,gds,flow/gds.py,$(FLOW_FINAL_DEF)))
+
+$(FLOW_GDS): $(FLOW_STAMPS)/gds.sha
 	klayout -zz -r flow/gds.py \
 	    -rd def_file=$(FLOW_FINAL_DEF) -rd gds_file=$@ \
 	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
