@@ -452,3 +452,12 @@ sit within 30 ps of the mean insertion delay. Synthesis maps LVT first with
 SLVT and RVT allowed. At timing closure SLVT is at most 25% of cells, and the
 leakage ECO then swaps cells with slack to RVT until RVT is at least 35% of
 cells.
+
+10. RTL freeze
+==============
+
+The RTL is frozen with the floorplan of the first whole sign-off, a die of
+235.386 x 149.04 um (35,082 um2) and a core of 231.066 x 144.72 um
+(33,440 um2). From here an RTL change needs a reason from a report, a review
+or a failing test, and the run record that carries it. The die area is held
+as a goal of the sign-off configuration.
