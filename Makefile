@@ -41,7 +41,7 @@ cases-check:
 
 .PHONY: signoff-function signoff
 signoff-function:
-	signoff run signoff/lbm_engine.toml --only lock,design,bench,mutants -j $(THREADS) \
+	signoff run signoff/lbm_engine.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out $(BUILD)/signoff-function | tee $(BUILD)/signoff-function.log
 	tail -1 $(BUILD)/signoff-function.log | grep -Eq "SIGNOFF (PARTIAL|OPEN)"
 
