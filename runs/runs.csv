@@ -10,3 +10,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 09_signoff_port_buffers,signoff,18.6,0,5.4,0,0,18849,second sign-off; crossings electrical ir passed; output port buffers left the port's net on the logic (loops and fighting drivers); port now keeps its net
 10_signoff_routed,signoff,20.3,0,6.7,0,0,18844,27 of 28 checks passed; gatesim test=ring failed on both netlists and passed on a gatesim-only rerun (race left to RTL and bench); IR 1.68%; skew 25.8 ps; port offset 12.0 ps
 11_signoff_pass,signoff,20.3,0,6.7,0,0,18844,SIGNOFF PASS on the layout of run 10 unchanged; gatesim 20 of 20; record 18 of 18
+12_signoff_freeze,signoff,20.3,0,6.7,0,0,18844,SIGNOFF PASS at the RTL freeze with coverage 100% and the die-area goal; gatesim 20 of 20
