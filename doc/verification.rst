@@ -420,3 +420,8 @@ specification and therefore not judged.
 * A core reset shorter than 40 ns and the latency from a CTRL write to the
   core's acceptance are outside the specification and not judged, so the two
   mutants of section 6 stay survivors.
+* In two earlier whole sign-off runs the gate simulation of one run failed
+  (``resets`` once and ``ring`` once) while the bench files were being
+  edited, and passed on the same netlists afterwards. The cause was not
+  isolated. The latency assertion of the RTL is checked in RTL simulation
+  only.
