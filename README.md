@@ -9,85 +9,99 @@ population banks and two 256x128 neighbor macros, fed by 128-bit AXI4-Stream
 ports and configured over a daisy-chained register ring. The chip holds 64 of
 them.
 
-![placed layout](doc/images/placed.png)
+![routed layout](doc/images/routed.png)
 
-The picture shows the first placement (run 02): the neighbor macros in the
-west centre, the population banks in a north and a south row, the collide
-lanes in the east half and the keep-out in the north-east corner.
+The picture shows the routed block (run 12): the neighbor macros in the west
+centre, the population banks in a north and a south row with their pin
+channels, the collide lanes in the east half and the keep-out in the
+north-east corner.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, the testbench
-and the flow through placement are complete and pass their checks. The clock
-tree, routing, GDS and the full sign-off run are open, and so are coverage,
-the scan shift check on the routed netlist and the leakage ECO.
+The routed block gives **SIGNOFF PASS** from the installed `signoff`
+command (run 12, commit 6bbf802), in both modes and at every corner, and the
+RTL is frozen. The leakage ECO and the hand-off views are not built yet, so
+the release is open.
 
 ## Targets and results
 
-The table gives each target of the specification against the measured figure,
-with the run and the commit that produced it. Figures from placement use
-ideal clocks, and every figure that rests on the abstract SRAM models is an
-estimate.
+The table gives each target of the specification against the measured
+figure. Unless a row says otherwise the figure comes from the whole sign-off
+run 12 on commit 6bbf802. Power, IR drop and the paths through the SRAMs rest
+on the abstract, typical-only SRAM models and are estimates.
 
-| target | limit | measured | run, commit |
+| target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 833.3 ps, slack >= 0 | +16.45 ps at placement (estimate) | run 02, 61c4a1d |
-| hold at FF | slack >= 0 | not yet measured | |
-| sustained node interval, porous workload | <= 5.0 cycles per node | 4.15 | bench `workload`, a11f691 |
-| conflict-free node interval | 4 cycles | 4 (283 to 539 cycles from 64 to 128 nodes) | bench `conflict_free`, a11f691 |
-| index read to last population, conflict-free | <= 12 cycles | RTL assertion, never fired in ten runs | bench, a11f691 |
-| between-step work (reported) | none | 186 cycles; 5.47 cycles per node start to start | bench `workload`, a11f691 |
-| cells (estimate) | about 50,000 | 57,267 synthesized, 58,736 placed | runs 01 and 02, 61c4a1d |
-| outline | 1.6:1 at 53% | 231.2 x 144.7 um core, 53.4% | run 02, 61c4a1d |
-| SLVT share at closure | <= 25% | 10.4% at placement | run 02, 61c4a1d |
-| RVT share after recovery | >= 35% | 68.8% at placement, ECO not run | run 02, 61c4a1d |
-| static IR drop | <= 2% per rail | not yet measured | |
-| keep-out, pin sides, macro orientation, chains | as specified | floorplan check passes (23 items) | run 02, 61c4a1d |
-| equivalence, placed netlist to RTL | proved | equivalent | run 02, 61c4a1d |
+| setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 833.3 ps | +20.3 ps | run 12 |
+| hold, func, FF | slack >= 0 | +6.7 ps | run 12 |
+| setup and hold, shift at 10 ns | slack >= 0 | +472.4 ps, +6.7 ps | run 12 |
+| sustained node interval, per step, porous workload | <= 5.0 cycles | 4.15 | bench `workload`, run 12 |
+| sustained node interval, start to start | <= 5.0 cycles | 4.84 | bench `workload`, run 12 |
+| conflict-free node interval | 4 cycles | 4 (283 to 539 cycles from 64 to 128 nodes) | bench `conflict_free`, 8908a93 |
+| index read to last population, conflict-free | <= 12 cycles | RTL assertion, never fired | bench, run 12 |
+| cells (estimate) | about 50,000 | 56,883 synthesized, 66,759 placed | run 12 |
+| outline | 1.6:1 at 53% | die 235.386 x 149.04 um, 53.4% at first placement | runs 02 and 12 |
+| SLVT share at closure | <= 25% | 11.2% | `make check-vt`, 8908a93 |
+| RVT share after recovery | >= 35% | 69.5% before any ECO | `make check-vt`, 8908a93 |
+| static IR drop | <= 2% per rail | 1.68% (VDD), estimate | run 12 |
+| power on the workload | reported | 92.0 mW, estimate | run 12 |
+| clock skew, port registers to mean | 30 ps | 25.8 ps, 12.0 ps | run 12 |
+| keep-out, pin sides, macro orientation, chains, layers | as specified | floorplan check passes | `make check-floorplan`, 6bbf802 |
+| scan shift through eight chains | intact | 0 of 15,354 bits wrong | `make scan-shift`, 8908a93 |
+| coverage, lines and branches | >= 90% | 100%, 100% | run 12 |
+| mutants caught | 26/30, 14/20 | 29/30, 19/20 | run 12 |
+
+`LANES` is 5. Both 5 and 6 lanes give 4 cycles per node, and 5 comes nearer
+the planned 50,000 cells (57,267 against 59,877 at the first synthesis), but
+both lie above the estimate, by 15% and 20%.
 
 ## Closed and open
 
 Closed: the specification and interface specification, the protocol check of
-the bank arbitration (two faults found and fixed in the specification), the
-reference and cycle models, the full-size RTL with `LANES` = 5, the testbench
-(ten runs, mutants pass), constraints for both modes and the flow through
-placement with equivalence.
+the bank arbitration, the reference and cycle models, the full-size RTL, the
+testbench with full coverage, the constraints for both modes, the flow from
+synthesis to GDS with its content-stamped stages, the whole sign-off in both
+modes, the scan shift, Vt and floorplan checks, and the RTL freeze.
 
-Open: clock tree, routing, GDS and the full sign-off run in both modes;
-coverage; the scan shift simulation of the routed netlist; power and IR drop;
-the leakage ECO; and the start-to-start throughput (5.47 cycles per node when
-the halo exchange and ring loop are counted), which is reported but not
-improved, because overlapping the stream with a step is not built.
+Open: the Vt-swap leakage ECO and its TT leakage report (the routed block
+already has 69.5% RVT cells), the hand-off views (LEF, Liberty, SPEF) built by
+the Makefile, and two mutant survivors and two unexplained gate-simulation
+failures of earlier runs, all listed in the verification record.
 
 ## Use
 
 The test command is `make check`, which CI calls through `.ci/run`. It runs
-the model self-test, the generated-case check, the function checks of the
-sign-off command (lock, design, bench, mutants), the four-state reset check,
-the flow through placement, the floorplan check, equivalence and the early
-sign-off, and prints the number passed and failed.
+the tool check, the model self-test, the generated-case check, the function
+checks of the sign-off command (lock, design, bench, coverage, mutants), the
+four-state reset check, the flow through placement, the floorplan check,
+equivalence and the early sign-off, and prints the number passed and failed.
 
 | command | result |
 |---|---|
 | `make bench` | the ten testbench runs |
-| `make place` | synthesis, floorplan, scan and placement under `build/flow/` |
+| `make final` | synthesis to GDS under `build/flow/`, about three minutes |
+| `make scan-shift`, `make check-vt` | the project's own scan and Vt checks |
 | `make model` | the Murphi protocol models (not in CI) |
-| `make signoff` | the full sign-off run |
+| `make signoff` | the whole sign-off run, about 20 minutes |
 
 The project needs the installed `signoff` command, which is its sign-off, the
 ASAP7 platform of the open flow under `$FLOW_HOME`, OpenROAD, KLayout,
-Verilator and Python 3. The synthesis, layout, simulation and equivalence
-tools, their versions and the step each runs are listed in
-[tools/README.rst](tools/README.rst). `build/` may be a link to a cache folder.
+Verilator, Yosys and Python 3. The synthesis, layout, simulation and
+equivalence tools, their versions and the step each runs are listed in
+[tools/README.rst](tools/README.rst). `build/` may be a link to a cache
+folder.
 
 ## Documents
 
 - [doc/specification.rst](doc/specification.rst): function, formats, memory
-  map, pipeline, clocks, resets, floorplan and timing budget.
+  map, pipeline, clocks, resets, floorplan, timing budget and the RTL freeze.
 - [doc/interface.rst](doc/interface.rst): ports, packets, ring frames,
   registers and outcomes where requests meet.
+- [doc/integration.rst](doc/integration.rst): what the chip needs to place
+  and connect the block.
 - [doc/design_review.rst](doc/design_review.rst): review findings and fixes.
 - [doc/protocol_check.rst](doc/protocol_check.rst): the Murphi models.
-- [doc/verification.rst](doc/verification.rst): the testbench runs.
+- [doc/verification.rst](doc/verification.rst): the testbench runs,
+  coverage, mutants and the project's own checks.
 - [runs/](runs/): the table of runs and a record of each run that decided
   something.
