@@ -45,8 +45,15 @@ signoff-function:
 	    --out $(BUILD)/signoff-function | tee $(BUILD)/signoff-function.log
 	tail -1 $(BUILD)/signoff-function.log | grep -Eq "SIGNOFF (PARTIAL|OPEN)"
 
-signoff:
-	signoff run signoff/lbm_engine.toml -j $(THREADS)
+# Every level from the checkout to GDS, the whole sign-off run, then the
+# project's own checks on the final layout and netlist.
+signoff: final
+	signoff run signoff/lbm_engine.toml -j $(THREADS) | tee $(BUILD)/signoff.log
+	tail -1 $(BUILD)/signoff.log | grep -Eq "SIGNOFF (PASS|OPEN)"
+	$(MAKE) --no-print-directory sim-x
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_FINAL_NETLIST)
+	$(MAKE) --no-print-directory check-vt VT_DEF=$(FLOW_FINAL_DEF)
+	$(MAKE) --no-print-directory check-floorplan-routed
 
 # =============================================================================
 # Landing checks

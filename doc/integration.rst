@@ -16,8 +16,8 @@ on the abstract SRAM models are estimates.
 ==================================== =========================================
  item                                 value
 ==================================== =========================================
- die                                  235.5 x 149.0 um
- core                                 231.2 x 144.7 um
+ die                                  235.386 x 149.04 um
+ core                                 231.066 x 144.72 um
  supply pins                          VDD and VSS, straps on M9
  signal layers                        M1 to M7 (pins on M4 west, M5 south)
  keep-out                             25 x 25 um at the north-east corner of
@@ -56,8 +56,10 @@ specification requires. In scan shift both clocks run at 10 ns and
 The stream ports are budgeted 330 ps outside the block and the ring ports
 2.5 ns, both counted from the mean clock arrival at the block's registers, so
 the chip's clock tree must deliver ``clk`` and ``ring_clk`` to the pins with
-the insertion delay of the block's own tree taken into account. The figures
-of the routed block are in the run records. Every stream and ring output is
+the insertion delay of the block's own tree taken into account. In the
+signed-off layout (run 12) the mean insertion delay of ``clk`` is 308 ps at
+SS, 230 ps at TT and 186 ps at FF, and that of ``ring_clk`` 151, 115 and
+95 ps. The port registers lie within 12 ps of the mean. Every stream and ring output is
 driven by a register, and every input enters a register through at most a
 few gates.
 

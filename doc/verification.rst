@@ -425,3 +425,7 @@ specification and therefore not judged.
   edited, and passed on the same netlists afterwards. The cause was not
   isolated. The latency assertion of the RTL is checked in RTL simulation
   only.
+* The block is flat, so flat timing across a hierarchy does not apply. The
+  skew and insertion delay of the port registers and the utilization are
+  measured by the sign-off command (clocks and placement checks), not by a
+  script of the project's own.

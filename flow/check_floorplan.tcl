@@ -311,17 +311,31 @@ verdict [expr {[[$tech findLayer $high] getRoutingLevel] <= $top_signal &&
                [[$tech findLayer $low] getRoutingLevel] >= 1}] \
     "signal layers $flow(signal_layers) within M1-M7"
 
+# Signal wiring is read from the NETS section of the DEF, where every routed
+# segment names its layer. The supply straps stand in SPECIALNETS.
+set high_layers {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_signal} {
+        lappend high_layers [$layer getName]
+    }
+}
 set high_wires 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_signal} {
-            incr high_wires
+set in_nets 0
+set def_file [open $::env(PLACED_DEF)]
+while {[gets $def_file line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+        set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+        set in_nets 0
+    } elseif {$in_nets} {
+        foreach layer $high_layers {
+            if {[regexp "(ROUTED|NEW) $layer " $line]} {
+                incr high_wires
+            }
         }
     }
 }
+close $def_file
 verdict [expr {$high_wires == 0}] "no signal wire above M7 ($high_wires found)"
 
 puts [expr {$failures ? "check_floorplan: $failures failed" : "check_floorplan: all passed"}]

@@ -29,7 +29,7 @@ FLOW_GDS            := $(FLOW_BUILD)/final/$(FLOW_TOP).gds
 FLOW_PICTURE        := $(FLOW_BUILD)/placed.png
 FLOW_ROUTED_PICTURE := $(FLOW_BUILD)/routed.png
 
-.PHONY: synth floorplan place cts route gds final picture picture-routed check-floorplan early signoff-only
+.PHONY: synth floorplan place cts route gds final picture picture-routed check-floorplan check-floorplan-routed early signoff-only
 
 # =============================================================================
 # Content stamps
@@ -165,6 +165,11 @@ $(FLOW_ROUTED_PICTURE): $(FLOW_FINAL_DEF) flow/picture.tcl
 
 check-floorplan: $(FLOW_PLACED)
 	GLOBAL_DEF=$(FLOW_BUILD)/place/$(FLOW_TOP).global.def PLACED_DEF=$(FLOW_PLACED) \
+	    openroad -no_splash -exit flow/check_floorplan.tcl
+
+# The same check on the routed layout, with the first placement's figures.
+check-floorplan-routed: $(FLOW_FINAL_DEF)
+	GLOBAL_DEF=$(FLOW_BUILD)/place/$(FLOW_TOP).global.def PLACED_DEF=$(FLOW_FINAL_DEF) \
 	    openroad -no_splash -exit flow/check_floorplan.tcl
 
 early: $(FLOW_PLACED)
