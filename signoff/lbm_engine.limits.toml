@@ -70,3 +70,12 @@ macro_mw.fakeram_256x128 = 5.0
 [[goal]]
 figure = "bench_node_interval"
 max = 5.0
+
+[[goal]]
+figure = "bench_start_to_start_interval"
+max = 5.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 34400.0
+max = 35100.0
