@@ -310,7 +310,8 @@ drain are included. The required value is at most 5.0 cycles per node
 4.8. The stream exchange and the ring command loop between steps are measured
 separately as the between-step figure, in core cycles from done to the next
 accepted start, and the start-to-start interval per node is reported beside
-both.
+both. The workload has two samples, an open one of 89% porosity and a tight
+one of 26%, and the figure of the worse sample counts.
 
 The start-to-start interval is held to the same 5.0 cycles per node. Results
 of a step stay readable in MOMENTUM and STEP_CYCLES until the next done, so

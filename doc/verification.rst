@@ -74,8 +74,10 @@ printed as a note. None was printed in the last run, so the bench model and
 the reference model agree on every case.
 
 A check must be seen to fail. With ``+case=FILE`` a run reads another case
-file. A copy of the workload case with one MOMENTUM bit and one response bit
-inverted made the workload run print two errors and ``BENCH FAIL``. The
+file (in the workload run, for both samples). A copy of the workload case with
+one MOMENTUM bit and one response bit inverted made the workload run print two
+errors and ``BENCH FAIL``, and the same two changes to the tight sample's case
+did the same. A missing case file fails the run with ``cannot open``. The
 four-state check fails with ``+bad_input``, which drives ``ring_in_frame``
 unknown.
 
@@ -88,8 +90,9 @@ the run draws random choices. The runs and what each covers are listed below.
 =================== ================================================================
  run                 content
 =================== ================================================================
- ``workload``        the porous sample of 192 fluid nodes, five steps with halo
-                     exchange, streams kept busy. Prints the figures of section 4.
+ ``workload``        two porous samples of 192 fluid nodes each, five steps
+                     with halo exchange, streams kept busy. Prints the figures
+                     of section 4.
  ``conflict_free``   steps of 64 and 128 nodes. STEP_CYCLES must grow by exactly 4
                      per node.
  ``bounce_back``     a wall-heavy window that fills the write queue of every bank
@@ -229,24 +232,41 @@ beat and the random choices.
 4. Figures
 ==========
 
-The workload run prints the figures below, in core cycles. STEP_CYCLES runs
-from the core's acceptance of a start to done. The between-step figure runs
-from the done seen by the bench's STATUS poll to the commit of the next CTRL
-start write, and holds the halo exchange and the ring reads of the results.
-The start-to-start figure divides the time between start commits by the nodes
-of the steps.
+The workload run steps two periodic samples, both made by grain growth from a
+few seed sites with 12 halo slots holding periodic images. The samples are
+listed below.
 
-============================== ======== ==============================
- figure                         value    limit
-============================== ======== ==============================
- node_interval                  4.15     at most 5.0 (target 4.8)
- between_step_cycles            84.0     none, reported
- start_to_start_interval        4.84     at most 5.0
-============================== ======== ==============================
+========= ========= ======= ========== ============= ==========================
+ sample    box       fluid   porosity   solid links   case
+========= ========= ======= ========== ============= ==========================
+ open      6x6x6     192     89%        9%            ``workload.case``
+ tight     9x9x9     192     26%        58%           ``workload_tight.case``
+========= ========= ======= ========== ============= ==========================
 
-Every step of the workload took 796 cycles for 192 nodes. The conflict-free
-steps took 283 and 539 cycles for 64 and 128 nodes, exactly 4 cycles per
-added node.
+Each sample takes five steps, and every result is checked against the
+reference model. The core is reset between the samples, because each case
+starts from copy 0. The figures are in core cycles. STEP_CYCLES runs from the
+core's acceptance of a start to done. The between-step figure runs from the
+done seen by the bench's STATUS poll to the commit of the next CTRL start
+write, and holds the halo exchange and the ring reads of the results. The
+start-to-start figure divides the time between start commits by the nodes of
+the steps. The run prints each sample's figures on a line of its own, and its
+``FIGURE`` lines give the worse of the two samples. The last figures are
+given below.
+
+============================== ======= ======= ==============================
+ figure                         open    tight   limit
+============================== ======= ======= ==============================
+ node_interval                  4.15    4.15    at most 5.0 (target 4.8)
+ between_step_cycles            84.0    84.0    none, reported
+ start_to_start_interval        4.84    4.84    at most 5.0
+============================== ======= ======= ==============================
+
+Every step of both samples took 796 cycles for 192 nodes. The tight sample
+reads its own slot on most links, and 104 of its nodes read one bank five to
+seven times, yet the moments unit still takes a node every 4 cycles and sets
+the interval, as the cycle model predicts. The conflict-free steps took 283
+and 539 cycles for 64 and 128 nodes, exactly 4 cycles per added node.
 
 5. Coverage
 ===========

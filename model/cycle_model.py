@@ -236,29 +236,37 @@ def main():
     import gen_cases
 
     porous = gen_cases.porous_window()
+    tight = gen_cases.porous_window(gen_cases.tight_lattice())
     light = gen_cases.conflict_free_window()
     walls = gen_cases.bounce_back_window()
-    print("%-28s %6s %5s %7s %5s %5s %5s %7s %9s %5s" % (
-        "variant", "free", "lat", "porous", "lat4", "lat", "lost", "walls", "queues", "ovfl"))
+    print("%-28s %6s %5s %7s %5s %5s %5s %7s %5s %5s %7s %9s %5s" % (
+        "variant", "free", "lat", "porous", "lat4", "lat", "lost", "tight", "lat", "lost", "walls",
+        "queues", "ovfl"))
     histograms = []
     for name, options in VARIANTS:
         pipeline = Pipeline(**options)
         low = pipeline.run(light.fields, 64)
         high = pipeline.run(light.fields, 128)
         work = pipeline.run(porous.fields, porous.nodes)
+        dense = pipeline.run(tight.fields, tight.nodes)
         wall = pipeline.run(walls.fields, walls.nodes)
-        print("%-28s %6.2f %5d %7.2f %5d %5d %5d %7.2f %9s %5d" % (
+        print("%-28s %6.2f %5d %7.2f %5d %5d %5d %7.2f %5d %5d %7.2f %9s %5d" % (
             name, (high.cycles - low.cycles) / 64, max(high.latency), work.interval,
-            max(work.latency_spread), max(work.latency_clean), work.lost_nodes, wall.interval,
-            "".join(str(q) for q in wall.queue_max), low.overflows + work.overflows + wall.overflows))
-        histograms.append((name, work, high, wall))
+            max(work.latency_spread), max(work.latency_clean), work.lost_nodes, dense.interval,
+            max(dense.latency_clean), dense.lost_nodes, wall.interval,
+            "".join(str(q) for q in wall.queue_max),
+            low.overflows + work.overflows + dense.overflows + wall.overflows))
+        histograms.append((name, work, dense, high, wall))
     print()
-    for name, work, high, wall in histograms:
-        print("%-28s porous step %d cycles, conflict-free steps %d" % (name, work.cycles, high.cycles))
+    for name, work, dense, high, wall in histograms:
+        print("%-28s porous step %d cycles, tight step %d, conflict-free steps %d" % (
+            name, work.cycles, dense.cycles, high.cycles))
         print("    write queue full cycles, walls  %s" % " ".join(map(str, wall.queue_full_cycles)))
         print("    buffer occupancy, porous        %s" % histogram_text(work.buffer_histogram))
+        print("    buffer occupancy, tight         %s" % histogram_text(dense.buffer_histogram))
         print("    buffer occupancy, conflict-free %s" % histogram_text(high.buffer_histogram))
         print("    latency, porous                 %s" % histogram_text(collections.Counter(work.latency)))
+        print("    latency, tight                  %s" % histogram_text(collections.Counter(dense.latency)))
     total, ring = between_step_estimate(*gen_cases.between_step_traffic())
     print()
     print("between steps: %d core cycles, %d of them on the ring" % (total, ring))

@@ -62,15 +62,13 @@ def equilibrium_pops(rho, ux, uy, uz):
     m = lbm.Moments(rho, ux, uy, uz, usq)
     return [lbm.saturate(lbm.rne(lbm.equilibrium(i, m), 4), 16) for i in range(lbm.POPULATIONS)]
 
-# porous sample
+# porous samples
 
 
 class Lattice:
-    SIZE = 6
-
-    def __init__(self, seed=11, solids=24, grains=3):
+    def __init__(self, size=6, seed=11, solids=24, grains=3):
         generator = random.Random(seed)
-        size = self.SIZE
+        self.size = size
         self.solid = set()
         while len(self.solid) < grains:
             self.solid.add(tuple(generator.randrange(size) for _ in range(3)))
@@ -88,7 +86,7 @@ class Lattice:
 
     def upstream(self, site, i):
         c = lbm.VELOCITY[i]
-        return tuple((site[axis] - c[axis]) % self.SIZE for axis in range(3))
+        return tuple((site[axis] - c[axis]) % self.size for axis in range(3))
 
     def step(self, state, omega, force):
         """Direct periodic step over the lattice, used to check the window."""
@@ -106,6 +104,12 @@ class Lattice:
             result[site] = post[:lbm.POPULATIONS]
             accumulator = (accumulator + m.ux) & (2**40 - 1)
         return result, accumulator
+
+
+# A tight sample of 26% porosity (192 of 729 sites). Its pore space is one
+# cluster of D3Q19 links that wraps around the box along x.
+def tight_lattice():
+    return Lattice(size=9, seed=23, solids=9 * 9 * 9 - lbm.MAX_NODES, grains=27)
 
 
 def porous_window(lattice=None):
@@ -311,13 +315,13 @@ class Case:
 # =============================================================================
 
 
-def workload_case(steps=5):
-    window = porous_window()
+def workload_case(name="workload", lattice=None, steps=5):
+    window = porous_window(lattice)
     lattice = window.lattice
     first_source, halo = window.halo_sources
-    case = Case("workload", [
-        "Porous 6x6x6 periodic sample, %d solid sites, %d fluid nodes." % (
-            len(lattice.solid), window.nodes),
+    case = Case(name, [
+        "Porous %dx%dx%d periodic sample, %d solid sites, %d fluid nodes." % (
+            (lattice.size,) * 3 + (len(lattice.solid), window.nodes)),
         "Slots %d to %d hold the periodic images of slots %d to %d." % (
             halo, halo + len(lattice.images) - 1, first_source, halo - 1),
         "Each step is followed by a halo exchange: unload of the image sources, load of the halo.",
@@ -356,6 +360,10 @@ def workload_case(steps=5):
     case.unload_results(window.nodes)
     case.drain()
     return case.save()
+
+
+def tight_workload_case():
+    return workload_case("workload_tight", tight_lattice())
 
 
 def conflict_free_case():
@@ -511,8 +519,8 @@ def between_step_traffic():
     return 2 + beats, 1 + beats, ring_reads
 
 
-CASES = (workload_case, conflict_free_case, bounce_back_case, errors_case, random_case,
-         streams_case)
+CASES = (workload_case, tight_workload_case, conflict_free_case, bounce_back_case, errors_case,
+         random_case, streams_case)
 
 
 def main():

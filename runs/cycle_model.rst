@@ -52,7 +52,7 @@ for a write.
 2. Workloads
 ============
 
-Three windows were run, listed below.
+Four windows were run, listed below.
 
 =============== ========= =====================================================
  window          nodes     content
@@ -62,6 +62,8 @@ Three windows were run, listed below.
                            growth of the step cycles from 64 to 128 nodes.
  porous          192       6 x 6 x 6 periodic sample with 24 solid sites and
                            12 halo slots, slots in lattice order.
+ tight           192       9 x 9 x 9 periodic sample with 537 solid sites (26%
+                           porosity, 58% solid links), built the same way.
  wall-heavy      96        60% solid links, with the fluid links of four nodes
                            in a row piled onto one bank.
 =============== ========= =====================================================
@@ -73,31 +75,33 @@ The variants and their figures are given below. Latencies are the largest
 value over the nodes named in the column. The queue column gives the largest
 occupancy of each bank's write queue, banks 0 to 7, in the wall-heavy window.
 
-============================ ======== ====== ======== ======= ======= ====== ======== ========== =========
- variant                      free     free   porous   porous  porous  lost   walls    queues     overflow
-                              cycles   lat.   cycles   lat.    lat.    nodes  cycles
-                              /node           /node    (a)     (b)            /node
-============================ ======== ====== ======== ======= ======= ====== ======== ========== =========
- window 2, buffer 5, queue 2  4.00     12     4.13     11      14      107    7.45     22222222   0
- window 3, buffer 5, queue 2  4.00     13     4.13     11      14      105    6.07     22222222   0
- window 2, buffer 3, queue 2  4.00     10     4.14     11      13      104    7.49     22222222   0
- window 2, buffer 4, queue 2  4.00     11     4.13     11      14      110    7.45     22222222   0
- window 2, buffer 6, queue 2  4.00     12     4.13     11      13      118    7.45     22222222   0
- window 2, buffer 5, queue 1  4.00     13     4.13     9       9       191    7.68     11111111   0
- window 2, buffer 5, queue 3  4.00     11     4.13     11      14      99     7.30     33333233   0
- 6 lanes                      4.00     12     4.13     11      14      112    7.47     22222222   0
- 4 lanes                      5.00     11     5.13     12      15      18     7.46     22222222   0
-============================ ======== ====== ======== ======= ======= ====== ======== ========== =========
+============================= ======== ====== ======== ======== ======== ======== ======== ======= ======= ======== ========== =======
+ variant                       free     free   porous   porous   porous   porous   tight    tight   tight   walls    queues     over-
+                               cycles   lat.   cycles   lat.     lat.     lost     cycles   lat.    lost    cycles              flow
+                               /node           /node    (a)      (b)      nodes    /node    (b)     nodes   /node
+============================= ======== ====== ======== ======== ======== ======== ======== ======= ======= ======== ========== =======
+ window 2, buffer 5, queue 2   4.00     12     4.13     11       14       107      4.13     14      157     7.45     22222222   0
+ window 3, buffer 5, queue 2   4.00     13     4.13     11       14       105      4.13     14      157     6.07     22222222   0
+ window 2, buffer 3, queue 2   4.00     10     4.14     11       13       104      4.15     14      144     7.49     22222222   0
+ window 2, buffer 4, queue 2   4.00     11     4.13     11       14       110      4.13     14      132     7.45     22222222   0
+ window 2, buffer 6, queue 2   4.00     12     4.13     11       13       118      4.13     13      138     7.45     22222222   0
+ window 2, buffer 5, queue 1   4.00     13     4.13     9        9        191      4.13     12      189     7.68     11111111   0
+ window 2, buffer 5, queue 3   4.00     11     4.13     11       14       99       4.13     14      146     7.30     33333233   0
+ 6 lanes                       4.00     12     4.13     11       14       112      4.13     13      172     7.47     22222222   0
+ 4 lanes                       5.00     11     5.13     12       15       18       5.13     15      29      7.46     22222222   0
+============================= ======== ====== ======== ======== ======== ======== ======== ======= ======= ======== ========== =======
 
 Column (a) covers the porous nodes that lost no read and read no bank more
-than four times, and column (b) every porous node that lost no read. The
+than four times, and column (b) every node of its sample that lost no read. The
 conflict-free latency covers every node, including the first ten, which lose
 reads to each other while the pipeline fills. The conflict-free nodes that
 lost no read all finish in 10 cycles or less.
 
-For the chosen variant the porous step takes 793 cycles and the two
-conflict-free steps take 280 and 536 cycles, so the conflict-free interval is
-exactly 4 cycles per node.
+For the chosen variant the porous and tight steps both take 793 cycles and
+the two conflict-free steps take 280 and 536 cycles, so the conflict-free
+interval is exactly 4 cycles per node. In the tight sample 104 nodes read one
+bank five to seven times and 157 lose a read, yet the moments unit still
+takes a node every 4 cycles and sets the step length.
 
 4. Occupancy and latency
 ========================
@@ -119,18 +123,21 @@ cycles, is given below.
 The buffer is full most of the time because index fetch and the window run
 ahead of the moments unit and then wait for a free entry. The occupancy
 therefore shows the run-ahead, not the need, which the three-entry variant
-measures. The latency of the 192 porous nodes is spread as follows.
+measures. The tight sample fills the buffer in the same way. The latency of
+the 192 nodes of each sample is spread as follows.
 
-========= ======= ===================
- cycles    nodes   of them lost none
-========= ======= ===================
- 9         1       1
- 10        19      12
- 11        76      45
- 12        66      24
- 13        25      2
- 14        5       1
-========= ======= ===================
+========= ======== =========== ======== ===========
+ cycles    porous   porous      tight    tight
+           nodes    lost none   nodes    lost none
+========= ======== =========== ======== ===========
+ 9         1        1           2        1
+ 10        19       12          4        1
+ 11        76       45          47       15
+ 12        66       24          91       13
+ 13        25       2           39       4
+ 14        5        1           6        1
+ 15        0        0           3        0
+========= ======== =========== ======== ===========
 
 In the wall-heavy window every write queue of the chosen variant reaches two
 words, for 2 to 6 cycles per bank, and no push finds a queue full.
@@ -166,8 +173,8 @@ a write queue of two words per bank, with 5 lanes.
 * 4 lanes give 5.13 cycles per node on the porous window and miss the 5.0
   limit. 6 lanes match 5.
 
-The porous figure of 4.13 cycles per node meets the target of 4.8 and the
-limit of 5.0 of the specification (section 5.5).
+The porous and tight figures of 4.13 cycles per node meet the target of 4.8
+and the limit of 5.0 of the specification (section 5.5).
 
 7. Open points
 ==============
@@ -175,10 +182,11 @@ limit of 5.0 of the specification (section 5.5).
 The specification (section 5.2) calls a node conflict-free when none of its
 reads loses a bank. In the porous window 73 of the 192 nodes read one bank
 five to seven times. Such a node needs that many grant cycles without losing
-any read, and reaches 12 to 14 cycles (column b). Nodes that also read no
-bank more than four times stay at 11 cycles or less (column a). A check of
-the 12-cycle limit on a node must therefore also require at most four reads
-of the node in every bank.
+any read, and reaches 12 to 14 cycles (column b). The tight sample has 104
+such nodes, and they also reach 14 cycles. Nodes that read no bank more than
+four times stay at 11 cycles or less (column a). A check of the 12-cycle
+limit on a node must therefore also require at most four reads of the node
+in every bank.
 
 The model was not compared with the RTL cycle by cycle. The lane latency of
 12 cycles and the two cycles from the last write grant to done are

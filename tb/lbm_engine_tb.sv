@@ -453,12 +453,12 @@ module lbm_engine_tb;
     string    text;
     command_t command;
     int       fields;
+    commands.delete();
     handle = $fopen(path, "r");
     if (handle == 0) begin
       fail($sformatf("cannot open %s", path));
       return;
     end
-    commands.delete();
     line_number = 0;
     while ($fgets(text, handle) > 0) begin
       line_number++;
@@ -734,38 +734,61 @@ module lbm_engine_tb;
   // ==========================================================================
   // Figures and the end of a run
   // ==========================================================================
-  task automatic print_figures();
+  typedef struct {
+    real node_interval;
+    real between;
+    real start_to_start;
+    bit  has_between;
+    bit  has_start_to_start;
+  } figures_t;
+
+  // Figures of the steps recorded since the last clear
+  task automatic step_figures(string label, output figures_t figures);
     longint sum_cycles;
     longint sum_nodes;
-    real    between;
-    real    start_to_start;
     int     count;
     longint interval_nodes;
-    if (figure_nodes.size() == 0) return;
+    figures = '{0.0, 0.0, 0.0, 0, 0};
     sum_cycles = 0;
     sum_nodes  = 0;
     foreach (figure_nodes[k]) begin
       sum_cycles += figure_cycles[k];
       sum_nodes  += figure_nodes[k];
-      $display("step %0d: %0d nodes, STEP_CYCLES %0d", k, figure_nodes[k], figure_cycles[k]);
+      $display("%sstep %0d: %0d nodes, STEP_CYCLES %0d", label, k, figure_nodes[k], figure_cycles[k]);
     end
-    $display("FIGURE node_interval %0.2f", real'(sum_cycles) / real'(sum_nodes));
+    if (sum_nodes > 0) figures.node_interval = real'(sum_cycles) / real'(sum_nodes);
 
-    between = 0.0;
-    count   = 0;
+    count = 0;
     for (int k = 1; k < figure_nodes.size() && k < start_commit.size() && k <= done_seen.size(); k++) begin
-      between += (start_commit[k] - done_seen[k - 1]) / period_ns;
+      figures.between += (start_commit[k] - done_seen[k - 1]) / period_ns;
       count++;
     end
-    if (count > 0) $display("FIGURE between_step_cycles %0.1f", between / count);
+    figures.has_between = count > 0;
+    if (count > 0) figures.between = figures.between / count;
 
-    start_to_start = 0.0;
     interval_nodes = 0;
     for (int k = 1; k < figure_nodes.size() && k < start_commit.size(); k++) begin
-      start_to_start += (start_commit[k] - start_commit[k - 1]) / period_ns;
+      figures.start_to_start += (start_commit[k] - start_commit[k - 1]) / period_ns;
       interval_nodes += figure_nodes[k - 1];
     end
-    if (interval_nodes > 0) $display("FIGURE start_to_start_interval %0.2f", start_to_start / interval_nodes);
+    figures.has_start_to_start = interval_nodes > 0;
+    if (interval_nodes > 0) figures.start_to_start = figures.start_to_start / interval_nodes;
+  endtask
+
+  function automatic void clear_figures();
+    figure_nodes.delete();
+    figure_cycles.delete();
+    start_commit.delete();
+    done_seen.delete();
+  endfunction
+
+  task automatic print_figures();
+    figures_t figures;
+    if (figure_nodes.size() == 0) return;
+    step_figures("", figures);
+    $display("FIGURE node_interval %0.2f", figures.node_interval);
+    if (figures.has_between) $display("FIGURE between_step_cycles %0.1f", figures.between);
+    if (figures.has_start_to_start) $display("FIGURE start_to_start_interval %0.2f", figures.start_to_start);
   endtask
 
   task automatic finish_run();
@@ -861,6 +884,43 @@ module lbm_engine_tb;
                        delta, figure_nodes[k] - figure_nodes[k - 1]));
     end
     if (pairs == 0) fail("conflict_free: the case has no two steps with different node counts");
+  endtask
+
+  // The open sample (89% fluid) and the tight one (26%). Each case starts from
+  // copy 0, so the core is reset between them. The figures of the run are the
+  // worse of the two samples.
+  task automatic run_workload_samples();
+    string    names [2] = '{"open", "tight"};
+    string    paths [2] = '{"tests/cases/workload.case", "tests/cases/workload_tight.case"};
+    figures_t figures;
+    figures_t worst;
+    int       status;
+
+    worst = '{0.0, 0.0, 0.0, 1, 1};
+    foreach (paths[k]) begin
+      if (k > 0) begin
+        pulse_core_reset(RESET_NS);
+        drain(2000, "core reset between samples");
+        wait_not_busy(status, 5000, "core reset between samples");
+      end
+      clear_figures();
+      run_case(paths[k], 0);
+      step_figures({names[k], " sample "}, figures);
+      if (!figures.has_between || !figures.has_start_to_start) begin
+        fail($sformatf("%s sample: fewer than two steps recorded", names[k]));
+        continue;
+      end
+      $display("%s sample: node_interval %0.2f, between_step_cycles %0.1f, start_to_start_interval %0.2f",
+               names[k], figures.node_interval, figures.between, figures.start_to_start);
+      if (figures.node_interval > worst.node_interval) worst.node_interval = figures.node_interval;
+      if (figures.between > worst.between) worst.between = figures.between;
+      if (figures.start_to_start > worst.start_to_start) worst.start_to_start = figures.start_to_start;
+    end
+    clear_figures();
+
+    $display("FIGURE node_interval %0.2f", worst.node_interval);
+    $display("FIGURE between_step_cycles %0.1f", worst.between);
+    $display("FIGURE start_to_start_interval %0.2f", worst.start_to_start);
   endtask
 
   // ==========================================================================
@@ -2010,7 +2070,7 @@ module lbm_engine_tb;
   initial begin : run_workload
     wait (ready);
     if (test_name == "workload") begin
-      run_case("tests/cases/workload.case", 0);
+      run_workload_samples();
       finish_run();
     end
   end
