@@ -64,9 +64,30 @@ while {[gets $def line] >= 0} {
 }
 close $def
 set utilization [expr {100.0 * $used / $core_area}]
-verdict [expr {$components > 0 && abs($utilization - $flow(utilization)) <= 2.0}] \
-    [format "utilization at first placement %.1f%% (%d instances), target %.1f%% +-2" \
-        $utilization $components $flow(utilization)]
+verdict [expr {$components > 0 && abs($utilization - $flow(utilization)) <= $flow(utilization_range)}] \
+    [format "utilization at first placement %.2f%% (%d instances, %.1f of %.1f um2), target %.1f%% +-%.1f" \
+        $utilization $components $used $core_area $flow(utilization) $flow(utilization_range)]
+
+# =============================================================================
+# Outline
+# =============================================================================
+
+set die_width  [expr {[$die dx] / $dbu}]
+set die_height [expr {[$die dy] / $dbu}]
+set aspect     [expr {$die_width / $die_height}]
+verdict [expr {abs($aspect / $flow(aspect) - 1.0) * 100.0 <= $flow(aspect_range)}] \
+    [format "die %.3f x %.3f um, aspect %.4f, target %.2f +-%.1f%%" \
+        $die_width $die_height $aspect $flow(aspect) $flow(aspect_range)]
+
+lassign $flow(die_size) frozen_width frozen_height
+set frozen_core {}
+foreach value $flow(core_box) {
+    lappend frozen_core [expr {round($value * $dbu)}]
+}
+verdict [expr {[$die xMin] == 0 && [$die yMin] == 0 &&
+               [$die xMax] == round($frozen_width * $dbu) && [$die yMax] == round($frozen_height * $dbu) &&
+               $frozen_core eq [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]}] \
+    "die and core equal the frozen outline ($flow(die_size), core $flow(core_box))"
 
 # =============================================================================
 # Keep-out
@@ -209,6 +230,35 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {$macros == 10 && [llength $wrong] == 0}] \
     "10 fixed macros in R0 or MY ($macros found, wrong: $wrong)"
+
+# Each macro signal pin on M4 must lie on an M4 track, or the router reaches it
+# only by a jog.
+set m4       [[ord::get_db_tech] findLayer M4]
+set m4_grid  [$block findTrackGrid $m4]
+set m4_first [lindex [$m4_grid getGridPatternY 0] 0]
+set m4_pitch [lindex [$m4_grid getGridPatternY 0] 2]
+set pins 0
+set off_track {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    # R0 and MY keep y, so a pin's height is the macro's plus its own.
+    set base [lindex [$inst getLocation] 1]
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] ne $m4} continue
+                set centre [expr {$base + ([$box yMin] + [$box yMax]) / 2}]
+                incr pins
+                if {($centre - $m4_first) % $m4_pitch != 0} {
+                    lappend off_track "[$inst getName]/[$mterm getName]"
+                }
+            }
+        }
+    }
+}
+verdict [expr {$pins > 0 && [llength $off_track] == 0}] \
+    "macro signal pins on M4 tracks ($pins pins, [llength $off_track] off track[expr {[llength $off_track] ? ", first [lindex $off_track 0]" : ""}])"
 
 # =============================================================================
 # Scan chains

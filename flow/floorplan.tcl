@@ -26,8 +26,9 @@ proc dbu {value} {
 # Outline
 # =============================================================================
 
-# The core holds the synthesized cells, their growth in the scan swap and
-# the macros at the planned utilization. Taps add a few tenths of a percent.
+# The outline is frozen. The cell, scan growth and macro area of this
+# netlist are reported against it, so a change of the netlist shows as a
+# change of utilization and never moves the die.
 set cell_area  0.0
 set macro_area 0.0
 set swap_area  0.0
@@ -52,32 +53,30 @@ foreach lib [$db getLibs] {
 set site_width  [um [$site getWidth]]
 set row_height  [um [$site getHeight]]
 
-set core_area   [expr {($cell_area + $swap_area + $macro_area) / ($flow(utilization) / 100.0)}]
-set core_height [expr {sqrt($core_area / $flow(aspect))}]
-set rows        [expr {int(ceil($core_height / $row_height / $flow(row_step))) * $flow(row_step)}]
-set sites       [expr {int(ceil($core_height * $flow(aspect) / $site_width))}]
-set core_width  [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-set margin      $flow(core_margin)
-set die_width   [expr {$core_width + 2 * $margin}]
-set die_height  [expr {$core_height + 2 * $margin}]
+lassign $flow(die_size) die_width die_height
+lassign $flow(core_box) core_x0 core_y0 core_x1 core_y1
+set core_width  [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set sites       [expr {$core_width / $site_width}]
+set rows        [expr {$core_height / $row_height}]
+if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+    error "floorplan: core $core_width x $core_height um is off the site grid"
+}
+set utilization [expr {100.0 * ($cell_area + $swap_area + $macro_area) / ($core_width * $core_height)}]
 
 puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, macros %.1f um2" \
     $cell_area $swap_area $macro_area]
-puts [format "floorplan: core %.3f x %.3f um, %d rows of %d sites" \
-    $core_width $core_height $rows $sites]
+puts [format "floorplan: die %.3f x %.3f um, aspect %.4f" \
+    $die_width $die_height [expr {$die_width / $die_height}]]
+puts [format "floorplan: core %.3f x %.3f um, %d rows of %d sites, utilization %.2f%% before taps" \
+    $core_width $core_height [expr {round($rows)}] [expr {round($sites)}] $utilization]
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
+    -core_area $flow(core_box) \
     -site $flow(site)
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $flow(signal_layers)
-
-set core_x0 $margin
-set core_y0 $margin
-set core_x1 [expr {$margin + $core_width}]
-set core_y1 [expr {$margin + $core_height}]
 
 # =============================================================================
 # Macros
@@ -112,9 +111,30 @@ proc on_sites {x} {
     return [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
 }
 
-proc on_rows {y} {
-    global row_height core_y0
-    return [expr {$core_y0 + round(($y - $core_y0) / $row_height) * $row_height}]
+# Every macro has its pins on M4 at a track of the pitch from its origin, so
+# it is placed on a multiple of the pitch. The centre macros also keep to
+# the rows, on the common grid of both.
+set m4_grid  [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_pitch [um [lindex [$m4_grid getGridPatternY 0] 2]]
+
+proc down_to_tracks {y} {
+    global m4_pitch
+    return [expr {floor($y / $m4_pitch + 1e-6) * $m4_pitch}]
+}
+
+proc on_rows_and_tracks {y} {
+    global row_height core_y0 m4_pitch
+    set step [expr {$row_height * $m4_pitch / [gcd_um $row_height $m4_pitch]}]
+    return [expr {$core_y0 + round(($y - $core_y0) / $step) * $step}]
+}
+
+proc gcd_um {a b} {
+    set a [expr {round($a * 1000)}]
+    set b [expr {round($b * 1000)}]
+    while {$b != 0} {
+        lassign [list $b [expr {$a % $b}]] a b
+    }
+    return [expr {$a / 1000.0}]
 }
 
 set nbr_master  [$db findMaster fakeram_256x128]
@@ -125,17 +145,17 @@ set bank_width  [um [$bank_master getWidth]]
 set bank_height [um [$bank_master getHeight]]
 
 # neighbor macros in the west centre, facing the index fetch channel
-set nbr_y  [on_rows [expr {$core_y0 + ($core_height - $nbr_height) / 2}]]
+set nbr_y  [on_rows_and_tracks [expr {$core_y0 + ($core_height - $nbr_height) / 2}]]
 set nbr0_x [on_sites [expr {$core_x0 + $flow(stream_strip)}]]
 set nbr1_x [expr {$nbr0_x + $nbr_width + $flow(nbr_channel)}]
 put_macro [find_macro fakeram_256x128 *u_nbr_bank_0.u_sram] $nbr0_x $nbr_y MY
 put_macro [find_macro fakeram_256x128 *u_nbr_bank_1.u_sram] $nbr1_x $nbr_y R0
 
-# population banks in facing pairs, north row flush with the core top and
+# population banks in facing pairs, north row against the core top and
 # south row flush with its bottom, so that their channels open on the centre
 set pair_width [expr {2 * $bank_width + $flow(bank_channel)}]
 set pair_x0 [on_sites [expr {$nbr1_x + $nbr_width + $flow(nbr_to_banks)}]]
-set north_y [expr {$core_y1 - $bank_height}]
+set north_y [down_to_tracks [expr {$core_y1 - $bank_height}]]
 set south_y $core_y0
 foreach {bank row pair side} {
     0 north 0 west  1 north 0 east  2 north 1 west  3 north 1 east

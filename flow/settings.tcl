@@ -13,14 +13,16 @@ set flow(func_sdc)            constraints/lbm_engine.func.sdc
 # Floorplan
 # =============================================================================
 
-# cells plus macros over the core at the first placement, in percent
-set flow(utilization)         53.0
-set flow(aspect)              1.6
-set flow(core_margin)         2.16
+# frozen outline, in um, derived in the specification
+set flow(die_size)            {236.736 147.960}
+set flow(core_box)            {2.160 2.160 234.576 145.800}
 set flow(site)                asap7sc7p5t
-# The north macros sit flush with the core top, and their M4 pins meet the
-# 48 nm tracks only where the core height is a multiple of 2.16 um, 8 rows.
-set flow(row_step)            8
+
+# targets that the floorplan check holds the outline to, in percent
+set flow(utilization)         53.0
+set flow(utilization_range)   0.5
+set flow(aspect)              1.6
+set flow(aspect_range)        0.2
 
 # macro arrangement, in um
 set flow(stream_strip)        18.0

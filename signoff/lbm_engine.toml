@@ -93,7 +93,8 @@ module = "collide_lane"
 text   = ["eq_floor[25]"]
 reason = "t2 is never negative and rho, 3 cu and t3 are bounded, so a is at least -1.31e6 for population 0, -2.88e6 for the faces and -4.46e6 for the edges (Q.18), and a times W_i over 2^18 stays above -4.4e5, well inside the lower saturation of eq at -2^19"
 
-# The outline of the floorplan frozen with the RTL: 235.386 x 149.04 um.
+# The frozen outline: 236.736 x 147.96 um, 1.6:1.
 [[goal]]
 figure = "die_area_um2"
-max    = 35082.0
+min    = 35027.0
+max    = 35028.0
