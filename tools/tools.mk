@@ -18,6 +18,8 @@ EQUIV_TOOL    ?= eqcheck
 SYNTH_RUN      = $(SYNTH_TOOL) tools/synth.tcl
 # layout stage script, run to its end
 PNR_RUN        = $(PNR_TOOL) -exit
+# the layout tool's own repair of the routed design, sourced by its ECO stage
+ROUTED_REPAIR ?= tools/routed_repair.tcl
 # tree options of the layout tool's own: skew bounded, so that port
 # registers stay near the mean arrival
 PNR_CTS_OPTIONS ?= -max_skew 25

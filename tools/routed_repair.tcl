@@ -1,0 +1,12 @@
+# =============================================================================
+# routed_repair.tcl : layout tool's own repair of a routed design
+# =============================================================================
+
+# Sourced by the routed ECO stage with the design, constraints and
+# extraction rules loaded. The tool's command repairs hold and limits on
+# extracted parasitics, routes what it touched, extracts again and takes
+# back a round that made timing worse.
+repair_routed_timing \
+    -hold_margin  $flow(routed_hold_margin) \
+    -setup_margin $flow(setup_margin) \
+    -extract_args [list -ext_model_file $extraction_rules]
