@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 set out_dir $::env(STAGE_DIR)
 file mkdir $out_dir
@@ -191,6 +192,10 @@ foreach buffer $port_buffers {
 # Port delays count from the mean arrival of the tree just built.
 set ::clock_tree_built 1
 load_constraints
+estimate_parasitics -placement
+
+scan_order_by_clock clk ff $out_dir/scan_order_clk.rpt
+scan_order_by_clock ring_clk ff $out_dir/scan_order_ring_clk.rpt
 estimate_parasitics -placement
 
 # scan_en is held by case analysis and would keep its loads without

@@ -23,13 +23,14 @@ FLOW_PLACED_NETLIST := $(FLOW_BUILD)/place/$(FLOW_TOP).v
 FLOW_PLACED_DB      := $(FLOW_BUILD)/place/$(FLOW_TOP).odb
 FLOW_CTS            := $(FLOW_BUILD)/cts/$(FLOW_TOP).odb
 FLOW_ROUTED         := $(FLOW_BUILD)/route/$(FLOW_TOP).odb
+FLOW_FINAL_DB       := $(FLOW_BUILD)/final/$(FLOW_TOP).odb
 FLOW_FINAL_DEF      := $(FLOW_BUILD)/final/$(FLOW_TOP).def
 FLOW_FINAL_NETLIST  := $(FLOW_BUILD)/final/$(FLOW_TOP).v
 FLOW_GDS            := $(FLOW_BUILD)/final/$(FLOW_TOP).gds
 FLOW_PICTURE        := $(FLOW_BUILD)/placed.png
 FLOW_ROUTED_PICTURE := $(FLOW_BUILD)/routed.png
 
-.PHONY: synth floorplan place cts route gds final picture picture-routed check-floorplan check-floorplan-routed early signoff-only
+.PHONY: synth floorplan place cts route route-eco gds final picture picture-routed check-floorplan check-floorplan-routed early signoff-only
 
 # =============================================================================
 # Content stamps
@@ -98,7 +99,7 @@ $(FLOW_PLACED) $(FLOW_PLACED_NETLIST) &: $(FLOW_STAMPS)/place.sha
 
 cts: $(FLOW_CTS)
 
-$(eval $(call flow_stamp,cts,$(FLOW_SCRIPTS) flow/cts.tcl flow/report.tcl tools/tools.mk,$(FLOW_PLACED)))
+$(eval $(call flow_stamp,cts,$(FLOW_SCRIPTS) flow/cts.tcl flow/report.tcl flow/scan.tcl tools/tools.mk,$(FLOW_PLACED)))
 
 $(FLOW_CTS): $(FLOW_STAMPS)/cts.sha
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -107,18 +108,33 @@ $(FLOW_CTS): $(FLOW_STAMPS)/cts.sha
 	    || { tail -20 $(@D)/cts.log; exit 1; }
 
 # =============================================================================
-# Global and detailed routing, fill, final DEF and netlist
+# Global and detailed routing and fill
 # =============================================================================
 
 route: $(FLOW_ROUTED)
 
 $(eval $(call flow_stamp,route,$(FLOW_SCRIPTS) flow/route.tcl flow/report.tcl,$(FLOW_CTS)))
 
-$(FLOW_ROUTED) $(FLOW_FINAL_DEF) $(FLOW_FINAL_NETLIST) &: $(FLOW_STAMPS)/route.sha
-	rm -rf $(FLOW_BUILD)/route && mkdir -p $(FLOW_BUILD)/route $(FLOW_BUILD)/final
-	STAGE_DIR=$(FLOW_BUILD)/route FINAL_DIR=$(FLOW_BUILD)/final CTS_DB=$(FLOW_CTS) \
-	    $(PNR_RUN) flow/route.tcl > $(FLOW_BUILD)/route/route.log 2>&1 \
-	    || { tail -20 $(FLOW_BUILD)/route/route.log; exit 1; }
+$(FLOW_ROUTED): $(FLOW_STAMPS)/route.sha
+	rm -rf $(@D) && mkdir -p $(@D)
+	STAGE_DIR=$(@D) CTS_DB=$(FLOW_CTS) \
+	    $(PNR_RUN) flow/route.tcl > $(@D)/route.log 2>&1 \
+	    || { tail -20 $(@D)/route.log; exit 1; }
+
+# =============================================================================
+# Hold and limit repair on the routed database, final DEF and netlist
+# =============================================================================
+
+route-eco: $(FLOW_FINAL_DB)
+
+$(eval $(call flow_stamp,route_eco,$(FLOW_SCRIPTS) flow/route_eco.tcl flow/report.tcl $(ROUTED_REPAIR),$(FLOW_ROUTED)))
+
+$(FLOW_FINAL_DB) $(FLOW_FINAL_DEF) $(FLOW_FINAL_NETLIST) &: $(FLOW_STAMPS)/route_eco.sha
+	rm -rf $(FLOW_BUILD)/route_eco $(FLOW_BUILD)/final && mkdir -p $(FLOW_BUILD)/route_eco $(FLOW_BUILD)/final
+	STAGE_DIR=$(FLOW_BUILD)/route_eco FINAL_DIR=$(FLOW_BUILD)/final ROUTED_DB=$(FLOW_ROUTED) \
+	    ROUTED_REPAIR=$(ROUTED_REPAIR) \
+	    $(PNR_RUN) flow/route_eco.tcl > $(FLOW_BUILD)/route_eco/route_eco.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/route_eco/route_eco.log; exit 1; }
 
 # =============================================================================
 # GDS

@@ -1,13 +1,12 @@
 # =============================================================================
-# route.tcl : global and detailed routing, fill and final views
+# route.tcl : global and detailed routing and fill
 # =============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
 
 set out_dir $::env(STAGE_DIR)
-set final_dir $::env(FINAL_DIR)
-file mkdir $out_dir $final_dir
+file mkdir $out_dir
 
 read_db $::env(CTS_DB)
 set ::clock_tree_built 1
@@ -36,9 +35,9 @@ repair_design -case_ports
 detailed_placement
 global_route -end_incremental
 
+# Hold is left to the routed ECO stage, on extracted wires.
 global_route -start_incremental
 repair_timing -setup -setup_margin $flow(setup_margin)
-repair_timing -hold -hold_margin $flow(hold_margin)
 detailed_placement
 global_route -end_incremental
 
@@ -80,10 +79,8 @@ check_antennas -report_file $out_dir/antenna.rpt
 # Views
 # =============================================================================
 
-# Extraction drops the router's patches, so the views are written first.
+# Extraction drops the router's patches, so the database is written first.
 write_db $out_dir/$flow(top).odb
-write_def $final_dir/$flow(top).def
-write_verilog -remove_cells {FILLER* DECAP*} $final_dir/$flow(top).v
 
 # =============================================================================
 # Reports

@@ -193,6 +193,7 @@ proc scan_stitch_chains {report_file} {
     set chain 0
     foreach flops $chains {
         set inverted [scan_link_chain $chain $flops]
+        scan_save_order $chain $flops
         puts $report [format "%-6d %-7d %-9s %s / %s" $chain [llength $flops] $inverted \
             [[lindex $flops 0] getName] [[lindex $flops end] getName]]
         incr chain
@@ -254,6 +255,7 @@ proc scan_drop_unloaded {net} {
             if {[$iterm isInputSignal]} return
             set driver [$iterm getInst]
         }
+        if {$driver ne "" && [string match SDFH* [[$driver getMaster] getName]]} return
         set input NULL
         if {$driver ne ""} {
             foreach iterm [$driver getITerms] {
@@ -266,4 +268,127 @@ proc scan_drop_unloaded {net} {
         odb::dbNet_destroy $net
         set net $input
     }
+}
+
+# =============================================================================
+# Order by clock arrival
+# =============================================================================
+
+# The order of each chain is kept on the block, so that the clock tree stage
+# can reorder it.
+proc scan_save_order {chain flops} {
+    set block [ord::get_db_block]
+    set property [odb::dbStringProperty_find $block scan_chain_$chain]
+    if {$property ne "NULL"} {
+        odb::dbProperty_destroy $property
+    }
+    odb::dbStringProperty_create $block scan_chain_$chain [join [lmap inst $flops {$inst getName}] "\n"]
+}
+
+proc scan_saved_order {chain} {
+    set block [ord::get_db_block]
+    set property [odb::dbStringProperty_find $block scan_chain_$chain]
+    if {$property eq "NULL"} {
+        error "scan: chain $chain has no saved order"
+    }
+    return [lmap name [split [$property getValue] "\n"] {$block findInst $name}]
+}
+
+# A shift path from a flop to the next one's SI fails hold wherever the
+# next flop is clocked later, and most of the hold buffers went there. Once
+# the tree is built, the flops between the ends of each chain are put in
+# groups by their leaf clock net, the groups run from the latest mean
+# arrival at the fast corner to the earliest, and each group keeps its
+# order along the chain. A link then meets a clock that is no later than its
+# own, give or take the spread within a leaf, and shift setup at 100 MHz has
+# the time to spare. The ends stay, so the ports keep their nets.
+proc scan_order_by_clock {clock corner report_file} {
+    global flow
+    set block [ord::get_db_block]
+    set arrival [dict get [::clock_arrival::sinks $clock] $corner]
+    set latency {}
+    dict for {pin value} $arrival {
+        dict set latency [string map {\\ ""} [get_full_name $pin]] $value
+    }
+
+    set report [open $report_file w]
+    puts $report [format "%-6s %-7s %-7s %s" chain flops leaves "links changed"]
+    set chain 0
+    while {[odb::dbStringProperty_find $block scan_chain_$chain] ne "NULL"} {
+        set flops [scan_saved_order $chain]
+        set first [lindex $flops 0]
+        set last  [lindex $flops end]
+        set inner [lrange $flops 1 end-1]
+        set leaf_clock [scan_clock_port $first]
+        if {$leaf_clock ne $clock} {
+            incr chain
+            continue
+        }
+
+        # groups by leaf net, in order of first appearance
+        set groups {}
+        foreach inst $inner {
+            set leaf [[[$inst findITerm CLK] getNet] getName]
+            dict lappend groups $leaf $inst
+        }
+        set keyed {}
+        dict for {leaf members} $groups {
+            set sum 0.0
+            foreach inst $members {
+                set pin [string map {\\ ""} "[$inst getName]/CLK"]
+                if {![dict exists $latency $pin]} {
+                    error "scan: no arrival of $clock at $pin"
+                }
+                set sum [expr {$sum + [dict get $latency $pin]}]
+            }
+            lappend keyed [list [expr {$sum / [llength $members]}] $members]
+        }
+        set ordered [list $first]
+        foreach item [lsort -real -decreasing -index 0 $keyed] {
+            lappend ordered {*}[lindex $item 1]
+        }
+        lappend ordered $last
+        set ordered [scan_pair_stages $ordered]
+        if {[lindex $ordered end] ne $last} {
+            error "scan: chain $chain no longer ends on [$last getName]"
+        }
+
+        set changed [scan_relink $ordered]
+        scan_save_order $chain $ordered
+        puts $report [format "%-6d %-7d %-7d %d" $chain [llength $ordered] [dict size $groups] $changed]
+        incr chain
+    }
+    close $report
+    puts "scan: chains reordered by $clock arrival, see $report_file"
+}
+
+# Joins each flop's SI to the QN net of the flop before it. Nets that then
+# drive nothing, such as a repair buffer that fed only an SI, are removed.
+proc scan_relink {flops} {
+    set block [ord::get_db_block]
+    set changed 0
+    set released {}
+    set previous [[[lindex $flops 0] findITerm QN] getNet]
+    foreach inst [lrange $flops 1 end] {
+        set si [$inst findITerm SI]
+        set old [$si getNet]
+        if {$old ne $previous} {
+            $si disconnect
+            $si connect $previous
+            lappend released $old
+            incr changed
+        }
+        set qn [$inst findITerm QN]
+        if {[$qn getNet] eq "NULL"} {
+            set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+            $qn connect $net
+        }
+        set previous [$qn getNet]
+    }
+    foreach net [lsort -unique $released] {
+        if {$net ne "NULL"} {
+            scan_drop_unloaded $net
+        }
+    }
+    return $changed
 }

@@ -76,9 +76,11 @@ set flow(sram_buffer_gap)     1.0
 
 set flow(port_buffer)         BUFx4_ASAP7_75t_R
 
-# Repair margins, in ps. Detailed routing took up to 13 ps of hold from a
-# scan path that met with 6 ps at global route.
-set flow(hold_margin)         15.0
+# Repair margins, in ps. Hold is repaired to a small margin before routing
+# and mended on extracted parasitics after it, where a scan path lost up to
+# 13 ps against its global-route estimate.
+set flow(hold_margin)         2.0
+set flow(routed_hold_margin)  2.0
 
 # =============================================================================
 # Routing

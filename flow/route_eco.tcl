@@ -1,0 +1,54 @@
+# =============================================================================
+# route_eco.tcl : hold and limit repair on the routed database
+# =============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report.tcl]
+
+set out_dir $::env(STAGE_DIR)
+set final_dir $::env(FINAL_DIR)
+file mkdir $out_dir $final_dir
+
+read_db $::env(ROUTED_DB)
+set ::clock_tree_built 1
+load_constraints
+set_routing_layers -signal $flow(signal_layers)
+set_wire_rc -clock -layer $flow(clock_layer)
+
+# =============================================================================
+# Repair on extracted parasitics
+# =============================================================================
+
+# Hold is judged here on the extracted wires, not on the global-route
+# estimate, which was up to 16 ps early on the scan and input paths. Each
+# round adds its cells, routes the nets that they touch and extracts again.
+set extraction_rules $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+set before [stage_slack]
+set cells_before [llength [[ord::get_db_block] getInsts]]
+puts [format "routed: wns %.1f tns %.1f hold %.1f" \
+    [dict get $before wns] [dict get $before tns] [dict get $before hold]]
+
+source $::env(ROUTED_REPAIR)
+
+set cells_after [llength [[ord::get_db_block] getInsts]]
+puts "route_eco: [expr {$cells_after - $cells_before}] instances added"
+
+global_connect
+check_placement
+check_antennas -report_file $out_dir/antenna.rpt
+
+# =============================================================================
+# Views
+# =============================================================================
+
+write_db $final_dir/$flow(top).odb
+write_def $final_dir/$flow(top).def
+write_verilog -remove_cells {FILLER* DECAP*} $final_dir/$flow(top).v
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+stage_reports $out_dir route_eco
