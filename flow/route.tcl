@@ -30,8 +30,13 @@ puts [format "global route: wns %.1f tns %.1f hold %.1f" \
 
 # Repair on global-route parasitics, with the routes of the touched nets
 # brought up to date after each pass.
+# A net under case analysis has no slew in the timer, so the scan enable
+# tree is repaired with the case lifted. scan_en has no input delay in this
+# mode, so no path through it is timed meanwhile.
 global_route -start_incremental
-repair_design -case_ports
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental
 

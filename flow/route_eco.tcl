@@ -29,7 +29,10 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 puts [format "routed: wns %.1f tns %.1f hold %.1f" \
     [dict get $before wns] [dict get $before tns] [dict get $before hold]]
 
+# The scan enable tree is repaired with its case lifted, as at global route.
+unset_case_analysis [get_ports scan_en]
 source $::env(ROUTED_REPAIR)
+set_case_analysis 0 [get_ports scan_en]
 
 set cells_after [llength [[ord::get_db_block] getInsts]]
 puts "route_eco: [expr {$cells_after - $cells_before}] instances added"
