@@ -10,3 +10,11 @@ VT_DEF ?= build/flow/place/lbm_engine.def
 check-vt:
 	DEF=$(VT_DEF) PLATFORM_DIR=$(PLATFORM_DIR) SLVT_MAX=$(SLVT_MAX) RVT_MIN=$(RVT_MIN) \
 	    openroad -no_splash -exit flow/check_vt.tcl
+
+# =============================================================================
+# Placed cells by origin
+# =============================================================================
+
+.PHONY: cell-table
+cell-table: $(FLOW_FINAL_DEF)
+	$(PYTHON) flow/cell_table.py $(FLOW_FINAL_DEF)
