@@ -47,8 +47,12 @@ signoff-function:
 
 # Every level from the checkout to GDS, the whole sign-off run, then the
 # project's own checks on the final layout and netlist.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_ARGS ?=
+
 signoff: final
-	signoff run signoff/lbm_engine.toml -j $(THREADS) | tee $(BUILD)/signoff.log
+	signoff run signoff/lbm_engine.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff.log
 	tail -1 $(BUILD)/signoff.log | grep -Eq "SIGNOFF (PASS|OPEN)"
 	$(MAKE) --no-print-directory sim-x
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_FINAL_NETLIST)
