@@ -13,6 +13,8 @@ PYTHON      ?= python3
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
+include tools/units.mk
+include flow/handoff.mk
 include model/murphi/model.mk
 include flow/checks.mk
 include tests/scan/scan.mk
@@ -80,4 +82,4 @@ check:
 
 .PHONY: help
 help:
-	@echo "targets: check model-test cases cases-check bench sim-x model synth floorplan place cts route gds final picture picture-routed check-floorplan check-vt scan-shift equiv early signoff-only signoff-function signoff"
+	@echo "targets: check model-test cases cases-check bench sim-x model synth floorplan place cts route route-eco gds final picture picture-routed check-floorplan check-vt cell-table scan-shift equiv early synth-units handoff check-handoff signoff-only signoff-function signoff"

@@ -1,0 +1,110 @@
+# =============================================================================
+# handoff.mk : views of the block for chip integration
+# =============================================================================
+
+HANDOFF_DB      ?= $(FLOW_FINAL_DB)
+HANDOFF_GDS     ?= $(FLOW_GDS)
+HANDOFF_BUILD   ?= build/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES   := func shift
+
+HANDOFF_LEF     := $(HANDOFF_BUILD)/$(FLOW_TOP).lef
+HANDOFF_NETLIST := $(HANDOFF_BUILD)/$(FLOW_TOP).v
+HANDOFF_SPEF    := $(HANDOFF_BUILD)/$(FLOW_TOP).spef
+HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/$(FLOW_TOP)_$(corner).lib)
+HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BUILD)/$(FLOW_TOP).$(mode).sdc)
+HANDOFF_COPY    := $(HANDOFF_BUILD)/$(FLOW_TOP).gds
+HANDOFF_WORK    := $(HANDOFF_BUILD)/work
+HANDOFF_TIMING  := $(HANDOFF_WORK)/$(FLOW_TOP).func.model.sdc
+
+.PHONY: handoff check-handoff
+
+handoff: $(HANDOFF_COPY) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
+
+# =============================================================================
+# Content stamps
+# =============================================================================
+
+# As in the layout stages, a view is redone when the content of its inputs
+# changes. The stamps stay in the hand-off folder, so that views of another
+# database never touch the flow's own.
+HANDOFF_STAMPS := $(HANDOFF_WORK)/stamps
+
+define handoff_stamp
+$(HANDOFF_STAMPS)/$(1).sha: flow-force | $(3)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# =============================================================================
+# Layout and constraints as built
+# =============================================================================
+
+$(eval $(call handoff_stamp,gds,,$(HANDOFF_GDS)))
+
+$(HANDOFF_COPY): $(HANDOFF_STAMPS)/gds.sha
+	cp $(HANDOFF_GDS) $@
+
+$(eval $(call handoff_stamp,sdc,$(FLOW_SDC) constraints/$(FLOW_TOP).shift.sdc,))
+
+$(HANDOFF_BUILD)/$(FLOW_TOP).%.sdc: $(HANDOFF_STAMPS)/sdc.sha
+	cp constraints/$(FLOW_TOP).$*.sdc $@
+
+# =============================================================================
+# Abstract, netlist and parasitics
+# =============================================================================
+
+$(eval $(call handoff_stamp,physical,flow/handoff.tcl flow/settings.tcl,$(HANDOFF_DB)))
+
+$(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) &: $(HANDOFF_STAMPS)/physical.sha
+	rm -f $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEF)
+	mkdir -p $(HANDOFF_WORK)
+	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_BUILD) \
+	    $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/physical.log 2>&1 \
+	    || { rm -f $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEF); \
+	         tail -20 $(HANDOFF_WORK)/physical.log; exit 1; }
+
+# =============================================================================
+# Timing views, one session a corner
+# =============================================================================
+
+$(eval $(call handoff_stamp,liberty,flow/handoff.tcl flow/settings.tcl $(FLOW_SDC),$(HANDOFF_DB) $(HANDOFF_SPEF)))
+
+# The functional constraints lose their input drivers here, and the copy must
+# name none.
+$(HANDOFF_TIMING): $(HANDOFF_STAMPS)/liberty.sha
+	mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $(FLOW_SDC) > $@
+	if grep -q set_driving_cell $@; then echo "$@: a driving cell is left"; rm $@; exit 1; fi
+
+$(HANDOFF_BUILD)/$(FLOW_TOP)_%.lib: $(HANDOFF_TIMING)
+	rm -f $@
+	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_BUILD) HANDOFF_CORNER=$* HANDOFF_SDC=$< \
+	    $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/liberty_$*.log 2>&1 \
+	    || { rm -f $@; tail -20 $(HANDOFF_WORK)/liberty_$*.log; exit 1; }
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+# Each view is read as integration reads it, in a session of its own: the
+# abstract in OpenROAD, the layout in KLayout and the rest in OpenSTA. Every
+# check runs, and any fault fails the target.
+HANDOFF_CHECKS ?= lef gds liberty sdc-func sdc-shift spef
+HANDOFF_WALL   ?= 900
+
+check-handoff:
+	@failed=0; \
+	for check in $(HANDOFF_CHECKS); do \
+	  case $$check in \
+	    lef) command="openroad -no_splash -exit flow/check_handoff.tcl" ;; \
+	    gds) command="klayout -zz -r flow/check_handoff.py -rd view_dir=$(HANDOFF_BUILD) \
+	                  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd settings=flow/settings.tcl" ;; \
+	    *)   command="sta -no_splash -exit flow/check_handoff.tcl" ;; \
+	  esac; \
+	  echo "=== $$check"; \
+	  HANDOFF_DIR=$(HANDOFF_BUILD) HANDOFF_CHECK=$$check PLATFORM_DIR=$(PLATFORM_DIR) \
+	      timeout $(HANDOFF_WALL) $$command || { failed=1; echo "FAILED: $$check"; }; \
+	done; \
+	exit $$failed

@@ -1,0 +1,98 @@
+# =============================================================================
+# handoff.tcl : abstract, netlist, parasitics and timing views
+# =============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set platform $::env(PLATFORM_DIR)
+set out_dir  $::env(HANDOFF_DIR)
+set_thread_count $::env(THREADS)
+
+# A session with HANDOFF_CORNER writes the Liberty view of that corner alone,
+# because with several corners loaded every view gets the slow corner's
+# clock-to-output. Without it the session writes the physical views.
+set corner ""
+if {[info exists ::env(HANDOFF_CORNER)]} {
+    set corner $::env(HANDOFF_CORNER)
+}
+
+# =============================================================================
+# Technology and cell views
+# =============================================================================
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram_256x128.lef
+
+# =============================================================================
+# Physical views
+# =============================================================================
+
+if {$corner eq ""} {
+    read_db $::env(HANDOFF_DB)
+
+    # Every layer that the block uses is blocked over the whole die, which
+    # holds the keep-out on M1 to M4 too. The chip routes around the block.
+    write_abstract_lef -bloat_occupied_layers $out_dir/$flow(top).lef
+    write_verilog -remove_cells {FILLER* DECAP*} $out_dir/$flow(top).v
+
+    # The technology LEF gives the cuts no resistance, so they take the via
+    # values of the kit's wire estimates, in ohms. V9 has none there and
+    # takes that of V8.
+    foreach {layer ohms} {
+        V1 17.2   V2 17.2   V3 17.2
+        V4 11.8   V5 11.8
+        V6 8.2    V7 8.2
+        V8 6.3    V9 6.3
+    } {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+
+    # The kit's rules hold a single process corner, so one extraction serves
+    # the timing views of every corner.
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out_dir/$flow(top).spef
+
+    set die [[ord::get_db_block] getDieArea]
+    puts [format "handoff: die %.3f x %.3f um, %d ports" \
+        [expr {[$die dx] / 1000.0}] [expr {[$die dy] / 1000.0}] \
+        [llength [[ord::get_db_block] getBTerms]]]
+    exit
+}
+
+# =============================================================================
+# Timing view of one corner
+# =============================================================================
+
+set cell_libraries {
+    INVBUF 220122
+    SIMPLE 211120
+    AO     211120
+    OA     211120
+}
+foreach vt {LVT SLVT RVT} {
+    foreach {group date} $cell_libraries {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+# typical only, under the derate of the constraints
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+
+read_db $::env(HANDOFF_DB)
+read_spef $out_dir/$flow(top).spef
+
+# The functional constraints without their input drivers, since the model
+# would count the clock port's driver into every arc.
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+
+puts [format "handoff %s: mean arrival clk %.1f ps, ring_clk %.1f ps" \
+    $corner [mean_clock_arrival clk] [mean_clock_arrival ring_clk]]
+
+write_timing_model -library_name $flow(top)_$corner -cell_name $flow(top) \
+    $out_dir/$flow(top)_$corner.lib
