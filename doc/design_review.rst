@@ -66,3 +66,32 @@ plan as it stood, and the table gives the design's answer.
        needs                                                 start written meanwhile is held, and the
                                                              host reads results during the next step
 ===== ============================================ ======== =========================================== ==========================================
+
+3. Closure reading
+==================
+
+A reading of the signed-off design at its freeze found the cases below.
+Each was checked against the design before it was fixed, and the table
+gives what held and how it is covered now.
+
+===== ============================================ ======== =========================================== ==========================================
+ id    failing case                                 severity fix                                         covered by
+===== ============================================ ======== =========================================== ==========================================
+ C1    the die was 1.579:1, because the aspect      medium   die made 1.6:1 on the site and row grid,     floorplan check (die aspect 1.6000,
+       was applied to the core before the margins            236.736 x 147.96 um                          first-placement utilization 53.45%)
+ C2    any RTL fix after the freeze moved the die   medium   die and core frozen as numbers in the        floorplan check (die and core equal
+       with the new synthesis                                floorplan settings, utilization reported     the frozen outline)
+ C3    equivalence ran with x as a don't-care       low      the RTL guard already stood, so no RTL       ``make equiv`` in CI, with
+       while the stream port read past an array              change; the proof now keeps x free           ``golden_x: free``
+ C4    the sustained figure rested on an 89% open   high     second sample of 26% porosity (9 x 9 x 9,    ``workload`` (4.15 per step and 4.84
+       sample                                                58% solid links) in the workload run         start to start on both samples)
+ C5    the planned size of 50,000 cells did not     low      cells by unit and placed cells by origin     specification section 8.1,
+       match the design                                      in the specification                         ``make synth-units``, ``make cell-table``
+ C6    5,905 hold buffers, 1,635 of them on shift   medium   chains ordered by clock arrival after the    sign-off run 14 (hold +7.9 ps at FF),
+       paths, padded to a 15 ps margin                       tree, hold repaired to 2 ps on extracted     ``make check-floorplan-routed``,
+                                                             wires after routing                          ``make scan-shift``
+ C8    the cell area of the first synthesis was     low      both documents corrected                     specification section 8, verification
+       given as the macro area, and utilization                                                           section 9
+       was said to be measured by sign-off only
+===== ============================================ ======== =========================================== ==========================================
+

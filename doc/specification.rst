@@ -397,7 +397,10 @@ The crossings between the two domains are listed below.
 ========================
 
 The design has full scan in eight chains, stitched by location after the
-first global placement. Chain 7 holds the ring domain and chains 0 to 6 the
+first global placement. Once the clock tree is built, the flops between the
+two ends of each chain are grouped by leaf clock net and the groups are
+chained from the latest clock arrival at FF to the earliest, so that no
+shift link meets a later capture clock beyond the spread of one leaf. Chain 7 holds the ring domain and chains 0 to 6 the
 core flops, so no chain crosses a clock domain and no lockup latch is needed.
 Flops are swapped to SDFH cells after the floorplan, and the inverting scan
 output is accounted for in the chain order. ``scan_en`` drives every scan
@@ -408,13 +411,31 @@ clocks. Clock gates are ICG cells behind the ``clock_gate`` wrapper.
 ============
 
 The outline is a 1.6:1 rectangle, wider than tall, sized so that standard
-cells and macros fill 53% of the core at the first placement. The floorplan
-script derives it from the synthesized netlist: the cell area, the growth of
-the scan swap and the 8,427 um2 of the macros, divided by 0.53, give the core
-area. The first synthesis (8,427 um2 of cells and 893 um2 of scan growth) gave a core of
-231.2 x 144.7 um and a die of 235.5 x 149.0 um, against the plan's estimate
-of 212 x 133 um. The macros keep R0 or MY orientation because their pins lie
-on M4 along one long edge.
+cells and macros fill 53% of the core at the first placement. It was derived
+once, from the synthesis at the RTL freeze, and is frozen in the floorplan
+settings as numbers, so a later netlist changes the utilization and never
+the die. That synthesis had 8,365 um2 of cells, 893 um2 of scan growth and
+8,427 um2 of macros, 17,684 um2 in all, which asks for a core of 33,366 um2
+at 53%. The core is a whole number of rows (0.27 um) and sites (0.054 um)
+with a margin of 2.16 um on every side, and the die is 1.6 times as wide as
+it is tall. The smallest such die that holds the core is given in the table
+below. The floorplan check reads 53.45% at the first placement, taps
+included.
+
+============ ======================= ==========
+ item         size (um)               area (um2)
+============ ======================= ==========
+ die          236.736 x 147.960       35,027
+ core         232.416 x 143.640       33,384
+ rows         532 of 4,304 sites
+============ ======================= ==========
+
+The plan's estimate was 212 x 133 um. The macros keep R0 or MY orientation
+because their pins lie on M4 along one long edge, and every macro sits on a
+multiple of the 48 nm M4 track pitch so that each pin meets a track. The
+south row is flush with the core bottom, the north row lies 24 nm below the
+core top, and the neighbor macros lie on the 2.16 um grid common to rows and
+tracks.
 
 ================================ ==============================================
  region                           content
@@ -440,6 +461,73 @@ M1 rails, stacked vias to M8 and M9 straps, and block supply pins on M9. The
 static IR drop is at most 2% per rail with 3 mW for each 256x64 macro and
 5 mW for each 256x128 macro.
 
+8.1 Cell count
+--------------
+
+The requirements estimate about 50,000 placed cells. The block at
+``LANES`` = 5 synthesizes to 56,883 cells, 12,246 of them flops, and places
+67,874 cells with taps. Neither is padded or cut: the difference comes from
+the pipeline that 1.2 GHz needs and from what the layout adds. The table
+below gives the cells of each unit from a synthesis that keeps every unit of
+the top as a module (``make synth-units``, commit bde8373). Its sum is 995
+cells above the flat build, because logic is not merged across the kept
+borders.
+
+============================  =========  =========  ===========  ======  ======  ==========
+Unit                          Instances  Registers  Other cells   Total  Macros  Area (um2)
+============================  =========  =========  ===========  ======  ======  ==========
+``reset_sync``                        4          8           12      20       0         2.9
+``u_stream_port``                     1      1,247        2,405   3,652       0       633.0
+``u_step_control``                    1         92          285     377       0        52.2
+``u_index_fetch``                     1        172          199     371       2        60.6
+``u_bank_addr``                       1         18          925     943       0        95.8
+``u_bank_arbiter``                    1        937        4,983   5,920       0       780.8
+``g_bank[*].u_pop_bank``              8      1,384        1,456   2,840       8       474.8
+``u_gather_xbar``                     1          0        6,160   6,160       0       725.7
+``u_collide_buffer``                  1      1,669        1,392   3,061       0       651.8
+``u_moments``                         1      1,088        4,984   6,072       0       849.9
+``g_lane[*].u_collide_lane``          5      3,916       19,129  23,045       0     3,225.3
+``u_momentum_acc``                    1         61          237     298       0        42.1
+``u_writeback_packer``                1      1,359        2,072   3,431       0       650.1
+``u_ring_node``                       1        295          700     995       0       146.2
+Top level                                        0          693     693       0        80.3
+Sum of units                                12,246       45,632  57,878      10     8,471.4
+Flat build                                  12,246       44,637  56,883      10     8,364.7
+============================  =========  =========  ===========  ======  ======  ==========
+
+The five collide lanes hold 40% of the cells and a third of the flops,
+since each lane is pipelined over eleven stages for the equilibrium, force
+and relaxation arithmetic at 833 ps. The gather crossbar, the bank arbiter
+and the moments unit hold another 18,000 cells.
+
+The placed count of the routed layout is split by origin below
+(``make cell-table`` on the final DEF of sign-off run 14, flow of commit
+0056ec1). The scan swap replaces each flop by its SDFH twin in place, so it
+adds area (893 um2) but no cells apart from the four scan-out inverters of
+chains of odd length.
+
+=============================  =======
+ origin                          cells
+=============================  =======
+ synthesized logic and flops    54,950
+ logic rebuilt by repair         2,217
+ scan-out inverters                  4
+ clock tree                        946
+ hold buffers                    2,253
+ other repair buffers            2,009
+ taps                            5,484
+ port buffers                       11
+ placed cells                   67,874
+=============================  =======
+
+Repair removed 1,933 synthesized cells and rebuilt their cones as 2,217
+new ones. Taps, one at each end of every row piece and every 25 um along
+it, are 8% of the count and the largest addition. The hold buffers serve
+the 50 ps hold of the SRAM inputs (797), the stream inputs, whose registers
+are clocked about 180 ps after the port at FF (388 on the first buffer from
+the port), and short paths between flops; 60 lie on shift paths into SI.
+
+
 9. Timing budget
 ================
 
@@ -457,8 +545,9 @@ cells.
 10. RTL freeze
 ==============
 
-The RTL is frozen with the floorplan of the first whole sign-off, a die of
-235.386 x 149.04 um (35,082 um2) and a core of 231.066 x 144.72 um
-(33,440 um2). From here an RTL change needs a reason from a report, a review
-or a failing test, and the run record that carries it. The die area is held
-as a goal of the sign-off configuration.
+The RTL is frozen with the first whole sign-off. From here an RTL change
+needs a reason from a report, a review or a failing test, and the run record
+that carries it. The outline of section 8 replaced the first frozen die of
+235.386 x 149.04 um, which was 1.579:1 because the aspect had been applied
+to the core before the margins were added. The die area is held as a goal of
+the sign-off configuration.

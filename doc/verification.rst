@@ -446,6 +446,8 @@ specification and therefore not judged.
   isolated. The latency assertion of the RTL is checked in RTL simulation
   only.
 * The block is flat, so flat timing across a hierarchy does not apply. The
-  skew and insertion delay of the port registers and the utilization are
-  measured by the sign-off command (clocks and placement checks), not by a
-  script of the project's own.
+  skew and insertion delay of the port registers are measured by the
+  sign-off command (clocks check), not by a script of the project's own.
+  Utilization is measured by both: the floorplan check reads it at the first
+  placement against the 53% target, and sign-off's placement check reads it
+  on the routed layout.

@@ -11,3 +11,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 10_signoff_routed,signoff,20.3,0,6.7,0,0,18844,27 of 28 checks passed; gatesim test=ring failed on both netlists and passed on a gatesim-only rerun (race left to RTL and bench); IR 1.68%; skew 25.8 ps; port offset 12.0 ps
 11_signoff_pass,signoff,20.3,0,6.7,0,0,18844,SIGNOFF PASS on the layout of run 10 unchanged; gatesim 20 of 20; record 18 of 18
 12_signoff_freeze,signoff,20.3,0,6.7,0,0,18844,SIGNOFF PASS at the RTL freeze with coverage 100% and the die-area goal; gatesim 20 of 20
+13_signoff_outline,signoff,17.7,0,8.1,0,0,18503,1.6:1 die frozen as numbers; chains ordered by clock arrival; hold repaired after routing on extracted wires; hold buffers 5905 to 2237; failed electrical (scan enable tree 375 ps slew under case analysis) and record
+14_signoff_closure,signoff,26.2,0,7.9,0,0,18503,SIGNOFF PASS at closure; scan enable tree repaired with the case lifted; 62390 placed cells; IR 1.54%; skew 41.8 ps; port offset 9.2 ps; record renewed

@@ -2,16 +2,16 @@ name,figure,value
 lbm_engine,bench_between_step_cycles,84
 lbm_engine,bench_node_interval,4.15
 lbm_engine,bench_start_to_start_interval,4.84
-lbm_engine,cell_area_um2,10256.5
-lbm_engine,core_area_um2,33439.9
-lbm_engine,die_area_um2,35081.9
+lbm_engine,cell_area_um2,9916.56
+lbm_engine,core_area_um2,33384.2
+lbm_engine,die_area_um2,35027.5
 lbm_engine,excepted_endpoints,424
 lbm_engine,exceptions,18
-lbm_engine,hold_slack_ns,0.006712
+lbm_engine,hold_slack_ns,0.007939
 lbm_engine,max_delays_ns,0.8333
 lbm_engine,period_ns,0.8333
-lbm_engine,power_mw,92.0072
-lbm_engine,setup_slack_ns,0.020321
+lbm_engine,power_mw,90.9401
+lbm_engine,setup_slack_ns,0.026221
 lbm_engine,synth_cells,56883
 lbm_engine,timed_endpoints,51382
-lbm_engine,wire_length_um,498896
+lbm_engine,wire_length_um,549421
