@@ -3,80 +3,232 @@ LBM collide-and-stream engine: integration notes
 ==========================================================
 
 .. ---------------------------------------------------------------------------
-.. integration.rst : what the chip needs to place and connect the block
+.. integration.rst : what the chip needs to place, connect and time the block
 .. ---------------------------------------------------------------------------
 
 1. Block
 ========
 
-``lbm_engine`` is a flat hard macro with one supply pair. The figures below
-are those of the layout of run 02 and its routed successor. Figures that rest
-on the abstract SRAM models are estimates.
+``lbm_engine`` is a flat hard macro of class BLOCK with one supply pair. It
+holds eight fakeram_256x64 and two fakeram_256x128 macros among its standard
+cells. Its origin is the lower-left corner of the die, and the abstract names
+the cell itself as its foreign cell at (0, 0). The figures in this document
+are those of the signed-off layout of run 14 and of the views built from it.
+
+The outline and layer use are given below.
 
 ==================================== =========================================
  item                                 value
 ==================================== =========================================
- die                                  235.386 x 149.04 um
- core                                 231.066 x 144.72 um
- supply pins                          VDD and VSS, straps on M9
- signal layers                        M1 to M7 (pins on M4 west, M5 south)
- keep-out                             25 x 25 um at the north-east corner of
-                                      the die, no cells and no routing on M1
-                                      to M4, for the cluster's process
-                                      monitor and thermal sensor
- macros                               eight fakeram_256x64, two
-                                      fakeram_256x128
+ die                                  236.736 x 147.96 um (1.6:1)
+ core                                 232.416 x 143.64 um, 2.16 um inside
+                                      every die edge
+ signal layers                        M1 to M7
+ supply layers                        M8 and M9, pins on M9
+ obstructions in the abstract         M1 to M9 and the threshold implants,
+                                      each over the whole die
 ==================================== =========================================
 
-The pins are placed by interface as listed below.
+The abstract blocks every layer that the block uses, so the chip routes no
+wire across the block and reaches it only at its pins.
 
-============= ==================================================================
- edge          pins
-============= ==================================================================
- west          ``s_axis_*`` on the lower half, ``clk`` and ``rst_n`` in the
-               middle, ``m_axis_*`` on the upper half, on M4
- south         ``ring_*``, ``ring_clk`` and ``ring_rst_n`` in the west part,
-               ``scan_*`` in the east part, on M5
-============= ==================================================================
+2. Pins
+=======
 
-2. Clocks and resets
+2.1 Signal pins
+---------------
+
+The signal pins lie on two edges, grouped by interface as listed below.
+Positions are pin centres along the edge, measured from the die origin. Within
+a group the pins follow the dictionary order of their names, from the origin
+outwards, so ``s_axis_tdata[0]`` is the lowest pin of the west edge and
+``ring_clk`` the westmost of the south edge.
+
+============== ======= ======= ====== ========================= ===============
+ group          edge    layer   pins   position (um)             pitch (um)
+============== ======= ======= ====== ========================= ===============
+ ``s_axis_*``   west    M4      131    y 2.412 to 71.724         about 0.53
+ ``clk``        west    M4      1      y 72.972                  --
+ ``rst_n``      west    M4      1      y 74.988                  --
+ ``m_axis_*``   west    M4      131    y 76.236 to 145.548       about 0.53
+ ``ring_*``     south   M5      20     x 13.308 to 69.564        2.96
+ ``scan_*``     south   M5      17     x 131.964 to 187.644      3.48
+============== ======= ======= ====== ========================= ===============
+
+Every signal pin is a single shape 0.024 um wide that reaches 0.084 um into
+the die from its edge. The abstract gives the exact shape of each pin.
+
+2.2 Supply pins
+---------------
+
+The supply pins are straps on M9 that run from south to north over the die,
+as listed below. The grid feeds the M1 rails from them over stacked vias and
+reaches the SRAMs' M4 supply pins from M9.
+
+======== ======== ==================================================
+ pin      use      shapes
+======== ======== ==================================================
+ VDD      power    43 straps 1.0 um wide, x from 3.01 um at 5.4 um
+                   pitch, y 2.151 to 145.809 um
+ VSS      ground   43 straps 1.0 um wide, x from 5.71 um at 5.4 um
+                   pitch, y 2.12 to 145.84 um
+======== ======== ==================================================
+
+3. Keep-out
+===========
+
+The north-east 25 x 25 um of the die (x 211.736 to 236.736 um, y 122.96 to
+147.96 um) holds no cells of the block and no block wires on M1 to M4, for
+the cluster's process monitor and thermal sensor. The block marks it as a
+placement blockage and as obstructions on M1 to M4, and the GDS holds no
+shape on those layers inside it. Block wires on higher layers may cross the
+corner: the M8 and M9 supply straps run over it, and a few signal wires on
+M5 and M6 reach about 2 um into it from its west and south sides.
+
+4. Clocks and resets
 ====================
 
-``clk`` (833.3 ps) and ``ring_clk`` (5 ns) are asynchronous to each other.
-Both resets are asynchronous at the pins and are synchronized inside, so the
-chip needs no reset sequencing between the domains. Each reset must be held
-low for at least 40 ns with both clocks running. After a core reset the
-fabric sends one no-operation packet before any other, as the interface
-specification requires. In scan shift both clocks run at 10 ns and
-``scan_en`` is high.
+``clk`` (833.3 ps) and ``ring_clk`` (5 ns) are asynchronous to each other. In
+scan shift both run at 10 ns with ``scan_en`` high, and ``scan_en`` must be
+low in function. Chains 0 to 6 are clocked by ``clk`` and chain 7 by
+``ring_clk``.
 
-3. Boundary timing
+Both resets are asynchronous at the pins and synchronized inside, so the chip
+needs no reset sequencing between the domains. Each reset must be held low for
+at least 40 ns with both clocks running. A core reset acts within three
+``clk`` cycles after ``rst_n`` falls.
+
+After every core reset, once ``rst_n`` has risen, the fabric must send a
+one-beat no-operation packet (opcode 0, ``tlast`` set) before any other
+packet. The block answers with a reset-marker beat (opcode 15) before any
+other output. The interface specification gives both packets.
+
+5. Boundary timing
 ==================
 
-The stream ports are budgeted 330 ps outside the block and the ring ports
-2.5 ns, both counted from the mean clock arrival at the block's registers, so
-the chip's clock tree must deliver ``clk`` and ``ring_clk`` to the pins with
-the insertion delay of the block's own tree taken into account. In the
-signed-off layout (run 12) the mean insertion delay of ``clk`` is 308 ps at
-SS, 230 ps at TT and 186 ps at FF, and that of ``ring_clk`` 151, 115 and
-95 ps. The port registers lie within 12 ps of the mean. Every stream and ring output is
-driven by a register, and every input enters a register through at most a
-few gates.
+5.1 Port budgets
+----------------
 
-4. Host loop
-============
+The budgets of the ports are given below. Each is the delay outside the block,
+counted from the mean arrival of the port's clock at the block's registers.
+Every input is driven by a BUFx4_ASAP7_75t_R in the block's constraints.
 
-Software configures NODES, OMEGA and FORCE once, loads the neighbor lists
-and both population copies over the stream, and then repeats: write
-CTRL.start, poll STATUS until done, exchange the halo over the stream, write
-the next start, and read MOMENTUM and STEP_CYCLES of the finished step while
-the next step runs. With that loop the porous workload takes 4.84 core cycles
-per node from start to start, against 4.15 inside a step.
+=============================================== ========== ============ ============ =======
+ ports                                           clock      input (ps)   output (ps)  load
+=============================================== ========== ============ ============ =======
+ ``s_axis_tdata``, ``s_axis_tvalid``,            clk        0 to 330     --           --
+ ``s_axis_tlast``, ``m_axis_tready``
+ ``s_axis_tready``, ``m_axis_tdata``,            clk        --           0 to 330     4 fF
+ ``m_axis_tvalid``, ``m_axis_tlast``
+ ``ring_in_data``, ``ring_in_frame``             ring_clk   0 to 2500    --           --
+ ``ring_out_data``, ``ring_out_frame``           ring_clk   --           0 to 2500    10 fF
+ ``scan_in[6:0]``, ``scan_out[6:0]`` (function)  clk        0 to 330     0 to 330     4 fF
+ ``scan_in[7]``, ``scan_out[7]`` (function)      ring_clk   0 to 2500    0 to 2500    4 fF
+ ``scan_in``, ``scan_out`` (shift)               own clock  0 to 3000    0 to 3000    4 fF
+=============================================== ========== ============ ============ =======
 
-5. Power
+In scan shift the stream and ring ports keep their functional budgets.
+``rst_n`` and ``ring_rst_n`` have no budget against a clock. The wire from
+each pin to its synchronizers is bounded to 833.3 ps in both modes, and their
+hold is not checked.
+
+Because the budgets count from the mean arrival at the registers, the chip's
+clock tree must deliver ``clk`` and ``ring_clk`` to the pins with the block's
+own insertion delay taken into account. In the signed-off layout the mean
+insertion delay of ``clk`` is 258 ps at SS, 192 ps at TT and 154 ps at FF,
+and that of ``ring_clk`` 147, 111 and 91 ps. The port registers lie within
+9.2 ps of the mean. Every stream and ring output is driven by a register, and
+every input enters a register through at most a few gates, so no port arc
+passes through an SRAM.
+
+5.2 Timing views
+----------------
+
+The Liberty views model the functional mode at the three corners listed
+below. Each was written in a session with its corner alone, because with
+several corners loaded the fast view takes the slow clock-to-output. They
+were written from the functional constraints without their input drivers, so
+the chip's own driver is counted once. Their arcs carry the 5% derates of the
+constraints, and each clock pin carries the block's insertion delay as its
+minimum and maximum clock-tree path.
+
+======= =============== ====================== ========================
+ view    corner          clk to m_axis_tvalid   clk insertion, min-max
+======= =============== ====================== ========================
+ SS      0.63 V, 100 C   449 ps                 224 to 291 ps
+ TT      0.70 V, 25 C    321 ps                 170 to 216 ps
+ FF      0.77 V, 0 C     248 ps                 138 to 174 ps
+======= =============== ====================== ========================
+
+The delays are read from the views at zero input slew and the least load of
+their tables.
+
+The kit's extraction rules hold a single process corner, so one SPEF serves
+all three corners. Its wire capacitance is about 10% above that of the
+sign-off extraction (93.4 against 84.7 pF in total). Nets that reach no load,
+such as unused carry and SRAM outputs, have no wires and no parasitics.
+
+The constraints of both modes are handed as the block uses them. They source
+the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which place
+the port budgets at the mean clock arrival, and expect ``::clock_tree_built``
+to be 1 on the routed block, so that the clocks are propagated.
+
+6. Power
 ========
 
-Each 256x64 macro is taken at 3 mW and each 256x128 macro at 5 mW for IR
-analysis. The grid feeds the M1 rails from M9 straps over stacked vias, and
-reaches the macros' M4 supply pins from M9. The static drop limit of 2% per
-rail is the block's share. The chip's own drop adds to it.
+The block's power on the sustained porous workload of the testbench, at TT
+and 0.7 V, is given below.
+
+=========================== ==========
+ part                        power (mW)
+=========================== ==========
+ SRAM macros                 67.9
+ registers                   10.9
+ logic                       7.0
+ clock network               5.2
+ total                       90.9
+=========================== ==========
+
+Leakage is 1.4 mW of the total. For IR analysis each 256x64 macro is taken at
+3 mW and each 256x128 macro at 5 mW.
+
+The specification's limit of 2% static drop per rail is the block's share,
+counted from its M9 supply pins to the cells. The block's own drop is 1.54%
+(10.8 mV of 0.7 V) with every M9 strap fed. The chip's drop up to those pins
+adds to it and must be held within the chip's own share.
+
+7. Hand-off views
+=================
+
+``make handoff`` writes the views below into ``build/handoff`` from the final
+database and its GDS, and ``make check-handoff`` reads them back as the chip
+does. The check finds every pin of the abstract on its edge and layer, the
+supply pins, the keep-out obstructed on M1 to M4 and empty in the GDS, every
+port of the netlist in each Liberty view with the arcs of its budget, the
+constraints of each mode matching the netlist with no object unmatched, and
+parasitics on every net of the netlist that reaches a load.
+
+================================ ===========================================
+ view                             content
+================================ ===========================================
+ ``lbm_engine.gds``               layout, with the SRAMs as empty cells
+ ``lbm_engine.lef``               abstract
+ ``lbm_engine_SS.lib``,           timing model of the functional mode, one
+ ``lbm_engine_TT.lib``,           a corner
+ ``lbm_engine_FF.lib``
+ ``lbm_engine.v``                 netlist without fill and decap cells, tap
+                                  cells included
+ ``lbm_engine.spef``              parasitics of every corner
+ ``lbm_engine.func.sdc``,         constraints of function and scan shift
+ ``lbm_engine.shift.sdc``
+================================ ===========================================
+
+8. Estimates
+============
+
+The SRAMs are abstract views with typical-only timing and power models and
+no layout. The SRAM and total power above rest on those models and are
+estimates, and so does the IR drop, which takes the specification's figures
+for the SRAM currents. Internal paths through the SRAMs are timed with a 10%
+derate on their typical arcs. The GDS holds the SRAMs as empty cells, so the
+chip must merge their layouts before its own DRC and LVS.

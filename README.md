@@ -11,7 +11,7 @@ them.
 
 ![routed layout](doc/images/routed.png)
 
-The picture shows the routed block (run 12): the neighbor macros in the west
+The picture shows the routed block (run 14): the neighbor macros in the west
 centre, the population banks in a north and a south row with their pin
 channels, the collide lanes in the east half and the keep-out in the
 north-east corner.
@@ -19,54 +19,59 @@ north-east corner.
 ## Status
 
 The routed block gives **SIGNOFF PASS** from the installed `signoff`
-command (run 12, commit 6bbf802), in both modes and at every corner, and the
-RTL is frozen. The leakage ECO and the hand-off views are not built yet, so
-the release is open.
+command on the 1.6:1 outline (run 14, flow of commit 0056ec1, record in
+commit ba07aee), in both modes and at every corner, and the project's own
+checks pass on it. The leakage ECO and the release are open.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
 figure. Unless a row says otherwise the figure comes from the whole sign-off
-run 12 on commit 6bbf802. Power, IR drop and the paths through the SRAMs rest
+run 14 (commit 0056ec1). Power, IR drop and the paths through the SRAMs rest
 on the abstract, typical-only SRAM models and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 833.3 ps | +20.3 ps | run 12 |
-| hold, func, FF | slack >= 0 | +6.7 ps | run 12 |
-| setup and hold, shift at 10 ns | slack >= 0 | +472.4 ps, +6.7 ps | run 12 |
-| sustained node interval, per step, porous workload | <= 5.0 cycles | 4.15 | bench `workload`, run 12 |
-| sustained node interval, start to start | <= 5.0 cycles | 4.84 | bench `workload`, run 12 |
+| setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 833.3 ps | +26.2 ps | run 14 |
+| hold, func, FF | slack >= 0 | +7.9 ps | run 14 |
+| setup and hold, shift at 10 ns | slack >= 0 | +396.9 ps, +7.9 ps | run 14 |
+| sustained node interval, per step, worse of two porous samples | <= 5.0 cycles | 4.15 (89% and 26% porosity) | bench `workload`, run 14 |
+| sustained node interval, start to start | <= 5.0 cycles | 4.84 | bench `workload`, run 14 |
 | conflict-free node interval | 4 cycles | 4 (283 to 539 cycles from 64 to 128 nodes) | bench `conflict_free`, 8908a93 |
-| index read to last population, conflict-free | <= 12 cycles | RTL assertion, never fired | bench, run 12 |
-| cells (estimate) | about 50,000 | 56,883 synthesized, 66,759 placed | run 12 |
-| outline | 1.6:1 at 53% | die 235.386 x 149.04 um, 53.4% at first placement | runs 02 and 12 |
-| SLVT share at closure | <= 25% | 11.2% | `make check-vt`, 8908a93 |
-| RVT share after recovery | >= 35% | 69.5% before any ECO | `make check-vt`, 8908a93 |
-| static IR drop | <= 2% per rail | 1.68% (VDD), estimate | run 12 |
-| power on the workload | reported | 92.0 mW, estimate | run 12 |
-| clock skew, port registers to mean | 30 ps | 25.8 ps, 12.0 ps | run 12 |
-| keep-out, pin sides, macro orientation, chains, layers | as specified | floorplan check passes | `make check-floorplan`, 6bbf802 |
-| scan shift through eight chains | intact | 0 of 15,354 bits wrong | `make scan-shift`, 8908a93 |
-| coverage, lines and branches | >= 90% | 100%, 100% | run 12 |
-| mutants caught | 26/30, 14/20 | 29/30, 19/20 | run 12 |
+| index read to last population, conflict-free | <= 12 cycles | RTL assertion, never fired | bench, run 14 |
+| cells (estimate) | about 50,000 | 56,883 synthesized, 62,390 placed and 5,484 taps | run 14; split in the specification, section 8.1 |
+| outline | 1.6:1 at 53% | die 236.736 x 147.96 um (1.6000), 53.45% at first placement | `make check-floorplan-routed`, run 14 |
+| die area goal | 34,400 to 35,100 um2 | 35,027 um2 | run 14 |
+| SLVT share at closure | <= 25% | 11.4% | `make check-vt`, run 14 |
+| RVT share after recovery | >= 35% | 68.7% before the ECO | `make check-vt`, run 14 |
+| static IR drop | <= 2% per rail | 1.54%, estimate | run 14 |
+| power on the workload | reported | 90.9 mW (1.40 mW leakage at TT), estimate | run 14 |
+| port registers to mean clock arrival | 30 ps | 9.2 ps (skew over all registers 41.8 ps) | run 14 |
+| keep-out, pin sides, macro tracks, chains, layers | as specified | floorplan check passes | `make check-floorplan-routed`, run 14 |
+| scan shift through eight chains | intact | 0 of 15,354 bits wrong | `make scan-shift`, run 14 |
+| coverage, lines and branches | >= 90% | 100%, 100% | run 14 |
+| mutants caught | 26/30, 14/20 | 29/30, 19/20 | run 14 |
 
 `LANES` is 5. Both 5 and 6 lanes give 4 cycles per node, and 5 comes nearer
-the planned 50,000 cells (57,267 against 59,877 at the first synthesis), but
-both lie above the estimate, by 15% and 20%.
+the planned 50,000 cells (57,267 against 59,877 at the first synthesis).
+The difference from the estimate comes from the pipelined lanes and what
+the layout adds, as the specification's section 8.1 shows; nothing was
+padded or cut.
 
 ## Closed and open
 
 Closed: the specification and interface specification, the protocol check of
 the bank arbitration, the reference and cycle models, the full-size RTL, the
-testbench with full coverage, the constraints for both modes, the flow from
-synthesis to GDS with its content-stamped stages, the whole sign-off in both
-modes, the scan shift, Vt and floorplan checks, and the RTL freeze.
+testbench with full coverage and a second, 26% porous workload sample, the
+constraints for both modes, the flow from synthesis to GDS with its
+content-stamped stages and the routed hold repair, the whole sign-off in
+both modes, the scan shift, Vt and floorplan checks, the frozen 1.6:1
+outline, and the hand-off views with their checks (`make handoff
+check-handoff`).
 
-Open: the Vt-swap leakage ECO and its TT leakage report (the routed block
-already has 69.5% RVT cells), the hand-off views (LEF, Liberty, SPEF) built by
-the Makefile, and two mutant survivors and two unexplained gate-simulation
-failures of earlier runs, all listed in the verification record.
+Open: the Vt-swap leakage ECO and its TT leakage report, the release, and
+two mutant survivors and two unexplained gate-simulation failures of earlier
+runs, all listed in the verification record and in `signoff/pending`.
 
 ## Use
 
@@ -81,6 +86,8 @@ equivalence and the early sign-off, and prints the number passed and failed.
 | `make bench` | the ten testbench runs |
 | `make final` | synthesis to GDS under `build/flow/`, about three minutes |
 | `make scan-shift`, `make check-vt` | the project's own scan and Vt checks |
+| `make handoff`, `make check-handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC under `build/handoff/`, and their checks |
+| `make cell-table`, `make synth-units` | placed cells by origin, synthesized cells by unit |
 | `make model` | the Murphi protocol models (not in CI) |
 | `make signoff` | the whole sign-off run, about 20 minutes |
 
