@@ -440,11 +440,19 @@ specification and therefore not judged.
 * A core reset shorter than 40 ns and the latency from a CTRL write to the
   core's acceptance are outside the specification and not judged, so the two
   mutants of section 6 stay survivors.
-* In two earlier whole sign-off runs the gate simulation of one run failed
-  (``resets`` once and ``ring`` once) while the bench files were being
-  edited, and passed on the same netlists afterwards. The cause was not
-  isolated. The latency assertion of the RTL is checked in RTL simulation
-  only.
+* In sign-off runs 09 and 10 the gate simulation compiled drafts of the
+  testbench that were being edited during the run. With those drafts
+  rebuilt from the bench (the ``resets`` wait without its check that the
+  unload header was taken, and the ``ring`` start sweep judging a second
+  step by a change of MOMENTUM, which repeats for that window), both
+  failures repeat exactly on the RTL and on both netlists, so neither comes
+  from the design or from gate simulation. Traces of the RTL and of both
+  netlists were identical line for line at ten clock periods from 0.825 to
+  0.840 ns. The same search found that the ring-reset case of ``resets``
+  read STATUS one frame after a refused start, so busy could fall between
+  them and a correct refusal counted as an error at periods of 0.835 ns and
+  above; it now fails only on a refusal after an idle STATUS. The latency
+  assertion of the RTL is checked in RTL simulation only.
 * The block is flat, so flat timing across a hierarchy does not apply. The
   skew and insertion delay of the port registers are measured by the
   sign-off command (clocks check), not by a script of the project's own.

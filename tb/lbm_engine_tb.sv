@@ -1621,6 +1621,7 @@ module lbm_engine_tb;
     int          status;
     int          cur_before;
     int          refusals;
+    bit          idle_seen;
     int          cycles;
     realtime     commit;
     logic [39:0] momentum;
@@ -1642,11 +1643,15 @@ module lbm_engine_tb;
       // the old step's done must not complete the next start
       set_config(3, OMEGA_TYPICAL, FORCE_TYPICAL);
       refusals = 0;
+      idle_seen = 0;
       forever begin
         ctrl_write(3, commit);
         status_read(status);
         if ((status & ST_ERROR) == 0) break;
-        if ((status & ST_BUSY) == 0) fail($sformatf("%s: STATUS %02h, start refused while idle", what, status));
+        // busy can fall between the refused write and this read, so only a
+        // refusal after an idle STATUS is an error
+        if (idle_seen) fail($sformatf("%s: STATUS %02h, start refused while idle", what, status));
+        idle_seen = (status & ST_BUSY) == 0;
         refusals++;
         if (refusals > 100) begin
           fail($sformatf("%s: every start refused", what));
