@@ -14,6 +14,7 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 include tools/units.mk
+include eco/eco.mk
 include flow/handoff.mk
 include model/murphi/model.mk
 include flow/checks.mk
@@ -47,19 +48,26 @@ signoff-function:
 	    --out $(BUILD)/signoff-function | tee $(BUILD)/signoff-function.log
 	tail -1 $(BUILD)/signoff-function.log | grep -Eq "SIGNOFF (PARTIAL|OPEN)"
 
-# Every level from the checkout to GDS, the whole sign-off run, then the
-# project's own checks on the final layout and netlist.
+# Every level from the checkout to GDS and the leakage ECO, the whole
+# sign-off run of the closed layout and of the ECO, the project's own checks
+# on both, and the hand-off views of the ECO database with their check.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
-# the main figures.
+# the main figures, and --release runs the release bars.
 SIGNOFF_ARGS ?=
 
-signoff: final
+signoff: final eco
 	signoff run signoff/lbm_engine.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff.log
-	tail -1 $(BUILD)/signoff.log | grep -Eq "SIGNOFF (PASS|OPEN)"
+	tail -1 $(BUILD)/signoff.log | grep -Eq "SIGNOFF PASS"
+	signoff run signoff/lbm_engine_vt.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff_vt.log
+	tail -1 $(BUILD)/signoff_vt.log | grep -Eq "SIGNOFF PASS"
 	$(MAKE) --no-print-directory sim-x
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_FINAL_NETLIST)
 	$(MAKE) --no-print-directory check-vt VT_DEF=$(FLOW_FINAL_DEF)
 	$(MAKE) --no-print-directory check-floorplan-routed
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_NETLIST)
+	$(MAKE) --no-print-directory eco-check-vt
+	$(MAKE) --no-print-directory check-floorplan-eco
+	$(MAKE) --no-print-directory handoff check-handoff
 
 # =============================================================================
 # Landing checks
@@ -82,4 +90,4 @@ check:
 
 .PHONY: help
 help:
-	@echo "targets: check model-test cases cases-check bench sim-x model synth floorplan place cts route route-eco gds final picture picture-routed check-floorplan check-vt cell-table scan-shift equiv early synth-units handoff check-handoff signoff-only signoff-function signoff"
+	@echo "targets: check model-test cases cases-check bench sim-x model synth floorplan place cts route route-eco gds final picture picture-routed check-floorplan check-vt cell-table scan-shift equiv early synth-units eco eco-check-vt check-floorplan-eco handoff check-handoff signoff-only signoff-function signoff"

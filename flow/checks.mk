@@ -18,3 +18,12 @@ check-vt:
 .PHONY: cell-table
 cell-table: $(FLOW_FINAL_DEF)
 	$(PYTHON) flow/cell_table.py $(FLOW_FINAL_DEF)
+
+# =============================================================================
+# Floorplan check of the leakage ECO layout
+# =============================================================================
+
+.PHONY: check-floorplan-eco
+check-floorplan-eco: $(ECO_DEF)
+	GLOBAL_DEF=$(FLOW_BUILD)/place/$(FLOW_TOP).global.def PLACED_DEF=$(ECO_DEF) \
+	    openroad -no_splash -exit flow/check_floorplan.tcl

@@ -2,8 +2,9 @@
 # handoff.mk : views of the block for chip integration
 # =============================================================================
 
-HANDOFF_DB      ?= $(FLOW_FINAL_DB)
-HANDOFF_GDS     ?= $(FLOW_GDS)
+# The views are those of the leakage ECO database, which is what is handed.
+HANDOFF_DB      ?= $(ECO_DB)
+HANDOFF_GDS     ?= $(ECO_GDS)
 HANDOFF_BUILD   ?= build/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
