@@ -13,3 +13,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 12_signoff_freeze,signoff,20.3,0,6.7,0,0,18844,SIGNOFF PASS at the RTL freeze with coverage 100% and the die-area goal; gatesim 20 of 20
 13_signoff_outline,signoff,17.7,0,8.1,0,0,18503,1.6:1 die frozen as numbers; chains ordered by clock arrival; hold repaired after routing on extracted wires; hold buffers 5905 to 2237; failed electrical (scan enable tree 375 ps slew under case analysis) and record
 14_signoff_closure,signoff,26.2,0,7.9,0,0,18503,SIGNOFF PASS at closure; scan enable tree repaired with the case lifted; 62390 placed cells; IR 1.54%; skew 41.8 ps; port offset 9.2 ps; record renewed
+15_vt_eco_record,signoff,23.2,0,8.1,0,0,18503,first whole sign-off of the Vt ECO (earlier swap script); SIGNOFF PASS; 8371 cells re-mastered; TT leakage 1.400 to 1.372 mW; RVT 80.5%; record written
