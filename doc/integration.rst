@@ -12,8 +12,11 @@ LBM collide-and-stream engine: integration notes
 ``lbm_engine`` is a flat hard macro of class BLOCK with one supply pair. It
 holds eight fakeram_256x64 and two fakeram_256x128 macros among its standard
 cells. Its origin is the lower-left corner of the die, and the abstract names
-the cell itself as its foreign cell at (0, 0). The figures in this document
-are those of the signed-off layout of run 14 and of the views built from it.
+the cell itself as its foreign cell at (0, 0). The block is handed as its
+leakage ECO layout, which differs from the closed layout only in the
+threshold flavour of 10,944 cells. The figures in this document are those
+of the release run (run 16) and of the views built there from the ECO
+database.
 
 The outline and layer use are given below.
 
@@ -155,7 +158,7 @@ minimum and maximum clock-tree path.
 ======= =============== ====================== ========================
  view    corner          clk to m_axis_tvalid   clk insertion, min-max
 ======= =============== ====================== ========================
- SS      0.63 V, 100 C   449 ps                 224 to 291 ps
+ SS      0.63 V, 100 C   448 ps                 224 to 291 ps
  TT      0.70 V, 25 C    321 ps                 170 to 216 ps
  FF      0.77 V, 0 C     248 ps                 138 to 174 ps
 ======= =============== ====================== ========================
@@ -183,13 +186,13 @@ and 0.7 V, is given below.
  part                        power (mW)
 =========================== ==========
  SRAM macros                 67.9
- registers                   10.9
- logic                       7.0
+ registers                   10.8
+ logic                       6.8
  clock network               5.2
- total                       90.9
+ total                       90.6
 =========================== ==========
 
-Leakage is 1.4 mW of the total. For IR analysis each 256x64 macro is taken at
+Leakage is 1.35 mW of the total, 1.29 mW of it in the SRAM models. For IR analysis each 256x64 macro is taken at
 3 mW and each 256x128 macro at 5 mW.
 
 The specification's limit of 2% static drop per rail is the block's share,
@@ -200,8 +203,8 @@ adds to it and must be held within the chip's own share.
 7. Hand-off views
 =================
 
-``make handoff`` writes the views below into ``build/handoff`` from the final
-database and its GDS, and ``make check-handoff`` reads them back as the chip
+``make handoff`` writes the views below into ``build/handoff`` from the
+leakage ECO database and its GDS, and ``make check-handoff`` reads them back as the chip
 does. The check finds every pin of the abstract on its edge and layer, the
 supply pins, the keep-out obstructed on M1 to M4 and empty in the GDS, every
 port of the netlist in each Liberty view with the arcs of its budget, the
