@@ -23,11 +23,11 @@ lbm_engine_vt,core_area_um2,33384.2
 lbm_engine_vt,die_area_um2,35027.5
 lbm_engine_vt,excepted_endpoints,424
 lbm_engine_vt,exceptions,18
-lbm_engine_vt,hold_slack_ns,0.008123
+lbm_engine_vt,hold_slack_ns,0.008455
 lbm_engine_vt,max_delays_ns,0.8333
 lbm_engine_vt,period_ns,0.8333
-lbm_engine_vt,power_mw,90.7516
-lbm_engine_vt,setup_slack_ns,0.023202
+lbm_engine_vt,power_mw,90.6373
+lbm_engine_vt,setup_slack_ns,0.020138
 lbm_engine_vt,synth_cells,56883
 lbm_engine_vt,timed_endpoints,51382
 lbm_engine_vt,wire_length_um,549421
