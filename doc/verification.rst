@@ -457,5 +457,5 @@ specification and therefore not judged.
   skew and insertion delay of the port registers are measured by the
   sign-off command (clocks check), not by a script of the project's own.
   Utilization is measured by both: the floorplan check reads it at the first
-  placement against the 53% target, and sign-off's placement check reads it
-  on the routed layout.
+  placement, reports it against the 53.45% of the freeze and fails above
+  53.5%, and sign-off's placement check reads it on the routed layout.

@@ -63,10 +63,13 @@ while {[gets $def line] >= 0} {
     }
 }
 close $def
+# The outline is frozen, so a design with fewer cells than at the freeze
+# fills less of it. Only a fuller core than the outline was sized for fails.
 set utilization [expr {100.0 * $used / $core_area}]
-verdict [expr {$components > 0 && abs($utilization - $flow(utilization)) <= $flow(utilization_range)}] \
-    [format "utilization at first placement %.2f%% (%d instances, %.1f of %.1f um2), target %.1f%% +-%.1f" \
-        $utilization $components $used $core_area $flow(utilization) $flow(utilization_range)]
+set utilization_limit [expr {$flow(utilization) + $flow(utilization_range)}]
+verdict [expr {$components > 0 && $utilization <= $utilization_limit}] \
+    [format "utilization at first placement %.2f%% (%d instances, %.1f of %.1f um2), %.2f%% at the freeze, at most %.1f%%" \
+        $utilization $components $used $core_area $flow(utilization_frozen) $utilization_limit]
 
 # =============================================================================
 # Outline

@@ -18,9 +18,11 @@ set flow(die_size)            {236.736 147.960}
 set flow(core_box)            {2.160 2.160 234.576 145.800}
 set flow(site)                asap7sc7p5t
 
-# targets that the floorplan check holds the outline to, in percent
+# targets that the floorplan check holds the outline to, in percent; the
+# outline was sized at 53% for the cells of the freeze, which gave 53.45%
 set flow(utilization)         53.0
 set flow(utilization_range)   0.5
+set flow(utilization_frozen)  53.45
 set flow(aspect)              1.6
 set flow(aspect_range)        0.2
 
