@@ -67,7 +67,7 @@ signoff: final eco
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_NETLIST)
 	$(MAKE) --no-print-directory eco-check-vt
 	$(MAKE) --no-print-directory check-floorplan-eco
-	$(MAKE) --no-print-directory handoff check-handoff
+	$(MAKE) --no-print-directory handoff check-handoff check-liberty
 
 # =============================================================================
 # Landing checks
@@ -90,4 +90,4 @@ check:
 
 .PHONY: help
 help:
-	@echo "targets: check model-test cases cases-check bench sim-x model synth floorplan place cts route route-eco gds final picture picture-routed check-floorplan check-vt cell-table scan-shift equiv early synth-units eco eco-check-vt check-floorplan-eco handoff check-handoff signoff-only signoff-function signoff"
+	@echo "targets: check model-test cases cases-check bench sim-x model synth floorplan place cts route route-eco gds final picture picture-routed check-floorplan check-vt cell-table scan-shift equiv early synth-units eco eco-check-vt check-floorplan-eco handoff check-handoff check-liberty signoff-only signoff-function signoff"

@@ -109,3 +109,33 @@ check-handoff:
 	      timeout $(HANDOFF_WALL) $$command || { failed=1; echo "FAILED: $$check"; }; \
 	done; \
 	exit $$failed
+
+# =============================================================================
+# Liberty views against the block's own timing
+# =============================================================================
+
+# One session a corner times the database with its parasitics and the
+# functional constraints, drivers included, and writes the worst path of
+# each port, kind and edge. The comparison then reads every arc of that
+# corner's view at the slews and loads of those paths.
+LIBERTY_CHECK_DIR ?= $(HANDOFF_WORK)/liberty_check
+
+.PHONY: check-liberty
+check-liberty:
+	@mkdir -p $(LIBERTY_CHECK_DIR); \
+	failed=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  echo "=== liberty $$corner"; \
+	  report=$(LIBERTY_CHECK_DIR)/block_$$corner.txt; \
+	  rm -f $$report; \
+	  if ! LIBERTY_CORNER=$$corner LIBERTY_DB=$(HANDOFF_DB) LIBERTY_SPEF=$(HANDOFF_SPEF) \
+	       LIBERTY_SDC=$(FLOW_SDC) LIBERTY_REPORT=$$report \
+	       $(PNR_RUN) flow/check_liberty.tcl > $(LIBERTY_CHECK_DIR)/block_$$corner.log 2>&1; then \
+	    tail -20 $(LIBERTY_CHECK_DIR)/block_$$corner.log; failed=1; echo "FAILED: liberty $$corner"; continue; \
+	  fi; \
+	  $(PYTHON) flow/check_liberty.py --corner $$corner \
+	      --liberty $(HANDOFF_BUILD)/$(FLOW_TOP)_$$corner.lib --report $$report \
+	      --details $(LIBERTY_CHECK_DIR)/arcs_$$corner.tsv \
+	      || { failed=1; echo "FAILED: liberty $$corner"; }; \
+	done; \
+	exit $$failed

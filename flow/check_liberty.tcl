@@ -1,0 +1,108 @@
+# =============================================================================
+# check_liberty.tcl : port timing of the block at one corner
+# =============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set platform $::env(PLATFORM_DIR)
+set corner   $::env(LIBERTY_CORNER)
+set_thread_count $::env(THREADS)
+
+# =============================================================================
+# Libraries, layout and parasitics
+# =============================================================================
+
+foreach vt {LVT SLVT RVT} {
+    foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+
+read_db $::env(LIBERTY_DB)
+read_spef $::env(LIBERTY_SPEF)
+
+# The functional constraints as the block is signed off, drivers included.
+set ::clock_tree_built 1
+read_sdc $::env(LIBERTY_SDC)
+
+# =============================================================================
+# Paths at the ports
+# =============================================================================
+
+# Each line holds a kind, a port, a clock, the port's edge and the worst
+# path of that kind as one line of JSON, which may hold no path.
+set report [open $::env(LIBERTY_REPORT) w]
+
+proc by_name {first second} {
+    string compare [get_name $first] [get_name $second]
+}
+
+proc escape {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
+proc record {kind port clock edge args} {
+    global report
+    with_output_to_variable text {report_checks {*}$args -format json}
+    puts $report [join [list $kind $port $clock $edge [string map {\n " "} $text]] \t]
+}
+
+set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+set clock_ports [get_ports $clocks]
+
+foreach port [lsort -command by_name [all_inputs]] {
+    if {$port in $clock_ports} continue
+    set name [get_name $port]
+    foreach clock $clocks {
+        foreach edge {rise fall} {
+            record setup $name $clock $edge -${edge}_from $port -to [get_clocks $clock] -path_delay max
+            record hold  $name $clock $edge -${edge}_from $port -to [get_clocks $clock] -path_delay min
+        }
+    }
+}
+
+foreach port [lsort -command by_name [all_outputs]] {
+    set name [get_name $port]
+    foreach clock $clocks {
+        foreach edge {rise fall} {
+            record max $name $clock $edge -from [get_clocks $clock] -${edge}_to $port -path_delay max
+            record min $name $clock $edge -from [get_clocks $clock] -${edge}_to $port -path_delay min
+        }
+    }
+
+    # external load of the port, from the constraints
+    set net [get_name [get_nets -of_objects $port]]
+    with_output_to_variable text {report_net $net}
+    if {![regexp -line "^\\s*[escape $name] output port pin (\[0-9.]+)" $text -> load]} {
+        error "check_liberty: no load found on output $name"
+    }
+    puts $report [join [list load $name - - $load] \t]
+}
+
+# A path under a delay bound that ignores latency shows no capture clock, so
+# the early clock path of its endpoint register is read from a path that the
+# register launches.
+close $report
+
+set report_file $::env(LIBERTY_REPORT)
+set channel [open $report_file]
+set endpoints {}
+while {[gets $channel line] >= 0} {
+    if {[regexp {"type": "path_delay".*?"endpoint": "([^"]+)/[^/"]+"} $line -> instance]} {
+        dict set endpoints $instance 1
+    }
+}
+close $channel
+
+set report [open $report_file a]
+foreach instance [dict keys $endpoints] {
+    record latency $instance - rise -from [get_cells [escape $instance]] -path_delay min
+}
+close $report
+
+puts [format "check_liberty %s: %d inputs, %d outputs, %d registers under delay bounds" \
+    $corner [expr {[llength [all_inputs]] - [llength $clock_ports]}] \
+    [llength [all_outputs]] [dict size $endpoints]]
