@@ -94,5 +94,60 @@ read_sdc $::env(HANDOFF_SDC)
 puts [format "handoff %s: mean arrival clk %.1f ps, ring_clk %.1f ps" \
     $corner [mean_clock_arrival clk] [mean_clock_arrival ring_clk]]
 
-write_timing_model -library_name $flow(top)_$corner -cell_name $flow(top) \
-    $out_dir/$flow(top)_$corner.lib
+set model_file $out_dir/work/$flow(top)_$corner.model.lib
+file mkdir [file dirname $model_file]
+write_timing_model -library_name $flow(top)_$corner -cell_name $flow(top) $model_file
+
+# =============================================================================
+# Derates of the clock-to-output arcs
+# =============================================================================
+
+# The model writer leaves the derates of the constraints off the
+# clock-to-output arcs, while its setup and hold checks carry them. Every
+# delay of such an arc takes the same factor, so the delay tables of each
+# rising_edge group are scaled here, the early group (the one with an
+# sdf_cond) by the early derate. The factors are those of the functional
+# constraints, and the Liberty check compares the result with the block.
+set derate_early 0.95
+set derate_late  1.05
+
+proc scale_numbers {line factor} {
+    set result ""
+    set start 0
+    foreach range [regexp -all -inline -indices -- {-?[0-9]+(?:\.[0-9]+)?(?:e[-+]?[0-9]+)?} $line] {
+        lassign $range first last
+        append result [string range $line $start [expr {$first - 1}]]
+        append result [format %.3f [expr {[string range $line $first $last] * $factor}]]
+        set start [expr {$last + 1}]
+    }
+    append result [string range $line $start end]
+}
+
+set model [open $model_file]
+set view [open $out_dir/$flow(top)_$corner.lib w]
+set role ""
+set early 0
+set factor ""
+set scaled 0
+while {[gets $model line] >= 0} {
+    if {[regexp {^\s*timing\s*\(\)\s*\{} $line]} {
+        set role ""
+        set early 0
+    }
+    regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> role
+    if {[regexp {^\s*sdf_cond\s*:} $line]} {
+        set early 1
+    }
+    if {[regexp {^\s*(cell_rise|cell_fall)\s*\(} $line] && $role eq "rising_edge"} {
+        set factor [expr {$early ? $derate_early : $derate_late}]
+        incr scaled
+    } elseif {$factor ne "" && [regexp {^\s*\}\s*$} $line]} {
+        set factor ""
+    } elseif {$factor ne "" && [regexp {^\s*("|values\s*\()} $line]} {
+        set line [scale_numbers $line $factor]
+    }
+    puts $view $line
+}
+close $model
+close $view
+puts "handoff $corner: $scaled clock-to-output tables derated"
