@@ -153,18 +153,79 @@ several corners loaded the fast view takes the slow clock-to-output. They
 were written from the functional constraints without their input drivers, so
 the chip's own driver is counted once. Their arcs carry the 5% derates of the
 constraints, and each clock pin carries the block's insertion delay as its
-minimum and maximum clock-tree path.
+minimum and maximum clock-tree path. The model writer leaves the derates off
+the clock-to-output arcs, so their delay tables are scaled by the late derate
+(1.05) and, in the early group, by the early derate (0.95) after writing.
 
 ======= =============== ====================== ========================
  view    corner          clk to m_axis_tvalid   clk insertion, min-max
 ======= =============== ====================== ========================
- SS      0.63 V, 100 C   448 ps                 224 to 291 ps
- TT      0.70 V, 25 C    321 ps                 170 to 216 ps
- FF      0.77 V, 0 C     248 ps                 138 to 174 ps
+ SS      0.63 V, 100 C   471 ps                 224 to 291 ps
+ TT      0.70 V, 25 C    337 ps                 170 to 216 ps
+ FF      0.77 V, 0 C     260 ps                 138 to 174 ps
 ======= =============== ====================== ========================
 
 The delays are read from the views at zero input slew and the least load of
-their tables.
+their tables. Views of release 1.0 gave 448, 321 and 248 ps, without the
+derate.
+
+5.3 Views against the block's own timing
+----------------------------------------
+
+``make check-liberty`` times the ECO database in the layout tool with its
+SPEF and the functional constraints, drivers included, one session per
+corner. For each input port it takes the worst path to a register for each
+edge of the data and each clock, and forms the setup constraint as the data
+delay from the pin minus the capture clock latency from the clock pin plus
+the register's setup time. The hold constraint is the late capture latency
+minus the early data delay plus the hold time. Clock uncertainty is in
+neither, as in the views. For each output it takes the delay from the clock
+pin to the port, late and early, for each edge at the port. The reset ports
+are bounded by a delay that ignores latency, so their capture latency is read
+from a path that the synchronizer launches.
+
+Each arc of the view of that corner is read at the operating point of the
+same path: the slews at the clock and data pins that the constraints' BUFx4
+drivers give (13 to 93 ps at SS), and the constraints' load (4 fF, 10 fF on
+the ring outputs) plus the view's pin capacitance, which the chip's timer
+adds. A port or arc present on one side only, or a line of either that
+cannot be read, fails the check.
+
+The tolerance is 5 ps. Read at their own index points, the hold tables
+equal the block's figures to 0.1 ps, and the setup tables differ by up to
+4 ps at SS. That deviation lies in the model writer and was not traced.
+Linear reading between the points, 20 to 40 ps of slew apart, adds up to
+3 ps. A lost derate (12 to 25 ps on these arcs) or a counted driver (5 to
+25 ps) stays well outside the tolerance.
+
+The worst difference (view minus block) of each interface and kind is listed
+below. The block is the release 1.0 ECO database (commit c93c267), and the
+views are rebuilt from it with the derated clock-to-output arcs.
+
+==================== ================ ====== ========= ========= =========
+ ports                kind             arcs   SS (ps)   TT (ps)   FF (ps)
+==================== ================ ====== ========= ========= =========
+ stream inputs        setup            262    +3.5      +3.0      +1.6
+ stream inputs        hold             262    -3.1      -2.6      -1.5
+ stream outputs       clock-to-output  524    +0.5      +0.4      +0.3
+ ring inputs          setup            18     +4.8      +3.7      +2.6
+ ring inputs          hold             18     -3.0      -2.8      -1.9
+ ring outputs         clock-to-output  36     -0.5      +0.4      -0.4
+ scan, chains 0 to 6  setup            14     +2.7      +2.2      +1.6
+ scan, chains 0 to 6  hold             14     -2.3      -1.9      -1.3
+ scan, chains 0 to 6  clock-to-output  28     -0.5      -0.5      -0.3
+ scan, chain 7        setup            2      +1.6      +0.9      +1.0
+ scan, chain 7        hold             2      -1.2      -1.0      -0.7
+ scan, chain 7        clock-to-output  4      +0.3      +0.3      +0.2
+ resets               setup            8      +0.6      +0.5      +0.3
+==================== ================ ====== ========= ========= =========
+
+Each arc count holds both edges of the data, and for clock-to-output the late
+and early delay as well. The views of release 1.0 gave the same setup and
+hold figures but clock-to-output up to 24.4 ps faster (late) and 23.3 ps
+slower (early) than the block at SS, 17.3 and 16.6 ps at TT and 13.2 and
+12.7 ps at FF. The clock pins' insertion delays and pulse-width and period
+arcs are not compared, and neither is the scan shift mode, which has no view.
 
 The kit's extraction rules hold a single process corner, so one SPEF serves
 all three corners. Its wire capacitance is about 10% above that of the
@@ -205,7 +266,8 @@ adds to it and must be held within the chip's own share.
 
 ``make handoff`` writes the views below into ``build/handoff`` from the
 leakage ECO database and its GDS, and ``make check-handoff`` reads them back as the chip
-does. The check finds every pin of the abstract on its edge and layer, the
+does. ``make check-liberty`` compares the Liberty views with the block's own
+timing, as section 5.3 describes. The check finds every pin of the abstract on its edge and layer, the
 supply pins, the keep-out obstructed on M1 to M4 and empty in the GDS, every
 port of the netlist in each Liberty view with the arcs of its budget, the
 constraints of each mode matching the netlist with no object unmatched, and
