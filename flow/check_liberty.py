@@ -4,17 +4,17 @@
 # =============================================================================
 
 import argparse
-import json
 import re
 import sys
 
 # Read at their own index points, the hold tables equal the block's figures
-# to 0.1 ps, and the setup tables differ from them by up to 4 ps at SS, a
-# deviation of the model writer that was not traced further. Between the
-# points, linear reading over slew steps of 20 to 40 ps adds up to 3 ps. The
-# limit of 5 ps covers both and stays under the 8 ps hold uncertainty, so a
-# lost derate (12 to 25 ps on these arcs) or a counted driver (5 to 25 ps)
-# stands clear of it.
+# to 0.01 ps, and the setup tables differ from them by up to 3.9 ps at SS.
+# That follows the capturing register, for both data edges alike, so it lies
+# in the early clock latency that the model writer takes for a few
+# registers. Between the points, linear reading over slew steps of 20 to
+# 40 ps adds up to 3 ps. The limit of 5 ps covers both and stays under the
+# 8 ps hold uncertainty, so a lost derate (12 to 25 ps on these arcs) or a
+# counted driver (5 to 25 ps) stands clear of it.
 TOLERANCE = 5.0
 
 # interfaces of the ports, in the order of the table
@@ -264,80 +264,169 @@ def liberty_arcs(file_name, top):
 # Block report
 # -----------------------------------------------------------------------------
 
-PS = 1e12
-FF = 1e15
+ROW = re.compile(r"^\s*((?:-?\d+\.\d+\s+){0,2}-?\d+\.\d+) ([ ^v]) (\S.*)$")
+PIN = re.compile(r"^(\S+) \((\S+)\)$")
+CLOCK_EDGE = re.compile(r"^clock (\S+) \((rise|fall) edge\)$")
+SUMMARY = re.compile(r"^\s*-?\d+\.\d+\s+(data required time|data arrival time|slack \((MET|VIOLATED)\))$")
+
+
+class Path:
+    """One path of the timer's full report, split where the data arrive."""
+
+    def __init__(self, lines, where):
+        self.heading = {}
+        self.arrival = []
+        self.required = []
+        section = None
+        for number, line in enumerate(lines):
+            label = f"{where}, line {number + 1} of the path"
+            match = re.match(r"^(Startpoint|Endpoint|Path Group|Path Type): (.*)$", line)
+            if match and section is None:
+                self.heading[match.group(1)] = match.group(2)
+                continue
+            if not line.strip() or re.match(r"^-+$", line):
+                continue
+            if re.match(r"^\s*Slew\s+Delay\s+Time\s+Description$", line) and section is None:
+                section = self.arrival
+                continue
+            if section is None:
+                raise ParseError(f"{label}: cannot read {line!r}")
+            if section == "summary":
+                if not SUMMARY.match(line):
+                    raise ParseError(f"{label}: cannot read {line!r}")
+                continue
+            row = ROW.match(line)
+            if not row:
+                raise ParseError(f"{label}: cannot read {line!r}")
+            values = [float(value) for value in row.group(1).split()]
+            values = [None] * (3 - len(values)) + values
+            description = row.group(3)
+            section.append((values[0], values[1], values[2], description))
+            if description == "data arrival time" and section is self.arrival:
+                section = self.required
+            elif description == "data required time" and section is self.required:
+                section = "summary"
+        if section != "summary" or "Path Type" not in self.heading:
+            raise ParseError(f"{where}: path report is incomplete")
+
+    @staticmethod
+    def pins(rows):
+        return [(row, PIN.match(row[3]).groups()) for row in rows
+                if PIN.match(row[3]) and not CLOCK_EDGE.match(row[3])]
+
+    @staticmethod
+    def clock_edge(rows, where):
+        match = CLOCK_EDGE.match(rows[0][3]) if rows else None
+        if not match:
+            raise ParseError(f"{where}: no clock edge at the start of a clock path")
+        return match.groups()
+
+    @staticmethod
+    def find(rows, name, where):
+        for row in rows:
+            if row[3] == name:
+                return row
+        raise ParseError(f"{where}: no line {name!r}")
 
 
 def block_paths(file_name):
+    """Paths by (port, kind, clock, edge), loads and register clock paths."""
+    records = []
+    with open(file_name) as stream:
+        for number, line in enumerate(stream, 1):
+            line = line.rstrip("\n")
+            if line.startswith("@@"):
+                fields = line.split("\t")
+                if len(fields) != 5 or fields[1] not in KINDS + ("load", "latency"):
+                    raise ParseError(f"{file_name} line {number}: cannot read {line!r}")
+                records.append((fields[1:], number, []))
+            elif records:
+                records[-1][2].append(line)
+            else:
+                raise ParseError(f"{file_name} line {number}: text before the first record")
+
     paths = {}
     loads = {}
     latencies = {}
-    with open(file_name) as stream:
-        for number, line in enumerate(stream, 1):
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != 5 or fields[0] not in KINDS + ("load", "latency"):
-                raise ParseError(f"{file_name} line {number}: cannot read")
-            kind, port, clock, edge, body = fields
-            if kind == "load":
-                try:
-                    loads[port] = float(body)
-                except ValueError:
-                    raise ParseError(f"{file_name} line {number}: load {body!r}")
-                continue
+    for (kind, port, clock, edge), number, lines in records:
+        where = f"{file_name} line {number}"
+        if kind == "load":
             try:
-                checks = json.loads(body)["checks"]
-            except (ValueError, KeyError, TypeError):
-                raise ParseError(f"{file_name} line {number}: no JSON path report")
-            if len(checks) > 1:
-                raise ParseError(f"{file_name} line {number}: {len(checks)} paths, one expected")
+                loads[port] = float(" ".join(lines))
+            except ValueError:
+                raise ParseError(f"{where}: load {lines!r}")
+            continue
+        if [line for line in lines if line.strip()] == ["No paths found."]:
             if kind == "latency":
-                if not checks:
-                    raise ParseError(f"{file_name} line {number}: no path from {port}")
-                latencies[port] = checks[0]
-            elif checks:
-                paths[(port, kind, clock, edge)] = checks[0]
+                raise ParseError(f"{where}: no path from {port}")
+            continue
+        path = Path(lines, where)
+        expected = "max" if kind in ("setup", "max") else "min"
+        if path.heading["Path Type"] != expected:
+            raise ParseError(f"{where}: a {path.heading['Path Type']} path for {kind}")
+        if kind == "latency":
+            latencies[port] = (path, where)
+        else:
+            paths[(port, kind, clock, edge)] = (path, where)
     return paths, loads, latencies
 
 
-def arrival(point):
-    return point["arrival"] * PS
+def register_clock(path, instance, where):
+    """Arrival at the clock port and at the register's clock pin, and the port's slew."""
+    pins = Path.pins(path.arrival)
+    ports = [row for row, (name, cell) in pins if cell == "in"]
+    clock_pins = [row for row, (name, cell) in pins if name.startswith(instance + "/")]
+    if not ports or not clock_pins:
+        raise ParseError(f"{where}: no clock path to {instance}")
+    return ports[0][2], clock_pins[0][2], ports[0][0]
 
 
-def block_value(key, path, loads, latencies, capacitances):
+def block_value(key, record, loads, latencies, capacitances):
     """Constraint or delay in ps and the operating point of the view."""
     port, kind, clock, edge = key
-    source = path["source_path"]
+    path, where = record
+    pins = Path.pins(path.arrival)
     if kind in ("setup", "hold"):
-        if path["type"] == "path_delay":
-            # delay bound without latency: the endpoint's early clock path
-            instance = path["endpoint"].rsplit("/", 1)[0]
-            if kind != "setup" or instance not in latencies:
-                raise ParseError(f"{port}: {kind} under a delay bound has no clock path")
-            launched = latencies[instance]
-            if launched.get("source_clock") != clock:
-                raise ParseError(f"{port}: register {instance} is not clocked by {clock}")
-            capture = launched["source_clock_path"]
+        data_port = [row for row, (name, cell) in pins if name == port and cell == "in"]
+        if not data_port or not pins:
+            raise ParseError(f"{where}: no data path from {port}")
+        data = pins[-1][0][2] - data_port[0][2]
+        check = Path.find(path.required, f"library {kind} time", where)[1]
+        if CLOCK_EDGE.match(path.required[0][3]):
+            if Path.clock_edge(path.required, where) != (clock, "rise"):
+                raise ParseError(f"{where}: {kind} is not checked on the rise of {clock}")
+            capture = Path.pins(path.required)
+            clock_port = [row for row, (name, cell) in capture if cell == "in"][0]
+            latency = capture[-1][0][2] - clock_port[2]
+            clock_slew = clock_port[0]
         else:
-            if path.get("target_clock") != clock or path.get("target_clock_edge") != "rise":
-                raise ParseError(f"{port}: {kind} path is not captured on the rise of {clock}")
-            capture = path["target_clock_path"]
-        data = arrival(source[-1]) - arrival(source[0])
-        latency = arrival(capture[-1]) - arrival(capture[0])
-        margin = path["margin"] * PS
-        value = data - latency + margin if kind == "setup" else latency - data - margin
-        point = {"related_pin_transition": capture[0]["slew"] * PS,
-                 "constrained_pin_transition": source[0]["slew"] * PS}
+            # delay bound without latency: the endpoint's early clock path
+            instance = path.heading["Endpoint"].split()[0]
+            if kind != "setup" or instance not in latencies:
+                raise ParseError(f"{where}: {kind} under a delay bound has no clock path")
+            launched, launch_where = latencies[instance]
+            if Path.clock_edge(launched.arrival, launch_where) != (clock, "rise"):
+                raise ParseError(f"{launch_where}: {instance} is not clocked on the rise of {clock}")
+            port_time, pin_time, clock_slew = register_clock(launched, instance, launch_where)
+            latency = pin_time - port_time
+        # The report gives the setup time as a negative delay.
+        value = data - latency - check if kind == "setup" else latency - data + check
+        point = {"related_pin_transition": clock_slew,
+                 "constrained_pin_transition": data_port[0][0]}
         return value, point
 
-    launch = path.get("source_clock_path")
-    if path.get("source_clock") != clock or path.get("source_clock_edge") != "rise" or not launch:
-        raise ParseError(f"{port}: {kind} path is not launched on the rise of {clock}")
+    if Path.clock_edge(path.arrival, where) != (clock, "rise"):
+        raise ParseError(f"{where}: {kind} path is not launched on the rise of {clock}")
+    clock_port = [row for row, (name, cell) in pins if cell == "in"]
+    output = [row for row, (name, cell) in pins if name == port and cell == "out"]
+    if not clock_port or not output:
+        raise ParseError(f"{where}: no clock or output port in the path")
     if port not in loads or port not in capacitances:
         raise ParseError(f"{port}: no load or no pin capacitance")
     # The chip's timer adds the view's pin capacitance, which stands for
     # the block's own wire, to the load outside.
-    value = arrival(source[-1]) - arrival(launch[0])
-    point = {"input_net_transition": launch[0]["slew"] * PS,
+    value = output[0][2] - clock_port[0][2]
+    point = {"input_net_transition": clock_port[0][0],
              "total_output_net_capacitance": loads[port] + capacitances[port]}
     return value, point
 

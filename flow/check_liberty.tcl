@@ -32,9 +32,11 @@ read_sdc $::env(LIBERTY_SDC)
 # Paths at the ports
 # =============================================================================
 
-# Each line holds a kind, a port, a clock, the port's edge and the worst
-# path of that kind as one line of JSON, which may hold no path.
+# Each record is a line of a kind, a port, a clock and the port's edge,
+# followed by the worst path of that kind as the timer reports it. Times get
+# four decimals, since ring paths run past 5 ns.
 set report [open $::env(LIBERTY_REPORT) w]
+set endpoints {}
 
 proc by_name {first second} {
     string compare [get_name $first] [get_name $second]
@@ -45,9 +47,18 @@ proc escape {name} {
 }
 
 proc record {kind port clock edge args} {
-    global report
-    with_output_to_variable text {report_checks {*}$args -format json}
-    puts $report [join [list $kind $port $clock $edge [string map {\n " "} $text]] \t]
+    global report endpoints
+    with_output_to_variable text {
+        report_checks {*}$args -format full_clock_expanded -fields {slew} -digits 4 -no_line_splits
+    }
+    puts $report [join [list @@ $kind $port $clock $edge] \t]
+    puts $report [string trimright $text]
+
+    # A path under a delay bound that ignores latency shows no capture
+    # clock, so its endpoint register is noted for a second path.
+    if {[regexp -line {\s(max|min)_delay$} $text] && [regexp {Endpoint: (\S+)} $text -> instance]} {
+        dict set endpoints $instance 1
+    }
 }
 
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
@@ -79,25 +90,11 @@ foreach port [lsort -command by_name [all_outputs]] {
     if {![regexp -line "^\\s*[escape $name] output port pin (\[0-9.]+)" $text -> load]} {
         error "check_liberty: no load found on output $name"
     }
-    puts $report [join [list load $name - - $load] \t]
+    puts $report [join [list @@ load $name - -] \t]
+    puts $report $load
 }
 
-# A path under a delay bound that ignores latency shows no capture clock, so
-# the early clock path of its endpoint register is read from a path that the
-# register launches.
-close $report
-
-set report_file $::env(LIBERTY_REPORT)
-set channel [open $report_file]
-set endpoints {}
-while {[gets $channel line] >= 0} {
-    if {[regexp {"type": "path_delay".*?"endpoint": "([^"]+)/[^/"]+"} $line -> instance]} {
-        dict set endpoints $instance 1
-    }
-}
-close $channel
-
-set report [open $report_file a]
+# early clock path of each register under such a bound
 foreach instance [dict keys $endpoints] {
     record latency $instance - rise -from [get_cells [escape $instance]] -path_delay min
 }
