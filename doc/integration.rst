@@ -192,11 +192,14 @@ adds. A port or arc present on one side only, or a line of either that
 cannot be read, fails the check.
 
 The tolerance is 5 ps. Read at their own index points, the hold tables
-equal the block's figures to 0.1 ps, and the setup tables differ by up to
-4 ps at SS. That deviation lies in the model writer and was not traced.
-Linear reading between the points, 20 to 40 ps of slew apart, adds up to
-3 ps. A lost derate (12 to 25 ps on these arcs) or a counted driver (5 to
-25 ps) stays well outside the tolerance.
+equal the block's figures to 0.01 ps, and the setup tables differ by up to
+3.9 ps at SS. That difference follows the capturing register, alike for
+both edges of the data, so it lies in the early clock latency that the model
+writer takes for a few registers (the stream input registers behind their
+clock gate, and a ring output register). Linear reading between the points,
+20 to 40 ps of slew apart, adds up to 3 ps. A lost derate (12 to 25 ps on
+these arcs) or a counted driver (5 to 25 ps) stays well outside the
+tolerance.
 
 The worst difference (view minus block) of each interface and kind is listed
 below. The block is the release 1.0 ECO database (commit c93c267), and the
@@ -205,17 +208,17 @@ views are rebuilt from it with the derated clock-to-output arcs.
 ==================== ================ ====== ========= ========= =========
  ports                kind             arcs   SS (ps)   TT (ps)   FF (ps)
 ==================== ================ ====== ========= ========= =========
- stream inputs        setup            262    +3.5      +3.0      +1.6
- stream inputs        hold             262    -3.1      -2.6      -1.5
+ stream inputs        setup            262    +3.5      +2.9      +1.6
+ stream inputs        hold             262    -3.1      -2.6      -1.4
  stream outputs       clock-to-output  524    +0.5      +0.4      +0.3
- ring inputs          setup            18     +4.8      +3.7      +2.6
- ring inputs          hold             18     -3.0      -2.8      -1.9
- ring outputs         clock-to-output  36     -0.5      +0.4      -0.4
- scan, chains 0 to 6  setup            14     +2.7      +2.2      +1.6
- scan, chains 0 to 6  hold             14     -2.3      -1.9      -1.3
+ ring inputs          setup            18     +4.5      +3.8      +2.5
+ ring inputs          hold             18     -3.0      -2.8      -1.8
+ ring outputs         clock-to-output  36     +0.5      -0.4      -0.4
+ scan, chains 0 to 6  setup            14     +2.7      +2.2      +1.5
+ scan, chains 0 to 6  hold             14     -2.4      -1.9      -1.3
  scan, chains 0 to 6  clock-to-output  28     -0.5      -0.5      -0.3
- scan, chain 7        setup            2      +1.6      +0.9      +1.0
- scan, chain 7        hold             2      -1.2      -1.0      -0.7
+ scan, chain 7        setup            2      +1.4      +1.2      +0.8
+ scan, chain 7        hold             2      -1.1      -1.0      -0.6
  scan, chain 7        clock-to-output  4      +0.3      +0.3      +0.2
  resets               setup            8      +0.6      +0.5      +0.3
 ==================== ================ ====== ========= ========= =========
@@ -223,8 +226,8 @@ views are rebuilt from it with the derated clock-to-output arcs.
 Each arc count holds both edges of the data, and for clock-to-output the late
 and early delay as well. The views of release 1.0 gave the same setup and
 hold figures but clock-to-output up to 24.4 ps faster (late) and 23.3 ps
-slower (early) than the block at SS, 17.3 and 16.6 ps at TT and 13.2 and
-12.7 ps at FF. The clock pins' insertion delays and pulse-width and period
+slower (early) than the block at SS, 17.2 and 16.6 ps at TT and 13.2 and
+12.6 ps at FF. The clock pins' insertion delays and pulse-width and period
 arcs are not compared, and neither is the scan shift mode, which has no view.
 
 The kit's extraction rules hold a single process corner, so one SPEF serves
