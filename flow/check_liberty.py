@@ -330,14 +330,14 @@ class Path:
 
 
 def block_paths(file_name):
-    """Paths by (port, kind, clock, edge), loads and register clock paths."""
+    """Ports, paths by (port, kind, clock, edge), loads and register clock paths."""
     records = []
     with open(file_name) as stream:
         for number, line in enumerate(stream, 1):
             line = line.rstrip("\n")
             if line.startswith("@@"):
                 fields = line.split("\t")
-                if len(fields) != 5 or fields[1] not in KINDS + ("load", "latency"):
+                if len(fields) != 5 or fields[1] not in KINDS + ("load", "latency", "port"):
                     raise ParseError(f"{file_name} line {number}: cannot read {line!r}")
                 records.append((fields[1:], number, []))
             elif records:
@@ -345,11 +345,17 @@ def block_paths(file_name):
             else:
                 raise ParseError(f"{file_name} line {number}: text before the first record")
 
+    ports = {}
     paths = {}
     loads = {}
     latencies = {}
     for (kind, port, clock, edge), number, lines in records:
         where = f"{file_name} line {number}"
+        if kind == "port":
+            if any(line.strip() for line in lines) or edge not in ("input", "output"):
+                raise ParseError(f"{where}: cannot read port {port}")
+            ports[port] = edge
+            continue
         if kind == "load":
             try:
                 loads[port] = float(" ".join(lines))
@@ -368,7 +374,9 @@ def block_paths(file_name):
             latencies[port] = (path, where)
         else:
             paths[(port, kind, clock, edge)] = (path, where)
-    return paths, loads, latencies
+    if not ports:
+        raise ParseError(f"{file_name}: no ports")
+    return ports, paths, loads, latencies
 
 
 def register_clock(path, instance, where):
@@ -453,12 +461,16 @@ def main():
 
     try:
         arcs, directions, capacitances, skipped = liberty_arcs(options.liberty, options.top)
-        paths, loads, latencies = block_paths(options.report)
+        ports, paths, loads, latencies = block_paths(options.report)
         faults = []
         rows = []
-        ports = set(directions) | {key[0] for key in paths} | set(loads)
-        for port in ports - set(directions):
+        for port in sorted(set(ports) - set(directions)):
             faults.append(f"{port}: port of the block missing in the view")
+        for port in sorted(set(directions) - set(ports)):
+            faults.append(f"{port}: pin of the view missing in the block")
+        for port in sorted(set(ports) & set(directions)):
+            if ports[port] != directions[port]:
+                faults.append(f"{port}: {directions[port]} in the view, {ports[port]} in the block")
         for key in sorted(set(arcs) | set(paths)):
             port, kind, clock, edge = key
             label = f"{port} {kind} {edge} from {clock}"

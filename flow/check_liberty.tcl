@@ -64,6 +64,10 @@ proc record {kind port clock edge args} {
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
 set clock_ports [get_ports $clocks]
 
+foreach port [lsort -command by_name [concat [all_inputs] [all_outputs]]] {
+    puts $report [join [list @@ port [get_name $port] - [get_property $port direction]] \t]
+}
+
 foreach port [lsort -command by_name [all_inputs]] {
     if {$port in $clock_ports} continue
     set name [get_name $port]
