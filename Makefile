@@ -50,7 +50,8 @@ signoff-function:
 
 # Every level from the checkout to GDS and the leakage ECO, the whole
 # sign-off run of the closed layout and of the ECO, the project's own checks
-# on both, and the hand-off views of the ECO database with their check.
+# on both, and the hand-off views of the ECO database with their checks,
+# the Liberty views also against the block's own timing.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the main figures, and --release runs the release bars.
 SIGNOFF_ARGS ?=
