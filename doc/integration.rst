@@ -169,6 +169,16 @@ The delays are read from the views at zero input slew and the least load of
 their tables. Views of release 1.0 gave 448, 321 and 248 ps, without the
 derate.
 
+The kit's extraction rules hold a single process corner, so one SPEF serves
+all three corners. Its wire capacitance is about 10% above that of the
+sign-off extraction (93.4 against 84.7 pF in total). Nets that reach no load,
+such as unused carry and SRAM outputs, have no wires and no parasitics.
+
+The constraints of both modes are handed as the block uses them. They source
+the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which place
+the port budgets at the mean clock arrival, and expect ``::clock_tree_built``
+to be 1 on the routed block, so that the clocks are propagated.
+
 5.3 Views against the block's own timing
 ----------------------------------------
 
@@ -229,16 +239,6 @@ hold figures but clock-to-output up to 24.4 ps faster (late) and 23.3 ps
 slower (early) than the block at SS, 17.2 and 16.6 ps at TT and 13.2 and
 12.6 ps at FF. The clock pins' insertion delays and pulse-width and period
 arcs are not compared, and neither is the scan shift mode, which has no view.
-
-The kit's extraction rules hold a single process corner, so one SPEF serves
-all three corners. Its wire capacitance is about 10% above that of the
-sign-off extraction (93.4 against 84.7 pF in total). Nets that reach no load,
-such as unused carry and SRAM outputs, have no wires and no parasitics.
-
-The constraints of both modes are handed as the block uses them. They source
-the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which place
-the port budgets at the mean clock arrival, and expect ``::clock_tree_built``
-to be 1 on the routed block, so that the clocks are propagated.
 
 6. Power
 ========
