@@ -50,7 +50,8 @@ signoff-function:
 
 # Every level from the checkout to GDS and the leakage ECO, the whole
 # sign-off run of the closed layout and of the ECO, the project's own checks
-# on both, and the hand-off views of the ECO database with their check.
+# on both, and the hand-off views of the ECO database with their checks,
+# the Liberty views also against the block's own timing.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the main figures, and --release runs the release bars.
 SIGNOFF_ARGS ?=
@@ -67,7 +68,7 @@ signoff: final eco
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_NETLIST)
 	$(MAKE) --no-print-directory eco-check-vt
 	$(MAKE) --no-print-directory check-floorplan-eco
-	$(MAKE) --no-print-directory handoff check-handoff
+	$(MAKE) --no-print-directory handoff check-handoff check-liberty
 
 # =============================================================================
 # Landing checks
@@ -90,4 +91,4 @@ check:
 
 .PHONY: help
 help:
-	@echo "targets: check model-test cases cases-check bench sim-x model synth floorplan place cts route route-eco gds final picture picture-routed check-floorplan check-vt cell-table scan-shift equiv early synth-units eco eco-check-vt check-floorplan-eco handoff check-handoff signoff-only signoff-function signoff"
+	@echo "targets: check model-test cases cases-check bench sim-x model synth floorplan place cts route route-eco gds final picture picture-routed check-floorplan check-vt cell-table scan-shift equiv early synth-units eco eco-check-vt check-floorplan-eco handoff check-handoff check-liberty signoff-only signoff-function signoff"
