@@ -10,7 +10,8 @@ module collide_lane #(
   input  logic        test_enable,
 
   input  logic [15:0] cfg_omega,
-  input  logic [15:0] cfg_force,
+  input  logic [27:0] force_face,
+  input  logic [27:0] force_edge,
 
   input  logic        issue_valid,
   input  logic [1:0]  issue_phase,
@@ -86,28 +87,15 @@ module collide_lane #(
   endfunction
 
   // ==========================================================================
-  // Configuration copies and force constants
+  // Relaxation rate copy
   // ==========================================================================
-  // Local copies keep the long wires from the step controller off the
-  // multiplier paths. Both are stable for a step, and the first population
-  // reaches the force stage many cycles after the start.
-  logic        [15:0] omega_local;
-  logic signed [15:0] force_local;
-  logic signed [27:0] force_face;
-  logic signed [27:0] force_edge;
+  // The local copy keeps the long wire from the step controller off the
+  // multiplier paths. The rate is stable for a step, and the first
+  // population reaches the relaxation stage many cycles after the start.
+  logic [15:0] omega_local;
 
   always_ff @(posedge clk) begin
     omega_local <= cfg_omega;
-    force_local <= $signed(cfg_force);
-  end
-
-  // Face and edge force, g * 2731 and g * 1365
-  always_ff @(posedge clk) begin
-    force_face <= (28'(force_local) <<< 11) + (28'(force_local) <<< 9) + (28'(force_local) <<< 7)
-                + (28'(force_local) <<< 5) + (28'(force_local) <<< 3) + (28'(force_local) <<< 1)
-                + 28'(force_local);
-    force_edge <= (28'(force_local) <<< 10) + (28'(force_local) <<< 8) + (28'(force_local) <<< 6)
-                + (28'(force_local) <<< 4) + (28'(force_local) <<< 2) + 28'(force_local);
   end
 
   // ==========================================================================
@@ -387,27 +375,33 @@ module collide_lane #(
   // ==========================================================================
   // Stage 8: OMEGA * diff in two partial products, force term
   // ==========================================================================
+  // A negative force is kept as its ones' complement, and the missing one
+  // enters the stage 9 sum as a carry.
   logic [1:0]         velocity_x_8;
   weight_class_t      class_8;
-  logic signed [27:0] force_magnitude;
+  logic        [27:0] force_magnitude;
+  logic               force_negative;
   logic signed [29:0] omega_product_low;
   logic signed [29:0] omega_product_high;
   logic signed [27:0] force_term;
+  logic               force_carry;
   logic signed [15:0] pop_8;
 
   assign velocity_x_8    = velocity_x(population(phase[7]));
   assign class_8         = weight_class(population(phase[7]));
   assign force_magnitude = (class_8 == CLASS_FACE) ? force_face : force_edge;
+  assign force_negative  = velocity_x_8 == 2'b11;
 
   always_ff @(posedge stage_clk[8]) begin
     pop_8              <= pop_7;
     omega_product_low  <= diff * $signed({1'b0, omega_local[7:0]});
     omega_product_high <= diff * $signed({1'b0, omega_local[15:8]});
-    case (velocity_x_8)
-      2'b01:   force_term <= force_magnitude;
-      2'b11:   force_term <= -force_magnitude;
-      default: force_term <= '0;
-    endcase
+    force_carry        <= force_negative;
+    if (velocity_x_8[0]) begin
+      force_term <= $signed(force_magnitude ^ {28{force_negative}});
+    end else begin
+      force_term <= '0;
+    end
   end
 
   // ==========================================================================
@@ -418,7 +412,7 @@ module collide_lane #(
   logic               v_round;
 
   assign v = (39'(pop_8) <<< 18) + (39'(omega_product_high) <<< 8)
-           + 39'(omega_product_low) + 39'(force_term);
+           + 39'(omega_product_low) + 39'(force_term) + 39'(force_carry);
 
   always_ff @(posedge stage_clk[9]) begin
     v_floor <= v[38:18];
@@ -476,6 +470,13 @@ module collide_lane #(
   a_phase_order: assert property (
     @(posedge clk) disable iff (rst || !checks_armed)
     !(issue_valid && issue_phase != 2'd0) || (valid[0] && phase[0] == issue_phase - 2'd1)
+  );
+
+  // The force inputs are static copies, so they must not move while a
+  // population is in the lane.
+  a_force_stable: assert property (
+    @(posedge clk) disable iff (rst || !checks_armed)
+    !(|valid) || ($stable(force_face) && $stable(force_edge))
   );
 
   a_lanes: assert property (@(posedge clk) LANES >= 5 && LANE < LANES);

@@ -85,6 +85,8 @@ module lbm_engine #(
   logic                cur;
   logic [15:0]         cfg_omega;
   logic [15:0]         cfg_force;
+  logic [27:0]         force_face;
+  logic [27:0]         force_edge;
   logic [15:0]         step_cycles;
   logic                clear_acc;
   logic                core_error;
@@ -360,13 +362,21 @@ module lbm_engine #(
     .res_slot     (res_slot)
   );
 
+  force_constants u_force_constants (
+    .clk        (clk),
+    .cfg_force  (cfg_force),
+    .force_face (force_face),
+    .force_edge (force_edge)
+  );
+
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     collide_lane #(.LANES(LANES), .LANE(l)) u_collide_lane (
       .clk         (clk),
       .rst         (rst),
       .test_enable (scan_en),
       .cfg_omega   (cfg_omega),
-      .cfg_force   (cfg_force),
+      .force_face  (force_face),
+      .force_edge  (force_edge),
       .issue_valid (lane_valid[l]),
       .issue_phase (lane_phase[2*l +: 2]),
       .issue_pop   (lane_pop[16*l +: 16]),
