@@ -375,33 +375,27 @@ module collide_lane #(
   // ==========================================================================
   // Stage 8: OMEGA * diff in two partial products, force term
   // ==========================================================================
-  // A negative force is kept as its ones' complement, and the missing one
-  // enters the stage 9 sum as a carry.
   logic [1:0]         velocity_x_8;
   weight_class_t      class_8;
-  logic        [27:0] force_magnitude;
-  logic               force_negative;
+  logic signed [27:0] force_magnitude;
   logic signed [29:0] omega_product_low;
   logic signed [29:0] omega_product_high;
   logic signed [27:0] force_term;
-  logic               force_carry;
   logic signed [15:0] pop_8;
 
   assign velocity_x_8    = velocity_x(population(phase[7]));
   assign class_8         = weight_class(population(phase[7]));
-  assign force_magnitude = (class_8 == CLASS_FACE) ? force_face : force_edge;
-  assign force_negative  = velocity_x_8 == 2'b11;
+  assign force_magnitude = (class_8 == CLASS_FACE) ? $signed(force_face) : $signed(force_edge);
 
   always_ff @(posedge stage_clk[8]) begin
     pop_8              <= pop_7;
     omega_product_low  <= diff * $signed({1'b0, omega_local[7:0]});
     omega_product_high <= diff * $signed({1'b0, omega_local[15:8]});
-    force_carry        <= force_negative;
-    if (velocity_x_8[0]) begin
-      force_term <= $signed(force_magnitude ^ {28{force_negative}});
-    end else begin
-      force_term <= '0;
-    end
+    case (velocity_x_8)
+      2'b01:   force_term <= force_magnitude;
+      2'b11:   force_term <= -force_magnitude;
+      default: force_term <= '0;
+    endcase
   end
 
   // ==========================================================================
@@ -412,7 +406,7 @@ module collide_lane #(
   logic               v_round;
 
   assign v = (39'(pop_8) <<< 18) + (39'(omega_product_high) <<< 8)
-           + 39'(omega_product_low) + 39'(force_term) + 39'(force_carry);
+           + 39'(omega_product_low) + 39'(force_term);
 
   always_ff @(posedge stage_clk[9]) begin
     v_floor <= v[38:18];
