@@ -14,6 +14,7 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 include tools/units.mk
+include tools/lane_proof.mk
 include eco/eco.mk
 include flow/handoff.mk
 include model/murphi/model.mk
@@ -74,7 +75,7 @@ signoff: final eco
 # =============================================================================
 
 # Each item runs in order and is counted; a failed item does not stop the rest.
-CHECK_ITEMS ?= tools-check model-test cases-check signoff-function sim-x place \
+CHECK_ITEMS ?= tools-check model-test cases-check lane-proof signoff-function sim-x place \
                check-floorplan equiv early
 
 .PHONY: check
@@ -90,4 +91,4 @@ check:
 
 .PHONY: help
 help:
-	@echo "targets: check model-test cases cases-check bench sim-x model synth floorplan place cts route route-eco gds final picture picture-routed check-floorplan check-vt cell-table scan-shift equiv early synth-units eco eco-check-vt check-floorplan-eco handoff check-handoff signoff-only signoff-function signoff"
+	@echo "targets: check model-test cases cases-check lane-proof bench sim-x model synth floorplan place cts route route-eco gds final picture picture-routed check-floorplan check-vt cell-table scan-shift equiv early synth-units eco eco-check-vt check-floorplan-eco handoff check-handoff signoff-only signoff-function signoff"
