@@ -6,6 +6,7 @@
     "rtl/clock_gate.sv",
     "rtl/collide_buffer.sv",
     "rtl/collide_lane.sv",
+    "rtl/force_constants.sv",
     "rtl/gather_xbar.sv",
     "rtl/index_fetch.sv",
     "rtl/lbm_engine.sv",
