@@ -25,18 +25,14 @@ module force_constants (
   // ==========================================================================
   // Face and edge force, g * 2731 and g * 1365
   // ==========================================================================
-  // 1365 = 5 * 273 and 2731 = 2 * 1365 + 1
-  logic signed [27:0] force_273;
-  logic signed [27:0] force_1365;
-  logic signed [27:0] force_2731;
-
-  assign force_273  = (28'(force_local) <<< 8) + (28'(force_local) <<< 4) + 28'(force_local);
-  assign force_1365 = (force_273 <<< 2) + force_273;
-  assign force_2731 = (force_1365 <<< 1) + 28'(force_local);
-
+  // Each product is one sum of shifted terms. Chaining them through the
+  // shared factor 273 made the path three adders deep.
   always_ff @(posedge clk) begin
-    force_face <= force_2731;
-    force_edge <= force_1365;
+    force_face <= (28'(force_local) <<< 11) + (28'(force_local) <<< 9) + (28'(force_local) <<< 7)
+                + (28'(force_local) <<< 5) + (28'(force_local) <<< 3) + (28'(force_local) <<< 1)
+                + 28'(force_local);
+    force_edge <= (28'(force_local) <<< 10) + (28'(force_local) <<< 8) + (28'(force_local) <<< 6)
+                + (28'(force_local) <<< 4) + (28'(force_local) <<< 2) + 28'(force_local);
   end
 
 endmodule
