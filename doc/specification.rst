@@ -467,12 +467,12 @@ static IR drop is at most 2% per rail with 3 mW for each 256x64 macro and
 --------------
 
 The requirements estimate about 50,000 placed cells. The block at
-``LANES`` = 5 synthesizes to 54,945 cells, 11,986 of them flops. The routed
+``LANES`` = 5 synthesizes to 55,862 cells, 11,986 of them flops. The routed
 layout of release 1.0, with the force constants still in every lane, places
 67,874 cells with taps. Neither is padded or cut: the difference comes from
 the pipeline that 1.2 GHz needs and from what the layout adds. The table
 below gives the cells of each unit from a synthesis that keeps every unit of
-the top as a module (``make synth-units``, commit 5ade178). Its sum is 1,187
+the top as a module (``make synth-units``, commit 25d2e5a). Its sum is 215
 cells above the flat build, because logic is not merged across the kept
 borders.
 
@@ -480,31 +480,32 @@ borders.
 Unit                          Instances  Registers  Other cells   Total  Macros  Area (um2)
 ============================  =========  =========  ===========  ======  ======  ==========
 ``reset_sync``                        4          8           12      20       0         2.9
-``u_stream_port``                     1      1,247        2,383   3,630       0       632.7
-``u_step_control``                    1         92          285     377       0        51.5
+``u_stream_port``                     1      1,247        2,428   3,675       0       632.5
+``u_step_control``                    1         92          281     373       0        51.6
 ``u_index_fetch``                     1        172          199     371       2        60.6
-``u_bank_addr``                       1         18          920     938       0        95.6
-``u_bank_arbiter``                    1        937        4,959   5,896       0       780.9
-``g_bank[*].u_pop_bank``              8      1,384        1,456   2,840       8       474.6
-``u_gather_xbar``                     1          0        6,178   6,178       0       716.8
-``u_collide_buffer``                  1      1,669        1,392   3,061       0       651.8
-``u_moments``                         1      1,088        4,836   5,924       0       837.1
-``u_force_constants``                 1         72          367     439       0        58.1
-``g_lane[*].u_collide_lane``          5      3,584       17,457  21,041       0     2,953.3
-``u_momentum_acc``                    1         61          237     298       0        42.6
-``u_writeback_packer``                1      1,359        2,074   3,433       0       650.3
-``u_ring_node``                       1        295          699     994       0       145.7
-Top level                                        0          692     692       0        80.5
-Sum of units                                11,986       44,146  56,132      10     8,235.0
-Flat build                                  11,986       42,959  54,945      10     8,095.0
+``u_bank_addr``                       1         18          912     930       0        95.2
+``u_bank_arbiter``                    1        937        4,983   5,920       0       783.4
+``g_bank[*].u_pop_bank``              8      1,384        1,456   2,840       8       474.5
+``u_gather_xbar``                     1          0        6,254   6,254       0       718.2
+``u_collide_buffer``                  1      1,669        1,393   3,062       0       651.8
+``u_moments``                         1      1,088        4,749   5,837       0       832.4
+``u_force_constants``                 1         72          427     499       0        64.0
+``g_lane[*].u_collide_lane``          5      3,584       17,298  20,882       0     2,938.1
+``u_momentum_acc``                    1         61          232     293       0        42.2
+``u_writeback_packer``                1      1,359        2,080   3,439       0       649.3
+``u_ring_node``                       1        295          697     992       0       145.8
+Top level                                        0          690     690       0        79.9
+Sum of units                                11,986       44,091  56,077      10     8,222.3
+Flat build                                  11,986       43,876  55,862      10     8,189.7
 ============================  =========  =========  ===========  ======  ======  ==========
 
 The five collide lanes hold 37% of the cells and 30% of the flops, since
 each lane is pipelined over eleven stages for the equilibrium, force and
 relaxation arithmetic at 833 ps. The face and edge force are formed once in
 ``force_constants`` and drive all lanes from its registers, which saves
-2,004 lane cells and 332 flops against one copy in every lane. The gather
-crossbar, the bank arbiter and the moments unit hold another 18,000 cells.
+2,163 lane cells and 332 flops against one copy in every lane, for 499
+cells in the shared unit. The gather crossbar, the bank arbiter and the
+moments unit hold another 18,000 cells.
 
 The placed count of the routed layout is split by origin below
 (``make cell-table`` on the final DEF of sign-off run 14, flow of commit
