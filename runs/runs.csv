@@ -15,3 +15,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 14_signoff_closure,signoff,26.2,0,7.9,0,0,18503,SIGNOFF PASS at closure; scan enable tree repaired with the case lifted; 62390 placed cells; IR 1.54%; skew 41.8 ps; port offset 9.2 ps; record renewed
 15_vt_eco_record,signoff,23.2,0,8.1,0,0,18503,first whole sign-off of the Vt ECO (earlier swap script); SIGNOFF PASS; 8371 cells re-mastered; TT leakage 1.400 to 1.372 mW; RVT 80.5%; record written
 16_release,signoff,20.1,0,8.5,0,0,18503,release 1.0 from a clean clone of c93c267; SIGNOFF PASS with --release on the closed layout and the Vt ECO; TT leakage 1.400 to 1.348 mW; RVT 81.45%; SLVT 3.89%; own checks and hand-off checks pass
+17_lane_force_shared,placement,12.76,0,,,,,force constants shared by the lanes; lanes 23045 to 20882 cells and 3916 to 3584 flops; flat 55862 cells; lane proof chain passes
