@@ -10,6 +10,9 @@ LANE_PROOF_WALL ?= 600
 LANE_PROOF_COMMON := rtl/clock_gate.sv
 
 # name, golden top, golden files, candidate top, candidate files
+# force_shared: the released lane against the lane of rtl/ fed by the shared
+# force unit. The latency is the same and every register keeps its value,
+# so the step proves both equal cycle by cycle after power-up settles.
 LANE_PROOF_STEPS := \
   force_shared:release_unit:proof/collide_lane/step0_release.sv+proof/collide_lane/release_unit.sv:lane_unit:rtl/force_constants.sv+rtl/collide_lane.sv+proof/collide_lane/lane_unit.sv
 
