@@ -5,7 +5,7 @@
 # Each step proves one design of the chain equal to the one before it. The
 # first design is the lane as released, the last the lane of rtl/ with the
 # shared force module, seen through a harness with the release's ports.
-LANE_PROOF_DIR   = $(realpath $(TOOLS_ROOT)/$(BUILD))/lane_proof
+LANE_PROOF_DIR   = $(realpath $(BUILD))/lane_proof
 LANE_PROOF_WALL ?= 600
 LANE_PROOF_COMMON := rtl/clock_gate.sv
 
@@ -26,7 +26,7 @@ LANE_PROOF_LIBS = $(subst $(tools_space),$(tools_comma) ,$(strip $(EQUIV_LIBS)))
 # Only exit 0 of the checker passes.
 define lane_proof_rule
 .PHONY: lane-proof-$(call lane_proof_name,$(1))
-lane-proof-$(call lane_proof_name,$(1)):
+lane-proof-$(call lane_proof_name,$(1)): lane-proof-folder
 	rm -rf $$(LANE_PROOF_DIR)/$(call lane_proof_name,$(1))
 	mkdir -p $$(LANE_PROOF_DIR)/$(call lane_proof_name,$(1))/in
 	$$(SYNTH_TOOL) ref --top $(call lane_proof_field,$(1),2) $$(foreach lib,$$(EQUIV_LIBS),--lib $$(lib)) \
@@ -52,6 +52,11 @@ lane-proof-$(call lane_proof_name,$(1)):
 	  [ $$$$status -eq 0 ] || exit 1; \
 	done
 endef
+
+# The build folder has to exist before LANE_PROOF_DIR resolves it.
+.PHONY: lane-proof-folder
+lane-proof-folder:
+	mkdir -p $(BUILD)
 
 $(foreach step,$(LANE_PROOF_STEPS),$(eval $(call lane_proof_rule,$(step))))
 
