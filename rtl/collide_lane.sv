@@ -10,7 +10,8 @@ module collide_lane #(
   input  logic        test_enable,
 
   input  logic [15:0] cfg_omega,
-  input  logic [15:0] cfg_force,
+  input  logic [27:0] force_face,
+  input  logic [27:0] force_edge,
 
   input  logic        issue_valid,
   input  logic [1:0]  issue_phase,
@@ -86,28 +87,15 @@ module collide_lane #(
   endfunction
 
   // ==========================================================================
-  // Configuration copies and force constants
+  // Relaxation rate copy
   // ==========================================================================
-  // Local copies keep the long wires from the step controller off the
-  // multiplier paths. Both are stable for a step, and the first population
-  // reaches the force stage many cycles after the start.
-  logic        [15:0] omega_local;
-  logic signed [15:0] force_local;
-  logic signed [27:0] force_face;
-  logic signed [27:0] force_edge;
+  // The local copy keeps the long wire from the step controller off the
+  // multiplier paths. The rate is stable for a step, and the first
+  // population reaches the relaxation stage many cycles after the start.
+  logic [15:0] omega_local;
 
   always_ff @(posedge clk) begin
     omega_local <= cfg_omega;
-    force_local <= $signed(cfg_force);
-  end
-
-  // Face and edge force, g * 2731 and g * 1365
-  always_ff @(posedge clk) begin
-    force_face <= (28'(force_local) <<< 11) + (28'(force_local) <<< 9) + (28'(force_local) <<< 7)
-                + (28'(force_local) <<< 5) + (28'(force_local) <<< 3) + (28'(force_local) <<< 1)
-                + 28'(force_local);
-    force_edge <= (28'(force_local) <<< 10) + (28'(force_local) <<< 8) + (28'(force_local) <<< 6)
-                + (28'(force_local) <<< 4) + (28'(force_local) <<< 2) + 28'(force_local);
   end
 
   // ==========================================================================
@@ -397,7 +385,7 @@ module collide_lane #(
 
   assign velocity_x_8    = velocity_x(population(phase[7]));
   assign class_8         = weight_class(population(phase[7]));
-  assign force_magnitude = (class_8 == CLASS_FACE) ? force_face : force_edge;
+  assign force_magnitude = (class_8 == CLASS_FACE) ? $signed(force_face) : $signed(force_edge);
 
   always_ff @(posedge stage_clk[8]) begin
     pop_8              <= pop_7;
@@ -476,6 +464,13 @@ module collide_lane #(
   a_phase_order: assert property (
     @(posedge clk) disable iff (rst || !checks_armed)
     !(issue_valid && issue_phase != 2'd0) || (valid[0] && phase[0] == issue_phase - 2'd1)
+  );
+
+  // The force inputs are static copies, so they must not move while a
+  // population is in the lane.
+  a_force_stable: assert property (
+    @(posedge clk) disable iff (rst || !checks_armed)
+    !(|valid) || ($stable(force_face) && $stable(force_edge))
   );
 
   a_lanes: assert property (@(posedge clk) LANES >= 5 && LANE < LANES);
