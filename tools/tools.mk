@@ -21,8 +21,10 @@ PNR_RUN        = $(PNR_TOOL) -exit
 # the layout tool's own repair of the routed design, sourced by its ECO stage
 ROUTED_REPAIR ?= tools/routed_repair.tcl
 # tree options of the layout tool's own: skew bounded, so that port
-# registers stay near the mean arrival
-PNR_CTS_OPTIONS ?= -max_skew 25
+# registers stay near the mean arrival. At 25 ps the builder's reserve for
+# routing (41 ps) used up the bound, and it balanced with 1,243 buffers where
+# 30 ps gives 660 and the same 18 ps of tree skew.
+PNR_CTS_OPTIONS ?= -max_skew 30
 
 # =============================================================================
 # Equivalence of the placed netlist with the RTL
