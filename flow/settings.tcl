@@ -113,5 +113,7 @@ set flow(scan_band)           5.4
 
 set flow(place_density)       0.60
 set flow(place_seed)          1
-set flow(setup_margin)        0.0
+# Setup is repaired to a margin, so that the lanes' deepest stages keep the
+# slack of release 1.0 with the smaller clock tree (+20.3 ps at SS without it).
+set flow(setup_margin)        15.0
 set flow(dont_use)            {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* DHL* DLL*}
