@@ -53,6 +53,7 @@ signoff-function:
 # sign-off run of the closed layout and of the ECO, the project's own checks
 # on both, and the hand-off views of the ECO database with their checks,
 # the Liberty views also against the block's own timing.
+# A lane cell count above its goal passes only while signoff/pending lists it.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the main figures, and --release runs the release bars.
 SIGNOFF_ARGS ?=
@@ -70,6 +71,7 @@ signoff: final eco
 	$(MAKE) --no-print-directory eco-check-vt
 	$(MAKE) --no-print-directory check-floorplan-eco
 	$(MAKE) --no-print-directory handoff check-handoff check-liberty
+	$(MAKE) --no-print-directory check-lane-cells || grep -q '^lane_cells ' signoff/pending
 
 # =============================================================================
 # Landing checks
@@ -92,4 +94,4 @@ check:
 
 .PHONY: help
 help:
-	@echo "targets: check model-test cases cases-check lane-proof bench sim-x model synth floorplan place cts route route-eco gds final picture picture-routed check-floorplan check-vt cell-table scan-shift equiv early synth-units eco eco-check-vt check-floorplan-eco handoff check-handoff check-liberty signoff-only signoff-function signoff"
+	@echo "targets: check model-test cases cases-check lane-proof bench sim-x model synth floorplan place cts route route-eco gds final picture picture-routed check-floorplan check-vt cell-table scan-shift equiv early synth-units eco eco-check-vt check-floorplan-eco handoff check-handoff check-liberty check-lane-cells signoff-only signoff-function signoff"

@@ -27,3 +27,13 @@ cell-table: $(FLOW_FINAL_DEF)
 check-floorplan-eco: $(ECO_DEF)
 	GLOBAL_DEF=$(FLOW_BUILD)/place/$(FLOW_TOP).global.def PLACED_DEF=$(ECO_DEF) \
 	    openroad -no_splash -exit flow/check_floorplan.tcl
+
+# =============================================================================
+# Collide-lane cells of the unit build
+# =============================================================================
+
+LANE_CELLS_GOAL ?= 19588
+
+.PHONY: check-lane-cells
+check-lane-cells: $(UNITS_RST)
+	$(PYTHON) flow/check_lane_cells.py $(UNITS_RST) $(LANE_CELLS_GOAL)

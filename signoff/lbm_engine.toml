@@ -98,3 +98,21 @@ reason = "t2 is never negative and rho, 3 cu and t3 are bounded, so a is at leas
 figure = "die_area_um2"
 min    = 35027.0
 max    = 35028.0
+
+# Release 1.1 against release 1.0 (run 16): less power on the workload,
+# setup at SS no worse, and the throughput of 1.0.
+[[goal]]
+figure = "power_mw"
+max    = 90.93
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.0262
+
+[[goal]]
+figure = "bench_node_interval"
+max    = 4.15
+
+[[goal]]
+figure = "bench_start_to_start_interval"
+max    = 4.84

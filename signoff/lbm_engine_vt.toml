@@ -116,10 +116,10 @@ figure = "die_area_um2"
 min    = 35027.0
 max    = 35028.0
 
-# TT leakage of the closed layout at its sign-off was 1.400 mW, of which
-# the SRAMs take 1.289 mW and the cells 0.111 mW. The ECO must recover at
+# TT leakage of the closed layout at its sign-off is 1.386 mW, of which
+# the SRAMs take 1.289 mW and the cells 0.097 mW. The ECO must recover at
 # least 40 uW of it. The RVT floor of 35% and the SLVT cap of 25% are held
 # by the project's threshold check on the ECO layout.
 [[goal]]
 figure = "leakage_power_mw"
-max    = 1.36
+max    = 1.346
