@@ -99,3 +99,32 @@ gives what held and how it is covered now.
        was said to be measured by sign-off only
 ===== ============================================ ======== =========================================== ==========================================
 
+
+4. Release reading
+==================
+
+A reading of release 1.0 (commit c93c267) and of its clean sign-off run
+found the cases below. Each was checked against the design and its records
+before it was fixed.
+
+===== ============================================ ======== =========================================== ==========================================
+ id    failing case                                 severity fix                                         covered by
+===== ============================================ ======== =========================================== ==========================================
+ D1    the handed Liberty views were not compared   high     views compared with the block's own port     ``make check-liberty`` in ``make
+       with the block's timing, and their                    timing at SS, TT and FF within 5 ps; the     signoff`` (worst 4.5 ps), integration
+       clock-to-output arcs lacked the 5% derates            hand-off scales the clock-to-output          section 5.3
+       (24 ps at SS)                                         tables by the derates
+ D2    the run records showed no paths              medium   worst setup and hold paths by mode and       ``flow/worst_paths.py``, run records 16
+                                                             corner in each record that decides timing    and later
+ D3    the clock skew rose from 25.8 to 41.8 ps     low      cause found in the tree built on the 1.6:1   run 17 (rebuilds of four commits); it
+       with no cause given                                   outline; it costs no slack, so the flow      gains the worst setup path 12.2 ps
+                                                             was not changed for it
+ D4    the figure table held the first ECO          low      the ECO rows carry the release run's         ``runs/signoff.csv``
+       sign-off's figures, not the release run's             figures
+ D5    the release record gave a wrong reason for   low      the record states that no locked files       run 16
+       the lock check being N/A                              stood beside the clone, so the lock was
+                                                             not checked in that run
+ D6    sign-off's DRC judges 72 of the die's 360    medium   further seeds judged on both release         DRC coverage record, run 21
+       windows, drawn by its seed                            layouts; the draw favours dense windows,
+                                                             so 90% was not reached
+===== ============================================ ======== =========================================== ==========================================
