@@ -128,3 +128,31 @@ before it was fixed.
        windows, drawn by its seed                            layouts; the draw favours dense windows,
                                                              so 90% was not reached
 ===== ============================================ ======== =========================================== ==========================================
+
+5. Review of the shared force unit
+==================================
+
+The change of release 1.1, which forms the face and edge force once in
+``force_constants`` and drives the five lanes from its registers, was
+reviewed from the requirements and the specification alone, and the RTL was
+read afterwards only to confirm a case. No high or medium fault was found.
+FORCE at both extremes against every width (all 65,536 values of the unit
+simulated against exact products), a start that changes FORCE during a step,
+the register latency from a start to stage 8 (17 cycles to spare), resets
+in mid-step, the wire to the lanes and the scan and clock-gating rules all
+held.
+
+===== ============================================ ======== =========================================== ==========================================
+ id    failing case                                 severity fix                                         covered by
+===== ============================================ ======== =========================================== ==========================================
+ F1    the floorplan regions did not place the new  low      the unit is placed among the lanes in the    specification section 8, floorplan
+       unit whose registers drive the lanes                  east half                                    picture of run 20
+ F2    the cell counts of section 8.1 came from     low      both tables renewed from one build, the      specification section 8.1, run 20
+       different builds                                      release 1.1 run
+ F3    a ring reset during a start crossing might   low      does not hold: the hold registers of OMEGA   specification section 6.2, ``resets``
+       leave OMEGA and FORCE partly reset                    and FORCE have no reset, which the
+                                                             specification now states
+ F4    4 lanes, which the specification allowed,    low      the specification states that the RTL takes  ``a_lanes`` assertion
+       need a wider issue phase than the RTL has             5 or 6 lanes
+===== ============================================ ======== =========================================== ==========================================
+

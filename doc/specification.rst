@@ -21,7 +21,9 @@ specification. Figures that rest on the abstract SRAM models are estimates.
 
 The sizing parameter ``LANES`` sets the number of collide lanes (5 by
 default). The node interval is ceil(20/``LANES``) cycles, so 5 and 6 lanes
-both give 4 cycles (300 M node updates per second) and 4 lanes give 5.
+both give 4 cycles (300 M node updates per second). The RTL takes 5 or 6
+lanes, since its issue phase has two bits; 4 lanes would need five issue
+cycles and a wider phase.
 
 2. Lattice and populations
 ==========================
@@ -372,7 +374,8 @@ A reset of the ring side alone (``ring_rst_n``) has these effects:
   already accepted runs to its end and returns no done. A start refused this
   way can have reached the core with part of its configuration reset, in
   which case the core runs that step with a node count no larger than the one
-  written, and returns no done.
+  written, and returns no done. OMEGA and FORCE come from hold registers
+  that have no reset, so that step runs with the values written.
 * The next start is accepted only once the core is idle, so a done always
   belongs to the start that it answers.
 
@@ -452,7 +455,8 @@ tracks.
  centre band                      arbiter and bank registers at the channel
                                   mouths, crossbar, collide buffer, moments,
                                   packer
- east half                        collide lanes and momentum accumulator
+ east half                        collide lanes, the force constants among
+                                  them, and momentum accumulator
  north-east corner                25 x 25 um keep-out, no cells and no routing
                                   on M1 to M4
  south edge                       ``ring_*`` west part, ``scan_*`` east part
