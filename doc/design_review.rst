@@ -149,9 +149,9 @@ held.
        unit whose registers drive the lanes                  east half                                    picture of run 20
  F2    the cell counts of section 8.1 came from     low      both tables renewed from one build, the      specification section 8.1, run 20
        different builds                                      release 1.1 run
- F3    a ring reset during a start crossing might   low      does not hold: the hold registers of OMEGA   specification section 6.2, ``resets``
+ F3    a ring reset during a start crossing might   low      does not hold: the hold registers of OMEGA   specification section 6.2, reading of the
        leave OMEGA and FORCE partly reset                    and FORCE have no reset, which the
-                                                             specification now states
+                                                             specification now states                     ring registers (no test)
  F4    4 lanes, which the specification allowed,    low      the specification states that the RTL takes  ``a_lanes`` assertion
        need a wider issue phase than the RTL has             5 or 6 lanes
 ===== ============================================ ======== =========================================== ==========================================
