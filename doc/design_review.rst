@@ -91,11 +91,11 @@ gives what held and how it is covered now.
        paths, padded to a 15 ps margin                       tree, hold repaired to 2 ps on extracted     ``make check-floorplan-routed``,
                                                              wires after routing                          ``make scan-shift``
  C7    two gate simulations failed in runs 09     medium   none in the design: both repeat with the     ``resets`` and ``ring`` on both netlists,
-       and 10 with no cause found                            bench drafts that those runs compiled; a     verification section 9
+       and 10 with no cause found                            bench drafts that those runs compiled; a     verification section 10
                                                              STATUS race in ``resets`` found on the way
                                                              is fixed in the bench
  C8    the cell area of the first synthesis was     low      both documents corrected                     specification section 8, verification
-       given as the macro area, and utilization                                                           section 9
+       given as the macro area, and utilization                                                           section 10
        was said to be measured by sign-off only
 ===== ============================================ ======== =========================================== ==========================================
 

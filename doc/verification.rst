@@ -419,8 +419,29 @@ The results of the last runs are given below.
 The placed DEF holds 58,381 counted cells beside 5,510 taps, and the routed
 DEF 66,759 beside 5,510 taps, 34,315 fill and 55,540 decap cells.
 
-9. Limits
-==========
+9. Lane proof chain
+===================
+
+A change of the collide lanes' arithmetic is proved equal to the lane as
+released, one step at a time, by the equivalence checker (``make
+lane-proof``, in CI). Each step compares two designs kept in
+``proof/collide_lane/`` or ``rtl/``. The first design is the lane of
+release 1.0, and the last is the lane of ``rtl/`` with the units that it
+reads, seen through a harness with the release's ports. The chain of
+release 1.1 has one step, ``force_shared``, in which the face and edge
+force come from the shared ``force_constants`` unit. Every register keeps
+its value in that step, so the proof holds cycle by cycle once power-up has
+settled. It takes about two and a half minutes with four threads.
+
+The chain was seen to fail on a wrong lane: with the tie bit of the
+equilibrium rounding inverted, the step ended without a proof (exit 2) and
+``make lane-proof`` failed. A register that a step recodes, such as a force
+held as its ones' complement, also leaves the checker without a proof, so
+the steps are written to keep every register's value.
+
+
+10. Limits
+===========
 
 The points below are not checked at the ports, or are left open by the
 specification and therefore not judged.
