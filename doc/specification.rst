@@ -424,8 +424,12 @@ the die. That synthesis had 8,365 um2 of cells, 893 um2 of scan growth and
 at 53%. The core is a whole number of rows (0.27 um) and sites (0.054 um)
 with a margin of 2.16 um on every side, and the die is 1.6 times as wide as
 it is tall. The smallest such die that holds the core is given in the table
-below. The floorplan check reads 53.45% at the first placement, taps
-included.
+below. The floorplan check read 53.45% at the first placement of the
+freeze, taps included. Release 1.1 forms the force constants once instead
+of in every lane, which takes 1,021 cells and 332 flops off the flat
+synthesis, so its first placement fills 52.87% of the same core. The die
+stays as frozen, since the chip has a slot of this size for each engine,
+and the check fails only above 53.5%.
 
 ============ ======================= ==========
  item         size (um)               area (um2)
@@ -471,14 +475,13 @@ static IR drop is at most 2% per rail with 3 mW for each 256x64 macro and
 --------------
 
 The requirements estimate about 50,000 placed cells. The block at
-``LANES`` = 5 synthesizes to 55,862 cells, 11,986 of them flops. The routed
-layout of release 1.0, with the force constants still in every lane, places
-67,874 cells with taps. Neither is padded or cut: the difference comes from
-the pipeline that 1.2 GHz needs and from what the layout adds. The table
-below gives the cells of each unit from a synthesis that keeps every unit of
-the top as a module (``make synth-units``, commit 25d2e5a). Its sum is 215
-cells above the flat build, because logic is not merged across the kept
-borders.
+``LANES`` = 5 synthesizes to 55,862 cells, 11,986 of them flops, and its
+routed layout places 66,262 cells with taps (release 1.1, commit 51c5edc).
+Neither is padded or cut: the difference comes from the pipeline that
+1.2 GHz needs and from what the layout adds. The table below gives the
+cells of each unit from a synthesis that keeps every unit of the top as a
+module (``make synth-units`` on the same RTL). Its sum is 215 cells above
+the flat build, because logic is not merged across the kept borders.
 
 ============================  =========  =========  ===========  ======  ======  ==========
 Unit                          Instances  Registers  Other cells   Total  Macros  Area (um2)
@@ -508,35 +511,38 @@ each lane is pipelined over eleven stages for the equilibrium, force and
 relaxation arithmetic at 833 ps. The face and edge force are formed once in
 ``force_constants`` and drive all lanes from its registers, which saves
 2,163 lane cells and 332 flops against one copy in every lane, for 499
-cells in the shared unit. The gather crossbar, the bank arbiter and the
-moments unit hold another 18,000 cells.
+cells in the shared unit. Lanes and shared unit together take 21,381
+cells, 7.2% fewer than the 23,045 of release 1.0, short of the goal of 15%
+(``make check-lane-cells``). The forms that were tried to go further are in
+run 18. The gather crossbar, the bank arbiter and the moments unit hold
+another 18,000 cells.
 
 The placed count of the routed layout is split by origin below
-(``make cell-table`` on the final DEF of sign-off run 14, flow of commit
-0056ec1). The scan swap replaces each flop by its SDFH twin in place, so it
-adds area (893 um2) but no cells apart from the four scan-out inverters of
-chains of odd length.
+(``make cell-table`` on the final DEF of release 1.1). The scan swap
+replaces each flop by its SDFH twin in place, so it adds area but no cells
+apart from the four scan-out inverters of chains of odd length.
 
 =============================  =======
  origin                          cells
 =============================  =======
- synthesized logic and flops    54,950
- logic rebuilt by repair         2,217
+ synthesized logic and flops    54,515
+ logic rebuilt by repair         1,469
  scan-out inverters                  4
- clock tree                        946
- hold buffers                    2,253
- other repair buffers            2,009
+ clock tree                        658
+ hold buffers                    2,185
+ other repair buffers            1,937
  taps                            5,484
- port buffers                       11
- placed cells                   67,874
+ port buffers                       10
+ placed cells                   66,262
 =============================  =======
 
-Repair removed 1,933 synthesized cells and rebuilt their cones as 2,217
+Repair removed 1,347 synthesized cells and rebuilt their cones as 1,469
 new ones. Taps, one at each end of every row piece and every 25 um along
 it, are 8% of the count and the largest addition. The hold buffers serve
-the 50 ps hold of the SRAM inputs (797), the stream inputs, whose registers
-are clocked about 180 ps after the port at FF (388 on the first buffer from
-the port), and short paths between flops; 60 lie on shift paths into SI.
+the 50 ps hold of the SRAM inputs, the stream inputs, whose registers are
+clocked after the port at FF, and short paths between flops. Release 1.0
+placed 67,874 cells with taps from 56,883 synthesized cells, with 946 clock
+tree cells and 2,253 hold buffers.
 
 
 9. Timing budget
