@@ -202,14 +202,14 @@ adds. A port or arc present on one side only, or a line of either that
 cannot be read, fails the check.
 
 The tolerance is 5 ps. Read at their own index points, the hold tables
-equal the block's figures to 0.01 ps, and the setup tables differ by up to
-3.9 ps at SS. That difference follows the capturing register, alike for
-both edges of the data, so it lies in the early clock latency that the model
-writer takes for a few registers (the stream input registers behind their
-clock gate, and a ring output register). Linear reading between the points,
-20 to 40 ps of slew apart, adds up to 3 ps. A lost derate (12 to 25 ps on
-these arcs) or a counted driver (5 to 25 ps) stays well outside the
-tolerance.
+equal the block's figures to 0.01 ps. The setup tables of some capture
+registers are off by a fixed amount of their own, in either direction. The
+offset is unchanged when every clock is ideal and nearly unchanged without
+derates, so it lies in the data path or setup time that the model writer
+takes for those registers and not in their clock latency. Linear reading
+between the points, 20 to 40 ps of slew apart, adds up to 3 ps. A lost
+derate (12 to 25 ps on these arcs) or a counted driver (5 to 25 ps) stays
+well outside the tolerance.
 
 The worst difference (view minus block) of each interface and kind is listed
 below. The block is the release 1.0 ECO database (commit c93c267), and the
@@ -239,6 +239,26 @@ hold figures but clock-to-output up to 24.4 ps faster (late) and 23.3 ps
 slower (early) than the block at SS, 17.2 and 16.6 ps at TT and 13.2 and
 12.6 ps at FF. The clock pins' insertion delays and pulse-width and period
 arcs are not compared, and neither is the scan shift mode, which has no view.
+
+The views of release 1.1 fail the check on setup alone. The offsets of
+single registers, measured with every other capture register of the port
+disabled, are given below at the index point of 10 ps clock and data slew.
+
+=================================== ====== ======== ============= ==================
+ port and capture register           edge   corner   offset (ps)   ideal clock (ps)
+=================================== ====== ======== ============= ==================
+ ring_in_data[3], ring_out_data[7]   rise   SS       +6.03         +6.03
+ ring_in_data[3], ring_out_data[7]   fall   SS       +4.11
+ m_axis_tready, out_count[2]         rise   FF       -7.53         -7.52
+ m_axis_tready, out_count[2]         fall   FF       -4.03
+ m_axis_tready, out_count[1]         rise   FF       -5.85         -5.85
+=================================== ====== ======== ============= ==================
+
+The offset of out_count[2] is -7.17 ps with every derate at 1.0. The flow
+can't correct the model writer's setup arcs, and the check fails on the
+release 1.1 views. The worst differences are +7.60 ps (SS), +5.08 ps
+(TT) and -7.21 ps (FF) on setup, and within 2.8 ps on hold and
+clock-to-output.
 
 6. Power
 ========

@@ -8,13 +8,13 @@ import re
 import sys
 
 # Read at their own index points, the hold tables equal the block's figures
-# to 0.01 ps, and the setup tables differ from them by up to 3.9 ps at SS.
-# That follows the capturing register, for both data edges alike, so it lies
-# in the early clock latency that the model writer takes for a few
-# registers. Between the points, linear reading over slew steps of 20 to
-# 40 ps adds up to 3 ps. The limit of 5 ps covers both and stays under the
-# 8 ps hold uncertainty, so a lost derate (12 to 25 ps on these arcs) or a
-# counted driver (5 to 25 ps) stands clear of it.
+# to 0.01 ps. The setup tables of some capture registers are off by a fixed
+# amount of their own, either way (ring output registers up to +6.2 ps at SS,
+# out_count up to -7.5 ps at FF). The offset stays the same with ideal
+# clocks and nearly so without derates, so it lies in the model writer's
+# data path or setup time and not in the clock latency. The limit of 5 ps
+# stays under the 8 ps hold uncertainty, so a lost derate (12 to 25 ps on
+# these arcs) or a counted driver (5 to 25 ps) stands clear of it.
 TOLERANCE = 5.0
 
 # interfaces of the ports, in the order of the table
