@@ -50,12 +50,14 @@ and data slew are given below.
 The block's capture latency is 154.55 ps for both out_count registers, which
 share their leaf buffer, yet their offsets differ by 1.7 ps. With ideal
 clocks the latency is zero on both sides and the offsets stay. Every path
-starts at a port, so the reconvergence credit is zero, and the registers
-are plain scan flops on the buffer tree, behind no clock gate. The offsets
-are therefore not in the clock latency, the derates, reconvergence, clock
-gating or the lookup. They lie in the data path delay or the setup time
-that the model writer takes for these registers, and they change with the
-new tree and placement of release 1.1.
+starts at a port, so the reconvergence credit is zero, and the registers are
+plain scan flops on the buffer tree, behind no clock gate. Written and timed
+without parasitics, the two rise offsets stay at -6.93 ps (out_count[2], FF)
+and +5.63 ps (ring_out_data[7], SS), so the extraction is not the cause
+either. The offsets are therefore not in the clock latency, the derates,
+reconvergence, clock gating, the parasitics or the lookup. They lie in the
+data path delay or the setup time that the model writer takes for these
+registers, and they are larger than the 3.9 ps seen on release 1.0 at SS.
 
 3. Outcome
 ==========
