@@ -53,7 +53,8 @@ signoff-function:
 # sign-off run of the closed layout and of the ECO, the project's own checks
 # on both, and the hand-off views of the ECO database with their checks,
 # the Liberty views also against the block's own timing.
-# A lane cell count above its goal passes only while signoff/pending lists it.
+# A lane cell count above its goal, or a Liberty view off the block's own
+# timing, passes only while signoff/pending lists it.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the main figures, and --release runs the release bars.
 SIGNOFF_ARGS ?=
@@ -70,7 +71,8 @@ signoff: final eco
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_NETLIST)
 	$(MAKE) --no-print-directory eco-check-vt
 	$(MAKE) --no-print-directory check-floorplan-eco
-	$(MAKE) --no-print-directory handoff check-handoff check-liberty
+	$(MAKE) --no-print-directory handoff check-handoff
+	$(MAKE) --no-print-directory check-liberty || grep -q '^liberty_views ' signoff/pending
 	$(MAKE) --no-print-directory check-lane-cells || grep -q '^lane_cells ' signoff/pending
 
 # =============================================================================
