@@ -111,6 +111,70 @@ foreach pin [dict keys $sram_pins] {
         [expr {$nearest_distance / $dbu}]]
 }
 
+# A row piece reaches the supply straps only where a strap crosses it, so
+# the rail beyond its last crossing hangs from one stack. A clock buffer
+# there, the largest static load of the block, gave the largest drop (2.1%
+# on VDD), so a tree buffer beyond the outer crossings of its row piece is
+# moved back between them.
+set dbu [expr {double([$block getDefUnits])}]
+set strap_x {}
+foreach net_name {VDD VSS} {
+    set centres {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+            lappend centres [expr {([$wire xMin] + [$wire xMax]) / 2}]
+        }
+    }
+    dict set strap_x $net_name [lsort -integer -unique $centres]
+}
+set row_pieces {}
+foreach row [$block getRows] {
+    lappend row_pieces [$row getBBox]
+}
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set drives_sram 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set drives_sram 1
+        }
+    }
+    if {$drives_sram} continue
+    set box [$inst getBBox]
+    foreach piece $row_pieces {
+        if {[$box yMin] != [$piece yMin] || [$box xMin] < [$piece xMin] || [$box xMax] > [$piece xMax]} continue
+        set low  [$piece xMin]
+        set high [$piece xMax]
+        foreach net_name {VDD VSS} {
+            set inside {}
+            foreach x [dict get $strap_x $net_name] {
+                if {$x >= [$piece xMin] && $x <= [$piece xMax]} {
+                    lappend inside $x
+                }
+            }
+            if {[llength $inside] == 0} continue
+            set low  [expr {max($low, [lindex $inside 0])}]
+            set high [expr {min($high, [lindex $inside end])}]
+        }
+        set high [expr {$high - [$box dx]}]
+        if {$high < $low} break
+        set x [$box xMin]
+        if {$x < $low} {
+            set x $low
+        } elseif {$x > $high} {
+            set x $high
+        } else {
+            break
+        }
+        $inst setLocation $x [$box yMin]
+        incr moved
+        break
+    }
+}
+puts "cts: $moved clock buffers moved between the outer strap crossings of their row pieces"
+
 # A clock with few registers can be left without a tree, which sign-off
 # fails, so its port then gets one buffer.
 foreach clock_port {clk ring_clk} {
