@@ -14,9 +14,11 @@ holds eight fakeram_256x64 and two fakeram_256x128 macros among its standard
 cells. Its origin is the lower-left corner of the die, and the abstract names
 the cell itself as its foreign cell at (0, 0). The block is handed as its
 leakage ECO layout, which differs from the closed layout only in the
-threshold flavour of 10,944 cells. The figures in this document are those
-of the release run (run 16) and of the views built there from the ECO
-database.
+threshold flavour of its cells. The ports, pins, outline and supply are the
+same in releases 1.0 and 1.1. The timing figures of sections 4 and 5 are
+those of release 1.0 (run 16) and of the views built there from its ECO
+database, unless a paragraph names release 1.1. Release 1.1 builds its views
+with the same commands, and its own figures are in run 20.
 
 The outline and layer use are given below.
 
