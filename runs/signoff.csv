@@ -2,32 +2,32 @@ name,figure,value
 lbm_engine,bench_between_step_cycles,84
 lbm_engine,bench_node_interval,4.15
 lbm_engine,bench_start_to_start_interval,4.84
-lbm_engine,cell_area_um2,9916.56
+lbm_engine,cell_area_um2,9652.63
 lbm_engine,core_area_um2,33384.2
 lbm_engine,die_area_um2,35027.5
 lbm_engine,excepted_endpoints,424
 lbm_engine,exceptions,18
-lbm_engine,hold_slack_ns,0.007939
+lbm_engine,hold_slack_ns,0.006825
 lbm_engine,max_delays_ns,0.8333
 lbm_engine,period_ns,0.8333
-lbm_engine,power_mw,90.9401
-lbm_engine,setup_slack_ns,0.026221
-lbm_engine,synth_cells,56883
-lbm_engine,timed_endpoints,51382
-lbm_engine,wire_length_um,549421
+lbm_engine,power_mw,90.0035
+lbm_engine,setup_slack_ns,0.031081
+lbm_engine,synth_cells,55862
+lbm_engine,timed_endpoints,50342
+lbm_engine,wire_length_um,531080
 lbm_engine_vt,bench_between_step_cycles,84
 lbm_engine_vt,bench_node_interval,4.15
 lbm_engine_vt,bench_start_to_start_interval,4.84
-lbm_engine_vt,cell_area_um2,9916.56
+lbm_engine_vt,cell_area_um2,9652.63
 lbm_engine_vt,core_area_um2,33384.2
 lbm_engine_vt,die_area_um2,35027.5
 lbm_engine_vt,excepted_endpoints,424
 lbm_engine_vt,exceptions,18
-lbm_engine_vt,hold_slack_ns,0.008455
+lbm_engine_vt,hold_slack_ns,0.006825
 lbm_engine_vt,max_delays_ns,0.8333
 lbm_engine_vt,period_ns,0.8333
-lbm_engine_vt,power_mw,90.6373
-lbm_engine_vt,setup_slack_ns,0.020138
-lbm_engine_vt,synth_cells,56883
-lbm_engine_vt,timed_endpoints,51382
-lbm_engine_vt,wire_length_um,549421
+lbm_engine_vt,power_mw,89.6585
+lbm_engine_vt,setup_slack_ns,0.026618
+lbm_engine_vt,synth_cells,55862
+lbm_engine_vt,timed_endpoints,50342
+lbm_engine_vt,wire_length_um,531080
