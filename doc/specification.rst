@@ -476,7 +476,7 @@ static IR drop is at most 2% per rail with 3 mW for each 256x64 macro and
 
 The requirements estimate about 50,000 placed cells. The block at
 ``LANES`` = 5 synthesizes to 55,862 cells, 11,986 of them flops, and its
-routed layout places 66,262 cells with taps (release 1.1, commit 51c5edc).
+routed layout places 66,476 cells with taps (release 1.1, commit b94022a).
 Neither is padded or cut: the difference comes from the pipeline that
 1.2 GHz needs and from what the layout adds. The table below gives the
 cells of each unit from a synthesis that keeps every unit of the top as a
@@ -525,18 +525,18 @@ apart from the four scan-out inverters of chains of odd length.
 =============================  =======
  origin                          cells
 =============================  =======
- synthesized logic and flops    54,515
- logic rebuilt by repair         1,469
+ synthesized logic and flops    54,767
+ logic rebuilt by repair         1,274
  scan-out inverters                  4
  clock tree                        658
- hold buffers                    2,185
- other repair buffers            1,937
+ hold buffers                    2,183
+ other repair buffers            2,096
  taps                            5,484
  port buffers                       10
- placed cells                   66,262
+ placed cells                   66,476
 =============================  =======
 
-Repair removed 1,347 synthesized cells and rebuilt their cones as 1,469
+Repair removed 1,095 synthesized cells and rebuilt their cones as 1,274
 new ones. Taps, one at each end of every row piece and every 25 um along
 it, are 8% of the count and the largest addition. The hold buffers serve
 the 50 ps hold of the SRAM inputs, the stream inputs, whose registers are
