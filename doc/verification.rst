@@ -480,3 +480,12 @@ specification and therefore not judged.
   Utilization is measured by both: the floorplan check reads it at the first
   placement, reports it against the 53.45% of the freeze and fails above
   53.5%, and sign-off's placement check reads it on the routed layout.
+* The hand-off views of release 1.1 differ from the block's own setup
+  timing by up to 7.6 ps, against the Liberty check's tolerance of 5 ps
+  (run 22). The check is kept, and the miss stands in the pending list.
+* Sign-off's DRC judges 72 of the die's 360 windows per run. Further seeds
+  judged 271 and 267 windows of release 1.0's two layouts (run 21), and
+  release 1.1's layouts only their default draw.
+* The lane cell goal of release 1.1 (15% below release 1.0) is missed at
+  7.2% and stands in the pending list; ``make check-lane-cells`` fails on
+  it.

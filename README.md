@@ -12,7 +12,7 @@ them.
 ![routed layout](doc/images/routed.png)
 
 The picture shows the routed leakage ECO layout of release 1.1 (run 20,
-`make picture-routed` with `WIDTH=800` on the ECO DEF): the neighbor macros
+`flow/picture.tcl` with `WIDTH=800` on the ECO DEF): the neighbor macros
 in the west centre, the population banks in a north and a south row with
 their pin channels, the collide lanes in the east half and the keep-out in
 the north-east corner. Release 1.0 has the same floorplan.
