@@ -148,6 +148,18 @@ The release 1.1 layouts were judged for DRC on the default draw only.
 5. Release run
 ==============
 
-A `make signoff THREADS=12 SIGNOFF_ARGS=--release` from a clean clone of
-commit b94022a was started after the record runs; its result is added here
-when it ends.
+A ``make signoff THREADS=12 SIGNOFF_ARGS=--release`` from a clean clone of
+commit b94022a, with the locked files beside it, rebuilt synthesis to GDS
+and the Vt ECO and ran both sign-off configurations with the release bars,
+which compare the figures with the record of section 1:
+
+.. code-block:: text
+
+    SIGNOFF PASS lbm_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lbm_engine_vt: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The lock and record checks passed in both. The project's own checks of the
+same run (four-state reset, scan shift, Vt and floorplan on both layouts,
+the hand-off views, the Liberty comparison and the lane cells) were still
+running when this record was written; their results in the earlier runs of
+this layout are those of section 1.

@@ -19,4 +19,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 18_lane_force_shared,placement,12.76,0,,,,,force constants shared by the lanes; lanes 23045 to 20882 cells and 3916 to 3584 flops; flat 55862 cells; lane proof chain passes
 19_closure_1_1,signoff,40.5,0,8.0,0,,,shared-force RTL; tree bound 25 gave 1243 clock buffers and 91.37 mW; bound 30 gave 660 and +20.3 ps; bound 30 with a 15 ps setup margin gave +40.5 ps and 90.02 mW
 21_drc_coverage,drc,,,,,0,,release 1.0 layouts with 15 further seeds (closed) and 14 (ECO); 271 and 267 of 360 windows judged; 0 violations; 90% not reached
-20_release_1_1,signoff,31.1,0,6.8,0,0,,release 1.1: shared force unit; tree buffers between strap crossings; SIGNOFF PASS on both configurations with --record; IR 1.99%; 90.00 and 89.66 mW; lane cells and Liberty setup open
+20_release_1_1,signoff,31.1,0,6.8,0,0,,release 1.1 (b94022a): shared force unit; tree buffers between strap crossings; SIGNOFF PASS on both configurations with --record and from a clean clone with --release; IR 1.99%; 90.00 and 89.66 mW; lane cells and Liberty setup open

@@ -28,9 +28,9 @@ clean clone of it (run 16) gave **SIGNOFF PASS** from the installed
 Release 1.1 is commit b94022a. It forms the collide lanes' force constants
 once in a shared unit, bounds the clock tree at 30 ps, repairs setup to a
 15 ps margin and keeps clock buffers between the supply crossings of their
-rows. Whole sign-off runs of both configurations on its layout give
-**SIGNOFF PASS** in both modes at every corner (run 20, with `--record`);
-the clean-clone run with the release bars is recorded in run 20 as well.
+rows. A `make signoff` with the release bars from a clean clone of it
+gives **SIGNOFF PASS** for the closed layout and for the Vt ECO, in both
+modes at every corner (run 20).
 Two items stand on the pending list, so release 1.1 is not fully closed:
 
 - `lane_cells`: the lanes and their shared force unit take 21,381 cells in
