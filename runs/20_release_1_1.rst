@@ -159,7 +159,17 @@ which compare the figures with the record of section 1:
     SIGNOFF PASS lbm_engine_vt: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The lock and record checks passed in both. The project's own checks of the
-same run (four-state reset, scan shift, Vt and floorplan on both layouts,
-the hand-off views, the Liberty comparison and the lane cells) were still
-running when this record was written; their results in the earlier runs of
-this layout are those of section 1.
+same run, in 50 minutes in all, gave:
+
+.. code-block:: text
+
+    sim-x: no unknown control output after reset
+    chain 0: 1679 flops, 1697 bits compared, 0 wrong       (chains 1 to 7 alike, both netlists)
+    check_vt closed: SLVT 12.08%      ECO: SLVT 3.37%, RVT 81.86%
+    check_floorplan: all passed, utilization 52.87% at first placement (both layouts)
+    check lef, gds, liberty, sdc-func, sdc-shift: pass
+    check_liberty: SS 5 faults (worst setup +7.47 ps), TT 2 faults (+5.10 ps), FF pass (+3.45 ps)
+    check-lane-cells: FAIL 21,381 against 19,588
+
+The last two fail as in section 1 and stand on the pending list, which
+``make signoff`` requires for them, so the make target ended without error.
