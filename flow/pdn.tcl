@@ -12,8 +12,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # =============================================================================
 
-# Signals keep M2 to M7, so the rails reach the M9 straps through single-cut
-# stacks. A wider stack would close the vertical tracks under every strap.
+# The rails are doubled on M2, with cuts along their length, because a row
+# that ends at a macro runs up to 4.7 um past its last strap crossing, and
+# a clock buffer there dropped 2% on M1 alone. The rails reach the M9 straps
+# through single-cut stacks, since a wider stack would close the vertical
+# tracks under every strap.
 # The M8 straps run midway between two rails, where the stacks leave room,
 # and an odd number of rows between the two nets keeps that true for both.
 # pdngen places a strap's centre line at the offset.
@@ -26,12 +29,14 @@ set m8_offset [expr {1.5 * $row_height}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 
 add_pdn_stripe -grid core -layer M1 -width $flow(rail_width) -followpins
+add_pdn_stripe -grid core -layer M2 -width $flow(rail_width) -followpins
 add_pdn_stripe -grid core -layer M8 -width $flow(m8_width) \
     -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $flow(m9_width) \
     -pitch $flow(m9_pitch) -offset $flow(m9_offset)
 
-add_pdn_connect -grid core -layers {M1 M9} -max_rows 1 -max_columns 1
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 1
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $flow(via_pitch_m8_m9)
 
 # =============================================================================
