@@ -467,9 +467,16 @@ tracks.
 ================================ ==============================================
 
 Signals route on M1 to M7 and cross the macros on M5 to M7. The power grid has
-M1 rails, stacked vias to M8 and M9 straps, and block supply pins on M9. The
-static IR drop is at most 2% per rail with 3 mW for each 256x64 macro and
-5 mW for each 256x128 macro.
+rails on M1 and M2, stacked vias to M8 and M9 straps, and block supply pins
+on M9. The static IR drop is at most 2% per rail with 3 mW for each 256x64
+macro and 5 mW for each 256x128 macro. From release 1.2 the design holds it
+to 1.8% as a goal, to leave room for the estimated cell power.
+
+The M9 straps of each net repeat every 5.4 um, so a row piece that ends at
+a macro halo can run up to 4.7 um past its last crossing of a VDD strap.
+On M1 alone (70 ohm per um of rail) a clock leaf buffer at such an end
+dropped 1.99% in release 1.1. Release 1.2 doubles every rail on M2, joined
+to M1 by cuts along its length, and the same buffer drops 0.95%.
 
 8.1 Cell count
 --------------
@@ -544,6 +551,123 @@ clocked after the port at FF, and short paths between flops. Release 1.0
 placed 67,874 cells with taps from 56,883 synthesized cells, with 946 clock
 tree cells and 2,253 hold buffers.
 
+
+8.2 Spare cells
+---------------
+
+The layout carries spare cells for fixes in the metal layers alone. They
+are planned at about 2% of the placed cells, in 56 islands of one mix.
+Every island holds the cells below, all RVT, the flavour of most of the
+design. The library has no two-input mux, so an AO22 with a spare inverter
+on its select takes that role.
+
+==================== ======= ============================================
+ cell                 count   use in a fix
+==================== ======= ============================================
+ ``INVx1``            2       inversion, mux select
+ ``INVx2``            1       inversion with drive
+ ``BUFx2``            1       buffering
+ ``BUFx4``            1       buffering of a longer net
+ ``NAND2x1``          2       logic
+ ``NOR2x1``           2       logic
+ ``AOI21x1``          1       logic
+ ``OAI21x1``          1       logic
+ ``AOI22x1``          1       logic
+ ``OAI22x1``          1       logic
+ ``XOR2x1``           1       compare, count
+ ``XNOR2x1``          1       compare, count
+ ``AO22x1``           1       two-input mux
+ ``SDFHx1``           2       scan flop
+ ``HB1xp67``          1       hold delay
+ ``TIEHIx1``          1       constant one
+ ``TIELOx1``          1       constant zero
+ island total         21
+==================== ======= ============================================
+
+Two further low tie cells in each island hold every input of its spares,
+the flops' clock, data, scan input and scan enable included, so no spare
+switches and no spare flop is clocked until a fix connects it. Spares are
+named ``spare_<island>_<cell>_<index>``, their tie cells
+``spare_<island>_tie_<index>`` and the tie nets ``spare_<island>_low_<index>``. They are placed after the first global
+placement and the scan stitching, legalized with the rest of the cells and
+then locked in place. The optimizer may not resize, move or remove any
+spare except the flops, which stay free because a flop under dont-touch
+stops the clock tree builder. No spare flop is in a scan chain: a fix that
+uses one stitches it in. The Vt checks count spares as placed cells, and
+the leakage ECO leaves them in RVT.
+
+The islands follow the logic. Forty-four are placed at the centres of
+equal shares of the placed cells, taken band by band over seven bands of
+the core, so that dense logic gets more islands and the macro channels
+few. Twelve more are placed at the centres of equal shares of the control,
+arbiter, stream and ring registers, where late fixes most often land. The
+places come from the first placement of release 1.1 and are fixed in the
+flow settings (``flow/spare_plan.py`` writes them). The region is that of
+most registers near the island.
+
+The islands and their places, with the cell nearest to each place as the
+anchor, are:
+
+======= ========== ========== ====================
+ island   x (um)     y (um)    region
+======= ========== ========== ====================
+ s00        22.986     14.982  bank arbiter
+ s01        37.041     12.285  bank arbiter
+ s02        51.901     12.569  bank arbiter
+ s03       103.743     18.590  bank arbiter
+ s04       211.034     21.694  lane 0
+ s05       208.103     32.005  lane 0
+ s06       186.461     37.054  lane 0
+ s07       170.240     33.416  lane 0
+ s08        68.860     31.395  writeback
+ s09        42.113     28.377  bank arbiter
+ s10        38.540     44.943  bank arbiter
+ s11        79.305     53.705  population banks
+ s12       100.572     54.362  collide buffer
+ s13       118.748     55.006  collide buffer
+ s14       137.204     54.549  collide buffer
+ s15       158.456     56.123  moments
+ s16       175.672     53.694  lane 1
+ s17       190.615     53.783  moments
+ s18       207.779     54.985  moments
+ s19       222.904     58.609  lane 1
+ s20       216.472     73.636  lane 4
+ s21       197.843     74.198  moments
+ s22       178.498     75.437  lane 4
+ s23       162.004     73.353  moments
+ s24       148.761     73.373  moments
+ s25       130.252     74.274  collide buffer
+ s26       112.852     72.439  collide buffer
+ s27        98.240     73.593  collide buffer
+ s28        78.899     75.274  writeback
+ s29        44.916     95.025  stream port
+ s30        79.718     93.789  writeback
+ s31       103.579     95.055  population banks
+ s32       122.503     92.845  collide buffer
+ s33       143.742     93.076  collide buffer
+ s34       163.888     93.134  lane 2
+ s35       180.659     95.063  lane 3
+ s36       203.180     93.955  lane 3
+ s37       218.395     97.255  lane 3
+ s38       204.348    114.376  lane 2
+ s39       186.980    115.256  lane 3
+ s40       101.221    112.693  population banks
+ s41        44.541    118.066  stream port
+ s42        22.770    125.114  stream port
+ s43        97.938    130.795  population banks
+ s44        21.289     16.134  bank arbiter
+ s45        39.728      8.456  bank arbiter
+ s46        60.550     16.527  bank arbiter
+ s47        77.171     32.825  ring and control
+ s48        35.445     26.490  bank arbiter
+ s49        42.837     45.759  bank arbiter
+ s50        17.774     97.283  stream port
+ s51        44.484    116.186  stream port
+ s52        39.236    118.551  stream port
+ s53        17.445    118.263  stream port
+ s54        12.699    118.113  stream port
+ s55        35.649    129.422  stream port
+======= ========== ========== ====================
 
 9. Timing budget
 ================

@@ -71,8 +71,8 @@ $(ECO_LEAKAGE): $(ECO_STAMPS)/leakage.sha
 	paste $(ECO_BUILD)/leakage_closed.txt $(ECO_BUILD)/leakage_eco.txt \
 	    | awk 'BEGIN { printf "%-6s %-7s %10s %10s %8s\n", "corner", "group", "closed_mw", "eco_mw", "change" } \
 	           NF != 6 || $$1 != $$4 || $$2 != $$5 { exit 1 } \
-	           { printf "%-6s %-7s %10.4f %10.4f %7.1f%%\n", $$1, $$2, $$3, $$6, 100 * ($$6 - $$3) / $$3; rows++ } \
-	           END { if (rows != 6) exit 1 }' > $@.new
+	           { printf "%-6s %-7s %10.4f %10.4f %7.1f%%\n", $$1, $$2, $$3, $$6, ($$3 > 0 ? 100 * ($$6 - $$3) / $$3 : 0); rows++ } \
+	           END { if (rows != 8) exit 1 }' > $@.new
 	mv $@.new $@
 	cat $@
 

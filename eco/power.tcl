@@ -55,21 +55,27 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 # Leakage
 # =============================================================================
 
-# Leakage by group in mW: the cells, the SRAMs and their sum. Activity is
-# the timer's default, which moves leakage only through the cell states.
+# Leakage by group in mW: the cells, the spare cells among them, the SRAMs
+# and their sum. Activity is the timer's default, which moves leakage only
+# through the cell states.
 proc leakage {corner} {
     set cells 0.0
+    set spares 0.0
     set macros 0.0
     foreach inst [sta::network_leaf_instances] {
         set watts [lindex [sta::instance_power $inst [sta::find_scene $corner]] 2]
-        if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {[[$db_inst getMaster] isBlock]} {
             set macros [expr {$macros + $watts}]
         } else {
             set cells [expr {$cells + $watts}]
+            if {[string match spare_* [$db_inst getName]]} {
+                set spares [expr {$spares + $watts}]
+            }
         }
     }
-    return [list cells [expr {1e3 * $cells}] macros [expr {1e3 * $macros}] \
-                 total [expr {1e3 * ($cells + $macros)}]]
+    return [list cells [expr {1e3 * $cells}] spares [expr {1e3 * $spares}] \
+                 macros [expr {1e3 * $macros}] total [expr {1e3 * ($cells + $macros)}]]
 }
 
 set figures [open $::env(POWER_REPORT) w]

@@ -11,6 +11,7 @@ CLASSES = [
     ("fill",               re.compile(r"^(FILLER|DECAP)"), "master"),
     ("macros",             re.compile(r"^fakeram_"), "master"),
     ("taps",               re.compile(r"^TAPCELL_"), "master"),
+    ("spare cells",        re.compile(r"^spare_"), "name"),
     ("port buffers",       re.compile(r"_port_buffer\d*$"), "name"),
     ("scan-out inverters", re.compile(r"^scan_out_inverter_"), "name"),
     ("clock tree",         re.compile(r"^(clkbuf_|clkload|clk_root|ring_clk_root)"), "name"),
@@ -52,7 +53,8 @@ def main():
             counts["synthesized logic and flops"] += 1
 
     order = ["synthesized logic and flops", "logic rebuilt by repair", "scan-out inverters",
-             "clock tree", "hold buffers", "other repair buffers", "taps", "port buffers"]
+             "clock tree", "hold buffers", "other repair buffers", "taps", "port buffers",
+             "spare cells"]
     placed = sum(counts[label] for label in order)
     if placed == 0:
         sys.exit("cell_table: no placed cells found")

@@ -320,11 +320,20 @@ proc next_scan_stop {net} {
     return {}
 }
 
+# Spare flops stay out of the chains until a fix stitches them, with their
+# clock on the island's tie net.
 set flops {}
+set spare_flops 0
+set spare_clocked 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        dict set flops [$inst getName] 0
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+        set clock [[$inst findITerm CLK] getNet]
+        if {$clock eq "" || ![string match spare_*_low_* [$clock getName]]} { incr spare_clocked }
+        continue
     }
+    dict set flops [$inst getName] 0
 }
 for {set chain 0} {$chain < $flow(scan_chains)} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -352,6 +361,7 @@ for {set chain 0} {$chain < $flow(scan_chains)} {incr chain} {
 }
 set unchained [llength [lsearch -all [dict values $flops] 0]]
 verdict [expr {$unchained == 0}] "every scan flop on a chain ($unchained left out of [dict size $flops])"
+verdict [expr {$spare_clocked == 0}] "spare flops off the chains with a tied clock ($spare_flops spare, $spare_clocked clocked)"
 
 # =============================================================================
 # Routing layers

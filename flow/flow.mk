@@ -14,7 +14,7 @@ export THREADS PLATFORM_DIR
 RTL_PACKAGES ?= $(sort $(wildcard rtl/*_pkg.sv))
 RTL_FILES    ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
 
-FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl $(FLOW_SDC) constraints/lbm_engine.shift.sdc
+FLOW_SCRIPTS := flow/settings.tcl flow/spare_islands.tcl flow/setup.tcl $(FLOW_SDC) constraints/lbm_engine.shift.sdc
 
 FLOW_NETLIST        := $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 FLOW_FLOORPLAN      := $(FLOW_BUILD)/floorplan/$(FLOW_TOP).odb
@@ -85,13 +85,27 @@ $(FLOW_FLOORPLAN): $(FLOW_STAMPS)/floorplan.sha
 
 place: $(FLOW_PLACED)
 
-$(eval $(call flow_stamp,place,$(FLOW_SCRIPTS) flow/place.tcl flow/scan.tcl,$(FLOW_FLOORPLAN)))
+$(eval $(call flow_stamp,place,$(FLOW_SCRIPTS) flow/place.tcl flow/scan.tcl flow/spares.tcl,$(FLOW_FLOORPLAN)))
 
 $(FLOW_PLACED) $(FLOW_PLACED_NETLIST) &: $(FLOW_STAMPS)/place.sha
 	rm -rf $(@D) && mkdir -p $(@D)
 	STAGE_DIR=$(@D) FLOORPLAN_DB=$(FLOW_FLOORPLAN) \
 	    $(PNR_RUN) flow/place.tcl > $(@D)/place.log 2>&1 \
 	    || { tail -20 $(@D)/place.log; exit 1; }
+
+# =============================================================================
+# Spare plan
+# =============================================================================
+
+# The island places are fixed in flow/spare_islands.tcl. They are written
+# again only on purpose, from the first placement that SPARE_PLAN_DEF names
+# (release 1.1's for the islands as committed).
+SPARE_PLAN_DEF ?= $(FLOW_BUILD)/place/$(FLOW_TOP).global.def
+
+.PHONY: spare-plan
+spare-plan:
+	$(PYTHON) flow/spare_plan.py $(SPARE_PLAN_DEF) --islands 56 --control-islands 12 --bands 7 \
+	    --tcl flow/spare_islands.tcl --rst $(FLOW_BUILD)/spare_islands.rst
 
 # =============================================================================
 # Clock trees and repair at both corners

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 set out_dir $::env(STAGE_DIR)
 file mkdir $out_dir
@@ -25,6 +26,10 @@ global_placement -timing_driven \
 
 scan_stitch_chains $out_dir/scan_chains.rpt
 
+# Spares come after the chains, so that no chain holds one, and before
+# repair, so that they count in every figure from here on.
+place_spare_islands
+
 report_design_area
 write_def $out_dir/$flow(top).global.def
 
@@ -40,6 +45,7 @@ repair_design -case_ports
 repair_timing -setup -setup_margin $flow(setup_margin)
 
 detailed_placement
+lock_spare_islands
 
 # The stage stops on an illegal placement or a supply that is cut off.
 check_placement

@@ -117,3 +117,20 @@ set flow(place_seed)          1
 # slack of release 1.0 with the smaller clock tree (+20.3 ps at SS without it).
 set flow(setup_margin)        15.0
 set flow(dont_use)            {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* DHL* DLL*}
+
+# =============================================================================
+# Spare cells
+# =============================================================================
+
+# One mix for every island, in the design's main flavour. AO22 with a spare
+# inverter on its select is the two-input mux, which the library lacks.
+set flow(spare_vt)            R
+set flow(spare_mix)           {INVx1 2  INVx2 1  BUFx2 1  BUFx4 1
+                               NAND2x1 2  NOR2x1 2  AOI21x1 1  OAI21x1 1
+                               AOI22x1 1  OAI22x1 1  XOR2x1 1  XNOR2x1 1
+                               AO22x1 1  SDFHx1 2  HB1xp67 1
+                               TIEHIx1 1  TIELOx1 1}
+# each island ties the inputs of its spares to this many low tie cells
+set flow(spare_ties)          2
+set flow(spare_rows)          3
+source [file join [file dirname [info script]] spare_islands.tcl]
