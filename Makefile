@@ -15,6 +15,7 @@ include tools/sim.mk
 include flow/flow.mk
 include tools/units.mk
 include tools/lane_proof.mk
+include tools/lane_forms.mk
 include eco/eco.mk
 include flow/handoff.mk
 include model/murphi/model.mk
