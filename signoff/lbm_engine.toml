@@ -99,8 +99,14 @@ figure = "die_area_um2"
 min    = 35027.0
 max    = 35028.0
 
+# Static IR drop of the worse rail, with room under the 2% limit for the
+# estimated cell power (release 1.2).
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.8
+
 # Release 1.1 against release 1.0 (run 16): less power on the workload,
-# setup at SS no worse, and the throughput of 1.0.
+# setup at SS no worse, and the throughput of 1.0. Release 1.2 keeps them.
 [[goal]]
 figure = "power_mw"
 max    = 90.93

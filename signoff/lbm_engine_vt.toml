@@ -116,6 +116,12 @@ figure = "die_area_um2"
 min    = 35027.0
 max    = 35028.0
 
+# Static IR drop of the worse rail, with room under the 2% limit for the
+# estimated cell power (release 1.2).
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.8
+
 # TT leakage of the closed layout at its sign-off is 1.386 mW, of which
 # the SRAMs take 1.289 mW and the cells 0.097 mW. The ECO must recover at
 # least 40 uW of it. The RVT floor of 35% and the SLVT cap of 25% are held
