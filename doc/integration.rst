@@ -242,25 +242,58 @@ slower (early) than the block at SS, 17.2 and 16.6 ps at TT and 13.2 and
 12.6 ps at FF. The clock pins' insertion delays and pulse-width and period
 arcs are not compared, and neither is the scan shift mode, which has no view.
 
-The views of release 1.1 fail the check on setup alone. The offsets of
-single registers, measured with every other capture register of the port
-disabled, are given below at the index point of 10 ps clock and data slew.
+The views of release 1.1 and 1.2 fail the check on setup alone, on a few
+ring inputs, for the reasons of section 5.4.
 
-=================================== ====== ======== ============= ==================
- port and capture register           edge   corner   offset (ps)   ideal clock (ps)
-=================================== ====== ======== ============= ==================
- ring_in_data[3], ring_out_data[7]   rise   SS       +6.03         +6.03
- ring_in_data[3], ring_out_data[7]   fall   SS       +4.11
- m_axis_tready, out_count[2]         rise   FF       -7.53         -7.52
- m_axis_tready, out_count[2]         fall   FF       -4.03
- m_axis_tready, out_count[1]         rise   FF       -5.85         -5.85
-=================================== ====== ======== ============= ==================
+5.4 Errors of the views
+-----------------------
 
-The offset of out_count[2] is -7.17 ps with every derate at 1.0. The flow
-can't correct the model writer's setup arcs, and the check fails on the
-release 1.1 views. The worst differences are +7.60 ps (SS), +5.08 ps
-(TT) and -7.21 ps (FF) on setup, and within 2.8 ps on hold and
-clock-to-output.
+The views differ from the block's own timing by amounts that the model
+writer sets, not the flow (run 23, on the views of release 1.1). Their
+setup time and clock latency equal the block's. Their data arrival differs
+in three ways. Each input is timed with every other input at the last slew
+of its table, which makes the setup arcs of the ring inputs pessimistic
+where paths from several inputs meet. The wire delay of each input's own net
+is that of a step at every slew, which makes setup optimistic by a part that
+grows with the chip's input slew. Paths through the carry-to-sum arcs of the
+full adders are left out, which made the rise setup of ``m_axis_tready``
+0.6 ps optimistic at SS. The constraints, the session's libraries and the
+input drivers were each ruled out, since the written model is the same
+without them.
+
+The bounds of view minus block over every arc of ``make check-liberty`` on
+the views of release 1.2 are given below. A positive setup or hold figure,
+a positive late clock-to-output figure and a negative early one are
+pessimistic for the chip, and the opposite signs are optimistic.
+
+=================== ================ ================ ================
+ kind                SS (ps)          TT (ps)          FF (ps)
+=================== ================ ================ ================
+ setup               -0.20 to +7.80   -0.19 to +5.26   -1.16 to +3.21
+ hold                -3.21 to +0.24   -2.43 to +0.17   -1.30 to +1.04
+ clock-to-output,    -0.87 to +0.68   -0.62 to +0.45   -0.56 to +0.34
+ late
+ clock-to-output,    -0.83 to +0.16   -0.57 to +0.14   -0.58 to +0.02
+ early
+=================== ================ ================ ================
+
+The largest setup pessimism is on ``ring_in_data[0]`` to
+``ring_in_data[4]`` (+7.8 ps at SS, +5.3 ps at TT), against ring paths
+with more than 1.7 ns of slack. The check reads each arc at the slew that
+the constraints' driver gives at the pin, so it does not show the setup
+optimism at larger slews. On the release 1.1 views run 23 measured it at
+the index points of the worst stream input (``s_axis_tdata[36]``), the same
+at all three corners within 0.2 ps, as listed below.
+
+============== ======== ======== ======== ======== =========
+ input slew     10 ps    20 ps    40 ps    80 ps    160 ps
+============== ======== ======== ======== ======== =========
+ setup error    -1.0     -2.0     -4.0     -6.8     -8.2
+============== ======== ======== ======== ======== =========
+
+The chip must count this figure as setup margin on the stream and scan
+inputs at the slew that it gives at the pins. Hold and clock-to-output stay
+within 3.3 ps in both directions.
 
 6. Power
 ========
