@@ -29,8 +29,9 @@ FLOW_FINAL_NETLIST  := $(FLOW_BUILD)/final/$(FLOW_TOP).v
 FLOW_GDS            := $(FLOW_BUILD)/final/$(FLOW_TOP).gds
 FLOW_PICTURE        := $(FLOW_BUILD)/placed.png
 FLOW_ROUTED_PICTURE := $(FLOW_BUILD)/routed.png
+FLOW_SPARE_PICTURE  := $(FLOW_BUILD)/spares.png
 
-.PHONY: synth floorplan place cts route route-eco gds final picture picture-routed check-floorplan check-floorplan-routed early signoff-only
+.PHONY: synth floorplan place cts route route-eco gds final picture picture-routed picture-spares check-floorplan check-floorplan-routed early signoff-only
 
 # =============================================================================
 # Content stamps
@@ -185,6 +186,16 @@ $(FLOW_PICTURE): $(FLOW_PLACED) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_PLACED) IMAGE=$@ \
 	    openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
+
+# The spares on the routed layout, drawn from the DEF and the cell sizes
+SPARE_PICTURE_DEF ?= $(FLOW_FINAL_DEF)
+
+picture-spares: $(FLOW_SPARE_PICTURE)
+
+$(FLOW_SPARE_PICTURE): $(SPARE_PICTURE_DEF) flow/spare_picture.py
+	$(PYTHON) flow/spare_picture.py $(SPARE_PICTURE_DEF) $@ \
+	    --lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
 picture-routed: $(FLOW_ROUTED_PICTURE)
 
