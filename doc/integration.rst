@@ -15,10 +15,12 @@ cells. Its origin is the lower-left corner of the die, and the abstract names
 the cell itself as its foreign cell at (0, 0). The block is handed as its
 leakage ECO layout, which differs from the closed layout only in the
 threshold flavour of its cells. The ports, pins, outline and supply are the
-same in releases 1.0 and 1.1. The timing figures of sections 4 and 5 are
+same in releases 1.0, 1.1 and 1.2. Release 1.2 adds spare cells for fixes in
+the metal layers (section 8) and M2 rails to the power grid. The timing figures of sections 4 and 5 are
 those of release 1.0 (run 16) and of the views built there from its ECO
 database, unless a paragraph names release 1.1. Release 1.1 builds its views
-with the same commands, and its own figures are in run 20.
+with the same commands, and its own figures are in run 20. Release 1.2's
+figures are in run 27.
 
 The outline and layer use are given below.
 
@@ -67,8 +69,8 @@ the die from its edge. The abstract gives the exact shape of each pin.
 ---------------
 
 The supply pins are straps on M9 that run from south to north over the die,
-as listed below. The grid feeds the M1 rails from them over stacked vias and
-reaches the SRAMs' M4 supply pins from M9.
+as listed below. The grid feeds the M1 and M2 rails from them over stacked
+vias and reaches the SRAMs' M4 supply pins from M9.
 
 ======== ======== ==================================================
  pin      use      shapes
@@ -298,25 +300,26 @@ within 3.3 ps in both directions.
 6. Power
 ========
 
-The block's power on the sustained porous workload of the testbench, at TT
-and 0.7 V, is given below.
+The power of the release 1.2 ECO layout on the sustained porous workload of
+the testbench, at TT and 0.7 V, is given below (run 27).
 
 =========================== ==========
  part                        power (mW)
 =========================== ==========
  SRAM macros                 67.9
- registers                   10.8
- logic                       6.8
- clock network               5.2
- total                       90.6
+ registers                   10.6
+ logic                       7.0
+ clock network               4.7
+ total                       90.1
 =========================== ==========
 
-Leakage is 1.35 mW of the total, 1.29 mW of it in the SRAM models. For IR analysis each 256x64 macro is taken at
+Leakage is 1.34 mW of the total, 1.29 mW of it in the SRAM models. For IR analysis each 256x64 macro is taken at
 3 mW and each 256x128 macro at 5 mW.
 
 The specification's limit of 2% static drop per rail is the block's share,
-counted from its M9 supply pins to the cells. The block's own drop is 1.54%
-(10.8 mV of 0.7 V) with every M9 strap fed. The chip's drop up to those pins
+counted from its M9 supply pins to the cells. The block's own drop in
+release 1.2 is 0.85% on VDD and 0.54% on VSS with every M9 strap fed (run
+27), against 1.99% in release 1.1, whose rails were on M1 alone. The chip's drop up to those pins
 adds to it and must be held within the chip's own share.
 
 7. Hand-off views
@@ -346,7 +349,27 @@ parasitics on every net of the netlist that reaches a load.
  ``lbm_engine.shift.sdc``
 ================================ ===========================================
 
-8. Estimates
+8. Spare cells
+==============
+
+The block carries 1,176 spare cells in 56 islands for functional fixes in
+the metal and via layers alone, with 112 tie cells that hold their inputs.
+The mix of an island, the naming and the islands' places are in the
+specification, section 8.2. Every island holds inverters, buffers, NAND2,
+NOR2, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2 and AO22 cells, two SDFH scan
+flops, a hold delay cell and a tie cell of each level, all RVT. Their
+inputs are tied low, the spare flops take no clock and are in no scan
+chain, and the spares are in the handed netlist and timing views like any
+other cell. The picture below shows them on the routed ECO layout (red,
+with their tie cells in blue).
+
+.. image:: images/spares.png
+
+The spares take 147.8 um2, 0.44% of the core, and draw 0.1 uW of leakage
+at TT. A fix that uses them changes no cell, place or master of the base
+layers, so the abstract and the pins stay as handed.
+
+9. Estimates
 ============
 
 The SRAMs are abstract views with typical-only timing and power models and

@@ -427,7 +427,8 @@ it is tall. The smallest such die that holds the core is given in the table
 below. The floorplan check read 53.45% at the first placement of the
 freeze, taps included. Release 1.1 forms the force constants once instead
 of in every lane, which takes 1,021 cells and 332 flops off the flat
-synthesis, so its first placement fills 52.87% of the same core. The die
+synthesis, so its first placement fills 52.87% of the same core. Release
+1.2 adds the spare cells of section 8.2 (147.8 um2) and fills 53.31%. The die
 stays as frozen, since the chip has a slot of this size for each engine,
 and the check fails only above 53.5%.
 
@@ -483,7 +484,7 @@ to M1 by cuts along its length, and the same buffer drops 0.95%.
 
 The requirements estimate about 50,000 placed cells. The block at
 ``LANES`` = 5 synthesizes to 55,862 cells, 11,986 of them flops, and its
-routed layout places 66,476 cells with taps (release 1.1, commit b94022a).
+routed layout places 67,669 cells with taps and spares (release 1.2, run 27).
 Neither is padded or cut: the difference comes from the pipeline that
 1.2 GHz needs and from what the layout adds. The table below gives the
 cells of each unit from a synthesis that keeps every unit of the top as a
@@ -525,29 +526,32 @@ run 18. The gather crossbar, the bank arbiter and the moments unit hold
 another 18,000 cells.
 
 The placed count of the routed layout is split by origin below
-(``make cell-table`` on the final DEF of release 1.1). The scan swap
+(``make cell-table`` on the final DEF of release 1.2). The scan swap
 replaces each flop by its SDFH twin in place, so it adds area but no cells
 apart from the four scan-out inverters of chains of odd length.
 
 =============================  =======
  origin                          cells
 =============================  =======
- synthesized logic and flops    54,767
- logic rebuilt by repair         1,274
+ synthesized logic and flops    54,404
+ logic rebuilt by repair         1,474
  scan-out inverters                  4
- clock tree                        658
- hold buffers                    2,183
- other repair buffers            2,096
+ clock tree                        649
+ hold buffers                    2,355
+ other repair buffers            2,001
  taps                            5,484
  port buffers                       10
- placed cells                   66,476
+ spare cells                     1,288
+ placed cells                   67,669
 =============================  =======
 
-Repair removed 1,095 synthesized cells and rebuilt their cones as 1,274
-new ones. Taps, one at each end of every row piece and every 25 um along
+Repair removed 1,458 synthesized cells and rebuilt their cones as 1,474
+new ones. The spare cells include their 112 tie cells (section 8.2). Taps, one at each end of every row piece and every 25 um along
 it, are 8% of the count and the largest addition. The hold buffers serve
 the 50 ps hold of the SRAM inputs, the stream inputs, whose registers are
-clocked after the port at FF, and short paths between flops. Release 1.0
+clocked after the port at FF, and short paths between flops. Release 1.1
+placed 66,476 cells with taps, with 658 clock tree cells and 2,183 hold
+buffers, and release 1.0
 placed 67,874 cells with taps from 56,883 synthesized cells, with 946 clock
 tree cells and 2,253 hold buffers.
 
