@@ -330,7 +330,7 @@ foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} {
         incr spare_flops
         set clock [[$inst findITerm CLK] getNet]
-        if {$clock eq "" || ![string match spare_*_low_* [$clock getName]]} { incr spare_clocked }
+        if {$clock in {"" NULL} || ![string match spare_*_low_* [$clock getName]]} { incr spare_clocked }
         continue
     }
     dict set flops [$inst getName] 0
