@@ -20,3 +20,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 19_closure_1_1,signoff,40.5,0,8.0,0,,,shared-force RTL; tree bound 25 gave 1243 clock buffers and 91.37 mW; bound 30 gave 660 and +20.3 ps; bound 30 with a 15 ps setup margin gave +40.5 ps and 90.02 mW
 21_drc_coverage,drc,,,,,0,,release 1.0 layouts with 15 further seeds (closed) and 14 (ECO); 271 and 267 of 360 windows judged; 0 violations; 90% not reached
 20_release_1_1,signoff,31.1,0,6.8,0,0,,release 1.1 (b94022a): shared force unit; tree buffers between strap crossings; SIGNOFF PASS on both configurations with --record and from a clean clone with --release; IR 1.99%; 90.00 and 89.66 mW; lane cells and Liberty setup open
+22_liberty_views_1_1,handoff,,,,,,,release 1.1 views against the block; setup up to +7.6 ps SS and -7.2 ps FF on an earlier 1.1 layout; offset per capture register; listed as liberty_views
+23_liberty_writer,handoff,,,,,,,release 1.1 views split at SS TT FF; setup time and latency exact; writer holds other inputs at last slew (+6.8 ps) keeps the port net's step delay (-8.2 ps at 160 ps) and drops FA CON-SN paths (-0.6 ps); tool fault
+24_lane_forms,synthesis,,,,,,,lane sketches bit-exact in simulation; per-node squares 25882 cells (+4501); late population read 21375 (-6); both 25820; goal 19588 not reached; estimates
+25_spares_grid,signoff,47.2,0,6.7,0,0,9884,M2 rails: IR 1.99% to 0.95% (rails only) and 0.85% with spares; 56 spare islands of 21 cells and 2 ties (1288 cells 147.8 um2); first placement 53.31%; 90.69 mW closed
