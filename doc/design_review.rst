@@ -156,3 +156,37 @@ held.
        need a wider issue phase than the RTL has             5 or 6 lanes
 ===== ============================================ ======== =========================================== ==========================================
 
+
+6. Reading of release 1.1
+=========================
+
+A reading of release 1.1 (commit b94022a, records up to 6c0c526) found the
+cases below. Each was checked against the design and its records before it
+was fixed. The first one held only in part: on release 1.1 as released the
+FF views pass the check (worst setup +3.45 ps), and the FF figure of run 22
+came from an earlier layout of 1.1.
+
+===== ============================================ ======== =========================================== ==========================================
+ id    failing case                                 severity fix                                         covered by
+===== ============================================ ======== =========================================== ==========================================
+ E1    the Liberty row neither named the model      medium   the setup offset split into data arrival,    run 23, ``liberty_views`` row,
+       writer as the fault nor gave the error's              setup time and clock terms at SS, TT and     integration section 5.4, ``make
+       direction                                             FF; three writer choices found, the inputs   check-liberty``
+                                                             of the project ruled out; the row starts
+                                                             with 'tool:' and gives the bounds by corner
+ E2    the static IR drop was 1.99% of a 2% limit   medium   rails doubled on M2 with cuts along them;    ``ir_drop_pct`` goal of both
+                                                             1.99% to 0.85% (VDD) on both layouts with    configurations, run 25
+                                                             the spares in
+ E3    the release 1.1 layouts were judged for DRC  medium   105 seeds drawn (333 windows reached); ten   DRC window record, run 26
+       on the default draw only (72 of 360                   seeds judged on both release 1.2 layouts,
+       windows)                                              251 windows each (69.7%), 0 violations;
+                                                             90% would take 29 more seeds a layout, so
+                                                             it holds in part; the 27 windows never
+                                                             drawn are listed with what they hold
+ E4    the lane cell row did not say why the named  low      per-node squares and a late population       run 24, ``lane_cells`` row
+       per-node form was not tried                           read measured by unit synthesis of
+                                                             sketches, bit-exact in simulation; neither
+                                                             reaches the goal
+ E5    the ECO leakage goal's comment gave a closed low      comment and goal set from the closed         ``leakage_power_mw`` goal of the ECO
+       figure of an earlier layout                           figure of release 1.2                        configuration, run 27
+===== ============================================ ======== =========================================== ==========================================

@@ -480,12 +480,18 @@ specification and therefore not judged.
   Utilization is measured by both: the floorplan check reads it at the first
   placement, reports it against the 53.45% of the freeze and fails above
   53.5%, and sign-off's placement check reads it on the routed layout.
-* The hand-off views of release 1.1 differ from the block's own setup
-  timing by up to 7.6 ps, against the Liberty check's tolerance of 5 ps
-  (run 22). The check is kept, and the miss stands in the pending list.
+* The hand-off views of release 1.2 differ from the block's own setup
+  timing by up to 7.8 ps, against the Liberty check's tolerance of 5 ps.
+  Run 23 traced the difference to the model writer. The check is kept, and
+  the miss stands in the pending list as a 'tool:' row.
+* The spares of release 1.2 are checked for their tied clocks and their
+  absence from the chains by the floorplan check, which was seen to fail on
+  an untied and on a clocked spare flop (run 25). No fix that uses them has
+  been simulated.
 * Sign-off's DRC judges 72 of the die's 360 windows per run. Further seeds
-  judged 271 and 267 windows of release 1.0's two layouts (run 21), and
-  release 1.1's layouts only their default draw.
+  judged 271 and 267 windows of release 1.0's two layouts (run 21),
+  release 1.1's layouts only their default draw, and release 1.2's layouts
+  the windows of run 26.
 * The lane cell goal of release 1.1 (15% below release 1.0) is missed at
   7.2% and stands in the pending list; ``make check-lane-cells`` fails on
   it.
