@@ -190,3 +190,244 @@ came from an earlier layout of 1.1.
  E5    the ECO leakage goal's comment gave a closed low      comment and goal set from the closed         ``leakage_power_mw`` goal of the ECO
        figure of an earlier layout                           figure of release 1.2                        configuration, run 27
 ===== ============================================ ======== =========================================== ==========================================
+
+
+7. Release 1.2.1 change plan
+============================
+
+The change plan of release 1.2.1, which adds the replay count to STEP_CYCLES
+in the metal layers of release 1.2, was read against the requirements, the
+specification (sections 5.1 to 5.3, 5.6, 6, 7 and 8.2) and the interface
+specification (sections 3.1 and 3.2). It was then worked against the RTL that
+it changes, the committed cycle model and its record, the timing constraints,
+the floorplan check and the Vt ECO layout of release 1.2 as rebuilt in the
+build folder.
+
+Cases were worked by reading the RTL cycle by cycle. The committed cycle
+model was run with a replay flag added to its arbitration and with lane
+latencies of 12 to 16 cycles. Spare cells and clock leaves were measured on
+the layout, and the arbiter's registers were timed on it with wires estimated
+from placement. The new cones were mapped to generic gates to count them. No
+RTL was changed or simulated, the spare-only synthesis and the ECO itself were
+not tried, and no sign-off run was made, so the timing figures below rank
+paths and give no slack of the change. The integration notes, the
+verification plan and the RTL of the other units were not read.
+
+===== ============================================ ======== =========================================== ==========================================
+ id    case worked                                 severity  fix                                         covered by
+===== ============================================ ======== =========================================== ==========================================
+ G1    Spare flops by place. The 48 new flops (16   high     Drop the result copy, which leaves 32 new   a spare assignment on the base with the
+       for the core count, 16 for the result copy            flops. The ring side can take the core      distance of every flop, kept as a run
+       and 16 for the ring copy) all belong within           count itself on result_take, because the    record, and ``resets`` with a core reset
+       about 30 um of the step control and ring              count does not change from done until the   between acknowledge and take
+       registers, near (76, 37) um. The 112 spare            next accepted start, and that start comes
+       flops sit two to an island, 9 of them lie             after the take. The count is then cleared
+       within 40 um of that point and the 48th               by start alone and not by rst, so that a
+       nearest is 92 um away. Taken one group                core reset after the acknowledge leaves it
+       after another, the last group lands far               as it was. Assign the spares on the base
+       out. With both copies placed first the core           before the change is made, and give the
+       count lies 70 um (median) to 107 um from              next base more flops in the ring and
+       the arbiter, and with the core count first            control region, which has a single island
+       the ring copy lies 36 um (median) to 48 um            (s47).
+       from the nearest ring_clk leaf. The plan
+       counts flops in total (48 of 112) and not
+       by place. Fails as planned.
+ G2    Spare logic by master and place. Mapped to   high     Patch only the nets that change (one read   the ECO stage's table of spares used by
+       generic gates, the new cones come to about            multiplexer term for each of bits 16 to 31  master and island, and equivalence with
+       100 gates for the core count and its replay           and the replace length of address 6) and    the new RTL
+       flag and about 75 for the ring copy and the           keep every existing cell connected as it
+       read multiplexer, before the enable and               is. Map the new logic with a limit per
+       clear of the new flops, which the kit flop            master and region, and map again with
+       lacks (about two gates a bit). The core               exhausted masters barred. Record the
+       count alone needs 15 exclusive-or gates.              counts against the island table of
+       The 15 islands of the arbiter, control and            specification section 8.2 before routing.
+       ring region (x 20 to 105 um, y below 60 um)
+       hold 165 logic gates, 45 inverters and 30
+       buffers, with 15 each of XOR2, XNOR2, AO22
+       and AOI22. The plan also cuts the whole
+       cones of snapshot bits 16 to 31 and of
+       ring_out_data back to registers, so the hop
+       decrement and the shift and forwarding
+       logic are rebuilt from spares although only
+       one read multiplexer term per bit and the
+       replace length change. The spare-only
+       synthesis takes no count per master and can
+       ask for more of a master than the islands
+       hold. Fails as planned.
+ G3    Core clock timing at 833 ps. The replay      high     Register the flag in one flop beside the    sign-off timing of the ECO in both modes
+       flag reads busy, older, the 16 any_read               arbiter (replay and step_active) and count  at SS and FF, and the bench's replay
+       bits and the 16 write-queue count bits,               it a cycle later. The count does not        counts against the model
+       which start the arbitration loop that the             change, because the last read of a step is
+       requirements name as critical. Timed on the           granted more than 20 cycles before done,
+       base with wires estimated from placement,             and it settles before result_load. Tap the
+       paths from busy[0] reach -10.0 ps (the                loop nets through the nearest spare
+       enable of the write-data gate of bank 2),             buffer, split the count into two bytes as
+       from older -4.2 ps and from the queue                 the cycle count is, and give the plan a
+       counters +4.3 ps, where the worst                     budget for each new core path.
+       register-to-register path of the same
+       estimate is +1.8 ps. Sign-off gives the
+       layout +35.4 ps at SS (run 27), so only the
+       order of these paths is taken from the
+       estimate. A spare gate pin and tens of um
+       of wire on these nets slow the paths that
+       set the clock, so the claim that every
+       other cone stays holds for logic but not
+       for timing. The new path then runs through
+       a 16-input OR and a 16-bit saturating
+       increment in x1 RVT spares, while the cycle
+       count of the same unit was split into two
+       bytes to avoid a 16-bit carry chain. The
+       plan gives no budget for either. Fails as
+       planned.
+ G4    Clock connection and hold. A new flop takes  medium   Bound the distance from a new flop to its   sign-off hold at FF in both modes, and
+       its clock from the nearest leaf net. The              leaf, report the added leaf latency of      the clocks check of the ECO configuration
+       result gate drives seven leaves whose sinks           every flop and of the sinks it shares a
+       lie in two groups (x 76 to 81 um and x 98             leaf with, lift the bar on HB1xp67 for the
+       to 102 um), and the nine ring_clk leaves              ECO repair alone, and list the changed
+       span x 43 to 137 um below y 49 um. A flop             leaves in the clock tree entry of the
+       30 to 50 um from its leaf (G1) hangs                  ECO's frozen table.
+       unbuffered wire on the leaf and moves the
+       clock of the leaf's other sinks, where the
+       base has 7.9 ps (clk) and 12.8 ps
+       (ring_clk) of hold slack at FF. Hold repair
+       may use only spare buffers and HB1xp67, of
+       which there are 56 in all and 15 in the
+       region, and the flow settings bar every xp
+       cell, HB1xp67 included, from repair. The
+       plan sets no bound on the distance to a
+       leaf and no hold budget. Open as planned.
+ G5    Scan. The spare flops have their scan        medium   Connect the scan enable of every used flop  ``make scan-shift`` on the ECO netlist
+       enable tied low (specification section                to the scan enable tree, insert the flops   and ``make check-floorplan-eco``
+       8.2), and step 5 of the plan joins only the           in the chain order of section 7, and give
+       scan input and the clock, so the 48 flops             the floorplan check the list of spares
+       would not shift. They are also placed                 that the ECO uses, in a commit of its own
+       between the nearest chain neighbours, while           that is seen to fail once on a used spare
+       section 7 orders each chain by clock                  left off the list.
+       arrival so that no shift link meets a later
+       capture clock, the rule taken up at closure
+       against shift hold buffers (C6). The
+       floorplan check that make signoff runs on
+       the ECO layout fails twice. It counts every
+       spare flop whose clock is not on a spare
+       tie net as a fault, and its chain walk
+       looks each flop up among the non-spare
+       flops, so it stops with an error at the
+       first stitched spare. The result gate opens
+       in shift through scan_en and the core count
+       is on the free clock, which holds. Fails as
+       planned.
+ G6    Count against the cycle model. The model's   medium   Make the model cycle-exact against the RTL  a bench comparison of both fields in
+       arbitrate takes one head read per slot and            first (lane latency, the delay to done,     every case, and the cycle model record
+       bank in the RTL's order of priority and               index and entry timing) and check both
+       marks a read that loses to a read or to a             fields of STEP_CYCLES in every bench step
+       write, as section 5.6 says. The cycle model           against it. Only then should section 5.6
+       record (section 7) states that the model              name the model as the reference for the
+       was never compared with the RTL cycle by              count, and until then the record should
+       cycle, and that the lane latency of 12                carry no replay figure.
+       cycles and the two cycles from the last
+       write grant to done are assumptions. The
+       replay count depends on these where the
+       cycle count does not. With lane latencies
+       of 12, 13, 14 and 16 the steps take 793 to
+       797 cycles on both samples, while the
+       porous sample gives 153, 168, 172 and 166
+       replay cycles and the tight one 224, 259,
+       219 and 183. The claim that the model gives
+       the same count fails until the model is
+       exact.
+ G7    A conflict-free window reads 0. The          medium   State that a window whose nodes read no     ``conflict_free``
+       committed model on the window of the                  bank more than four times reads a fill
+       ``conflict_free`` run, in which no node               count that does not grow with the number
+       reads a bank more than three times, gives             of nodes, and check in ``conflict_free``
+       16 replay cycles at 64 nodes and at 128               that the count is the same at 64 and 128
+       nodes, because the first nodes lose reads             nodes and equal to the model's.
+       to each other while the pipeline fills
+       (cycle model record, section 3). Section
+       5.6 says that such a window reads 0, which
+       holds only by its own definition that no
+       read loses. A bench check written from the
+       sentence, expecting 0 in that run, fails if
+       the RTL follows the model.
+ G8    Meaning of the count. Section 5.6 opens by   medium   Describe bits 31:16 in both documents as    specification and interface text,
+       saying that the count tells how much of a             the cycles in which at least one read lost  ``workload`` printing both figures
+       step went to bank conflicts, and the                  its bank, and say that they are not lost
+       interface specification calls bits 31:16              time. If lost time is wanted, it needs
+       the cycles in which a read was replayed.              another counter, of the cycles in which
+       Both samples take 793 cycles, the                     the moments unit may take a node and the
+       conflict-free schedule of 192 nodes (792              head entry is not complete.
+       from the growth of 4 cycles per node), yet
+       the model counts 153 and 224 replay cycles,
+       because the collide buffer runs ahead and
+       most losses cost no time. A cycle in which
+       a lost read is presented again and wins is
+       a replay in the interface's words but is
+       not counted. Holds as a definition,
+       misleads as a figure.
+ G9    Read frames of STEP_CYCLES. With 2 data      low      Correct the bit range. Give in section 3.1  ``ring`` with reads of 1 to 5 data bytes
+       bytes the frame completes and gives bits              each register's width and the data bytes
+       15:0, 3 bytes add bits 23:16, 4 add bits              that complete its frame (4 and 2 for
+       31:24, a fifth byte passes unchanged, and 1           STEP_CYCLES, equal for the rest), and
+       byte is cut short with STATUS.error as                state the rule there once.
+       before. This holds if ring_frame keeps a
+       completion length of two data bytes for
+       address 6 and takes a replace length of
+       four, since one frame_length drives both
+       today. The interface text gives bits 23:16
+       and 31:16 for the third and fourth bytes,
+       where 31:24 is meant. Section 3.1 still
+       says that a frame carries as many data
+       bytes as the register is wide and that a
+       frame cut short sets STATUS.error, which
+       makes a 2-byte read of the 4-byte register
+       an error.
+ G10   Crossing and resets, worked with done in     none     None.                                       ``resets`` with a core reset in D and in
+       core cycle D and result_load in D+1. The                                                          D+1 and a ring reset in D+1, each
+       flag is low in D and D+1, because done                                                            followed by a 4-byte read
+       needs every node retired and the write
+       queues empty, so the live count is final
+       when it is loaded. No start reaches the
+       core before the ring side takes the result.
+       core_start needs taken low, taken falls
+       only after the synchronized request, and
+       the request falls at result_take. A start
+       written before the take is refused, and one
+       written after it is held until the
+       acknowledge has fallen. A core reset in D
+       clears both counts and finish, so nothing
+       loads. A core reset in D+1 still loads both
+       fields together, because result_load comes
+       from registers, and clears the acknowledge.
+       A ring reset during the step, in D+1 or
+       before the take sets both ring fields to 0
+       and returns no done. A refused start
+       reaches no core register, a read while busy
+       gives the ring copy, and a 4-byte read is
+       copied whole at byte 1. Holds.
+ G11   Definition against the RTL plan. In each     none     None.                                       the bench's bound of bits 31:16 by bits
+       bank the older slot loses only to a full                                                          15:0 on every read
+       queue, and the newer slot to a full queue,
+       a one-word queue or the older slot's head
+       read, so every loss has a winner and
+       live_read and not read_win is the loss of
+       section 5.6. A lone busy slot is always the
+       older one (older_now), so it loses only to
+       a full queue, as the model's lone slot
+       does. An entering node is not yet busy, so
+       its reads count from the next cycle, as in
+       the model. The flag can be high only in
+       cycles S+1 to D of a step accepted in S,
+       which are the D-S cycles that bits 15:0
+       count, so bits 31:16 never exceed bits
+       15:0. Holds.
+ G12   Saturation at 65,535. Nothing outside the    low      Derive the longest step in the              a unit run of step_control with a forced
+       core stalls a step (a packet waits for the            specification and drop the saturation of    count, if kept
+       step, and a step uses no stream), and the             the replay count, or keep it and cover it
+       slowest window of the model (wall-heavy, 96           by forcing the count in a unit run.
+       nodes) takes 715 cycles. A step of 192
+       nodes would need 341 cycles per node to
+       reach 65,535, so neither field can saturate
+       and no bench run reaches the rule. The
+       saturation costs a 16-input AND on the core
+       count path (G3). Holds, but cannot be
+       tested.
+===== ============================================ ======== =========================================== ==========================================
