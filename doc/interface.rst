@@ -147,7 +147,7 @@ bytes of a frame are given below.
  0        hop count
  1        bit 7 write (1) or read (0), bits 3:0 register address
  2 ...    data, least significant byte first, as many bytes as the
-          register is wide
+          register is wide (STEP_CYCLES: two to four, section 3.2)
 ======== ==================================================================
 
 An engine that receives a hop count other than 0 forwards the frame with the
@@ -183,9 +183,18 @@ The registers are listed below.
  3      OMEGA       2       RW       relaxation rate, u16 with 14 fraction bits, reset 0
  4      FORCE       2       RW       body force g, s16 with 18 fraction bits, reset 0
  5      MOMENTUM    5       R        s40 sum of ux of the last step, reset 0
- 6      STEP_CYCLES 2       R        core cycles from start to done of the last step,
+ 6      STEP_CYCLES 4       R        of the last step: bits 15:0 core cycles from start
+                                     to done, bits 31:16 replay cycles, each
                                      saturating at 65535, reset 0
 ====== =========== ======= ======== ====================================================
+
+STEP_CYCLES grew from two bytes to four in release 1.2.1. Bits 31:16 count
+the step's cycles in which the bank arbiter replayed a read after a conflict
+(specification, section 5.6). A read frame of STEP_CYCLES is complete with
+two data bytes, as before, so a host that reads only bits 15:0 sees no
+error; with three or four data bytes the engine also replaces the third and
+fourth with bits 23:16 and 31:24. Both fields are copied from the core
+together, so they always belong to the same step.
 
 STATUS.busy is high while a start is outstanding or held, while the core is
 running a step or is in reset, and after a ring reset until the start

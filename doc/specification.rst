@@ -325,6 +325,65 @@ the finished step's results while the next step runs. A start written while
 the last handshake is still returning to idle is held rather than refused, so
 done is reported as soon as the results are copied.
 
+5.6 Replay count
+----------------
+
+STEP_CYCLES carries the replay count of the step in bits 31:16 beside the
+cycle count in bits 15:0. It tells software how much of a step went to bank
+conflicts, which the node order of the window decides.
+
+A replay cycle is a core cycle of the step in which at least one read of the
+window loses its bank: a busy slot holds a pending read of bank ``b`` at the
+head of that bank, and bank ``b`` is granted to the other slot's read or to
+a write. The read is replayed in the next cycle (section 5.3). In the
+arbiter's signals, with ``live_read[w][b]`` for a busy slot ``w`` with a
+pending read of bank ``b`` and ``read_win[w][b]`` for its grant, a cycle is a
+replay cycle when
+
+    replay = OR over w in {0, 1} and b in 0..7 of (live_read[w][b] AND NOT read_win[w][b])
+
+is high. Reads of one node that wait behind that node's own lower-numbered
+read of the same bank are not replays, since only the head read of each bank
+competes. A cycle in which several reads lose counts once. In the cycle
+model's terms, a replay cycle is a cycle in which ``arbitrate`` finds a read
+candidate of some bank that is not the bank's winner.
+
+The arbiter does not take the flag from the grant logic. A read that lost
+its bank leaves its slot busy and its bank pending in the next cycle, while
+that bank's request register in ``pop_bank`` shows the grant that it lost
+to. The flag is formed there, a cycle after the loss, from registers alone,
+and registered again, so it is high two cycles after each replay cycle. An
+RTL assertion holds it equal to the direct form above, delayed by two
+cycles.
+
+The count is cleared by the accepted start, grows by one for each replay
+cycle and stops at 65,535. It is kept in four nibbles, each stepped by a
+registered carry out of the one below, so the count settles at most three
+cycles after its last step; the last replay comes at least 17 cycles before
+done (the lanes and write-back of the last node), and an RTL assertion checks
+that no carry is pending at done. The ring side copies it with the cycle
+count when the step's results are taken, under the same qualified crossing
+(section 6.3). The core count is cleared only by start and not by a core
+reset, since it is itself the held data of the crossing. The field follows
+every rule of the cycle count: 0 after a ring reset, renewed only when a
+step completes, unchanged by a refused start, and a read while busy gives
+the last completed step's value. A core reset during a step ends the step
+without done, so neither field changes.
+
+Replays happen only while reads are pending, which is strictly inside the
+cycles that bits 15:0 count, so STEP_CYCLES[15:0] minus STEP_CYCLES[31:16]
+is the number of cycles of the step in which no read lost its bank. A window
+in which no read loses a bank reads 0; the conflict-free node of section 5.2
+is such a node. The count measures lost bank requests, not lost time: the
+window slots and the collide buffer absorb most replays, and both porous
+workload samples run within one cycle of the conflict-free schedule of 4
+cycles a node plus 27 while counting 172 and 219 replay cycles (cycle model
+record). It is therefore not the cycle count less the conflict-free
+schedule. The conflict-free test window also counts 15, all while its first
+ten nodes enter two cycles apart and lose reads to each other as the collide
+buffer fills. A node that reads one bank five or more times needs as many
+grant cycles, and those that wait behind its own reads are not counted.
+
 6. Clocks, resets and crossings
 ===============================
 

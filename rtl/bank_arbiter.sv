@@ -29,7 +29,11 @@ module bank_arbiter (
   output logic [7:0]   arb_req_write,
   output logic [63:0]  arb_req_addr,
   output logic [511:0] arb_req_wdata,
-  output logic [87:0]  arb_req_tag
+  output logic [87:0]  arb_req_tag,
+
+  input  logic [7:0]   bank_read,
+  input  logic [7:0]   bank_slot,
+  output logic         replay
 );
 
   localparam int READS = 19;
@@ -197,6 +201,35 @@ module bank_arbiter (
 
   assign wq_pop = write_win;
 
+  // Replay flag
+  // A head read that lost its bank in a cycle leaves its slot busy and its
+  // bank pending in the next, while the bank's request register shows a
+  // grant to another requester. The loss is found there a cycle later, from
+  // registers only, and registered again, so the flag rises two cycles after
+  // the cycle of the loss and stays off the grant path.
+  logic [1:0] busy_before;
+  logic       lost_before;
+
+  always_comb begin
+    lost_before = 1'b0;
+    for (int w = 0; w < 2; w++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        lost_before = lost_before | (busy_before[w] & busy[w] & any_read[w][b]
+                                     & ~(bank_read[b] & (bank_slot[b] == 1'(w))));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy_before <= '0;
+      replay      <= 1'b0;
+    end else begin
+      busy_before <= busy;
+      replay      <= lost_before;
+    end
+  end
+
   // Winner fields
   logic [6:0] pick_row    [2][BANKS];
   logic       pick_bounce [2][BANKS];
@@ -269,6 +302,19 @@ module bank_arbiter (
                        busy[w] |-> (head[w][b] == lowest(pending[w][b])) && (any_read[w][b] == |pending[w][b]));
     end
   end
+
+  // The replay flag is the direct loss of two cycles before
+  logic [1:0] lost_direct;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lost_direct <= '0;
+    end else begin
+      lost_direct <= {lost_direct[0], |((live_read[0] & ~read_win[0]) | (live_read[1] & ~read_win[1]))};
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) replay == lost_direct[1]);
 
   for (genvar i = 0; i < READS; i++) begin : g_onehot
     assert property (@(posedge clk) disable iff (rst || !checks_armed) index_take |-> $onehot(read_bank[8*i +: 8]));

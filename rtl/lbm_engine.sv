@@ -88,6 +88,10 @@ module lbm_engine #(
   logic [27:0]         force_face;
   logic [27:0]         force_edge;
   logic [15:0]         step_cycles;
+  logic [15:0]         step_replays;
+  logic                replay;
+  logic [7:0]          bank_read;
+  logic [7:0]          bank_slot;
   logic                clear_acc;
   logic                core_error;
 
@@ -216,10 +220,12 @@ module lbm_engine #(
     .cfg_omega    (cfg_omega),
     .cfg_force    (cfg_force),
     .step_cycles  (step_cycles),
+    .step_replays (step_replays),
     .clear_acc    (clear_acc),
     .walk_valid   (walk_valid),
     .walk_slot    (walk_slot),
     .walk_take    (walk_take),
+    .replay       (replay),
     .node_retired (node_retired),
     .writes_idle  (writes_idle)
   );
@@ -282,7 +288,10 @@ module lbm_engine #(
     .arb_req_write (arb_req_write),
     .arb_req_addr  (arb_req_addr),
     .arb_req_wdata (arb_req_wdata),
-    .arb_req_tag   (arb_req_tag)
+    .arb_req_tag   (arb_req_tag),
+    .bank_read     (bank_read),
+    .bank_slot     (bank_slot),
+    .replay        (replay)
   );
 
   // The arbiter owns the banks during a step and the stream port otherwise
@@ -302,6 +311,8 @@ module lbm_engine #(
       .req_addr    (bank_req_addr[8*b +: 8]),
       .req_wdata   (bank_req_wdata[64*b +: 64]),
       .req_tag     (bank_req_tag[11*b +: 11]),
+      .grant_read  (bank_read[b]),
+      .grant_slot  (bank_slot[b]),
       .rd_valid    (rd_valid[b]),
       .rd_tag      (rd_tag[11*b +: 11]),
       .rd_data     (rd_data[64*b +: 64])
@@ -447,6 +458,7 @@ module lbm_engine #(
     .core_cur         (cur),
     .core_momentum    (momentum),
     .core_step_cycles (step_cycles),
+    .core_step_replays (step_replays),
     .core_error       (core_error)
   );
 

@@ -12,6 +12,8 @@ module pop_bank (
   input  logic [63:0] req_wdata,
   input  logic [10:0] req_tag,
 
+  output logic        grant_read,
+  output logic        grant_slot,
   output logic        rd_valid,
   output logic [10:0] rd_tag,
   output logic [63:0] rd_data
@@ -65,6 +67,10 @@ module pop_bank (
   // ==========================================================================
   // Macro
   // ==========================================================================
+
+  // The read granted in the last cycle, and its window slot
+  assign grant_read = sram_valid & ~sram_write;
+  assign grant_slot = sram_tag[9];
 
   logic [63:0] sram_rdata;
 

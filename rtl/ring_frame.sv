@@ -88,10 +88,15 @@ module ring_frame (
 
   logic       known;
   logic [3:0] width;
+  logic [3:0] least;
   logic [3:0] frame_length;
+  logic [3:0] least_length;
 
+  // STEP_CYCLES grew to four bytes with the replay count and is still
+  // complete with the two bytes of the cycle count.
   always_comb begin
     known = 1'b1;
+    least = 4'd0;
     case (address)
       4'd0:    width = 4'd1;
       4'd1:    width = 4'd1;
@@ -99,15 +104,22 @@ module ring_frame (
       4'd3:    width = 4'd2;
       4'd4:    width = 4'd2;
       4'd5:    width = 4'd5;
-      4'd6:    width = 4'd2;
+      4'd6:    begin
+        width = 4'd4;
+        least = 4'd2;
+      end
       default: begin
         width = 4'd0;
         known = 1'b0;
       end
     endcase
+    if (least == 4'd0) begin
+      least = width;
+    end
   end
 
   assign frame_length = width + 4'd2;
+  assign least_length = least + 4'd2;
 
   // ==========================================================================
   // Read snapshot
@@ -179,7 +191,7 @@ module ring_frame (
   logic complete;
 
   // A frame without its address byte counts as cut for every register.
-  assign complete = ({1'b0, count} >= frame_length) & (count >= 3'd2);
+  assign complete = ({1'b0, count} >= least_length) & (count >= 3'd2);
 
   assign commit      = frame_end & addressed & write_access & known & complete;
   assign commit_addr = address;

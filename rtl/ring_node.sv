@@ -28,6 +28,7 @@ module ring_node (
   input  logic         core_cur,
   input  logic [39:0]  core_momentum,
   input  logic [15:0]  core_step_cycles,
+  input  logic [15:0]  core_step_replays,
   input  logic         core_error
 );
 
@@ -82,7 +83,8 @@ module ring_node (
     .core_cur          (core_cur),
     .core_error_toggle (error_toggle),
     .core_momentum     (result_momentum),
-    .core_step_cycles  (result_cycles)
+    .core_step_cycles  (result_cycles),
+    .core_step_replays (core_step_replays)
   );
 
   // ==========================================================================

@@ -24,7 +24,8 @@ module ring_regs (
   input  logic        core_cur,
   input  logic        core_error_toggle,
   input  logic [39:0] core_momentum,
-  input  logic [15:0] core_step_cycles
+  input  logic [15:0] core_step_cycles,
+  input  logic [15:0] core_step_replays
 );
 
   localparam logic [3:0] ADDR_CTRL        = 4'd0;
@@ -187,6 +188,7 @@ module ring_regs (
 
   logic [39:0] momentum;
   logic [15:0] step_cycles;
+  logic [15:0] step_replays;
   logic        status_done;
   logic        status_error;
   logic        error_set;
@@ -196,9 +198,11 @@ module ring_regs (
     if (ring_rst) begin
       momentum    <= 40'd0;
       step_cycles <= 16'd0;
+      step_replays <= 16'd0;
     end else if (result_take) begin
       momentum    <= core_momentum;
       step_cycles <= core_step_cycles;
+      step_replays <= core_step_replays;
     end
   end
 
@@ -246,7 +250,7 @@ module ring_regs (
       ADDR_OMEGA:       read_value = {24'd0, omega};
       ADDR_FORCE:       read_value = {24'd0, force_g};
       ADDR_MOMENTUM:    read_value = momentum;
-      ADDR_STEP_CYCLES: read_value = {24'd0, step_cycles};
+      ADDR_STEP_CYCLES: read_value = {8'd0, step_replays, step_cycles};
       default:          read_value = 40'd0;
     endcase
   end

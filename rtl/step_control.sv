@@ -16,12 +16,14 @@ module step_control (
   output logic [15:0] cfg_omega,
   output logic [15:0] cfg_force,
   output logic [15:0] step_cycles,
+  output logic [15:0] step_replays,
   output logic        clear_acc,
 
   output logic        walk_valid,
   output logic [7:0]  walk_slot,
   input  logic        walk_take,
 
+  input  logic        replay,
   input  logic        node_retired,
   input  logic        writes_idle
 );
@@ -126,6 +128,49 @@ module step_control (
     end
   end
 
+  // Replay count, saturating
+  // Four nibbles, each stepped by a registered carry out of the one below,
+  // so that no carry runs further than a nibble in a cycle and the count
+  // fits the spare cells of a metal-only change. The count settles three
+  // cycles after its last step, long before done, and holds until the next
+  // start. A core reset leaves it, because the ring side may still take it
+  // on an acknowledge that it saw before the reset. The full flag is taken a
+  // cycle early from bits 15:1: a count that reaches all ones has had them
+  // all ones but bit 0 in the cycle before.
+  logic [15:0] replay_count;
+  logic [3:1]  replay_carry;
+  logic        replay_near;
+  logic        replay_step;
+
+  assign replay_step = replay & ~(replay_near & replay_count[0]);
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      replay_count <= '0;
+      replay_carry <= '0;
+      replay_near  <= 1'b0;
+    end else begin
+      replay_near     <= &replay_count[15:1];
+      replay_carry[1] <= replay_step & (&replay_count[3:0]);
+      replay_carry[2] <= replay_carry[1] & (&replay_count[7:4]);
+      replay_carry[3] <= replay_carry[2] & (&replay_count[11:8]);
+      if (replay_step) begin
+        replay_count[3:0] <= replay_count[3:0] + 4'd1;
+      end
+      if (replay_carry[1]) begin
+        replay_count[7:4] <= replay_count[7:4] + 4'd1;
+      end
+      if (replay_carry[2]) begin
+        replay_count[11:8] <= replay_count[11:8] + 4'd1;
+      end
+      if (replay_carry[3]) begin
+        replay_count[15:12] <= replay_count[15:12] + 4'd1;
+      end
+    end
+  end
+
+  assign step_replays = replay_count;
+
 `ifndef SYNTHESIS
   // Checks start after the first reset, because the synchronized reset is
   // still low in the first cycles of a simulation.
@@ -141,6 +186,7 @@ module step_control (
 
   assert property (@(posedge clk) disable iff (rst || !checks_armed) start |-> ~step_active);
   assert property (@(posedge clk) disable iff (rst || !checks_armed) walk_take |-> walk_valid);
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) done |-> replay_carry == '0 && !replay);
 `endif
 
 endmodule
