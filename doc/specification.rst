@@ -351,17 +351,18 @@ candidate of some bank that is not the bank's winner.
 The arbiter does not take the flag from the grant logic. A read that lost
 its bank leaves its slot busy and its bank pending in the next cycle, while
 that bank's request register in ``pop_bank`` shows the grant that it lost
-to. The flag is formed there, a cycle after the loss, from registers alone,
-and registered again, so it is high two cycles after each replay cycle. An
-RTL assertion holds it equal to the direct form above, delayed by two
-cycles.
+to. The loss is found there, a cycle after it happened, from registers
+alone, registered by bank and then joined, so the flag is high three cycles
+after each replay cycle. An RTL assertion holds it equal to the direct form
+above, delayed by three cycles.
 
-The count is cleared by the accepted start, grows by one for each replay
-cycle and stops at 65,535. It is kept in four nibbles, each stepped by a
+The count is cleared in the cycle after the accepted start, from a
+register, before any replay of the step can reach it. It grows by one for
+each replay cycle and stops at 65,535. It is kept in four nibbles, each stepped by a
 registered carry out of the one below, so the count settles at most three
 cycles after its last step; the last replay comes at least 17 cycles before
 done (the lanes and write-back of the last node), and an RTL assertion checks
-that no carry is pending at done. The ring side copies it with the cycle
+that neither a carry nor the flag is pending at done. The ring side copies it with the cycle
 count when the step's results are taken, under the same qualified crossing
 (section 6.3). The core count is cleared only by start and not by a core
 reset, since it is itself the held data of the crossing. The field follows

@@ -205,28 +205,23 @@ module bank_arbiter (
   // A head read that lost its bank in a cycle leaves its slot busy and its
   // bank pending in the next, while the bank's request register shows a
   // grant to another requester. The loss is found there a cycle later, from
-  // registers only, and registered again, so the flag rises two cycles after
-  // the cycle of the loss and stays off the grant path.
-  logic [1:0] busy_before;
-  logic       lost_before;
-
-  always_comb begin
-    lost_before = 1'b0;
-    for (int w = 0; w < 2; w++) begin
-      for (int b = 0; b < BANKS; b++) begin
-        lost_before = lost_before | (busy_before[w] & busy[w] & any_read[w][b]
-                                     & ~(bank_read[b] & (bank_slot[b] == 1'(w))));
-      end
-    end
-  end
+  // registers only, registered by bank and then joined, so the flag rises
+  // three cycles after the cycle of the loss and stays off the grant path.
+  logic [1:0]       busy_before;
+  logic [BANKS-1:0] lost_bank;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       busy_before <= '0;
+      lost_bank   <= '0;
       replay      <= 1'b0;
     end else begin
       busy_before <= busy;
-      replay      <= lost_before;
+      for (int b = 0; b < BANKS; b++) begin
+        lost_bank[b] <= (busy_before[0] & busy[0] & any_read[0][b] & ~(bank_read[b] & ~bank_slot[b]))
+                      | (busy_before[1] & busy[1] & any_read[1][b] & ~(bank_read[b] & bank_slot[b]));
+      end
+      replay <= |lost_bank;
     end
   end
 
@@ -303,18 +298,18 @@ module bank_arbiter (
     end
   end
 
-  // The replay flag is the direct loss of two cycles before
-  logic [1:0] lost_direct;
+  // The replay flag is the direct loss of three cycles before
+  logic [2:0] lost_direct;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       lost_direct <= '0;
     end else begin
-      lost_direct <= {lost_direct[0], |((live_read[0] & ~read_win[0]) | (live_read[1] & ~read_win[1]))};
+      lost_direct <= {lost_direct[1:0], |((live_read[0] & ~read_win[0]) | (live_read[1] & ~read_win[1]))};
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst || !checks_armed) replay == lost_direct[1]);
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) replay == lost_direct[2]);
 
   for (genvar i = 0; i < READS; i++) begin : g_onehot
     assert property (@(posedge clk) disable iff (rst || !checks_armed) index_take |-> $onehot(read_bank[8*i +: 8]));

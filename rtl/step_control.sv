@@ -134,9 +134,11 @@ module step_control (
   // fits the spare cells of a metal-only change. The count settles three
   // cycles after its last step, long before done, and holds until the next
   // start. A core reset leaves it, because the ring side may still take it
-  // on an acknowledge that it saw before the reset. The full flag is taken a
-  // cycle early from bits 15:1: a count that reaches all ones has had them
-  // all ones but bit 0 in the cycle before.
+  // on an acknowledge that it saw before the reset. It is cleared a cycle
+  // after the start, from a register, before any replay of the step can
+  // reach it. The full flag is taken a cycle early from bits 15:1: a count
+  // that reaches all ones has had them all ones but bit 0 in the cycle before.
+  logic        replay_clear;
   logic [15:0] replay_count;
   logic [3:1]  replay_carry;
   logic        replay_near;
@@ -145,7 +147,15 @@ module step_control (
   assign replay_step = replay & ~(replay_near & replay_count[0]);
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (rst) begin
+      replay_clear <= 1'b0;
+    end else begin
+      replay_clear <= start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (replay_clear) begin
       replay_count <= '0;
       replay_carry <= '0;
       replay_near  <= 1'b0;

@@ -73,6 +73,11 @@ from   = ["u_ring_node.result_momentum", "u_ring_node.result_cycles"]
 reason = "MOMENTUM and STEP_CYCLES result copies, loaded before the acknowledge rises and read by the ring side only after the synchronized acknowledge"
 
 [[crossing]]
+scheme = "qualified"
+from   = ["u_step_control.replay_count"]
+reason = "STEP_CYCLES replay count, cleared after the accepted start, settled before done and held until the next start, which comes only after the ring side has taken it on the synchronized acknowledge"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 reason = "core reset pin, into a reset_sync in each domain"
