@@ -356,11 +356,15 @@ alone, registered by bank and then joined, so the flag is high three cycles
 after each replay cycle. An RTL assertion holds it equal to the direct form
 above, delayed by three cycles.
 
-The count is cleared in the cycle after the accepted start, from a
-register, before any replay of the step can reach it. It grows by one for
-each replay cycle and stops at 65,535. It is kept in four nibbles, each stepped by a
-registered carry out of the one below, so the count settles at most three
-cycles after its last step; the last replay comes at least 17 cycles before
+The count is cleared two cycles after the accepted start, from registers,
+before any replay of the step can reach it: the step's first grant comes
+at least three cycles after its first index read (section 5.2), and the
+flag three cycles after the grant. An RTL assertion checks that no flag
+arrives while a clear is pending. It grows by one for each replay cycle and stops at 65,535. It is
+kept in four nibbles, each with its own clear, its own all-ones flag and a
+registered carry out of the nibble below, so that no path of the count runs
+further than one nibble in a cycle; the count settles at most three cycles
+after its last step; the last replay comes at least 17 cycles before
 done (the lanes and write-back of the last node), and an RTL assertion checks
 that neither a carry nor the flag is pending at done. The ring side copies it with the cycle
 count when the step's results are taken, under the same qualified crossing

@@ -130,51 +130,58 @@ module step_control (
 
   // Replay count, saturating
   // Four nibbles, each stepped by a registered carry out of the one below,
-  // so that no carry runs further than a nibble in a cycle and the count
-  // fits the spare cells of a metal-only change. The count settles three
-  // cycles after its last step, long before done, and holds until the next
-  // start. A core reset leaves it, because the ring side may still take it
-  // on an acknowledge that it saw before the reset. It is cleared a cycle
-  // after the start, from a register, before any replay of the step can
-  // reach it. The full flag is taken a cycle early from bits 15:1: a count
-  // that reaches all ones has had them all ones but bit 0 in the cycle before.
-  logic        replay_clear;
-  logic [15:0] replay_count;
+  // with its own clear and its own all-ones flag, so that each nibble's
+  // logic is local and no path of the count runs further than one nibble in
+  // a cycle: the count fits the spare cells of a metal-only change. The
+  // count settles three cycles after its last step, long before done, and
+  // holds until the next start. A core reset leaves it, because the ring
+  // side may still take it on an acknowledge that it saw before the reset.
+  // It is cleared two cycles after the start, before any replay of the step
+  // can reach it. The full test reads the all-ones flags of the cycle
+  // before: a count that reaches all ones had all ones but bit 0 then.
+  logic        replay_start;
+  logic [3:0]  replay_clear;
+  logic [3:0]  replay_ones;
   logic [3:1]  replay_carry;
-  logic        replay_near;
-  logic        replay_step;
+  logic [3:0]  replay_inc;
+  logic [15:0] replay_count;
 
-  assign replay_step = replay & ~(replay_near & replay_count[0]);
+  assign replay_inc = {replay_carry, replay & ~(&replay_ones & replay_count[0])};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      replay_clear <= 1'b0;
+      replay_start <= 1'b0;
+      replay_clear <= '0;
     end else begin
-      replay_clear <= start;
+      replay_start <= start;
+      replay_clear <= {4{replay_start}};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (replay_clear) begin
-      replay_count <= '0;
-      replay_carry <= '0;
-      replay_near  <= 1'b0;
-    end else begin
-      replay_near     <= &replay_count[15:1];
-      replay_carry[1] <= replay_step & (&replay_count[3:0]);
-      replay_carry[2] <= replay_carry[1] & (&replay_count[7:4]);
-      replay_carry[3] <= replay_carry[2] & (&replay_count[11:8]);
-      if (replay_step) begin
-        replay_count[3:0] <= replay_count[3:0] + 4'd1;
+  for (genvar g = 0; g < 4; g++) begin : g_replay
+    logic [3:0] nibble;
+
+    assign nibble = replay_count[4*g +: 4];
+
+    always_ff @(posedge clk) begin
+      if (replay_clear[g]) begin
+        replay_count[4*g +: 4] <= '0;
+        replay_ones[g]         <= 1'b0;
+      end else begin
+        replay_ones[g] <= (g == 0) ? &nibble[3:1] : &nibble;
+        if (replay_inc[g]) begin
+          replay_count[4*g +: 4] <= nibble + 4'd1;
+        end
       end
-      if (replay_carry[1]) begin
-        replay_count[7:4] <= replay_count[7:4] + 4'd1;
-      end
-      if (replay_carry[2]) begin
-        replay_count[11:8] <= replay_count[11:8] + 4'd1;
-      end
-      if (replay_carry[3]) begin
-        replay_count[15:12] <= replay_count[15:12] + 4'd1;
+    end
+
+    if (g < 3) begin : g_carry
+      always_ff @(posedge clk) begin
+        if (replay_clear[g]) begin
+          replay_carry[g+1] <= 1'b0;
+        end else begin
+          replay_carry[g+1] <= replay_inc[g] & (&nibble);
+        end
       end
     end
   end
@@ -197,6 +204,7 @@ module step_control (
   assert property (@(posedge clk) disable iff (rst || !checks_armed) start |-> ~step_active);
   assert property (@(posedge clk) disable iff (rst || !checks_armed) walk_take |-> walk_valid);
   assert property (@(posedge clk) disable iff (rst || !checks_armed) done |-> replay_carry == '0 && !replay);
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) (replay_start || |replay_clear) |-> !replay);
 `endif
 
 endmodule
