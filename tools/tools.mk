@@ -16,6 +16,8 @@ EQUIV_TOOL    ?= eqcheck
 
 # synthesis script: OUT_DIR TOP SDC RTL_FILES..
 SYNTH_RUN      = $(SYNTH_TOOL) tools/synth.tcl
+# synthesis from the spare masters alone: OUT_DIR TOP SDC MASTERS RTL_FILES..
+SYNTH_SPARE_RUN = $(SYNTH_TOOL) tools/synth_eco.tcl
 # layout stage script, run to its end
 PNR_RUN        = $(PNR_TOOL) -exit
 # the layout tool's own repair of the routed design, sourced by its ECO stage
