@@ -17,6 +17,7 @@ include tools/units.mk
 include tools/lane_proof.mk
 include tools/lane_forms.mk
 include eco/eco.mk
+include eco/metal.mk
 include flow/handoff.mk
 include model/murphi/model.mk
 include flow/checks.mk
