@@ -50,6 +50,7 @@ class Node:
 class StepFigures:
     def __init__(self):
         self.cycles = 0
+        self.replays = 0
         self.nodes = 0
         self.latency = []
         self.latency_clean = []
@@ -67,7 +68,7 @@ class StepFigures:
 
 class Pipeline:
     def __init__(self, window_slots=2, buffer_entries=5, queue_words=2, lanes=5,
-                 lane_latency=12):
+                 lane_latency=14):
         self.window_slots = window_slots
         self.buffer_entries = buffer_entries
         self.queue_words = queue_words
@@ -79,8 +80,9 @@ class Pipeline:
                            for k in range(lbm.WORDS_PER_SLOT)]
 
     def arbitrate(self, window, age, queues):
-        """Grants of one cycle: bank -> ('write',) or ('read', slot, request)."""
+        """Grants of one cycle, bank -> ('write',) or ('read', slot, request), and the replay flag."""
         grants = {}
+        replay = False
         for bank in range(lbm.BANKS):
             candidates = []
             if queues[bank] >= self.queue_words:
@@ -98,9 +100,10 @@ class Pipeline:
                 continue
             grants[bank] = candidates[0]
             for loser in candidates[1:]:
-                if loser[0] == "read" and (candidates[0][0] == "write" or candidates[0][1] != loser[1]):
+                if loser[0] == "read":
                     window[loser[1]].lost = True
-        return grants
+                    replay = True
+        return grants, replay
 
     def run(self, fields, nodes):
         figures = StepFigures()
@@ -125,14 +128,17 @@ class Pipeline:
             figures.buffer_histogram[len(buffer)] += 1
 
             # arbitration
-            grants = self.arbitrate(window, age, queues)
+            grants, replay = self.arbitrate(window, age, queues)
+            if replay:
+                figures.replays = min(figures.replays + 1, lbm.FIELD_LIMIT)
             freed = []
             for bank, grant in grants.items():
                 if grant[0] == "write":
                     queues[bank] -= 1
                     writes_left -= 1
+                    # The idle flag waits one cycle for the bank's write register.
                     if writes_left == 0:
-                        done = t + 2
+                        done = t + 3
                     continue
                 node = window[grant[1]]
                 node.pending.remove(grant[2])
@@ -194,6 +200,11 @@ class Pipeline:
             t += 1
         figures.cycles = done
         return figures
+
+
+def step_timing(fields, nodes):
+    figures = Pipeline().run(fields, nodes)
+    return figures.cycles, figures.replays
 
 # =============================================================================
 # Between-step estimate
@@ -267,6 +278,20 @@ def main():
         print("    buffer occupancy, conflict-free %s" % histogram_text(high.buffer_histogram))
         print("    latency, porous                 %s" % histogram_text(collections.Counter(work.latency)))
         print("    latency, tight                  %s" % histogram_text(collections.Counter(dense.latency)))
+    print()
+    print("replay count and cycles over the conflict-free schedule, %s" % VARIANTS[0][0])
+    print("%-14s %5s %6s %7s %8s %6s %6s" % ("sample", "step", "nodes", "cycles", "replays", "free",
+                                           "extra"))
+    samples = (("porous", porous, [porous.nodes] * gen_cases.WORKLOAD_STEPS),
+               ("tight", tight, [tight.nodes] * gen_cases.WORKLOAD_STEPS),
+               ("conflict-free", light, [64, 128]),
+               ("walls", walls, [walls.nodes] * 2))
+    for name, window, steps in samples:
+        for step, nodes in enumerate(steps, 1):
+            figures = Pipeline().run(window.fields, nodes)
+            free = Pipeline().run(gen_cases.conflict_free_window(nodes).fields, nodes).cycles
+            print("%-14s %5d %6d %7d %8d %6d %6d" % (name, step, nodes, figures.cycles,
+                                                   figures.replays, free, figures.cycles - free))
     total, ring = between_step_estimate(*gen_cases.between_step_traffic())
     print()
     print("between steps: %d core cycles, %d of them on the ring" % (total, ring))

@@ -243,8 +243,16 @@ REGISTER_BYTES = {
     REG_OMEGA: 2,
     REG_FORCE: 2,
     REG_MOMENTUM: 5,
+    REG_STEP_CYCLES: 4,
+}
+
+# A read of STEP_CYCLES is complete once bits 15:0 have passed, as it was
+# while the register had two bytes.
+READ_BYTES_NEEDED = {
     REG_STEP_CYCLES: 2,
 }
+
+FIELD_LIMIT = 0xFFFF
 
 STATUS_BUSY = 1
 STATUS_DONE = 2
@@ -252,8 +260,9 @@ STATUS_ERROR = 4
 STATUS_CUR = 8
 
 
-def ring_frame(write, address, value=0, hop=0):
-    size = REGISTER_BYTES.get(address, 1)
+def ring_frame(write, address, value=0, hop=0, size=None):
+    if size is None:
+        size = REGISTER_BYTES.get(address, 1)
     frame = [hop & 0xFF, (int(write) << 7) | (address & 0xF)]
     frame += [(value >> (8 * b)) & 0xFF for b in range(size)]
     return frame
@@ -262,6 +271,10 @@ def ring_frame(write, address, value=0, hop=0):
 def ring_read_value(forwarded, address):
     size = REGISTER_BYTES.get(address, 1)
     return sum(byte << (8 * b) for b, byte in enumerate(forwarded[2:2 + size]))
+
+
+def step_cycles_value(cycles, replays):
+    return min(replays, FIELD_LIMIT) << 16 | min(cycles, FIELD_LIMIT)
 
 # =============================================================================
 # Engine
@@ -277,7 +290,9 @@ class Engine:
         self.omega = 0
         self.force = 0
         self.momentum = 0
-        self.step_cycles = 0
+        self.cycles = 0
+        self.replays = 0
+        self.step_timing = None
         self.done = False
         self.error = False
         self.busy = False
@@ -326,6 +341,10 @@ class Engine:
         return pops, error
 
     def step(self):
+        # cycles and replays come from a cycle model when one is attached
+        if self.step_timing is not None:
+            fields = [self.neighbor_fields(slot) for slot in range(self.nodes)]
+            self.cycles, self.replays = self.step_timing(fields, self.nodes)
         omega = self.omega
         force = to_signed(self.force, 16)
         accumulator = 0
@@ -377,7 +396,7 @@ class Engine:
             REG_OMEGA: self.omega,
             REG_FORCE: self.force,
             REG_MOMENTUM: self.momentum,
-            REG_STEP_CYCLES: self.step_cycles,
+            REG_STEP_CYCLES: step_cycles_value(self.cycles, self.replays),
         }
         if address not in values:
             self.error = True
@@ -400,11 +419,13 @@ class Engine:
         address = frame[1] & 0xF
         size = REGISTER_BYTES.get(address, 1)
         data = frame[2:2 + size]
+        needed = size
         if not write:
+            needed = READ_BYTES_NEEDED.get(address, size)
             snapshot = self.read_register(address)
             for b in range(min(size, len(frame) - 2)):
                 forwarded[2 + b] = (snapshot >> (8 * b)) & 0xFF
-        if len(data) < size:
+        if len(data) < needed:
             self.error = True
             return forwarded
         if write:

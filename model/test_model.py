@@ -8,6 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import cycle_model
 import lbm_model as lbm
 
 
@@ -123,6 +124,77 @@ def test_stream_round_trip():
     assert not engine.error
     engine.stream(lbm.unload_packet(0, 1019, 2))
     assert engine.error
+
+
+def test_step_cycles_register():
+    engine = lbm.Engine()
+    engine.cycles, engine.replays = 796, 172
+    frame = lbm.ring_frame(0, lbm.REG_STEP_CYCLES)
+    assert len(frame) == 6
+    assert lbm.ring_read_value(engine.ring(frame), lbm.REG_STEP_CYCLES) == 172 << 16 | 796
+    short = engine.ring(lbm.ring_frame(0, lbm.REG_STEP_CYCLES, size=2))
+    assert short[2:] == [0x1C, 0x03]
+    assert not engine.error
+    engine.ring(lbm.ring_frame(0, lbm.REG_STEP_CYCLES, size=1))
+    assert engine.error
+    assert lbm.step_cycles_value(70000, 65536) == 0xFFFFFFFF
+    assert lbm.step_cycles_value(283, 0) == 283
+
+# replay count
+
+
+def fields_for_banks(banks):
+    """Fluid links whose reads 1 to 18 fall in the given banks."""
+    fields = [None]
+    for i, bank in enumerate(banks, 1):
+        number = next(slot for slot in range(lbm.MAX_NODES)
+                      if lbm.bank_of(lbm.word_address(slot, i // 4)) == bank)
+        fields.append((0, number))
+    return fields
+
+
+# Slot 0 reads banks 0 to 2 three times and the rest twice, so in its third
+# grant cycle it holds only banks 0 to 2. Slot 1 enters the window in that
+# cycle, and its reads of banks 0 and 1 both lose there, in one replay cycle.
+OLDER_BANKS = [0, 0, 1, 1, 1, 2, 2, 2, 3, 3, 4, 4, 5, 5, 6, 6, 7, 7]
+APART_BANKS = [3, 3, 3, 3, 4, 4, 4, 4, 5, 5, 5, 6, 6, 6, 6, 7, 7, 7]
+CLASH_BANKS = [0, 1, 3, 3, 3, 4, 4, 4, 4, 5, 5, 6, 6, 6, 6, 7, 7, 7]
+
+
+def test_replay_count_of_hand_windows():
+    pipeline = cycle_model.Pipeline()
+    older = fields_for_banks(OLDER_BANKS)
+    assert cycle_model.read_banks(0, older).count(0) == 3
+    assert pipeline.run([older], 1).replays == 0
+    apart = pipeline.run([older, fields_for_banks(APART_BANKS)], 2)
+    assert apart.replays == 0
+    assert apart.lost_nodes == 0
+    clash = pipeline.run([older, fields_for_banks(CLASH_BANKS)], 2)
+    assert clash.replays == 1
+    assert clash.lost_nodes == 1
+
+
+def test_replay_against_writes():
+    pipeline = cycle_model.Pipeline()
+
+    def window(older_banks, newer_banks):
+        return [cycle_model.Node(0, older_banks, 0), cycle_model.Node(1, newer_banks, 0)]
+
+    queues = [0] * lbm.BANKS
+    grants, replay = pipeline.arbitrate(window([2], [3]), [0, 1], queues)
+    assert not replay and grants[2][1] == 0 and grants[3][1] == 1
+    queues[2] = 1
+    grants, replay = pipeline.arbitrate(window([2], [3]), [0, 1], queues)
+    assert not replay and grants[2][0] == "read"
+    queues[3] = 1
+    grants, replay = pipeline.arbitrate(window([2], [3]), [0, 1], queues)
+    assert replay and grants[3] == ("write",)
+    queues = [0] * lbm.BANKS
+    queues[2] = 2
+    grants, replay = pipeline.arbitrate(window([2, 2], [4]), [0, 1], queues)
+    assert replay and grants[2] == ("write",)
+    grants, replay = pipeline.arbitrate(window([4, 2], [4]), [1, 0], queues)
+    assert replay and grants[4][1] == 1
 
 
 def run_all():

@@ -6,9 +6,10 @@ Cycle model: window, collide buffer and write queues
 .. cycle_model.rst : pipeline sizing from the cycle model
 .. ---------------------------------------------------------------------------
 
-All figures in this record come from the cycle model, not from the RTL. They
-are produced by ``python3 model/cycle_model.py``, which builds its windows
-with the same code as the testbench cases.
+The figures in sections 3 to 7 come from the cycle model as it stands at
+this record's commit. They are produced by ``python3 model/cycle_model.py``,
+which builds its windows with the same code as the testbench cases. Section 8
+compares the model with the RTL cycle by cycle.
 
 1. Model
 ========
@@ -36,18 +37,21 @@ accepts start (cycle 0). The table gives what it holds for each unit.
                      which the head is taken.
  moments             Takes the complete head at most once every
                      ceil(20/LANES) cycles.
- collide lanes       12 cycles from take to the first result (assumed).
+ collide lanes       14 cycles from take to the push of the first word, as
+                     measured on the RTL (section 8).
  packer              Word k is complete in issue cycle min(4k+3, 18) / LANES
                      and is pushed into the queue of bank (5s+k) mod 8.
  write queues        Two words per bank (one or three as variants). A push into
                      a full queue is counted as an overflow.
- done                Two cycles after the last write grant.
+ done                Three cycles after the last write grant.
 =================== ===========================================================
 
 The latency of a node is counted from its index read to the cycle in which
 its last population is written into the collide buffer. A node has lost a
 read when one of its pending reads was passed over for another node's read or
-for a write.
+for a write. A replay cycle is a cycle in which at least one read loses its
+bank in this way (specification, section 5.6), and the model counts these
+cycles per step up to 65,535.
 
 2. Workloads
 ============
@@ -80,15 +84,15 @@ occupancy of each bank's write queue, banks 0 to 7, in the wall-heavy window.
                                cycles   lat.   cycles   lat.     lat.     lost     cycles   lat.    lost    cycles              flow
                                /node           /node    (a)      (b)      nodes    /node    (b)     nodes   /node
 ============================= ======== ====== ======== ======== ======== ======== ======== ======= ======= ======== ========== =======
- window 2, buffer 5, queue 2   4.00     12     4.13     11       14       107      4.13     14      157     7.45     22222222   0
- window 3, buffer 5, queue 2   4.00     13     4.13     11       14       105      4.13     14      157     6.07     22222222   0
- window 2, buffer 3, queue 2   4.00     10     4.14     11       13       104      4.15     14      144     7.49     22222222   0
- window 2, buffer 4, queue 2   4.00     11     4.13     11       14       110      4.13     14      132     7.45     22222222   0
- window 2, buffer 6, queue 2   4.00     12     4.13     11       13       118      4.13     13      138     7.45     22222222   0
- window 2, buffer 5, queue 1   4.00     13     4.13     9        9        191      4.13     12      189     7.68     11111111   0
- window 2, buffer 5, queue 3   4.00     11     4.13     11       14       99       4.13     14      146     7.30     33333233   0
- 6 lanes                       4.00     12     4.13     11       14       112      4.13     13      172     7.47     22222222   0
- 4 lanes                       5.00     11     5.13     12       15       18       5.13     15      29      7.46     22222222   0
+ window 2, buffer 5, queue 2   4.00     11     4.15     11       14       119      4.15     14      143     7.49     22222222   0
+ window 3, buffer 5, queue 2   4.00     13     4.15     11       14       117      4.15     14      145     6.12     22222222   0
+ window 2, buffer 3, queue 2   4.00     10     4.15     11       13       119      4.18     14      160     7.53     22222222   0
+ window 2, buffer 4, queue 2   4.00     11     4.15     11       13       124      4.15     13      149     7.49     22222222   0
+ window 2, buffer 6, queue 2   4.00     11     4.15     11       14       116      4.15     13      172     7.49     22222222   0
+ window 2, buffer 5, queue 1   4.00     12     4.15     9        9        191      4.15     12      189     7.69     11111111   0
+ window 2, buffer 5, queue 3   4.00     11     4.15     11       14       105      4.15     14      137     7.33     33333233   0
+ 6 lanes                       4.00     11     4.15     11       14       116      4.15     14      150     7.48     22222222   0
+ 4 lanes                       5.00     11     5.15     12       15       23       5.15     15      31      7.50     22222222   0
 ============================= ======== ====== ======== ======== ======== ======== ======== ======= ======= ======== ========== =======
 
 Column (a) covers the porous nodes that lost no read and read no bank more
@@ -97,10 +101,10 @@ conflict-free latency covers every node, including the first ten, which lose
 reads to each other while the pipeline fills. The conflict-free nodes that
 lost no read all finish in 10 cycles or less.
 
-For the chosen variant the porous and tight steps both take 793 cycles and
-the two conflict-free steps take 280 and 536 cycles, so the conflict-free
+For the chosen variant the porous and tight steps both take 796 cycles and
+the two conflict-free steps take 283 and 539 cycles, so the conflict-free
 interval is exactly 4 cycles per node. In the tight sample 104 nodes read one
-bank five to seven times and 157 lose a read, yet the moments unit still
+bank five to seven times and 143 lose a read, yet the moments unit still
 takes a node every 4 cycles and sets the step length.
 
 4. Occupancy and latency
@@ -112,12 +116,12 @@ cycles, is given below.
 ========= ========= ===============
  entries   porous    conflict-free
 ========= ========= ===============
- 0         2.5%      3.7%
+ 0         2.8%      4.1%
  1         0.8%      1.1%
  2         0.9%      1.1%
  3         1.3%      1.7%
- 4         24.7%     24.7%
- 5         69.8%     67.7%
+ 4         24.8%     24.6%
+ 5         69.5%     67.4%
 ========= ========= ===============
 
 The buffer is full most of the time because index fetch and the window run
@@ -131,16 +135,17 @@ the 192 nodes of each sample is spread as follows.
            nodes    lost none   nodes    lost none
 ========= ======== =========== ======== ===========
  9         1        1           2        1
- 10        19       12          4        1
- 11        76       45          47       15
- 12        66       24          91       13
- 13        25       2           39       4
- 14        5        1           6        1
- 15        0        0           3        0
+ 10        20       12          4        1
+ 11        72       39          52       22
+ 12        64       19          82       19
+ 13        26       1           40       5
+ 14        8        1           9        1
+ 15        1        0           2        0
+ 16        0        0           1        0
 ========= ======== =========== ======== ===========
 
 In the wall-heavy window every write queue of the chosen variant reaches two
-words, for 2 to 6 cycles per bank, and no push finds a queue full.
+words, for 2 to 7 cycles per bank, and no push finds a queue full.
 
 5. Between-step cycles
 ======================
@@ -148,12 +153,13 @@ words, for 2 to 6 cycles per bank, and no push finds a queue full.
 The model estimates the work between two workload steps by adding the halo
 exchange and the ring frames that the workload case places there. The halo
 exchange moves 60 words (a 31-beat unload response and a 31-beat load with
-their headers, 63 beats). The ring reads of STEP_CYCLES, MOMENTUM and STATUS
-and the start write take 129 core cycles at 6 core cycles per ring byte, one
-idle byte between frames and 3 cycles for the start crossing. Run one after
-another, this gives 192 core cycles. The ring command loop alone (the STATUS
-poll that sees done and the start write) is 51 core cycles. The figure the
-testbench prints is measured on the RTL and replaces this estimate.
+their headers, 63 beats). The ring reads of STEP_CYCLES (four bytes), MOMENTUM
+and STATUS and the start write take 141 core cycles at 6 core cycles per ring
+byte, one idle byte between frames and 3 cycles for the start crossing. Run
+one after another, this gives 204 core cycles. The ring command loop alone
+(the STATUS poll that sees done and the start write) is 51 core cycles. The
+figure the testbench prints is measured on the RTL and replaces this
+estimate.
 
 6. Choice
 =========
@@ -161,22 +167,111 @@ testbench prints is measured on the RTL and replaces this estimate.
 The design keeps a window of two nodes, a collide buffer of five entries and
 a write queue of two words per bank, with 5 lanes.
 
-* A third window slot leaves the porous interval at 4.13 and helps only the
-  wall-heavy window (6.07 against 7.45 cycles per node), where many reads of
+* A third window slot leaves the porous interval at 4.15 and helps only the
+  wall-heavy window (6.12 against 7.49 cycles per node), where many reads of
   one node fall in a single bank.
-* Three entries already hold the interval in the model, because an entry is
-  freed as soon as the head is copied into the node register. Five entries
-  keep the interval if the RTL holds an entry a few cycles longer.
+* Three entries hold the porous interval, because an entry is freed as soon
+  as the head is copied into the node register, and cost the tight sample
+  7 cycles per step (4.18 against 4.15). Five entries keep the interval if
+  the RTL holds an entry a few cycles longer.
 * A one-word queue is always full, so every write outranks the reads of its
   bank and 191 of the 192 porous nodes lose a read. Two words let a write
   wait for an idle bank cycle, and a third word gains little.
-* 4 lanes give 5.13 cycles per node on the porous window and miss the 5.0
+* 4 lanes give 5.15 cycles per node on the porous window and miss the 5.0
   limit. 6 lanes match 5.
 
-The porous and tight figures of 4.13 cycles per node meet the target of 4.8
+The porous and tight figures of 4.15 cycles per node meet the target of 4.8
 and the limit of 5.0 of the specification (section 5.5).
 
-7. Open points
+7. Replay count
+===============
+
+The replay count and the step length of every step of the generated cases
+are given below for the chosen variant. The free column is the step length
+of the conflict-free window with the same number of nodes (4 cycles per node
+plus 27), and the extra column is the difference. Every step of a sample has
+the same figures, because the neighbor lists do not change between steps.
+
+=============== ======= ======= ======== ========= ======= =======
+ sample          steps   nodes   cycles   replays   free    extra
+=============== ======= ======= ======== ========= ======= =======
+ porous          5       192     796      172       795     1
+ tight           5       192     796      219       795     1
+ conflict-free   1       64      283      15        283     0
+ conflict-free   1       128     539      15        539     0
+ wall-heavy      2       96      719      548       411     308
+=============== ======= ======= ======== ========= ======= =======
+
+The porous samples replay in 22% and 28% of their cycles, yet lose only one
+cycle against the conflict-free schedule. A replayed read is granted in the
+next cycle while the collide buffer still holds four or five nodes, so the
+moments unit keeps its 4-cycle interval. In the wall-heavy window the fluid
+reads of four nodes in a row fall in one bank, so each node needs many grant
+cycles and the step runs 308 cycles past the conflict-free schedule.
+
+The conflict-free window reads 15, not 0. Its first ten nodes enter the window
+every two cycles while the collide buffer fills, and each takes three grant
+cycles, so they lose reads to each other (section 3). Once the buffer is
+full, nodes enter every four cycles and no read loses its bank, which is why
+the count is the same for 64 and 128 nodes. The generated cases carry the
+count after every ``step_figure`` line as ``replays``, for the testbench to
+compare with STEP_CYCLES bits 31:16.
+
+8. Comparison with the RTL
+==========================
+
+The model was compared with the RTL of commit f886f6f, which has no replay
+field yet. A monitor outside the repository was bound to the testbench and
+counted, in each step, the cycles in which the arbiter's simulation-only
+``lost`` flag of either window slot was high while ``step_active`` was high.
+It also printed each cycle's live reads, read and write grants and write
+queue flags, which were compared with the model's arbitration, cycle by
+cycle, with the older slot first. The testbench runs ``workload`` (both
+porous samples), ``conflict_free``, ``bounce_back``, ``errors``, ``random``
+(seed 1) and ``streams`` (seed 1) were used, all of which passed.
+
+In the first comparison the model's grants matched the RTL up to the first
+write, which reached its queue two cycles later in the RTL than in the
+model. The RTL takes 14 cycles from the take of a node to the push of its
+first word: one cycle to the first issue, twelve from the issue to the
+lanes' results, and one through the input register of the packer. The model
+had assumed 12. The later writes met other reads, so the porous count came
+out 153 instead of 172. The RTL also raises done three
+cycles after the last write grant, not two, because the idle flag waits one
+cycle for the bank's write register. The model now uses both figures.
+
+The figures before and after the fix are given below.
+
+=========================== ========= ========= =========
+ step                      model     model     RTL
+                           before    after
+=========================== ========= ========= =========
+ porous, cycles            793       796       796
+ porous, replays           153       172       172
+ tight, cycles             793       796       796
+ tight, replays            224       219       219
+ conflict-free 64, cycles  280       283       283
+ conflict-free 128, cycles 536       539       539
+ conflict-free, replays    16        15        15
+ wall-heavy, cycles        715       719       719
+ wall-heavy, replays       548       548       548
+=========================== ========= ========= =========
+
+After the fix every arbitration cycle of every step agrees: the live reads,
+the grants of both slots and the writes, the write queue flags and the
+replay flag (793 cycles per porous step, 536 for 128 conflict-free nodes,
+716 per wall-heavy step). The last three cycles of each RTL step, after the
+model has stopped, hold no request and empty write queues. The other cases
+agree as well. The error window reads
+796 cycles and 397 replays, the random window 629 and 279 in each of its
+three steps, and the one-node step of the stream case 33 and 0. Two hand-made
+windows of the model's self-test, one with no conflict and one whose second
+node loses two banks in one cycle, read 0 and 1 on the RTL and in the model.
+
+Not checked: the count at saturation, which no case reaches, and the RTL
+field itself, which is not yet in the design.
+
+9. Open points
 ==============
 
 The specification (section 5.2) calls a node conflict-free when none of its
@@ -188,7 +283,7 @@ four times stay at 11 cycles or less (column a). A check of the 12-cycle
 limit on a node must therefore also require at most four reads of the node
 in every bank.
 
-The model was not compared with the RTL cycle by cycle. The lane latency of
-12 cycles and the two cycles from the last write grant to done are
-assumptions, so the RTL's STEP_CYCLES can differ by a constant, which does
-not change the conflict-free growth of 4 cycles per node.
+The conflict-free window of the testbench is conflict-free only once the
+collide buffer has filled, so it reads 15 replay cycles (section 7). A check
+that the count is 0 needs a window in which no two nodes share a bank while
+the buffer fills, such as the self-test's two-node window.
