@@ -14,7 +14,9 @@ and the interface specification alone. It instantiates the design once as
 ``dut`` with its default parameters, drives the two streams and the register
 ring at the ports, and checks every output against its own model or against
 the test cases that the reference model writes into ``tests/cases/``. It
-reaches nothing inside the design, uses no DPI and writes no files.
+uses no DPI and writes no files. It reaches inside the design only in the
+saturation case of section 2.3, which is compiled only when ``LBM_BENCH_RTL``
+is defined for an RTL build.
 
 The parts of the testbench are listed below.
 
@@ -59,6 +61,8 @@ The checks below are active from the first reset to the end of each run.
                                   starting as the reset ends forwarded whole
                                   or not at all
  STATUS after ``wait_done``       done never together with busy
+ every STEP_CYCLES read           bits 31:16 (replay cycles) at most bits 15:0
+                                  (cycles)
  MOMENTUM after each step         equal to the bench model where the model
                                   knows the step's inputs
  watchdogs                        20,000 core cycles for a done, 200,000 for
@@ -87,54 +91,59 @@ unknown.
 Each run is one process, selected by ``+test=NAME``, with ``+seed=N`` where
 the run draws random choices. The runs and what each covers are listed below.
 
-=================== ================================================================
- run                 content
-=================== ================================================================
- ``workload``        two porous samples of 192 fluid nodes each, five steps
-                     with halo exchange, streams kept busy. Prints the figures
-                     of section 4.
- ``conflict_free``   steps of 64 and 128 nodes. STEP_CYCLES must grow by exactly 4
-                     per node.
- ``bounce_back``     a wall-heavy window that fills the write queue of every bank
- ``streams``         the streams case under random idle cycles and backpressure,
-                     then every malformed packet of the interface table followed
-                     by a packet that must decode from its header (a neighbor
-                     load whose header carries ``tlast`` among them), one to
-                     four error events in consecutive cycles, reserved header
-                     bits, a start during a load (the step waits), a start
-                     during an unload held by backpressure, a packet during a
-                     step (it waits), an unload cut by a core reset
- ``ring``            every register written and read back, frames cut after each
-                     byte, unknown addresses, bytes past the width (frames of up
-                     to 14 bytes), hop counts 1, 2, 100, 254 and 255, results
-                     read while busy, start and configuration written during a
-                     step, error clear with a refused start, a second start
-                     written 0 to 39 ring cycles after the first, an error event
-                     swept across a clear
- ``resets``          each reset alone and both together, 40 ns long, at every core
-                     cycle of a start crossing and of a done crossing, in mid-step,
-                     in mid-packet (input and unload), a core reset in each of the
-                     16 cycles after an unload header with and without
-                     backpressure, from random traffic, a ring reset in
-                     mid-frame, an access in the first cycle after each reset
- ``errors``          NODES 0, 193 and 255 (refused, error set, nothing else
-                     changed), a later start, one fluid node, two neighbor numbers
-                     of 204 or more in adjacent nodes, then the errors case
- ``random``          the random case with its loads cut into packets of random size
-                     in random order, no-operation packets added, random ring reads
-                     and random stream timing, then 150 random operations (loads,
-                     unloads, malformed packets, steps with extreme OMEGA and FORCE,
-                     packets during steps) checked against the bench model
- ``arbitration``     windows that reproduce the counterexamples of the protocol check
-=================== ================================================================
+======================= ================================================================
+ run                     content
+======================= ================================================================
+ ``workload``            two porous samples of 192 fluid nodes each, five steps
+                         with halo exchange, streams kept busy. Prints the figures
+                         of section 4.
+ ``conflict_free``       the no-replay window and then the conflict-free window, each
+                         in steps of 64 and 128 nodes. STEP_CYCLES must grow by exactly
+                         4 per node in both. The replay count must read 0 in the
+                         no-replay window, and equal the cycle model's count without
+                         growing in the conflict-free window (section 2.3).
+ ``bounce_back``         a wall-heavy window that fills the write queue of every bank
+ ``streams``             the streams case under random idle cycles and backpressure,
+                         then every malformed packet of the interface table followed
+                         by a packet that must decode from its header (a neighbor
+                         load whose header carries ``tlast`` among them), one to
+                         four error events in consecutive cycles, reserved header
+                         bits, a start during a load (the step waits), a start
+                         during an unload held by backpressure, a packet during a
+                         step (it waits), an unload cut by a core reset
+ ``ring``                every register written and read back, frames cut after each
+                         byte, unknown addresses, bytes past the width (frames of up
+                         to 14 bytes), hop counts 1, 2, 100, 254 and 255, results
+                         read while busy, start and configuration written during a
+                         step, error clear with a refused start, a second start
+                         written 0 to 39 ring cycles after the first, an error event
+                         swept across a clear, STEP_CYCLES read with 2, 3, 4 and 6
+                         data bytes
+ ``resets``              each reset alone and both together, 40 ns long, at every core
+                         cycle of a start crossing and of a done crossing, in mid-step,
+                         in mid-packet (input and unload), a core reset in each of the
+                         16 cycles after an unload header with and without
+                         backpressure, from random traffic, a ring reset in
+                         mid-frame, an access in the first cycle after each reset
+ ``errors``              NODES 0, 193 and 255 (refused, error set, nothing else
+                         changed), a later start, one fluid node, two neighbor numbers
+                         of 204 or more in adjacent nodes, then the errors case
+ ``random``              the random case with its loads cut into packets of random size
+                         in random order, no-operation packets added, random ring reads
+                         and random stream timing, then 150 random operations (loads,
+                         unloads, malformed packets, steps with extreme OMEGA and FORCE,
+                         packets during steps) checked against the bench model
+ ``arbitration``         windows that reproduce the counterexamples of the protocol check
+ ``replay_saturation``   a step held for 65,800 cycles by forced write queues, so both
+                         fields of STEP_CYCLES saturate (RTL only, section 2.3)
+======================= ================================================================
 
-The runs of the sign-off configuration are ``+test=workload``,
+``make bench`` runs every run of the table. The runs of the sign-off
+configuration are all but ``replay_saturation``: ``+test=workload``,
 ``+test=conflict_free``, ``+test=bounce_back``, ``+test=streams +seed=1``,
 ``+test=ring``, ``+test=resets +seed=3``, ``+test=errors``,
 ``+test=random +seed=1``, ``+test=random +seed=2`` and ``+test=arbitration``.
-Together they take about 14 s on RTL in Verilator, of which the ``resets``
-run takes 7 s and the ``ring`` run 2 s. In the last run on the current RTL
-every run passed, with no note.
+The results on the RTL of release 1.2.1 are given in section 2.4.
 
 2.1 Review findings and required cases
 --------------------------------------
@@ -207,11 +216,201 @@ bench model. The scenarios are listed below.
                                     its own bank
 ================================== ===========================================
 
+2.3 Replay count
+----------------
+
+Bits 31:16 of STEP_CYCLES hold the replay cycles of the last step
+(specification, section 5.6). They are checked wherever bits 15:0 are
+checked, and by the checks in the table below. Every STEP_CYCLES read
+carries the bytes 3c, a5, 5a and c3 in its data bytes, so a byte that the
+engine forwards instead of replacing reads as 50,010 in bits 31:16 and fails
+the bound in the first row.
+
+======================== ======================== =====================================
+ check                    run                      rule
+======================== ======================== =====================================
+ bound                    every run                bits 31:16 at most bits 15:0 of the
+                                                   same read
+ ``replays K`` line       every case run           bits 31:16 of the read made for the
+                                                   ``step_figure`` line before it
+                                                   equal K
+ counts given             ``conflict_free``        every step of both windows carries
+                                                   a ``replays K`` line
+ no-replay window         ``conflict_free``        bits 31:16 read 0 in both steps,
+                                                   and the case gives K = 0
+ no growth                ``conflict_free``        bits 31:16 equal in the steps of
+                                                   64 and 128 nodes of the
+                                                   conflict-free window
+ short reads              ``ring``                 reads of 2, 3, 4 and 6 data bytes
+                                                   give bits 15:0, 23:0, 31:0 and
+                                                   31:0, and none sets STATUS.error
+ saturation               ``replay_saturation``    both fields read 65,535 after a
+                                                   held step, and the next start
+                                                   clears both
+======================== ======================== =====================================
+
+The reference model writes a ``replays K`` line after each ``step_figure``
+line, K being the replay count of the cycle model. A case without these lines
+is accepted and compared for bits 15:0 alone. Each case run prints how many
+of its step figures carry a count, and a case that gives a count for only
+some of its steps fails. Both workload samples are therefore compared with
+the cycle model step by step.
+
+The first form of the ``conflict_free`` check required both steps of the
+conflict-free window to read 0. It was run on the RTL of commit eb07119 and
+failed with 15 replay cycles in both steps, which is also the cycle model's
+count. The window is not conflict-free in the sense of the specification
+section 5.2, although no node reads a bank more than three times. While the
+collide buffer fills, its first ten nodes enter the window two cycles apart
+and lose reads to each other and to writes, all within the first 34 cycles
+(specification, section 5.6). The check was therefore replaced by two. In the
+conflict-free window each step must read the cycle model's count from its
+``replays`` line, and the count must not grow from 64 to 128 nodes, since no
+node past the fill loses a read. A second window, in which no read loses its
+bank, must read 0.
+
+That window is written to ``no_replay.case`` by the reference model. A node
+requests every bank that it reads in its first grant cycle, and while the
+collide buffer fills it does so two cycles after the node before it, which
+still holds its banks read three or more times. A node that reads no bank
+more than four times reads at least five banks, and a search with the cycle
+model found no window of more than three such nodes in which no read loses.
+Slot 0 of the window therefore reads bank 0 for all 19 populations and
+holds one window slot for 19 cycles. Slots 1 to 4 keep out of bank 0 and
+enter one at a time beside it, and once the buffer is full every later node
+enters alone at the moments rate. Every node but slot 0 reads no bank more
+than three times. The generator asserts that the cycle model finds no replay
+cycle and no node that lost a read in the steps of 64 and 128 nodes, and the
+case gives ``replays 0`` for both. The run steps this window first, resets
+the core, and then steps the conflict-free window, whose steps give the
+run's figures as before.
+
+The four-byte register changed the expectations listed below. No other
+expected value of the bench changed.
+
+=========== ================================ ============================ ================================
+ run         read                             before                       now
+=========== ================================ ============================ ================================
+ every run   STEP_CYCLES read frame           two data bytes of zero,      four data bytes of filler,
+                                              bytes 2 and 3 replaced       bytes 2 to 5 replaced
+ ``ring``    reset value                      0 in two bytes               0 in four bytes
+ ``ring``    read cut after 4 or 5 bytes      not sent                     complete, no error
+ ``ring``    read while busy and late in      cycles of the last step      both fields of the last step
+             the step
+ ``errors``  after a refused start            cycles unchanged             both fields unchanged
+ ``random``  random STEP_CYCLES read          last cycles read             last value of both fields
+ ``resets``  core reset without done          MOMENTUM and cycles kept     replays kept as well
+ ``resets``  core reset, done returned        MOMENTUM and cycles of the   replays of that step as well
+                                              step
+ ``resets``  ring reset, both resets          MOMENTUM and cycles 0        replays 0 as well
+ ``resets``  both resets from random state    0 in two bytes               0 in four bytes
+ case runs   ``step_figure`` read             bits 15:0 recorded           bits 31:16 recorded as well
+=========== ================================ ============================ ================================
+
+No real step comes near 65,535 replay cycles, because a step of 192 nodes
+takes about 800 cycles. The ``replay_saturation`` run first steps a window
+of 16 nodes, whose 80 words fill rows 0 to 9 of every bank. It then forces
+the nets ``wq_full`` high and ``wq_pop`` low between the bank arbiter and the
+write-back packer, writes a start and holds both for 65,800 core cycles, so
+that every pending read loses its bank to a write in every cycle. While the banks are held, the queue heads left
+by the first step are written again into rows 0 to 9 of the copy being
+written, and the step overwrites them once the nets are released. The run
+checks STATUS.busy and a read while busy halfway, releases the nets, and
+then checks both fields at 65,535, MOMENTUM and every result word against
+the bench model. A last step of the same window must give the counts of the
+first step. The run takes 2.4 s.
+
+A netlist has no ``wq_full`` net to force, so the run is compiled only when
+``LBM_BENCH_RTL`` is defined. Without the define it prints ``NOT RUN`` and
+``BENCH NOT RUN`` and ends at once, which the make target and the sign-off
+command both read as a run that did not pass. The sign-off bench forbids a
+reference inside the design and gives no define, so the run is not among
+the sign-off runs. Its code is left out by the preprocessor there, and the
+design check of the sign-off command found no reference inside the design.
+
+Each check was seen to fail on a bad input, as listed below. The RTL
+changes were made in scratch copies, one at a time, and the bench changes
+in a scratch copy of the bench.
+
+================================ ============================================ ===========================================
+ check                            bad input                                    result
+================================ ============================================ ===========================================
+ bound, filler                    release 1.2 RTL (two-byte STEP_CYCLES)       every run fails: bits 31:16 read 50,010
+                                                                               above the cycle count
+ reset value                      release 1.2 RTL                              ``ring`` fails: reset value 00c35a0000
+ ``replays K`` line               K plus 1 in step 3 of the open sample,       ``workload`` fails: 172 read,
+                                  K minus 1 in step 2 of the tight sample      173 or 218 expected
+ ``replays K`` line               line dropped from step 4 of the open         ``workload`` fails: 5 step figures but
+                                  sample                                       4 replay counts
+ ``replays K`` line, absent       case of release 1.2, no ``replays``          ``workload`` passes, 0 of 5 step
+                                  lines                                        figures carry a count
+ busy and late reads              ring copy follows the live core count        ``ring`` fails: 50 replays read while
+                                                                               busy, 19 expected
+ refused start, random reads      expected replay count plus 1                 ``errors`` and ``random`` fail
+ core reset                       expected replay count plus 1, before the     ``resets`` fails in the start and in
+                                  reset and of the done step                   the done crossing
+ ring reset                       replay result not reset by ``ring_rst``      ``resets`` fails: replays 5 after a
+                                                                               ring reset
+ short reads                      read complete only with four data bytes      ``ring`` fails: reads cut after 4 and 5
+                                                                               bytes and short reads set the error
+ case count, all cases            losses of window slot 1 not counted          every case run fails (172 expected,
+                                                                               90 read)
+ no growth                        expected count raised by 1 per step          ``conflict_free`` fails: 15 and 16
+ no-replay window, design         no-replay run given the conflict-free case   ``conflict_free`` fails: steps of 64 and
+                                  with its ``replays`` lines set to 0          128 nodes read 15 replay cycles
+ no-replay window, case           ``replays 1`` in the first step of the       ``conflict_free`` fails: 0 read, 1
+                                  no-replay case                               expected, and the case gives 1
+ counts given                     ``replays`` lines removed from both cases    ``conflict_free`` fails: 2 steps but 0
+                                                                               replay counts, in both windows
+ saturation                       replay count that wraps                      ``replay_saturation`` fails: 379
+                                                                               replays read
+ netlist guard                    bench built without ``LBM_BENCH_RTL`` on     ``NOT RUN``, and with the define the
+                                  the routed netlist of release 1.2            build stops on ``dut.wq_full``
+================================ ============================================ ===========================================
+
+2.4 Results
+-----------
+
+The runs were made on the RTL of commit f9db0ac, in which the replay count
+is kept as four nibbles that each have their own clear and all-ones flag and
+is cleared two cycles after the start, and the loss is registered by bank. ``make bench`` ran every run of section 2, and the
+sign-off command ran its design and bench checks (``signoff run
+signoff/lbm_engine.toml --only design,bench -j 4``). The results are given
+below.
+
+======================= ============== ============== ====================================
+ run                     make bench     sign-off       replay figures
+======================= ============== ============== ====================================
+ ``workload``            pass           pass           172 per step (open), 219 (tight),
+                                                       as the cycle model gives
+ ``conflict_free``       pass           pass           no-replay window 0 and 0, conflict-
+                                                       free window 15 and 15, as the cycle
+                                                       model gives
+ ``bounce_back``         pass           pass           as the case gives
+ ``streams``, seed 1     pass           pass
+ ``ring``                pass           pass
+ ``resets``, seed 3      pass           pass           3 and 5 in the calibration steps
+ ``errors``              pass           pass
+ ``random``, seeds 1, 2  pass           pass
+ ``arbitration``         pass           pass
+ ``replay_saturation``   pass           not a run      41 in the reference step, 65,535
+                                                       after the held step
+======================= ============== ============== ====================================
+
+No note was printed. The sign-off bench check took 81 s with its build, and
+its design check found no reference inside the design.
+
+The ``replay_saturation`` run is built by ``make bench`` with
+``LBM_BENCH_RTL`` and runs there. The sign-off configuration gives no define,
+so its bench, coverage and mutant checks do not include the run, and a
+mutant that only the run would catch survives there.
+
 3. Running
 ==========
 
 ``make bench`` builds the testbench with the RTL and the SRAM and clock-gate
-models and runs every run, and fails if any run fails. ``make bench
+models, with ``LBM_BENCH_RTL`` defined, and runs every run of section 2,
+``replay_saturation`` included, and fails if any run fails. ``make bench
 RUN=resets:3`` runs one, with the seed after the colon. ``make sim-x`` runs
 the four-state check. Both targets are defined in the simulator's make
 include in ``tools/``, which also holds the simulator's options.
@@ -224,6 +423,10 @@ project's root::
       rtl/*.sv tb/models/*.sv tb/lbm_bench_pkg.sv tb/axis_source.sv \
       tb/axis_sink.sv tb/ring_master.sv tb/lbm_engine_tb.sv
     build/bench/vobj/lbm_engine_tb +test=workload +period_ns=0.8333
+
+This command builds the sign-off configuration of the bench. The
+``replay_saturation`` run needs ``-DLBM_BENCH_RTL`` added to it, as ``make
+bench`` does. The other runs behave the same with or without it.
 
 A run passes when its last line of its own is ``BENCH PASS``. Each error is
 printed as ``BENCH ERROR`` with its time, and ``+trace`` prints every stream
@@ -259,14 +462,25 @@ given below.
 ============================== ======= ======= ==============================
  node_interval                  4.15    4.15    at most 5.0 (target 4.8)
  between_step_cycles            84.0    84.0    none, reported
- start_to_start_interval        4.84    4.84    at most 5.0
+ start_to_start_interval        4.79    4.79    at most 5.0
 ============================== ======= ======= ==============================
 
-Every step of both samples took 796 cycles for 192 nodes. The tight sample
-reads its own slot on most links, and 104 of its nodes read one bank five to
-seven times, yet the moments unit still takes a node every 4 cycles and sets
-the interval, as the cycle model predicts. The conflict-free steps took 283
-and 539 cycles for 64 and 128 nodes, exactly 4 cycles per added node.
+The start-to-start figure was 4.84 before STEP_CYCLES grew to four bytes.
+The host loop reads it while the next step runs, and the two added bytes
+move the STATUS polls that follow, so done is now seen about 10 cycles
+sooner after each start. The step and between-step figures did not change.
+
+Every step of both samples took 796 cycles for 192 nodes, of which 172 in
+the open sample and 219 in the tight one were replay cycles, equal to the
+cycle model's counts in every step. The tight sample reads its own slot on
+most links, and 104 of its nodes read one bank five to seven times, yet the
+moments unit still takes a node every 4 cycles and sets the interval, as the
+cycle model predicts. The conflict-free steps took 283
+and 539 cycles for 64 and 128 nodes, exactly 4 cycles per added node, with
+15 replay cycles in each. The steps of the no-replay window took 299 and 555
+cycles with no replay cycle, also 4 cycles per added node. Slot 0 of that
+window keeps the no-replay steps 16 cycles longer, all in the fill. All four
+figures equal the cycle model's.
 
 5. Coverage
 ===========
@@ -448,8 +662,19 @@ specification and therefore not judged.
 
 * The 12-cycle latency from index read to collide buffer is not visible at the
   ports. Only the per-node interval of the conflict-free run is checked.
-* STEP_CYCLES is checked for its growth per node and for belonging to its own
-  step, not against a cycle model.
+* Bits 15:0 of STEP_CYCLES are checked for their growth per node and for
+  belonging to their own step, not against a cycle model. Bits 31:16 are
+  compared with the cycle model's count in every case run, and elsewhere
+  only for belonging to their step and for the bound.
+* The check that the conflict-free window reads 0 replay cycles failed on
+  the RTL of eb07119 with 15 in both steps and was replaced (section 2.3).
+  A window in which no read loses its bank and every node reads no bank more
+  than four times was not found beyond three nodes, so the window that reads
+  0 spaces its first nodes with one node that reads bank 0 nineteen times.
+* Saturation of the replay count is checked only by the ``replay_saturation``
+  run, on the RTL, in ``make bench`` and outside the sign-off runs. The
+  mutant and coverage checks of sign-off do not see it, and a replay count
+  that wraps passes every sign-off run.
 * After a ring reset in the start crossing the core may run a step with part
   of its configuration reset, so the words it writes are not compared.
 * STATUS.error after a core reset with no start outstanding, and after a frame

@@ -106,11 +106,22 @@ package lbm_bench_pkg;
   function automatic int register_width(int address);
     case (address)
       REG_CTRL, REG_STATUS, REG_NODES: return 1;
-      REG_OMEGA, REG_FORCE, REG_STEP_CYCLES: return 2;
+      REG_OMEGA, REG_FORCE: return 2;
+      REG_STEP_CYCLES: return 4;
       REG_MOMENTUM: return 5;
       default: return 0;
     endcase
   endfunction
+
+  // Data bytes that make a frame complete. A STEP_CYCLES read needs only
+  // the two bytes of the cycle count.
+  function automatic int register_least_width(int address);
+    return (address == REG_STEP_CYCLES) ? 2 : register_width(address);
+  endfunction
+
+  // Filler in the data bytes of a STEP_CYCLES read, so that a byte the
+  // engine fails to replace cannot pass for a replay count of zero
+  localparam logic [39:0] READ_FILLER = 40'h00_c3_5a_a5_3c;
 
   function automatic logic [127:0] header(int opcode, int copy, int first, int count);
     logic [127:0] h;

@@ -117,6 +117,7 @@ module lbm_engine_tb;
   int           force_reg    = 0;
   logic [39:0]  momentum_reg = '0;
   int           cycles_reg   = 0;
+  int           replays_reg  = 0;
   bit           step_running = 0;
   int           step_nodes   = 0;
   logic [39:0]  predicted_momentum = '0;
@@ -131,6 +132,8 @@ module lbm_engine_tb;
   realtime      done_seen [$];
   int           figure_nodes [$];
   int           figure_cycles [$];
+  int           figure_replays [$];
+  int           figure_given [$];
 
   // --------------------------------------------------------------------------
   // Model feed: beats as the design takes them
@@ -191,7 +194,18 @@ module lbm_engine_tb;
     ring_result_t result;
     u_ring.read_register(address, value, result);
     if (!result.forwarded) fail($sformatf("ring read of register %0d was not forwarded", address));
+    if (address == REG_STEP_CYCLES) check_replay_bound(value, "STEP_CYCLES read");
   endtask
+
+  // The replay cycles of a step lie inside its counted cycles
+  function automatic void check_replay_bound(logic [39:0] value, string what);
+    if (value[31:16] > value[15:0])
+      fail($sformatf("%s: replay count %0d above the cycle count %0d", what, value[31:16], value[15:0]));
+  endfunction
+
+  function automatic logic [39:0] step_cycles_value();
+    return {8'h00, 16'(replays_reg), 16'(cycles_reg)};
+  endfunction
 
   task automatic reg_expect(int address, logic [39:0] expected, string what);
     logic [39:0] value;
@@ -410,6 +424,7 @@ module lbm_engine_tb;
     cycles       = int'(value[15:0]);
     momentum_reg = momentum;
     cycles_reg   = cycles;
+    replays_reg  = int'(value[31:16]);
   endtask
 
   task automatic check_momentum(logic [39:0] momentum, string what);
@@ -474,7 +489,7 @@ module lbm_engine_tb;
         "rwrite", "rread": fields = $sscanf(text, "%s %d %h", command.word, command.a, command.data);
         "rread_any": fields = $sscanf(text, "%s %d", command.word, command.a);
         "status_mask": fields = $sscanf(text, "%s %h %h", command.word, command.a, command.b);
-        "step_figure": fields = $sscanf(text, "%s %d", command.word, command.a);
+        "step_figure", "replays": fields = $sscanf(text, "%s %d", command.word, command.a);
         "momentum": fields = $sscanf(text, "%s %h", command.word, command.data);
         "drain", "start", "wait_done", "end": ;
         default: fail($sformatf("%s line %0d: unknown command '%s'", path, line_number, command.word));
@@ -647,7 +662,7 @@ module lbm_engine_tb;
       2: reg_expect(REG_FORCE, force_reg, "random read of FORCE");
       3: status_read(status);
       4: reg_expect(REG_MOMENTUM, momentum_reg, step_running ? "MOMENTUM read while busy" : "random read of MOMENTUM");
-      default: reg_expect(REG_STEP_CYCLES, cycles_reg, "random read of STEP_CYCLES");
+      default: reg_expect(REG_STEP_CYCLES, step_cycles_value(), "random read of STEP_CYCLES");
     endcase
   endtask
 
@@ -659,6 +674,9 @@ module lbm_engine_tb;
     realtime     commit;
     logic [39:0] momentum;
     bit          seen_end;
+    int          figures_read;
+    int          replays_given;
+    bit          replays_due;
 
     if ($value$plusargs("case=%s", override)) path = override;
     read_case(path);
@@ -667,8 +685,11 @@ module lbm_engine_tb;
       return;
     end
     if (randomize) shuffle_loads();
-    auto_expect = 0;
-    seen_end    = 0;
+    auto_expect   = 0;
+    seen_end      = 0;
+    figures_read  = 0;
+    replays_given = 0;
+    replays_due   = 0;
     $display("case %s: %0d commands", path, commands.size());
 
     foreach (commands[index]) begin
@@ -701,10 +722,23 @@ module lbm_engine_tb;
         end
         "step_figure": begin
           reg_read(REG_STEP_CYCLES, value);
-          cycles_reg = int'(value[15:0]);
+          cycles_reg  = int'(value[15:0]);
+          replays_reg = int'(value[31:16]);
           figure_cycles.push_back(cycles_reg);
+          figure_replays.push_back(replays_reg);
           figure_nodes.push_back(c.a);
+          figures_read++;
+          replays_due = 1;
           if (c.a != step_nodes) note($sformatf("line %0d: step_figure %0d, NODES was %0d", c.line, c.a, step_nodes));
+        end
+        // the replay count of the same STEP_CYCLES read as the figure before it
+        "replays": begin
+          if (!replays_due) fail($sformatf("%s line %0d: replays without a step_figure before it", path, c.line));
+          else if (replays_reg != c.a)
+            fail($sformatf("%s line %0d: STEP_CYCLES replay count %0d, expected %0d", path, c.line, replays_reg, c.a));
+          figure_given.push_back(c.a);
+          replays_given++;
+          replays_due = 0;
         end
         "momentum": begin
           reg_read(REG_MOMENTUM, momentum);
@@ -724,6 +758,10 @@ module lbm_engine_tb;
       endcase
     end
     if (!seen_end) fail($sformatf("%s has no end command", path));
+    if (figures_read > 0)
+      $display("case %s: %0d of %0d step figures carry a replay count", path, replays_given, figures_read);
+    if (replays_given > 0 && replays_given != figures_read)
+      fail($sformatf("%s: %0d step figures but %0d replay counts", path, figures_read, replays_given));
     drain(200000, $sformatf("%s end", path));
     auto_expect = 1;
     if (u_sink.advisory_misses > 0)
@@ -754,7 +792,8 @@ module lbm_engine_tb;
     foreach (figure_nodes[k]) begin
       sum_cycles += figure_cycles[k];
       sum_nodes  += figure_nodes[k];
-      $display("%sstep %0d: %0d nodes, STEP_CYCLES %0d", label, k, figure_nodes[k], figure_cycles[k]);
+      $display("%sstep %0d: %0d nodes, STEP_CYCLES %0d, replays %0d", label, k, figure_nodes[k], figure_cycles[k],
+               figure_replays[k]);
     end
     if (sum_nodes > 0) figures.node_interval = real'(sum_cycles) / real'(sum_nodes);
 
@@ -778,6 +817,8 @@ module lbm_engine_tb;
   function automatic void clear_figures();
     figure_nodes.delete();
     figure_cycles.delete();
+    figure_replays.delete();
+    figure_given.delete();
     start_commit.delete();
     done_seen.delete();
   endfunction
@@ -809,6 +850,7 @@ module lbm_engine_tb;
     force_reg    = 0;
     momentum_reg = '0;
     cycles_reg   = 0;
+    replays_reg  = 0;
   endfunction
 
   // What the fabric and the model do when the core reset pin falls. The
@@ -868,7 +910,7 @@ module lbm_engine_tb;
   // ==========================================================================
   // Throughput runs
   // ==========================================================================
-  task automatic check_conflict_free();
+  task automatic check_growth(string name);
     int pairs;
     int delta;
     pairs = 0;
@@ -876,14 +918,65 @@ module lbm_engine_tb;
       if (figure_nodes[k] == figure_nodes[k - 1]) continue;
       pairs++;
       delta = figure_cycles[k] - figure_cycles[k - 1];
-      $display("conflict_free: %0d to %0d nodes, STEP_CYCLES %0d to %0d, %0.2f cycles per added node",
+      $display("%s: %0d to %0d nodes, STEP_CYCLES %0d to %0d, %0.2f cycles per added node", name,
                figure_nodes[k - 1], figure_nodes[k], figure_cycles[k - 1], figure_cycles[k],
                real'(delta) / real'(figure_nodes[k] - figure_nodes[k - 1]));
       if (delta != 4 * (figure_nodes[k] - figure_nodes[k - 1]))
-        fail($sformatf("conflict_free: STEP_CYCLES grew by %0d over %0d nodes, expected exactly 4 per node",
+        fail($sformatf("%s: STEP_CYCLES grew by %0d over %0d nodes, expected exactly 4 per node", name,
                        delta, figure_nodes[k] - figure_nodes[k - 1]));
     end
-    if (pairs == 0) fail("conflict_free: the case has no two steps with different node counts");
+    if (pairs == 0) fail($sformatf("%s: the case has no two steps with different node counts", name));
+  endtask
+
+  // Each step must carry the cycle model's count, which run_case compares
+  function automatic void check_counts_given(string name);
+    if (figure_given.size() != figure_nodes.size() || figure_nodes.size() == 0)
+      fail($sformatf("%s: %0d steps but %0d replay counts in the case", name, figure_nodes.size(),
+                     figure_given.size()));
+  endfunction
+
+  task automatic check_conflict_free();
+    check_growth("conflict_free");
+    check_counts_given("conflict_free");
+
+    // nodes past the fill of the window lose no read
+    for (int k = 1; k < figure_nodes.size(); k++)
+      if (figure_nodes[k] != figure_nodes[k - 1] && figure_replays[k] != figure_replays[k - 1])
+        fail($sformatf("conflict_free: %0d replay cycles in %0d nodes and %0d in %0d, expected no growth",
+                       figure_replays[k - 1], figure_nodes[k - 1], figure_replays[k], figure_nodes[k]));
+  endtask
+
+  // No read of this window loses its bank, by the cycle model and by the design
+  task automatic check_no_replay();
+    check_growth("no_replay");
+    check_counts_given("no_replay");
+    foreach (figure_given[k])
+      if (figure_given[k] != 0)
+        fail($sformatf("no_replay: the case gives %0d replay cycles for step %0d, expected 0", figure_given[k], k));
+    foreach (figure_replays[k]) begin
+      $display("no_replay: step of %0d nodes, %0d cycles, %0d replay cycles", figure_nodes[k], figure_cycles[k],
+               figure_replays[k]);
+      if (figure_replays[k] != 0)
+        fail($sformatf("no_replay: step of %0d nodes read %0d replay cycles, expected 0", figure_nodes[k],
+                       figure_replays[k]));
+    end
+  endtask
+
+  // The no-replay window, then the conflict-free window, whose steps give the
+  // figures of the run. Each case starts from copy 0, so the core is reset
+  // between them.
+  task automatic run_conflict_free_windows();
+    int status;
+
+    run_case("tests/cases/no_replay.case", 0);
+    check_no_replay();
+    clear_figures();
+
+    pulse_core_reset(RESET_NS);
+    drain(2000, "core reset between windows");
+    wait_not_busy(status, 5000, "core reset between windows");
+    run_case("tests/cases/conflict_free.case", 0);
+    check_conflict_free();
   endtask
 
   // The open sample (89% fluid) and the tight one (26%). Each case starts from
@@ -912,6 +1005,7 @@ module lbm_engine_tb;
       end
       $display("%s sample: node_interval %0.2f, between_step_cycles %0.1f, start_to_start_interval %0.2f",
                names[k], figures.node_interval, figures.between, figures.start_to_start);
+      $display("%s sample: %0d replay cycles in %0d steps", names[k], figure_replays.sum(), figure_replays.size());
       if (figures.node_interval > worst.node_interval) worst.node_interval = figures.node_interval;
       if (figures.between > worst.between) worst.between = figures.between;
       if (figures.start_to_start > worst.start_to_start) worst.start_to_start = figures.start_to_start;
@@ -954,7 +1048,7 @@ module lbm_engine_tb;
       status_expect(8'h0f, ST_DONE | ST_ERROR | (model.cur ? ST_CUR : 0),
                     $sformatf("200 cycles after a start with NODES %0d", bad[k]));
       reg_expect(REG_MOMENTUM, momentum_reg, "MOMENTUM after a refused start");
-      reg_expect(REG_STEP_CYCLES, cycles_reg, "STEP_CYCLES after a refused start");
+      reg_expect(REG_STEP_CYCLES, step_cycles_value(), "STEP_CYCLES after a refused start");
       reg_expect(REG_NODES, bad[k], "NODES keeps a refused value");
     end
 
@@ -1029,14 +1123,44 @@ module lbm_engine_tb;
     check_window_results("start after done");
   endtask
 
+  // STEP_CYCLES read with 2, 3, 4 and 6 data bytes. The long step leaves a
+  // replay count above 255, so every byte of the register is seen.
+  task automatic step_cycles_frames();
+    ring_result_t result;
+    logic [39:0]  full;
+    logic [39:0]  mask;
+    int           lengths [4] = '{2, 3, 4, 6};
+    int           status;
+
+    full = step_cycles_value();
+    if (replays_reg < 256)
+      fail($sformatf("bench: the long ring step had %0d replay cycles, too few to fill bits 31:24", replays_reg));
+    foreach (lengths[k]) begin
+      u_ring.access(0, 0, REG_STEP_CYCLES, READ_FILLER, lengths[k], -1, 1, result);
+      if (!result.forwarded) fail($sformatf("STEP_CYCLES read of %0d data bytes not forwarded", lengths[k]));
+      if (result.captured != ((lengths[k] < 4) ? lengths[k] : 4))
+        fail($sformatf("STEP_CYCLES read of %0d data bytes replaced %0d", lengths[k], result.captured));
+      mask = (40'h1 << (8 * result.captured)) - 40'h1;
+      if ((result.value & mask) !== (full & mask))
+        fail($sformatf("STEP_CYCLES read of %0d data bytes: %h, expected %h in its %0d bytes", lengths[k],
+                       result.value, full, result.captured));
+      if (result.captured == 4) check_replay_bound(result.value, "STEP_CYCLES read of four or more bytes");
+      status_read(status);
+      if ((status & ST_ERROR) != 0)
+        fail($sformatf("STEP_CYCLES read of %0d data bytes: STATUS %02h, error set", lengths[k], status));
+    end
+  endtask
+
   task automatic test_ring();
     ring_result_t result;
     logic [39:0]  value;
     logic [39:0]  momentum_before;
     int           cycles_before;
+    int           replays_before;
     int           status;
     int           cycles;
     int           width;
+    int           complete;
     int           hops [5];
     int           results [$];
     realtime      commit;
@@ -1092,10 +1216,12 @@ module lbm_engine_tb;
     reg_expect(REG_OMEGA, omega_reg, "OMEGA after unknown writes");
     reg_expect(REG_FORCE, force_reg, "FORCE after unknown writes");
 
-    // frames cut after each byte are dropped and set the error
+    // frames cut after each byte are dropped and set the error, except a
+    // STEP_CYCLES read that still holds the two bytes of the cycle count
     reg_write(REG_NODES, 4);
     for (int address = 0; address < 7; address++) begin
-      width = register_width(address);
+      width    = register_width(address);
+      complete = 2 + register_least_width(address);
       for (int cut = 1; cut < 2 + width; cut++) begin
         if (address == REG_NODES || address == REG_OMEGA || address == REG_FORCE || address == REG_CTRL) begin
           u_ring.access(0, 1, address, 40'hff_ff_ff_e1_e1, width, cut, 1, result);
@@ -1103,7 +1229,8 @@ module lbm_engine_tb;
           clear_error();
         end
         u_ring.access(0, 0, address, '0, width, cut, 1, result);
-        status_expect(8'h07, ST_ERROR, $sformatf("read of register %0d cut after %0d bytes", address, cut));
+        status_expect(8'h07, (cut < complete) ? ST_ERROR : 0,
+                      $sformatf("read of register %0d cut after %0d bytes", address, cut));
         clear_error();
       end
     end
@@ -1134,12 +1261,14 @@ module lbm_engine_tb;
     run_step(8, "ring first step", cycles);
     momentum_before = momentum_reg;
     cycles_before   = cycles_reg;
+    replays_before  = replays_reg;
+    if (replays_before == 0) fail("bench: the first ring step had no replay cycles, so the busy reads prove nothing for them");
     set_config(180, 16384, -200);
     drain(50000, "ring long step");
     start_step(1, commit);
     status_expect(8'h07, ST_BUSY, "STATUS after an accepted start");
     reg_expect(REG_MOMENTUM, momentum_before, "MOMENTUM read while busy");
-    reg_expect(REG_STEP_CYCLES, cycles_before, "STEP_CYCLES read while busy");
+    reg_expect(REG_STEP_CYCLES, {8'h00, 16'(replays_before), 16'(cycles_before)}, "STEP_CYCLES read while busy");
     ctrl_write(1, commit);
     status_expect(8'h07, ST_BUSY | ST_ERROR, "start written while busy");
     reg_write(REG_NODES, 5);
@@ -1151,7 +1280,7 @@ module lbm_engine_tb;
     ctrl_write(3, commit);
     status_expect(8'h07, ST_BUSY | ST_ERROR, "start and error clear in one write while busy");
     reg_expect(REG_MOMENTUM, momentum_before, "MOMENTUM read late in the step");
-    reg_expect(REG_STEP_CYCLES, cycles_before, "STEP_CYCLES read late in the step");
+    reg_expect(REG_STEP_CYCLES, {8'h00, 16'(replays_before), 16'(cycles_before)}, "STEP_CYCLES read late in the step");
     status_read(status);
     if ((status & ST_BUSY) == 0) fail("the long step ended before the busy checks, so they prove nothing");
     wait_done(20000, "ring long step");
@@ -1163,6 +1292,7 @@ module lbm_engine_tb;
     // the configuration written during the step is used by the next one
     clear_error();
     status_expect(8'h07, ST_DONE, "error clear");
+    step_cycles_frames();
     run_step(5, "step with the configuration written during the last", cycles);
     check_window_results("step with the configuration written during the last");
 
@@ -1440,6 +1570,7 @@ module lbm_engine_tb;
   int          first_frames = 0;
   logic [39:0] reset_momentum [2];
   int          reset_step_cycles [2];
+  int          reset_step_replays [2];
 
   function automatic string reset_name(int kind);
     return (kind == 0) ? "core" : (kind == 1) ? "ring" : "both";
@@ -1473,6 +1604,7 @@ module lbm_engine_tb;
     int           later_status;
     logic [39:0]  before_momentum;
     int           before_cycles;
+    int           before_replays;
     logic [39:0]  momentum;
     int           cycles;
     realtime      commit_predicted;
@@ -1490,6 +1622,7 @@ module lbm_engine_tb;
     status_read(before_status);
     before_momentum = momentum_reg;
     before_cycles   = cycles_reg;
+    before_replays  = replays_reg;
     cur_before      = (before_status & ST_CUR) ? 1 : 0;
 
     // the CTRL frame starts at the next ring cycle and commits 4.5 cycles later
@@ -1536,27 +1669,28 @@ module lbm_engine_tb;
           if ((status & ST_ERROR) == 0) fail($sformatf("%s: STATUS %02h, dropped start without error", what, status));
           if ((status & ST_DONE) != 0 && (before_status & ST_DONE) == 0)
             fail($sformatf("%s: STATUS %02h, done with no step", what, status));
-          if (momentum != before_momentum || cycles != before_cycles)
-            fail($sformatf("%s: results %h/%0d changed from %h/%0d without done", what, momentum, cycles,
-                           before_momentum, before_cycles));
+          if (momentum != before_momentum || cycles != before_cycles || replays_reg != before_replays)
+            fail($sformatf("%s: results %h/%0d/%0d changed from %h/%0d/%0d without done", what, momentum, cycles,
+                           replays_reg, before_momentum, before_cycles, before_replays));
         end else begin
           if ((status & ST_ERROR) != 0) fail($sformatf("%s: STATUS %02h, error with done", what, status));
-          if (momentum != reset_momentum[index] || cycles != reset_step_cycles[index])
-            fail($sformatf("%s: done with results %h/%0d, its step gives %h/%0d", what, momentum, cycles,
-                           reset_momentum[index], reset_step_cycles[index]));
+          if (momentum != reset_momentum[index] || cycles != reset_step_cycles[index] ||
+              replays_reg != reset_step_replays[index])
+            fail($sformatf("%s: done with results %h/%0d/%0d, its step gives %h/%0d/%0d", what, momentum, cycles,
+                           replays_reg, reset_momentum[index], reset_step_cycles[index], reset_step_replays[index]));
         end
       end
       1: begin
         if ((status & (ST_DONE | ST_ERROR)) != 0) fail($sformatf("%s: STATUS %02h after a ring reset", what, status));
-        if (momentum != 0 || cycles != 0)
-          fail($sformatf("%s: results %h/%0d after a ring reset", what, momentum, cycles));
+        if (momentum != 0 || cycles != 0 || replays_reg != 0)
+          fail($sformatf("%s: results %h/%0d/%0d after a ring reset", what, momentum, cycles, replays_reg));
         if (window == 1 && ((status & ST_CUR) != 0) == cur_before)
           fail($sformatf("%s: STATUS %02h, the accepted step did not run to its end", what, status));
       end
       default: begin
         if (status != 0) fail($sformatf("%s: STATUS %02h after both resets", what, status));
-        if (momentum != 0 || cycles != 0)
-          fail($sformatf("%s: results %h/%0d after both resets", what, momentum, cycles));
+        if (momentum != 0 || cycles != 0 || replays_reg != 0)
+          fail($sformatf("%s: results %h/%0d/%0d after both resets", what, momentum, cycles, replays_reg));
       end
     endcase
 
@@ -1587,13 +1721,15 @@ module lbm_engine_tb;
       wait_done(20000, "reset calibration");
       read_results(momentum, cycles);
       check_momentum(momentum, "reset calibration");
-      reset_momentum[k]    = momentum;
-      reset_step_cycles[k] = cycles;
+      reset_momentum[k]     = momentum;
+      reset_step_cycles[k]  = cycles;
+      reset_step_replays[k] = replays_reg;
     end
     if (reset_momentum[0] == reset_momentum[1] || reset_step_cycles[0] == reset_step_cycles[1])
       fail("bench: the two reset steps cannot be told apart");
-    $display("resets: steps of %0d and %0d nodes take %0d and %0d cycles", reset_nodes[0], reset_nodes[1],
-             reset_step_cycles[0], reset_step_cycles[1]);
+    $display("resets: steps of %0d and %0d nodes take %0d and %0d cycles, %0d and %0d of them replays",
+             reset_nodes[0], reset_nodes[1], reset_step_cycles[0], reset_step_cycles[1], reset_step_replays[0],
+             reset_step_replays[1]);
 
     index = 0;
     for (int kind = 0; kind < 3; kind++)
@@ -2046,6 +2182,80 @@ module lbm_engine_tb;
   endtask
 
   // ==========================================================================
+  // Replay count saturation
+  // ==========================================================================
+  // No real step reaches 65,535 replay cycles, so every bank is held by a
+  // write for longer than that. The write queues are forced full at the
+  // arbiter and kept from popping, which makes each pending read lose its
+  // bank in every cycle. The hierarchy exists only in the RTL, so the case
+  // is built with LBM_BENCH_RTL alone and reports itself as not run otherwise.
+`ifdef LBM_BENCH_RTL
+  localparam int SATURATION_NODES = 16;
+  localparam int SATURATION_HOLD  = 65_800;
+
+  task automatic hold_banks(bit hold);
+    if (hold) begin
+      force dut.wq_full = 8'hff;
+      force dut.wq_pop  = 8'h00;
+    end else begin
+      release dut.wq_full;
+      release dut.wq_pop;
+    end
+  endtask
+
+  task automatic test_replay_saturation();
+    int          cycles;
+    int          reference_cycles;
+    int          reference_replays;
+    int          status;
+    realtime     commit;
+    logic [39:0] momentum;
+
+    // A window of 80 words fills rows 0 to 9 of every bank. The stale queue
+    // heads that the held banks write again lie in those rows of the copy
+    // being written, so the step overwrites them after the release.
+    make_window(SATURATION_NODES, 8, 20, 1500);
+    load_window(1, 1);
+    set_config(SATURATION_NODES, OMEGA_TYPICAL, FORCE_TYPICAL);
+    run_step(SATURATION_NODES, "replay saturation reference", cycles);
+    check_window_results("replay saturation reference");
+    reference_cycles  = cycles_reg;
+    reference_replays = replays_reg;
+    $display("replay_saturation: reference step of %0d nodes, %0d cycles, %0d replays", SATURATION_NODES,
+             reference_cycles, reference_replays);
+
+    // held step
+    drain(5000, "replay saturation");
+    @(negedge clk);
+    hold_banks(1);
+    start_step(1, commit);
+    wait_core_cycles(SATURATION_HOLD / 2);
+    status_expect(8'h03, ST_BUSY, "halfway through the held step");
+    reg_expect(REG_STEP_CYCLES, step_cycles_value(), "STEP_CYCLES read during the held step");
+    wait_core_cycles(SATURATION_HOLD / 2);
+    status_expect(8'h03, ST_BUSY, "end of the held step");
+    @(negedge clk);
+    hold_banks(0);
+    wait_done(20000, "released step");
+    read_results(momentum, cycles);
+    check_momentum(momentum, "released step");
+    if (cycles != 65535 || replays_reg != 65535)
+      fail($sformatf("released step: STEP_CYCLES %0d cycles, %0d replays, expected both saturated at 65535", cycles,
+                     replays_reg));
+    check_window_results("released step");
+    $display("replay_saturation: held step read %0d cycles, %0d replays", cycles, replays_reg);
+
+    // the next start clears both counts
+    run_step(SATURATION_NODES, "step after the saturation", cycles);
+    check_window_results("step after the saturation");
+    if (cycles != reference_cycles || replays_reg != reference_replays)
+      fail($sformatf("step after the saturation: %0d cycles, %0d replays, the same window took %0d and %0d",
+                     cycles, replays_reg, reference_cycles, reference_replays));
+    wait_not_busy(status, 1000, "end of the saturation case");
+  endtask
+`endif
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
   // Each run has its own process, so that no single process holds the code
@@ -2060,11 +2270,19 @@ module lbm_engine_tb;
     u_sink.trace   = trace;
     random_seed(seed);
     $display("lbm_engine_tb: test %s, seed %0d", test_name, seed);
+`ifndef LBM_BENCH_RTL
+    // a netlist has no hierarchy to force
+    if (test_name == "replay_saturation") begin
+      $display("replay_saturation: NOT RUN, it forces nets inside the RTL and this build lacks LBM_BENCH_RTL");
+      $display("BENCH NOT RUN");
+      $finish;
+    end
+`endif
     power_on();
     ready = 1;
     case (test_name)
       "workload", "conflict_free", "bounce_back", "streams", "ring", "resets", "errors", "random",
-      "arbitration": ;
+      "arbitration", "replay_saturation": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -2083,8 +2301,7 @@ module lbm_engine_tb;
   initial begin : run_conflict_free
     wait (ready);
     if (test_name == "conflict_free") begin
-      run_case("tests/cases/conflict_free.case", 0);
-      check_conflict_free();
+      run_conflict_free_windows();
       finish_run();
     end
   end
@@ -2148,5 +2365,15 @@ module lbm_engine_tb;
       finish_run();
     end
   end
+
+`ifdef LBM_BENCH_RTL
+  initial begin : run_replay_saturation
+    wait (ready);
+    if (test_name == "replay_saturation") begin
+      test_replay_saturation();
+      finish_run();
+    end
+  end
+`endif
 
 endmodule

@@ -93,7 +93,7 @@ module ring_master (
   endtask
 
   task automatic read_register(input int address, output logic [39:0] value, output ring_result_t result);
-    access(0, 0, address, '0, register_width(address), -1, 1, result);
+    access(0, 0, address, (address == REG_STEP_CYCLES) ? READ_FILLER : '0, register_width(address), -1, 1, result);
     value = result.value;
     if (result.captured != register_width(address) && result.forwarded)
       fail($sformatf("ring read of register %0d returned %0d of %0d bytes", address, result.captured,
