@@ -13,9 +13,11 @@ BENCH_FILES  := tb/lbm_bench_pkg.sv tb/axis_source.sv tb/axis_sink.sv tb/ring_ma
 BENCH_BINARY := $(SIM_DIR)/obj/lbm_engine_tb
 BENCH_PERIOD := 0.8333
 
-# A run is a test name, with its seed after a colon
+# A run is a test name, with its seed after a colon. replay_saturation forces
+# nets inside the RTL, so it needs LBM_BENCH_RTL and is not a sign-off run.
 BENCH_RUNS   := workload conflict_free bounce_back streams:1 ring resets:3 errors random:1 \
-                random:2 arbitration
+                random:2 arbitration replay_saturation
+BENCH_DEFINES := -DLBM_BENCH_RTL
 RUN          ?= $(BENCH_RUNS)
 
 .PHONY: bench sim-x
@@ -26,7 +28,7 @@ RUN          ?= $(BENCH_RUNS)
 $(BENCH_BINARY): $(SIM_RTL) $(SIM_MODELS) $(BENCH_FILES)
 	mkdir -p $(SIM_DIR)
 	poppy verilate --binary --timing --build-jobs 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module lbm_engine_tb -Mdir $(SIM_DIR)/obj -o lbm_engine_tb $^ > $(SIM_DIR)/build.log 2>&1 \
+	  $(BENCH_DEFINES) --top-module lbm_engine_tb -Mdir $(SIM_DIR)/obj -o lbm_engine_tb $^ > $(SIM_DIR)/build.log 2>&1 \
 	  || { tail -20 $(SIM_DIR)/build.log; exit 1; }
 
 # A run passes when its last line of its own is BENCH PASS and no error was
