@@ -26,7 +26,7 @@ SPARE_MASTERS := INVx1 INVx2 BUFx2 BUFx4 NAND2x1 NOR2x1 AOI21x1 OAI21x1 AOI22x1 
 .PHONY: metal-base metal
 
 metal-base: $(BASE_DEF)
-metal: $(METAL_GDS)
+metal: $(METAL_GDS) $(METAL_BUILD)/scan_chains.rpt $(FLOW_NETLIST)
 
 define metal_stamp
 $(METAL_STAMPS)/$(1).sha: flow-force | $(3)
@@ -118,3 +118,23 @@ $(METAL_GDS): $(METAL_STAMPS)/gds.sha
 	    -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
 	    -rd allow_empty='fakeram_.*' > $(METAL_BUILD)/gds.log 2>&1 \
 	    || { tail -20 $(METAL_BUILD)/gds.log; exit 1; }
+
+# =============================================================================
+# Scan chains as stitched by the change, for the shift check
+# =============================================================================
+
+$(METAL_BUILD)/scan_chains.rpt: $(METAL_NETLIST) eco/metal_chains.py eco/metal_netlist.py
+	$(PYTHON) eco/metal_chains.py $(METAL_NETLIST) --out $@ > /dev/null
+
+# =============================================================================
+# Project checks of the changed layout
+# =============================================================================
+
+.PHONY: metal-check-vt check-floorplan-metal
+
+metal-check-vt: $(METAL_DEF)
+	$(MAKE) --no-print-directory check-vt VT_DEF=$(METAL_DEF) RVT_MIN=35
+
+check-floorplan-metal: $(METAL_DEF)
+	GLOBAL_DEF=$(BASE_SRC)/build/flow/place/$(FLOW_TOP).global.def PLACED_DEF=$(METAL_DEF) \
+	    openroad -no_splash -exit flow/check_floorplan.tcl

@@ -22,7 +22,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from metal_netlist import Netlist
+from metal_netlist import Netlist, next_scan_in
 
 # New registers: the base flops whose clock, scan enable and chain they join
 CLOCK_GROUPS = [
@@ -63,31 +63,23 @@ TAP_BUFFERS = {"BUFx4_ASAP7_75t_R": 0.0, "BUFx2_ASAP7_75t_R": 0.0,
 
 
 def trace_chains(netlist, count=8):
-    """Flops of each chain in shift order, from scan_in through SI and QN."""
+    """Flops of each chain in shift order, from scan_in through SI and QN,
+    with each flop's successor and the net at that successor's SI."""
     chains = {}
     chain_of = {}
-    global successor
     for chain in range(count):
         net = "scan_in[%d]" % chain
         flops = []
-        for _ in range(100000):
-            step = None
-            for cell, pin in netlist.loads.get(net, []):
-                master = netlist.cells[cell].master
-                if pin == "SI":
-                    step = (cell, "QN")
-                    if flops:
-                        successor[flops[-1]] = (cell, net)
-                    flops.append(cell)
-                    chain_of[cell] = chain
-                    break
-                if master.startswith(("BUF", "INV", "HB")):
-                    step = (cell, "Y")
-            if step is None:
+        while True:
+            found = next_scan_in(netlist, net)
+            if found is None:
                 break
-            net = netlist.cells[step[0]].pins.get(step[1])
-            if net is None:
-                break
+            cell, at, _ = found
+            if flops:
+                successor[flops[-1]] = (cell, at)
+            flops.append(cell)
+            chain_of[cell] = chain
+            net = netlist.cells[cell].pins.get("QN")
         chains[chain] = flops
     return chains, chain_of
 

@@ -79,3 +79,46 @@ class Netlist:
                 net = match.group(2).strip()
                 pins[match.group(1)] = clean(net) if net else None
             self.cells[name] = Cell(name, master, pins)
+
+
+def next_scan_in(netlist, net, depth=8):
+    """The flop whose SI the net reaches through buffers, delay cells and
+    inverters, with the net at that SI and the inverters passed; None if
+    none does."""
+    frontier = [(net, 0)]
+    seen = set()
+    for _ in range(depth):
+        following = []
+        for current, inverted in frontier:
+            if current in seen:
+                continue
+            seen.add(current)
+            for cell, pin in netlist.loads.get(current, []):
+                if pin == "SI":
+                    return cell, current, inverted
+            for cell, pin in netlist.loads.get(current, []):
+                master = netlist.cells[cell].master
+                if pin == "A" and master.startswith(("BUF", "HB", "INV")):
+                    output = netlist.cells[cell].pins.get("Y")
+                    if output:
+                        following.append((output, inverted + master.startswith("INV")))
+        frontier = following
+    return None
+
+
+def reaches_port(netlist, net, port, depth=8):
+    """Whether the net reaches the output port through buffers and inverters."""
+    frontier = [net]
+    for _ in range(depth):
+        following = []
+        for current in frontier:
+            if current == port or netlist.assigns.get(port) == current:
+                return True
+            for cell, pin in netlist.loads.get(current, []):
+                master = netlist.cells[cell].master
+                if pin == "A" and master.startswith(("BUF", "HB", "INV")):
+                    output = netlist.cells[cell].pins.get("Y")
+                    if output:
+                        following.append(output)
+        frontier = following
+    return False
