@@ -781,9 +781,10 @@ def main():
         for pin in base.cells[name].outputs():
             emit("eco_pin {%s} %s {}" % (name, pin))
     # The spare flops take the names of the registers that they now hold,
-    # so that the netlist pairs with the RTL register by register.
+    # so that the netlist pairs with the RTL register by register; brackets
+    # are escaped as in the names of the base's own flops.
     for key in sorted(k for k in nodes if k.startswith("r:")):
-        emit("[eco_inst {%s}] rename {%s}" % (assigned[key], key[2:]))
+        emit("[eco_inst {%s}] rename {%s}" % (assigned[key], key[2:].replace("[", "\\[").replace("]", "\\]")))
     open(args.tcl, "w").write("\n".join(out) + "\n")
 
     if len(set(assigned.values())) != len(assigned):
