@@ -369,13 +369,16 @@ def main():
                     y += share * position[other][1]
                     total += share
             if key in clock_pull:
-                x += 0.1 * clock_pull[key][0]
-                y += 0.1 * clock_pull[key][1]
-                total += 0.1
+                # the ring clock has leaves only around the ring logic
+                pull = 2.0 if domain[key] == "ring" else 0.1
+                x += pull * clock_pull[key][0]
+                y += pull * clock_pull[key][1]
+                total += pull
         return (x / total, y / total) if total else (118.0, 74.0)
 
     def place_cluster(keys):
         target = cluster_target(keys)
+        ring_flops = any(k.startswith("r:") and domain[k] == "ring" for k in keys)
         need = collections.Counter(nodes[k]["master"] for k in keys)
         stock = collections.defaultdict(collections.Counter)
         for master in need:
@@ -395,7 +398,7 @@ def main():
             else:
                 continue
             spread = max(distance(island_centre[i], island_centre[seed]) for i in chosen)
-            score = spread + 0.3 * distance(island_centre[seed], target)
+            score = spread + (1.0 if ring_flops else 0.3) * distance(island_centre[seed], target)
             if best is None or score < best[0]:
                 best = (score, seed, chosen)
         if best is None:
@@ -499,10 +502,11 @@ def main():
         if not candidates:
             sys.exit("no chain flop left on clock %s" % root_net)
 
-        # the leaf whose buffer is nearest, then its flop nearest
+        # the leaf whose wire comes nearest (its nearest sink), then its flop
+        # nearest: the new flop's clock wire, and so its clock slew, stays short
         def leaf_distance(flop):
             net = base.cells[flop].pins["CLK"]
-            return distance(net_anchor(net), middle)
+            return min(distance(where(cell), middle) for cell, _ in base.loads.get(net, []) if cell in places)
 
         best_leaf = base.cells[min(candidates, key=lambda f: (leaf_distance(f), f))].pins["CLK"]
         after = min((f for f in candidates if base.cells[f].pins["CLK"] == best_leaf),

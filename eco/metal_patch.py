@@ -129,6 +129,14 @@ def main():
         if net in base.ports or net.split("[")[0] in base.ports:
             port_nets[net] = net
 
+    def behind_port(net):
+        """The net behind an input port's buffer, which new logic reads in
+        place of the port itself; the port net where it has none."""
+        loads = base.loads.get(net, [])
+        if len(loads) == 1 and base.cells[loads[0][0]].master.startswith("BUF"):
+            return base.cells[loads[0][0]].pins["Y"]
+        return net
+
     zero = key_of(np.zeros(WORDS, np.uint64))
     ones = key_of(np.full(WORDS, ALL_ONES))
 
@@ -222,7 +230,7 @@ def main():
             taps[net] = by_value[value][0]
             return ("base", by_value[value][0])
         if net in port_nets:
-            return ("base", net)
+            return ("base", behind_port(net))
         name, pin = new.driver[net]
         cell = new.cells[name]
         if cell.master.startswith(("fakeram", "ICG")):
@@ -242,7 +250,7 @@ def main():
         if net in delta_inputs:
             kind, name = delta_inputs[net]
             if kind == "port":
-                return ("base", name)
+                return ("base", behind_port(name))
             if kind == "d":
                 return ("base", base.cells[name].pins["D"])
             if name in base.cells:
