@@ -51,31 +51,27 @@ signoff-function:
 	    --out $(BUILD)/signoff-function | tee $(BUILD)/signoff-function.log
 	tail -1 $(BUILD)/signoff-function.log | grep -Eq "SIGNOFF (PARTIAL|OPEN)"
 
-# Every level from the checkout to GDS and the leakage ECO, the whole
-# sign-off run of the closed layout and of the ECO, the project's own checks
-# on both, and the hand-off views of the ECO database with their checks,
-# the Liberty views also against the block's own timing.
+# Release 1.2.1: the metal-only change on release 1.2's base, which the
+# stage rebuilds from that release's commit, its whole sign-off run, the
+# project's own checks on the changed layout, and the hand-off views of it
+# with their checks, the Liberty views also against the block's own timing.
 # A lane cell count above its goal, or a Liberty view off the block's own
-# timing, passes only while signoff/pending lists it.
+# timing, passes only while signoff/pending lists it. The target fails
+# unless sign-off says SIGNOFF PASS, after the own checks have run.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the main figures, and --release runs the release bars.
 SIGNOFF_ARGS ?=
 
-signoff: final eco
-	signoff run signoff/lbm_engine.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff.log
-	tail -1 $(BUILD)/signoff.log | grep -Eq "SIGNOFF PASS"
-	signoff run signoff/lbm_engine_vt.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff_vt.log
-	tail -1 $(BUILD)/signoff_vt.log | grep -Eq "SIGNOFF PASS"
+signoff: metal
+	signoff run signoff/lbm_engine_metal.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff_metal.log
 	$(MAKE) --no-print-directory sim-x
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_FINAL_NETLIST)
-	$(MAKE) --no-print-directory check-vt VT_DEF=$(FLOW_FINAL_DEF)
-	$(MAKE) --no-print-directory check-floorplan-routed
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_NETLIST)
-	$(MAKE) --no-print-directory eco-check-vt
-	$(MAKE) --no-print-directory check-floorplan-eco
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(METAL_NETLIST) SCAN_REPORT=$(METAL_BUILD)/scan_chains.rpt
+	$(MAKE) --no-print-directory metal-check-vt
+	$(MAKE) --no-print-directory check-floorplan-metal
 	$(MAKE) --no-print-directory handoff check-handoff
 	$(MAKE) --no-print-directory check-liberty || grep -q '^liberty_views ' signoff/pending
 	$(MAKE) --no-print-directory check-lane-cells || grep -q '^lane_cells ' signoff/pending
+	tail -1 $(BUILD)/signoff_metal.log | grep -Eq "SIGNOFF PASS"
 
 # =============================================================================
 # Landing checks

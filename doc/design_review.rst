@@ -431,3 +431,49 @@ verification plan and the RTL of the other units were not read.
        count path (G3). Holds, but cannot be
        tested.
 ===== ============================================ ======== =========================================== ==========================================
+
+7.1 Disposition of the release 1.2.1 findings
+---------------------------------------------
+
+What the plan became after the findings, with the commit that carries it.
+
+===== ==================================================================== ==========
+ id    disposition                                                           commit
+===== ==================================================================== ==========
+ G1    Done. The result copy was dropped; the ring copy takes the core       51d9e62
+       count, which start alone clears, so a core reset leaves it.
+       The stage assigns spares on the base by cluster and records
+       the place of every flop (``build/metal/assign.json``).
+ G2    Done in part. The read snapshot bits 16 to 31 and the ring output     1795a3c
+       bytes take a laid-over next state (``eco/metal_delta.sv``) on top
+       of their release 1.2 logic, checked against the new netlist on
+       random values; the spares are matched by master within compact
+       groups of islands. 425 of the 1,176 spares in 45 of the 56 islands
+       are used (run 28).
+ G3    Done. The loss is found a cycle late from the slot and bank           eb07119,
+       request registers, registered by bank and joined; the count keeps     f9db0ac
+       four nibbles, each with its own clear, all-ones flag and a
+       registered carry. Taps on base nets with less than 150 ps of
+       slack go through a spare buffer beside the driver. Setup closes
+       with +26.6 ps at SS in the layout tool (run 28).
+ G4    Done in part. A new flop joins the clock leaf nearest it, two new     1795a3c
+       flops a leaf at most; no hold repair was needed (hold +7.9 ps at
+       FF in the layout tool). No hold budget was set.
+ G5    Done. Each used spare flop takes its neighbour's scan enable and      edca172
+       follows a flop of its own leaf in its chain; the used flops take
+       the names of their registers, so the floorplan check counts them
+       as chain flops, and it passes on the changed layout.
+ G6    Done. The cycle model matches the RTL cycle by cycle on every case    57a85b8
+       (lane latency 14, done 3 cycles after the last write).
+ G7    Done. The conflict-free window counts 15 as the specification now     d4f5cbf
+       says; the check of 0 was run and failed, and a no-replay window
+       reads 0.
+ G8    Done. Section 5.6 says that the count is not the cycle count less     51d9e62
+       the conflict-free schedule, with the workload figures.
+ G9    Done. The bit range reads 31:24 and interface section 3.1 names the   51d9e62
+       two- to four-byte frame.
+ G10   Holds; kept.                                                          --
+ G11   Holds; the bench checks the bound on every read.                      d4f5cbf
+ G12   Kept, and covered by a forced run of the RTL bench                    d4f5cbf
+       (``replay_saturation``), outside sign-off.
+===== ==================================================================== ==========
