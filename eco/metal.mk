@@ -138,3 +138,13 @@ metal-check-vt: $(METAL_DEF)
 check-floorplan-metal: $(METAL_DEF)
 	GLOBAL_DEF=$(BASE_SRC)/build/flow/place/$(FLOW_TOP).global.def PLACED_DEF=$(METAL_DEF) \
 	    openroad -no_splash -exit flow/check_floorplan.tcl
+
+# =============================================================================
+# Picture of the spares that the change uses
+# =============================================================================
+
+.PHONY: picture-metal
+picture-metal: $(METAL_DEF)
+	$(PYTHON) flow/spare_picture.py $(METAL_DEF) $(METAL_BUILD)/spares.png --used $(METAL_BUILD)/assign.json \
+	    --lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --scale 3

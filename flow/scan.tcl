@@ -166,12 +166,24 @@ proc scan_stitch_chains {report_file} {
     }
     set by_x [lmap item [lsort -integer -index 0 $by_x] { lindex $item 1 }]
 
+    # A synchronizer's second stage follows its first in x, so that the two
+    # land in one strip: a strip boundary between them moves past the second.
+    set by_x [scan_pair_stages $by_x]
     set core_chains [expr {$flow(scan_chains) - 1}]
-    set chains {}
     set count [llength $by_x]
+    set bounds {0}
+    for {set chain 1} {$chain < $core_chains} {incr chain} {
+        set cut [expr {$chain * $count / $core_chains}]
+        if {[regexp {(^|[.])stage2[^.]*$} [[lindex $by_x $cut] getName]]} {
+            incr cut
+        }
+        lappend bounds $cut
+    }
+    lappend bounds $count
+    set chains {}
     for {set chain 0} {$chain < $core_chains} {incr chain} {
-        set first [expr {$chain * $count / $core_chains}]
-        set last  [expr {($chain + 1) * $count / $core_chains - 1}]
+        set first [lindex $bounds $chain]
+        set last  [expr {[lindex $bounds [expr {$chain + 1}]] - 1}]
         set strip [lrange $by_x $first $last]
         set half  [expr {[llength $strip] / 2}]
         set up    [scan_snake [lrange $strip 0 [expr {$half - 1}]] $band 1]

@@ -13,6 +13,7 @@ CELLS      = (96, 96, 96)
 MACROS     = (120, 170, 90)
 TIES       = (90, 160, 255)
 SPARES     = (255, 64, 48)
+USED       = (255, 220, 40)
 
 
 def macro_sizes(lef_files):
@@ -65,9 +66,17 @@ def main():
     parser.add_argument("image")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--scale", type=float, default=4.0, help="pixels per um")
+    parser.add_argument("--used", help="record of a metal-only change: its spares are drawn apart")
     args = parser.parse_args()
 
     sizes = macro_sizes(args.lef)
+    used = set()
+    if args.used:
+        import json
+        record = json.load(open(args.used))
+        used = set(record["assigned"].values())
+        used |= {key[2:].replace("[", "\\[").replace("]", "\\]")
+                 for key in record["assigned"] if key.startswith("r:")}
     placed = list(components(args.def_file))
     if not placed or placed[0][0] is None:
         raise SystemExit(f"spare_picture: {args.def_file} has no die or no placed cells")
@@ -87,7 +96,7 @@ def main():
 
     # Spares are drawn last and grown, so that each stands out of the rows.
     spares = 0
-    order = sorted(placed, key=lambda item: item[1].startswith("spare_"))
+    order = sorted(placed, key=lambda item: (item[1].startswith("spare_") or item[1] in used, item[1] in used))
     for _, name, master, x, y, orient in order:
         if master.startswith(("FILLER", "DECAP", "TAPCELL")) or master not in sizes:
             continue
@@ -96,6 +105,9 @@ def main():
             w, h = h, w
         if master.startswith("fakeram"):
             fill(x, y, w, h, MACROS)
+        elif name in used:
+            fill(x, y, w, h, USED, grow=1)
+            spares += 1
         elif name.startswith("spare_"):
             fill(x, y, w, h, TIES if "_tie_" in name else SPARES, grow=1)
             spares += 1
