@@ -15,6 +15,22 @@ lbm_engine,setup_slack_ns,0.047174
 lbm_engine,synth_cells,55862
 lbm_engine,timed_endpoints,50342
 lbm_engine,wire_length_um,534590
+lbm_engine_metal,bench_between_step_cycles,84
+lbm_engine_metal,bench_node_interval,4.15
+lbm_engine_metal,bench_start_to_start_interval,4.79
+lbm_engine_metal,cell_area_um2,9884.19
+lbm_engine_metal,core_area_um2,33384.2
+lbm_engine_metal,die_area_um2,35027.5
+lbm_engine_metal,excepted_endpoints,488
+lbm_engine_metal,exceptions,18
+lbm_engine_metal,hold_slack_ns,0.007828
+lbm_engine_metal,max_delays_ns,0.8333
+lbm_engine_metal,period_ns,0.8333
+lbm_engine_metal,power_mw,90.4389
+lbm_engine_metal,setup_slack_ns,0.031226
+lbm_engine_metal,synth_cells,55764
+lbm_engine_metal,timed_endpoints,50562
+lbm_engine_metal,wire_length_um,557719
 lbm_engine_vt,bench_between_step_cycles,84
 lbm_engine_vt,bench_node_interval,4.15
 lbm_engine_vt,bench_start_to_start_interval,4.84

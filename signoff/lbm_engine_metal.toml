@@ -16,12 +16,12 @@ gds   = "$metal/lbm_engine.gds"
 
 # Only metal and via layers may change: every cell of the base keeps its
 # master and place, fill included, and ports, pins and outline stay. The
-# change is routed on M2 to M7 alone, so M1, M8, M9 and the vias V0, V7 and
-# V8 stay as well. The spare flops that hold new registers take their names.
+# change is routed on M2 to M7 alone, so M8, M9 and the vias V0, V7 and V8
+# stay as well; M1 changes only by the landings of new V1 vias on pins. The spare flops that hold new registers take their names.
 [frozen]
 start  = "$base/lbm_engine.def"
 keep   = ["ports", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V0", "M1", "V7", "M8", "V8", "M9"]
+layers = ["V0", "V7", "M8", "V8", "M9"]
 reason = "the replay count of release 1.2.1 is built from the spare cells of release 1.2 and routed in its metal layers"
 
 [[mode]]
