@@ -773,6 +773,112 @@ def main():
                 combined[index] = (inst, pin, buffered)
         combined.append((spare, "A", net))
         combined.append((spare, "Y", buffered))
+    # Spans: a net whose loads lie far from its driver reaches them through
+    # spare buffers about every 40 um, the loads grouped within 20 um, since
+    # a spare's smallest drive cannot hold the slew limit over a long wire.
+    patch_spares = {assigned[k] for k in assigned}
+    ring_cells = {assigned[k] for k in nodes if domain[k] != "core"}
+    outputs = ("Y", "QN", "H")
+
+    def free_buffer(point, reach, plain=False):
+        """A buffer near the point: a spare buffer, an exclusive-or with a
+        tied input, a delay cell or, failing those, two inverters of one
+        island. Returns its cells in order, or None."""
+        options = []
+        for master in TAP_BUFFERS:
+            if plain and master.startswith(("XOR2", "XNOR2")):
+                continue
+            for spare in free.get(master, ()):
+                options.append((distance(where(spare), point) + TAP_BUFFERS[master], spare, [spare]))
+        if not plain:
+            by_island = collections.defaultdict(list)
+            for master in ("INVx2_ASAP7_75t_R", "INVx1_ASAP7_75t_R"):
+                for spare in sorted(free.get(master, ())):
+                    by_island[re.match(r"spare_(\w+?)_", spare).group(1)].append(spare)
+            for island, cells in by_island.items():
+                if len(cells) >= 2:
+                    options.append((distance(where(cells[0]), point) + 6.0, cells[0], cells[:2]))
+        if not options:
+            return None
+        cost, _, cells = min(options, key=lambda o: (o[0], o[1]))
+        if cost - 6.0 > reach and distance(where(cells[0]), point) > reach:
+            return None
+        for spare in cells:
+            free[places[spare][0]].discard(spare)
+        return cells
+
+    def centre_of(points):
+        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    def cluster(items, place, radius, limit):
+        left = sorted(items, key=lambda e: (-distance(place(e), origin), str(e)))
+        groups = []
+        while left:
+            head = place(left[0])
+            group = [e for e in left if distance(place(e), head) <= radius][:limit]
+            groups.append(group)
+            left = [e for e in left if e not in group]
+        return groups
+
+    def drive(source, point, plain):
+        """A repeater near the point, fed from the source net; its output net."""
+        nonlocal repeaters
+        cells = free_buffer(point, 15.0, plain)
+        if cells is None:
+            return source
+        for spare in cells:
+            out_net = "eco_span_%d" % (len(new_nets) + 1)
+            new_nets["span:" + spare] = out_net
+            assigned["p:" + spare] = spare
+            combined.append((spare, "A", source))
+            master = places[spare][0]
+            if master.startswith("XOR2"):
+                combined.append((spare, "B", constant(0, where(spare))))
+            elif master.startswith("XNOR2"):
+                combined.append((spare, "B", constant(1, where(spare))))
+            combined.append((spare, "Y", out_net))
+            source = out_net
+        repeaters += 1
+        return source
+
+    repeaters = 0
+    nets_now = sorted({net for _, _, net in combined})
+    for net in nets_now:
+        entries = [(i, inst, pin) for i, (inst, pin, n) in enumerate(combined) if n == net]
+        drivers = [e for e in entries if e[2] in outputs]
+        if drivers:
+            origin = where(drivers[0][1])
+        elif net in base.driver:
+            origin = where(base.driver[net][0])
+        else:
+            continue
+        loads = [e for e in entries if e[2] not in outputs and e[1] in ring_cells
+                 and e[2] not in ("CLK", "SE", "SI")]
+        if not loads or max(distance(where(e[1]), origin) for e in loads) <= 35.0:
+            continue
+        # scan links take buffers only, which the chain walk follows
+        plain = any(e[2] == "SI" for e in entries)
+        leaves = cluster(loads, lambda e: where(e[1]), 20.0, 6)
+        regions = cluster(leaves, lambda g: centre_of([where(e[1]) for e in g]), 60.0, 8)
+        for region in regions:
+            region_centre = centre_of([centre_of([where(e[1]) for e in g]) for g in region])
+            span = distance(region_centre, origin)
+            feed = net
+            if span > 35.0:
+                # repeaters about every 40 um towards the region
+                steps = int(span // 40.0)
+                for k in range(1, steps + 1):
+                    t = 40.0 * k / span
+                    feed = drive(feed, (origin[0] + t * (region_centre[0] - origin[0]),
+                                        origin[1] + t * (region_centre[1] - origin[1])), plain)
+            for group in region:
+                group_centre = centre_of([where(e[1]) for e in group])
+                target = feed
+                if len(region) > 1 or span > 35.0:
+                    target = drive(feed, group_centre, plain)
+                if target != net:
+                    for index, inst, pin in group:
+                        combined[index] = (inst, pin, target)
     edits, clock_edits = combined, []
 
     for key, name in sorted(new_nets.items(), key=lambda kv: kv[1]):
@@ -824,8 +930,8 @@ def main():
         "assigned": {k: assigned[k] for k in sorted(assigned)},
     }
     json.dump(record, open(args.record, "w"), indent=1)
-    print("spares used %d, freed %d, new nets %d, nets touched %d, wire estimate %.0f um"
-          % (len(assigned), len(freed), len(new_nets), len(touched), wire))
+    print("spares used %d, freed %d, new nets %d, nets touched %d, repeaters %d, wire estimate %.0f um"
+          % (len(assigned), len(freed), len(new_nets), len(touched), repeaters, wire))
     print("by island: " + " ".join("%s:%d" % kv for kv in sorted(islands.items())))
 
 
