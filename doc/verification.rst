@@ -565,6 +565,14 @@ first draw, were worked through by hand and are answered below.
   in every cycle, so the mutant is equivalent. The prover of the check did
   not finish within its time and left it as a survivor.
 
+Release 1.2.1's sign-off run (run 28) drew three survivors: the ``ring_regs``
+mutant above again (all), the ``stream_port`` mutant above again (control),
+and one in the new logic (control): bit 0 of the replay count inverted in
+the full test of ``replay_inc``. It blocks a step only at a count of 65,534,
+which no step reaches; the ``replay_saturation`` run of the RTL bench would
+catch it, but sign-off's runs may not reach inside the design, so it stays a
+survivor there (section 10).
+
 7. Scan shift check
 ===================
 
@@ -603,6 +611,13 @@ time of the whole target.
  placed, chain 3 broken      fail, 872 of 1,733 bits wrong    65 s
                              in chain 3, as intended
 =========================== ================================ ===========
+
+On release 1.2.1's metal change the check ran on the changed netlist with the
+chain report that ``eco/metal_chains.py`` writes from it (``make
+scan-shift SCAN_NETLIST=build/metal/lbm_engine.v
+SCAN_REPORT=build/metal/scan_chains.rpt``): chains of 1,694, 1,693, 1,686,
+1,683, 1,680, 1,679 and 1,680 flops and 246 in the ring chain, 0 wrong bits
+on every chain (run 28).
 
 8. Vt check
 ===========

@@ -14,25 +14,27 @@ commit e70c337's own files (``git archive`` into the build folder, then that
 commit's ``make eco``). Its DEF and netlist are byte for byte those of the
 working tree's own release 1.2 build. ``make metal`` then made the change
 (section 2) and ``signoff run signoff/lbm_engine_metal.toml --record`` judged
-it, on the working tree of commit 5049946 with the frozen layers of the
-configuration as committed after it (section 4):
+it, on the working tree of commit 37153e3:
 
 .. code-block:: text
 
-    SIGNOFF FAIL lbm_engine_metal (not signed off): 26 passed; failed: frozen;
-        open: clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
-    FAIL  frozen       10 of 11 items passed   layer/M1: 693 changes, all VIA12 landings
-    OPEN  electrical   7 of 13 items passed    slew over 0.32 ns on 258 pins at SS
-    OPEN  clocks       14 of 16 items passed   slew/TT 67.954 ps (at most 60) at 9 new ring flops
-    PASS  slack        36 of 36      PASS  equiv   6 of 6      PASS  rtl   7 of 7
-    PASS  crossings    9 of 9        PASS  drc     3 of 3      PASS  lvs   7 of 7
-    PASS  bench        14 of 14      PASS  gatesim 20 of 20    PASS  goals 8 of 8
+    SIGNOFF OPEN lbm_engine_metal (not signed off): 27 passed; open: clocks, electrical;
+        not applicable: antenna, rebuilt, levels, faults, record
+    OPEN  electrical   9 of 13 items passed    slew over 0.32 ns: 168 pins at SS (worst 0.595 ns),
+                                               35 at TT (0.379 ns), none at FF, in both modes
+    OPEN  clocks       14 of 16 items passed   slew/TT 60.931 ps (at most 60) at one new ring flop
+    PASS  slack        36 of 36      PASS  equiv   6 of 6      PASS  rtl    7 of 7
+    PASS  frozen       10 of 10      PASS  crossings 9 of 9    PASS  drc    3 of 3
+    PASS  lvs          7 of 7        PASS  bench   14 of 14    PASS  gatesim 20 of 20
+    PASS  goals        8 of 8        PASS  power   4 of 4      PASS  ir     2 of 2
 
-The frozen list had named M1 among the layers that stay; the new V1 vias
-land on M1 pins, which the check counts as M1 shapes, so M1 was taken off
-the list and ``--only frozen`` passed 10 of 10 (section 4). The layout
-tool's own report of the change read setup +28.0 ps at SS, hold +7.9 ps at
-FF and no router violation.
+An earlier run of the configuration had named M1 among the frozen layers;
+the new V1 vias land on M1 pins, which the check counts as M1 shapes, so
+M1 was taken off the list (5049946 and a4959d7). Earlier runs of the stage
+without the ring repeaters (commit 5049946) missed the slew limit on 258
+pins at SS and nine ring clock pins. The layout tool's own report of the
+change read setup +29.3 ps at SS, hold +7.9 ps at FF and no router
+violation.
 
 The project's own checks on the changed layout:
 
@@ -42,6 +44,7 @@ The project's own checks on the changed layout:
         chain 0: 1694 flops ... chain 7: 246 flops, 0 wrong bits on every chain
     make check-floorplan-metal      check_floorplan: all passed (12041 scan flops chained,
                                     57 spare flops off the chains with a tied clock)
+    make metal-check-vt             SLVT 3.14% (at most 25%), RVT 83.38% (at least 35%): pass
     make handoff check-handoff      (views of build/metal) check lef, gds, liberty, sdc, spef: pass
 
 2. The change
@@ -59,29 +62,30 @@ with the 24 changed registers laid over their release 1.2 logic
 ================================= =============================================
  figure                            value
 ================================= =============================================
- spares used                       425 of 1,176, in 44 of the 56 islands
- by master                         SDFHx1 55, INVx1 77, NOR2x1 77, NAND2x1 59,
-                                   OAI21x1 36, AO22x1 28, BUFx2 28, BUFx4 25,
-                                   AOI21x1 15, XOR2x1 13, HB1xp67 7, OAI22x1 4,
-                                   INVx2 1
+ spares used                       523 of 1,176, in 45 of the 56 islands
+ by master                         INVx1 83, NOR2x1 77, NAND2x1 59, SDFHx1 55,
+                                   BUFx4 44, BUFx2 43, HB1xp67 36, XOR2x1 36,
+                                   OAI21x1 36, AO22x1 28, AOI21x1 15, INVx2 7,
+                                   OAI22x1 4
  by use                            301 logic, 55 flops, 36 tap buffers, 32 net
-                                   buffers, 1 scan inverter
- by island                         s00 12, s01 11, s02 16, s03 13, s04 2,
-                                   s05 2, s06 6, s07 6, s08 14, s09 13,
-                                   s10 11, s11 15, s12 14, s13 11, s14 8,
-                                   s15 7, s16 7, s17 2, s23 3, s24 10, s25 7,
-                                   s26 9, s27 12, s28 15, s29 11, s30 13,
-                                   s31 12, s32 9, s33 2, s40 9, s41 9, s42 12,
-                                   s43 7, s44 10, s45 12, s46 15, s47 15,
-                                   s48 11, s49 13, s51 8, s52 12, s53 11,
-                                   s54 2, s55 6
+                                   buffers, 98 repeater cells on ring-clock
+                                   nets, 1 scan inverter
+ by island                         s00 14, s01 14, s02 16, s03 14, s04 5,
+                                   s05 5, s06 10, s07 10, s08 14, s09 15,
+                                   s10 13, s11 15, s12 14, s13 16, s14 13,
+                                   s15 11, s16 11, s17 8, s22 2, s23 9,
+                                   s24 13, s25 12, s26 13, s27 15, s28 15,
+                                   s29 11, s30 14, s31 13, s32 13, s33 8,
+                                   s40 11, s41 10, s42 12, s43 11, s44 12,
+                                   s45 13, s46 15, s47 15, s48 13, s49 15,
+                                   s51 9, s52 12, s53 11, s54 2, s55 6
  cells added, removed, moved,      0, 0, 0, 0 (the 55 used spare flops take their
  remastered                        registers' names, which sign-off's figures
                                    count as 55 added and 55 removed; base
                                    layers pass)
- nets touched by the edits         701
- nets rerouted (sign-off)          885 of 65,563
- wire                              557.7 mm against 535 mm, +22.6 mm
+ nets touched by the edits         798
+ nets rerouted (sign-off)          994 of 65,661
+ wire                              558.5 mm against 535 mm, +23.5 mm
  layers with new or removed        M2 to M7 and V1 to V6 (VIA12 to VIA67),
  shapes                            with M1 at the V1 landings: 13 masks
  layers unchanged                  V0, V7, M8, V8, M9 and the base layers
@@ -92,9 +96,9 @@ with the 24 changed registers laid over their release 1.2 logic
 ================================= =============================================
 
 The layer figures are ``eco/metal_layers.py`` on the base and changed DEFs:
-M2 6,369 shapes, M3 6,601, M4 3,416, M5 2,754, M6 4,007, M7 2,745, and
-VIA12 3,484, VIA23 6,934, VIA34 3,305, VIA45 2,632, VIA56 2,416, VIA67
-5,307; no special net changed.
+M2 6,844 shapes, M3 6,986, M4 3,670, M5 2,908, M6 4,012, M7 2,692, and
+VIA12 3,848, VIA23 7,390, VIA34 3,567, VIA45 2,851, VIA56 2,524, VIA67
+5,195; no special net changed.
 
 3. Release 1.2 against release 1.2.1
 ====================================
@@ -105,27 +109,28 @@ estimates.
 =========================================== =============== ===============
  figure                                      1.2 ECO (r. 27) 1.2.1 (run 28)
 =========================================== =============== ===============
- setup, func, SS / TT / FF                   +35.4 ps (SS)   +31.2 / +167.8 /
-                                                             +230.5 ps
- setup, shift, SS                            +459.4 ps       +269.4 ps (the
+ setup, func, SS / TT / FF                   +35.4 ps (SS)   +34.9 / +169.3 /
+                                                             +230.1 ps
+ setup, shift, SS                            +459.4 ps       +243.0 ps (the
                                                              count's crossing)
  hold, func and shift, FF / SS / TT          +7.8 ps (FF)    +7.8 / +22.5 /
-                                                             +14.5 ps
+                                                             +14.6 ps
  power on the workload                       90.14 mW        90.44 mW
  TT leakage                                  1.340 mW        1.340 mW
  static IR drop, worse rail                  0.85%           0.85%
- clock skew over all registers; ports        32.2; 16.3 ps   38.3; 16.7 ps
- wire                                        535 mm          557.7 mm
- spares used                                 0               425
+ clock skew over all registers; ports        32.2; 16.3 ps   38.0; 16.4 ps
+ wire                                        535 mm          558.5 mm
+ spares used                                 0               523
  registers                                   11,986          12,041
  node interval; start to start               4.15; 4.84      4.15; 4.79
  mutants caught, all; control                29/30; 19/20    29/30; 18/20
  DRC on the default draw                     0 violations    0 violations
+ slew over the limit, SS / TT / FF           none            168 / 35 / 0 pins
 =========================================== =============== ===============
 
-The worst setup path at SS is a base path (``u_stream_port.request_high`` to
-bank 2's write data, +31.2 ps); the worst of the change is the count's
-crossing into the ring copy, +269.4 ps against its 833 ps bound. The worst
+The worst setup path at SS is a base path of the stream port into a bank's
+write data (+34.9 ps); the worst of the change is the count's crossing into
+the ring copy, +243.0 ps against its 833 ps bound. The worst
 hold path is a base path of the lanes at FF (+7.8 ps). The start-to-start
 interval moved from 4.84 to 4.79 because the bench's longer STEP_CYCLES
 read shifts its STATUS polls. The mutant that survives in the new logic
@@ -140,21 +145,25 @@ Setup, hold, equivalence with the new RTL and with its synthesis, crossings,
 routing, DRC on the default draw, LVS and the frozen base pass. Two limits
 do not:
 
-* Slew. 258 pins at SS (worst 0.80 ns against 0.32), 112 at TT and 32 at FF
-  exceed the limit, in both modes. They lie on the ring copy's control nets
-  (take and ring reset, 15 to 28 loads over 90 to 130 um), on the count's
-  crossings (the count's flops drive the ring copy 200 to 230 um away) and on
-  a few base nets of the ring frame that the laid-over logic reads. Every
-  spare has the smallest drive, with one BUFx2 and one BUFx4 an island, and
-  the buffer-capable spares around the arbiter and the control were taken
-  by the taps that isolate tight base nets. Repeater chains every 40 um with
-  the buffers, exclusive-ors, delay cells and inverter pairs left over were
-  tried (not committed): in the layout tool's report they cut the slew misses
-  at SS to 154 pins but took setup to -223 ps, and were dropped.
-* Clock slew. Nine new ring-clock flops lie 70 to 100 um from the nearest
-  sink of a ring clock leaf; their clock pins slew 68 ps at TT against 60.
-  The ring clock has leaves only around the ring logic, where the spare
-  flops were taken by the core count (28 flops) and the arbiter's flag (11).
+* Slew. 168 pins at SS (worst 0.595 ns against 0.32) and 35 at TT exceed
+  the limit in both modes; FF passes. They lie on the ring copy's control
+  nets (take and ring reset, 15 to 22 loads over 70 to 100 um), on the
+  count's clear and carries, on the count's crossings (the count's flops
+  drive the ring copy 200 to 250 um away), on the snapshot nets that the
+  ring copy drives, and on a few base nets of the ring frame that the
+  laid-over logic reads. Every spare has the smallest drive, with one BUFx2
+  and one BUFx4 an island, and the buffer-capable spares around the arbiter
+  and the control were taken by the taps that isolate tight base nets. The
+  ring-clock nets were repeated about every 40 um with the spares left
+  (buffers, tied exclusive-ors, delay cells and inverter pairs), which took
+  the misses at SS from 258 to 168 pins; repeating the core-clock nets the
+  same way took setup to -24.7 ps in the layout tool's report and was
+  dropped.
+* Clock slew. The clock pin of one new ring-clock flop slews 60.9 ps at TT
+  against 60, at the end of a ring clock leaf wire that reaches it from 70
+  to 100 um away. The ring clock has leaves only around the ring logic,
+  where the spare flops were taken by the core count (28 flops) and the
+  arbiter's flag (11).
 
 Both stand in ``signoff/pending``. Release 1.2.1 is therefore not signed
 off. The next base's spare plan must change:
@@ -172,7 +181,7 @@ off. The next base's spare plan must change:
 5. Not run
 ==========
 
-* DRC on every window that holds a changed net. The 885 rerouted nets cross
+* DRC on every window that holds a changed net. The 994 rerouted nets cross
   most of the die, and only the default draw (72 of the 360
   windows) was judged. The router reported no violation on the routed
   change.

@@ -26,11 +26,11 @@ lbm_engine_metal,exceptions,18
 lbm_engine_metal,hold_slack_ns,0.007828
 lbm_engine_metal,max_delays_ns,0.8333
 lbm_engine_metal,period_ns,0.8333
-lbm_engine_metal,power_mw,90.4389
-lbm_engine_metal,setup_slack_ns,0.031226
+lbm_engine_metal,power_mw,90.4426
+lbm_engine_metal,setup_slack_ns,0.034932
 lbm_engine_metal,synth_cells,55764
 lbm_engine_metal,timed_endpoints,50562
-lbm_engine_metal,wire_length_um,557719
+lbm_engine_metal,wire_length_um,558496
 lbm_engine_vt,bench_between_step_cycles,84
 lbm_engine_vt,bench_node_interval,4.15
 lbm_engine_vt,bench_start_to_start_interval,4.84
