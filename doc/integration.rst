@@ -20,7 +20,8 @@ the metal layers (section 8) and M2 rails to the power grid. The timing figures 
 those of release 1.0 (run 16) and of the views built there from its ECO
 database, unless a paragraph names release 1.1. Release 1.1 builds its views
 with the same commands, and its own figures are in run 20. Release 1.2's
-figures are in run 27.
+figures are in run 27. Release 1.2.1 (section 8.1) is not signed off; the
+block is handed as release 1.2 until it is.
 
 The outline and layer use are given below.
 
@@ -368,6 +369,24 @@ with their tie cells in blue).
 The spares take 147.8 um2, 0.44% of the core, and draw 0.1 uW of leakage
 at TT. A fix that uses them changes no cell, place or master of the base
 layers, so the abstract and the pins stay as handed.
+
+8.1 Release 1.2.1
+-----------------
+
+Release 1.2.1 adds the replay count to STEP_CYCLES bits 31:16 in the metal
+and via layers of release 1.2, on 523 of its spares (run 28). For the chip:
+
+* Ports, pins, pin order, outline and the base layers are those of release
+  1.2 (sign-off's ``[frozen]``), and so are the abstract and the supply.
+  The masks of M1 (the landings of new V1 vias) to M7 and V1 to V6 change;
+  V0, V7, M8, V8 and M9 do not.
+* STEP_CYCLES is four bytes wide. A read frame of it stays complete with two
+  data bytes, so a host that reads only bits 15:0 works as before
+  (interface specification, section 3.2).
+* The timing views of the change were built and pass the view checks; the
+  setup and hold figures of the block move by a few picoseconds (run 28).
+* The change misses the slew limit on 168 pins at SS and one ring clock pin
+  at TT, so release 1.2.1 is not signed off.
 
 9. Estimates
 ============
