@@ -185,5 +185,34 @@ off. The next base's spare plan must change:
   most of the die, and only the default draw (72 of the 360
   windows) was judged. The router reported no violation on the routed
   change.
-* The release run with ``--release``: the configuration is open, which the
-  release bars refuse.
+
+6. Release run
+==============
+
+``make signoff SIGNOFF_ARGS=--release`` ran on a clean clone of commit
+297b469 beside the locked files. It rebuilt release 1.2's base from
+e70c337 and the change, and both DEFs are byte for byte those of the
+working tree. The sign-off run ended:
+
+.. code-block:: text
+
+    SIGNOFF FAIL lbm_engine_metal (not signed off): 28 passed; failed: clocks, electrical;
+        not applicable: antenna, rebuilt, levels, faults
+
+The release bars refuse the open items, so the two slew items fail there;
+``record`` passed against the figures of section 1. The target then
+stopped, because its sign-off line failed the recipe (fixed in 12d80a7, so
+that the own checks run first), and the own checks were run by hand in the
+same clone with the target's commands:
+
+.. code-block:: text
+
+    sim-x                      XCHECK PASS
+    scan-shift (metal netlist) 8 chains, 0 wrong bits
+    metal-check-vt             SLVT 3.14%, RVT 83.38%: pass
+    check-floorplan-metal      all passed
+    handoff check-handoff      lef, gds, liberty, sdc-func, sdc-shift, spef: pass
+    check-liberty              SS 1 fault (worst setup +6.19 ps), TT pass (+3.90), FF pass (+2.91)
+    check-lane-cells           21,493 against the goal of 19,588: fail
+
+The Liberty and lane cell results fail as listed in ``signoff/pending``.
