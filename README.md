@@ -67,8 +67,8 @@ Four items stand on the pending list:
 - `lbm_engine_metal:clocks`: one new ring-clock flop's clock pin slews
   60.9 ps at TT against 60.
 - `lane_cells`: the lanes and their shared force unit take 21,381 cells in
-  the unit build, 7.2% below release 1.0, against a goal of 15% (runs 18
-  and 24).
+  the unit build of release 1.2 and 21,493 in that of release 1.2.1, 7.2%
+  and 6.7% below release 1.0, against a goal of 15% (runs 18, 24 and 28).
 - `liberty_views` (a `tool:` row): the model writer makes four ring-input
   setup arcs at SS and three at TT up to 7.8 ps pessimistic, beyond the
   5 ps tolerance of `make check-liberty`, which stands in as the check. The
@@ -93,7 +93,7 @@ the SRAMs rest on the abstract, typical-only SRAM models and are estimates.
 | conflict-free node interval | 4 cycles | 4 | same RTL | 4 |
 | index read to last population, conflict-free | <= 12 cycles | RTL assertion, never fired | same RTL | RTL assertion, never fired |
 | cells (estimate), synthesized and placed without taps | about 50,000 | 55,862, 62,185 with 1,288 spare and tie cells | same | 55,764 synthesized; the 1.2 base's 62,185 placed |
-| collide-lane cells, unit build | goal <= 19,588 | 21,381 (open) | same | 21,381 (open) |
+| collide-lane cells, unit build | goal <= 19,588 | 21,381 (open) | same | 21,493 (open) |
 | die area goal | 34,400 to 35,100 um2 | 35,027 um2 | 35,027 um2 | 35,027 um2 |
 | utilization, first placement; routed | check fails above 53.5% | 53.31%; 55.33% | same | base's; 55.33% |
 | TT leakage | reported; ECO goal <= 1.346 mW | 1.436 mW | 1.340 mW | 1.340 mW |
@@ -164,8 +164,10 @@ Open:
 - DRC of release 1.2.1 was judged on the default draw (72 of 360 windows)
   only, not on every window that holds a changed net; the router reported
   no violation on the change.
-- The release run of release 1.2.1 with the release bars cannot pass while
-  items are open (run 28).
+- The release run of release 1.2.1 (`make signoff SIGNOFF_ARGS=--release`
+  from a clean clone of 297b469) rebuilt the base and the change byte for
+  byte and gave SIGNOFF FAIL with 28 checks passed, failing only on the two
+  open slew items, which the release bars refuse (run 28).
 
 ## Use
 
