@@ -138,3 +138,58 @@ The review (design review, section 7 and 7.1) changed the plan as follows.
   nets. The layers that differ are reported by ``eco/metal_layers.py``.
 
 The figures of the change and of its sign-off are in run 28.
+
+6. Third attempt: repair on the routed change
+=============================================
+
+Run 28 left 168 pins over the 0.32 ns slew limit at SS on 21 nets, 36 at
+TT on five of them, and one ring copy flop's clock pin at 60.9 ps at TT.
+The nets fall into the classes below, read from sign-off's SS report of run
+28 with the loads and drivers of the changed netlist.
+
+=============================== ====== ===================== ===========================
+ class                           nets   driver                span of the loads
+=============================== ====== ===================== ===========================
+ count controls (clear gates,    4      NAND2x1, NOR2x1,      8 loads, 100 by 60 um
+ multiplexer selects)                   INVx1
+ count clear and carry           2      SDFHx1 (QN)           4 to 10 loads, 60 by 65 um
+ count bits into the ring copy   2      SDFHx1 (QN)           5 loads, 100 to 135 um
+ ring copy load enable           2      BUFx2 (net buffers)   6 to 15 loads, 110 by 100 um
+ snapshot nets from the copy     5      SDFHx1 (QN), OAI21x1  1 to 3 loads, 100 to 135 um
+ tapped base nets                6      base buffers and      1 to 22 loads; the taps add
+                                        gates, HB1 tap        spare loads 50 to 70 um off
+=============================== ====== ===================== ===========================
+
+Every class is a weak driver on a long wire. The two earlier methods fixed
+where each cell went by geometry (clusters at the least total distance, then
+repeaters at about every 40 um) before any timing was seen, and the repeaters
+on core-clock nets then lost setup. The third attempt keeps run 28's
+assignment of the logic and flops and changes how the nets are driven,
+judged by the layout tool's own timing on the routed and extracted change.
+
+#. Each round extracts the routed change and reads, at SS, every pin over
+   0.29 ns and every register clock pin over 64 ps (60.9 ps at TT was 71.9
+   ps at SS in run 28, so 64 ps at SS keeps about 6 ps of margin at TT).
+#. A net whose driver is weaker than a BUFx4 gets the strongest free spare
+   buffer within 30 um of its driver (BUFx4, then BUFx2, then an INVx1 and
+   INVx2 pair of one island), which takes every load more than 8 um from
+   the driver. On a base net only the change's own loads move, so that the
+   base path keeps its loads and gains one light pin.
+#. A net that a spare buffer already drives is split: the loads beyond the
+   median distance, and more than 20 um out, go to a free spare buffer near
+   their centre.
+#. A core-clock net is changed only where the driver's output has at least
+   40 ps of setup slack at SS; ring-clock nets have a 5 ns period and are
+   changed wherever they miss.
+#. A register clock pin over the threshold gets a free spare buffer near it
+   on its leaf, which then drives the far flops of that leaf alone. The
+   added latency, about 20 ps, is on ring copy flops whose paths have a
+   5 ns period or the crossing's bound.
+#. Only the nets that a round touched lose their wires and are routed again.
+   Rounds repeat until no pin is over, for at most six rounds.
+
+Every rule of the change stays: no cell is added, removed, moved or given
+another master, the ``[frozen]`` table is the same, and hold is repaired
+with spares only. The layers that change are reported again. The result is
+judged at the layout tool's own report (slew at SS and at TT, clock slew,
+setup and hold), and sign-off runs only on a layout that passes there.
