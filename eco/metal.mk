@@ -148,3 +148,24 @@ picture-metal: $(METAL_DEF)
 	$(PYTHON) flow/spare_picture.py $(METAL_DEF) $(METAL_BUILD)/spares.png --used $(METAL_BUILD)/assign.json \
 	    --lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --scale 3
+
+# =============================================================================
+# Third attempt: slew repair of the routed change from free spares
+# =============================================================================
+
+# Not part of the change that sign-off judges: it left pins over the slew
+# limit for want of free spares in the control band (run 29).
+REPAIR_BUILD := $(METAL_BUILD)/repair
+
+$(eval $(call metal_stamp,repair,eco/metal_repair.tcl flow/settings.tcl flow/setup.tcl flow/report.tcl $(FLOW_SDC),$(METAL_DB)))
+
+.PHONY: metal-repair
+metal-repair: $(REPAIR_BUILD)/$(FLOW_TOP).odb
+
+$(REPAIR_BUILD)/$(FLOW_TOP).odb: $(METAL_STAMPS)/repair.sha
+	rm -rf $(REPAIR_BUILD) && mkdir -p $(REPAIR_BUILD)
+	REPAIR_DIR=$(REPAIR_BUILD) ROUTED_DB=$(METAL_DB) FLOW_CORNERS="ss SS tt TT ff FF" \
+	    $(PNR_RUN) eco/metal_repair.tcl > $(REPAIR_BUILD)/metal_repair.log 2>&1 \
+	    || { tail -20 $(REPAIR_BUILD)/metal_repair.log; exit 1; }
+	cat $(REPAIR_BUILD)/wns.rpt
+	for scene in ss tt ff; do echo "$$scene: $$(grep -c VIOLATED $(REPAIR_BUILD)/limits_$$scene.rpt) pins over"; done

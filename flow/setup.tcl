@@ -23,8 +23,13 @@ read_lef $platform/lef/fakeram_256x128.lef
 # =============================================================================
 
 # Setup is closed at SS and hold at FF. The SRAMs have a typical view only,
-# which serves both corners under the derates of the constraints.
-define_corners ss ff
+# which serves both corners under the derates of the constraints. A stage
+# that must read TT as well names its corners in FLOW_CORNERS.
+set flow_corners {ss SS ff FF}
+if {[info exists ::env(FLOW_CORNERS)]} {
+    set flow_corners $::env(FLOW_CORNERS)
+}
+define_corners {*}[dict keys $flow_corners]
 
 set cell_libraries {
     INVBUF 220122
@@ -32,7 +37,7 @@ set cell_libraries {
     AO     211120
     OA     211120
 }
-foreach {corner kit_corner} {ss SS ff FF} {
+foreach {corner kit_corner} $flow_corners {
     foreach vt {LVT SLVT RVT} {
         foreach {group date} $cell_libraries {
             read_liberty -corner $corner \
