@@ -205,6 +205,20 @@ module step_control (
   assert property (@(posedge clk) disable iff (rst || !checks_armed) walk_take |-> walk_valid);
   assert property (@(posedge clk) disable iff (rst || !checks_armed) done |-> replay_carry == '0 && !replay);
   assert property (@(posedge clk) disable iff (rst || !checks_armed) (replay_start || |replay_clear) |-> !replay);
+
+  // Step length and replay bounds
+  // While a window slot is busy, some bank grants one of the 19 reads and 5
+  // writes of a node in every cycle. A gap with no busy slot lasts at most 5
+  // cycles up to the next entry, the first entry comes 3 cycles after start,
+  // and done at most 42 cycles after the last read grant. A step of N nodes
+  // therefore takes at most 29 N + 35 cycles and has at most 24 N - 5 replay
+  // cycles, and at least 29 of its cycles replay nothing, so neither field
+  // comes near saturation. Both results are loaded in the cycle after done.
+  step_length: assert property (@(posedge clk) disable iff (rst || !checks_armed)
+                                done |=> int'(step_cycles) <= 29 * int'(nodes) + 35);
+  step_replays_bound: assert property (@(posedge clk) disable iff (rst || !checks_armed)
+                                       done && nodes != '0 |=> int'(step_replays) <= 24 * int'(nodes) - 5
+                                                               && int'(step_replays) + 29 <= int'(step_cycles));
 `endif
 
 endmodule
