@@ -2225,7 +2225,10 @@ module lbm_engine_tb;
              reference_cycles, reference_replays);
 
     // held step
+    // The forced queues grant writes that never retire, so the RTL's bounds
+    // on step length and replays do not hold for this step.
     drain(5000, "replay saturation");
+    $assertoff(0, dut.u_step_control.step_length, dut.u_step_control.step_replays_bound);
     @(negedge clk);
     hold_banks(1);
     start_step(1, commit);
@@ -2244,6 +2247,7 @@ module lbm_engine_tb;
                      replays_reg));
     check_window_results("released step");
     $display("replay_saturation: held step read %0d cycles, %0d replays", cycles, replays_reg);
+    $asserton(0, dut.u_step_control.step_length, dut.u_step_control.step_replays_bound);
 
     // the next start clears both counts
     run_step(SATURATION_NODES, "step after the saturation", cycles);
