@@ -477,3 +477,220 @@ What the plan became after the findings, with the commit that carries it.
  G12   Kept, and covered by a forced run of the RTL bench                    d4f5cbf
        (``replay_saturation``), outside sign-off.
 ===== ==================================================================== ==========
+
+8. Release 1.2.1, third attempt
+===============================
+
+The plan of the third attempt (release 1.2.1 change plan, section 6) repairs
+slew on the routed change of run 28 with free spare buffers, judged by the
+layout tool's timing. It was read against the requirements, the specification
+(sections 5.6, 6, 7 and 8.2), both constraint files, the sign-off
+configuration of the change and its pending list, and worked against run 28:
+the changed DEF, netlist and spare assignment, the layout tool's reports and
+sign-off's timing reports and results.
+
+Spares were counted from the DEF, a spare being free when its output has no
+net. Drivers, loads, distances and routed wire of the 21 nets were taken from
+the DEF. The layout tool was run on the routed change of run 28 with its own
+extraction, at SS, TT and FF in functional mode, for slews at a limit of
+0.29 ns, clock pin slews, setup slack at the drivers and hold at the ring
+copy flops. The plan was not built, no spare was connected and no sign-off
+check was run, so the effect of a buffer on a given net is argued from the
+nets of run 28 that a buffer already drives, and no added latency was
+measured. Shift mode was not timed in the layout tool.
+
+The findings are listed below.
+
+===== ============================================ ======== =========================================== ==========================================
+ id    case worked                                 severity  fix                                         covered by
+===== ============================================ ======== =========================================== ==========================================
+ H1    Free spares against the 21 nets. Run 28      high     Allow a buffer made from two INVx2 of       a table of free spares by master and
+       left 653 spares free, but only 12 BUFx4 and           neighbouring islands, and never a single    island, and the cells planned for each
+       13 BUFx2 among them, all in the lane                  inverter. Take back the run 28 repeaters    net, in the run record of the attempt
+       islands (s18 to s21, s34 to s39) and the              and tap buffers whose nets keep 0.29 ns
+       west stream islands (s50, s54, s55). An               and their setup margin without them, so
+       INVx1 and INVx2 pair of one island is free            that BUFx2 and BUFx4 return to the band.
+       only there and in s04, s05, s22 and s29.              List before the first round, net by net,
+       Within 30 um of its driver only eco_n97_far           the cells that each net will use. A net
+       has a buffer (the BUFx2 of s55, 21 um). For           with no cell in reach stays in the pending
+       the other 20 nets the nearest free buffer             list with its figure.
+       lies 41 to 130 um away and the nearest pair
+       38 to 112 um, so steps 2 and 3 can act on
+       one net, and step 5 finds no buffer near
+       its clock pin (H8). The plan does not say
+       what happens when nothing lies within 30
+       um. Near every driver there is a free INVx2
+       (49 are free, one in nearly every island),
+       and the two nearest INVx2 of two islands
+       lie within 27 um of every one of the 21
+       drivers. Fails as planned.
+ H2    Setup floor of step 4. In the layout tool    high     Judge each edit by the slack of the paths   setup at SS in the layout tool after each
+       at SS the driver of eco_n245                          that it changes after the edit, in the      round, and sign-off's slack and
+       (spare_s47_NAND2x1_1/Y) has +37.0 ps and              layout tool, and keep it if both the base   electrical checks
+       the base buffer load_slew11395 of net11395            path and the change's path keep at least 0
+       +31.3 ps, both under the 40 ps floor, so              ps with the usual margin. State what is
+       neither net may change. eco_n245 is one of            recorded when six rounds end with pins
+       the five TT nets (8 pins, 0.359 ns at TT,             still over.
+       0.564 at SS) and net11395 carries 23 pins
+       at SS (0.447 ns). The floor looks at the
+       driver's output, not at the path that the
+       edit slows. On net11395 the base path kept
+       9 loads on 29 um in the base and now drives
+       13 change loads over 230 um, so moving the
+       change's loads off speeds the base path up.
+       The rounds therefore cannot end with no pin
+       over, and the plan says nothing of what
+       follows the sixth round. Fails as planned.
+ H3    The scan enable net. net13190 is the base    high     Move the two new SE pins to a neighbouring  sign-off's electrical check at SS in both
+       INVx1 rebuffer14162 driving 19 SE pins                net of the scan enable tree that has room,  modes
+       within 6 um, two of them on new flops                 which needs no spare. Judge slew on nets
+       (lost_bank[5] and replay_count[15]).                  under case analysis as well, by a layout
+       Sign-off reads 0.322 ns at SS on 20 of its            tool report with the case analysis removed
+       pins. The layout tool reads 0 ps at the               or by sign-off's electrical check in an
+       driver and 3 to 4 ps at the loads, because            output folder of its own.
+       scan_en is held constant by case analysis
+       in the functional constraints, and the
+       layout tool propagates no slew from it. The
+       plan's judge never sees this net, and step
+       2 would move none of its loads, since none
+       lies more than 8 um from the driver. The
+       net is also left out of the plan's classes,
+       which treat every net as a weak driver on a
+       long wire. Fails as planned.
+ H4    Thresholds. Data: on the 35 pins over the    medium   Plan the spares (H1) for the 31 nets that   the layout tool's slew report at 0.29 ns
+       limit at TT, SS slew is 1.49 to 1.58 times            the threshold selects, and correct the TT   in each round
+       the TT slew, so a pin at 0.29 ns at SS lies           count.
+       under 0.20 ns at TT. On the 147 pins that
+       both tools report, the layout tool reads
+       from 5.3 ps less to 20.2 ps more than
+       sign-off, within the 30 ps margin. Clock:
+       the layout tool gives step_replays[14]/CLK
+       71.85 ps at SS and 60.33 at TT (sign-off
+       60.93), step_replays[2] 68.6 and 56.6 ps
+       and momentum[20] of the same leaf 55.8 and
+       40.8 ps. The SS to TT ratio runs from 1.19
+       on the long leaf wire to 1.37 near the
+       buffer, so 64 ps at SS stays under 54 ps at
+       TT. Both thresholds hold. At 0.29 ns the
+       layout tool lists 197 pins on 31 nets, not
+       21: 20 of the 21 (H3) and 11 more, among
+       them _018926_ (16 pins, 0.315 ns),
+       eco_tap_31, eco_n57, eco_n368, _000015_ and
+       eco_n141_far. The two tools also disagree
+       at the limit itself: _054191_ and
+       eco_span_475 are over 0.32 ns in the layout
+       tool alone, spare_s22_BUFx2_0/A (0.321 ns)
+       and net13190 in sign-off alone. The plan
+       counts 36 pins at TT where sign-off reports
+       35. Holds for the thresholds, and the count
+       of nets is short.
+ H5    A buffer at one end of a long wire. Step 2   medium   Size each repair from the wire before it    the layout tool's slew report after each
+       puts the buffer within 30 um of the driver,           is made. A net of more than about 100 um    round, with the count of pins over kept
+       where the whole wire stays on the buffer.             from an x1 driver gets a buffer beside the  per round
+       In run 28 a BUFx2 at the head of a long net           driver and one at the centre of its far
+       still slews 0.439 ns at SS (eco_n106_all,             loads in the same round. Undo a round
+       15 loads, 325 um routed), 0.373 ns                    whose count of pins over rises, and keep
+       (eco_n97_far, 6 loads, 245 um) and 0.447 ns           the best layout.
+       (net11395, 22 loads, 230 um). The five TT
+       nets run 168 to 215 um, so a BUFx2 or an
+       inverter pair at their drivers leaves them
+       over 0.29 ns. Step 3 then puts a second
+       buffer near the far loads, but its input is
+       itself a load at the end of the wire. A
+       weak driver reaches over 0.29 ns with a
+       single load at that distance: eco_n380
+       (OAI21x1, 1 load, 111 um) reads 0.332 ns
+       and eco_tap_25 (HB1xp67, 1 load, 94 um)
+       0.359 ns. Each net therefore needs both
+       steps, in two rounds, with two cells each,
+       against a pool that does not hold one (H1).
+       A round can also make a net worse, since
+       the input of a buffer at the far end of a
+       wire driven by an x1 cell is a new pin over
+       the limit. Fails as planned.
+ H6    Base nets. Step 2 moves only the change's    medium   Place the buffer of a base net within a     setup at SS and hold at FF in the layout
+       loads off a base net and says that the base           few um of the driver, and compare each      tool on the paths of the tapped base
+       path gains one light pin. The tapped base             repaired base path with its slack in        nets, against release 1.2's slack on the
+       nets were short: _033245_ had 2 loads on 27           release 1.2 rather than only with 0.        same paths
+       um, net11395 9 on 29 um, _020098_ 5 on 18
+       um and _032464_ 2 on 7 um. The change added
+       12, 13, 1 and 1 loads, and they now run
+       280, 230, 123 and 130 um. On _020098_ and
+       _032464_ the only load of the change is the
+       input of a ring repeater 110 to 125 um from
+       the driver (spare_s33_BUFx4_0 and
+       spare_s22_BUFx2_0). A buffer up to 30 um
+       from the driver adds a pin and up to 30 um
+       of wire, more than the whole base wire of
+       these nets. Every touched net also loses
+       all its wires, and the router, which in run
+       28 rewired 994 nets for 798 touched ones,
+       routes the base loads again, so the base
+       path does not return to the timing of
+       release 1.2. Holds only if the buffer
+       stands beside the driver.
+ H7    Scan links and the crossing. eco_n175        none     None, beyond barring a single inverter      make scan-shift on the netlist of the
+       carries the scan link of                              (H1).                                       attempt, and sign-off's crossings check
+       replay_count[11]/SI and eco_n65 that of
+       step_replays[1]/SI. A buffer or an inverter
+       pair keeps the polarity, so the chain order
+       and the shift data stay, and it only adds
+       delay to a hold check at the 10 ns shift
+       period. The count bits eco_n135 and eco_n79
+       are the qualified crossing from
+       replay_count into the ring copy. A buffer
+       adds no register, so the crossing keeps its
+       source and destination registers and no new
+       crossing appears. Its bound of 833.3 ps
+       ignores clock latency and has +243.0 ps at
+       SS, and the drivers have +284.6 and +109.7
+       ps. A single inverter on any of these nets
+       would invert the chain or the count. Holds.
+ H8    Spare buffer on the ring clock leaf.         low      Bound the added latency at FF (for example  sign-off's clocks check and hold at FF in
+       step_replays[14] and [2] hang 105 and 67 um           40 ps) and report the hold of every link    both modes
+       from clkbuf_leaf_6_ring_clk, whose other 38           into the buffered flops in both modes.
+       sinks lie within 8 um of it. No free buffer           Mark the new net as a clock net.
+       lies near them. The nearest free pair is in
+       s22 (23 um from [14], 62 um from [2]), and
+       single INVx2 are free in s16 and s15. Hold
+       at FF on the paths into the two flops is
+       +63.7 ps (momentum[20] to [14]/SI), +60.6
+       ps ([14] to [2]/SI), and +83.7 and +97.1 ps
+       at their D pins. Paths out of them launch
+       later and gain hold. Neither flop is a port
+       register of ring_clk. The chain runs
+       momentum[20], [14], [2], momentum[23], so
+       the link into [14] meets a later capture
+       clock than its launch, against the order of
+       specification section 7. The 60 ps of hold
+       covers it only while the added latency at
+       FF stays well under that figure. The plan
+       gives about 20 ps for a buffer and bounds
+       nothing, and a pair of RVT inverters with
+       up to 62 um of wire was not measured. Holds
+       with a bound.
+ H9    What the judge reads. The stage reads only   low      Read SS, TT and FF and both modes in each   the round reports kept in the run record,
+       SS and FF (the flow's default corners) and            round, with slew, capacitance, setup and    and sign-off's electrical, slack and drc
+       only the functional constraints. The plan's           hold. Before sign-off, run the router's     checks
+       report at TT therefore needs TT added to              DRC and the DRC windows that hold rerouted
+       the stage, and shift mode is first timed by           nets.
+       sign-off. The judge names no capacitance,
+       although the SS limit of HB1xp67 (23.04 fF)
+       is the tightest reported and its output on
+       eco_tap_25 already carries 15.43 fF. It
+       also names no FF slew, no router DRC, no
+       antenna check, and no DRC on the windows of
+       the rerouted nets, of which run 28 judged
+       72 of 360. Open as planned.
+ H10   Frozen layers and cells. Every repair uses   none     None.                                       sign-off's frozen check and the layer
+       a spare in place and reroutes on the flow's                                                       report of the change
+       signal layers (M2 to M7), with M1 touched
+       only at V1 landings. Cells are not added,
+       removed, moved or remastered, and V0, V7,
+       M8, V8 and M9 keep their shapes. The
+       [frozen] table of the sign-off
+       configuration keeps ports, base layers,
+       pins, pin order and outline, with no clock
+       tree entry, so a new clock net is judged by
+       the clocks check alone. Holds.
+===== ============================================ ======== =========================================== ==========================================
