@@ -694,3 +694,36 @@ The findings are listed below.
        tree entry, so a new clock net is judged by
        the clocks check alone. Holds.
 ===== ============================================ ======== =========================================== ==========================================
+
+8.1 Disposition of the third-attempt findings
+---------------------------------------------
+
+The repair was built after the review as ``make metal-repair`` and read at
+the layout tool's report (run 29). It did not close, so release 1.2.1 stays
+as run 28 built it and the count goes into release 1.3.
+
+===== =========================================================================
+ id    disposition
+===== =========================================================================
+ H1    Held. The stage takes inverting spares of one island as a buffer (an
+       INVx2 driving the loads where the island has one) and tied
+       exclusive-ors, which raised the pool to 255 cells. Nine nets in the
+       arbiter and control band still found no candidate within 60 um in any
+       round. Run 28's repeaters were not taken back (run 29, section 4).
+ H2    Held. Both nets were left by the 40 ps rule in every round. A scratch
+       run at 25 ps mended them and lost setup (-7.4 ps).
+ H3    Held. The layout tool's report does not show ``net13190``, which
+       sign-off read at 0.322 ns in run 28. The repair does not touch it,
+       so its reports understate sign-off by that net.
+ H4    Held. The first round listed 203 pins at SS.
+ H5    Held. Split nets came back in later rounds, and the rounds settled at
+       73 pins, with one new capacitance miss at FF on an AOI21 used as an
+       inverter.
+ H6    Held. Not measured on the base paths.
+ H7    No fault.
+ H8    Not reached. No clock leaf found a free BUFx4 or BUFx2 within 30 um,
+       so no clock buffer was added and the latency was not measured.
+ H9    Partly mended. The stage reads TT as well and reports capacitance and
+       FF slew. Shift mode, router DRC and the DRC windows were not run.
+ H10   No fault.
+===== =========================================================================
