@@ -15,8 +15,9 @@ and the interface specification alone. It instantiates the design once as
 ring at the ports, and checks every output against its own model or against
 the test cases that the reference model writes into ``tests/cases/``. It
 uses no DPI and writes no files. It reaches inside the design only in the
-saturation case of section 2.3, which is compiled only when ``LBM_BENCH_RTL``
-is defined for an RTL build.
+saturation case of section 2.3, where it forces two nets and turns two RTL
+assertions off, and that case is compiled only when ``LBM_BENCH_RTL`` is
+defined for an RTL build.
 
 The parts of the testbench are listed below.
 
@@ -135,7 +136,8 @@ the run draws random choices. The runs and what each covers are listed below.
                          packets during steps) checked against the bench model
  ``arbitration``         windows that reproduce the counterexamples of the protocol check
  ``replay_saturation``   a step held for 65,800 cycles by forced write queues, so both
-                         fields of STEP_CYCLES saturate (RTL only, section 2.3)
+                         fields of STEP_CYCLES saturate (RTL only, section 2.3), with
+                         the step bounds of section 2.4 off for that step
 ======================= ================================================================
 
 ``make bench`` runs every run of the table. The runs of the sign-off
@@ -143,7 +145,7 @@ configuration are all but ``replay_saturation``: ``+test=workload``,
 ``+test=conflict_free``, ``+test=bounce_back``, ``+test=streams +seed=1``,
 ``+test=ring``, ``+test=resets +seed=3``, ``+test=errors``,
 ``+test=random +seed=1``, ``+test=random +seed=2`` and ``+test=arbitration``.
-The results on the RTL of release 1.2.1 are given in section 2.4.
+The results on the RTL of release 1.2.1 are given in section 2.5.
 
 2.1 Review findings and required cases
 --------------------------------------
@@ -307,8 +309,9 @@ expected value of the bench changed.
  case runs   ``step_figure`` read             bits 15:0 recorded           bits 31:16 recorded as well
 =========== ================================ ============================ ================================
 
-No real step comes near 65,535 replay cycles, because a step of 192 nodes
-takes about 800 cycles. The ``replay_saturation`` run first steps a window
+No step that the ports can start comes near 65,535 in either field, because
+a step of 192 nodes takes at most 5,603 cycles (section 2.4). The
+``replay_saturation`` run first steps a window
 of 16 nodes, whose 80 words fill rows 0 to 9 of every bank. It then forces
 the nets ``wq_full`` high and ``wq_pop`` low between the bank arbiter and the
 write-back packer, writes a start and holds both for 65,800 core cycles, so
@@ -368,7 +371,96 @@ in a scratch copy of the bench.
                                   the routed netlist of release 1.2            build stops on ``dut.wq_full``
 ================================ ============================================ ===========================================
 
-2.4 Results
+2.4 Bound of one step
+---------------------
+
+Neither field of STEP_CYCLES can saturate in a step that the ports start.
+Once the core has accepted a start, the step reads no input of the block.
+``s_axis_tready`` is low for the whole step, so a stalled input stream only
+delays the next packet. The arbiter owns the banks, and an assertion of the
+stream port checks that it issues no request during a step. A sink may hold
+``m_axis_tready`` low for any time, since neither AXI4-Stream nor
+the interface specification limits the wait, but that only holds an unload
+in the stream port and with it the core's acceptance of the start
+(interface specification, section 2.3). STEP_CYCLES counts from that
+acceptance, so the wait is not counted. The register ring can neither stop
+nor lengthen an accepted step. The length of a step is therefore set by its
+node count N, at most 192, and its neighbor lists.
+
+A step accepted in cycle ``s`` with done in cycle ``d`` reads ``d - s``.
+The cycles in between fall into the classes of the table below, where a
+busy cycle is one in which a window slot is busy.
+
+================================ ================ ==========================================
+ cycles                           number           reason
+================================ ================ ==========================================
+ ``s + 1`` to ``s + 3``           3                walk, index read and the first entry
+ busy                             at most          each busy slot's head read of a bank
+                                  24 N - 5         wins that bank or loses it to a read
+                                                   or a write, so some access is granted
+                                                   in every busy cycle. A step grants
+                                                   19 N reads and 5 N writes, and the
+                                                   last node's five writes come after
+                                                   the last read.
+ not busy, before an entry        at most 5 for    see below
+                                  each entry but
+                                  the first
+ after the last read grant        at most 42       up to five nodes in the collide
+                                                   buffer, taken from 4 cycles after the
+                                                   grant at one every 4 cycles, then
+                                                   22 cycles from the last take to done
+================================ ================ ==========================================
+
+A node stays in its slot for at least three cycles, because 19 reads put
+at least three in one bank, and the next node reaches the index register
+two cycles after an entry. A cycle with no busy slot therefore never waits
+for the index register. If the collide buffer has a free entry, the waiting
+node enters in that cycle. Otherwise all five entries have every read
+granted, so the head entry is complete within three cycles. The moments
+unit takes it then at the latest, since its last node was taken before the
+gap, and the node enters in the cycle after the take.
+
+The sum is 3 + (24 N - 5) + 5 (N - 1) + 42 = 29 N + 35 cycles, which is
+5,603 for 192 nodes. A read can lose its bank only in a busy cycle before
+the last read grant, so a step counts at most 24 N - 5 replay cycles, 4,603
+for 192 nodes. The first grant comes in cycle ``s + 4`` and done at least
+25 cycles after the last grant (the last take at least 4 cycles after it,
+and done at least 21 after the take), so at least 29 cycles of every step
+of one node or more replay nothing. Both saturations lie more than ten
+times above these bounds.
+
+The longest step found has every read but population 0 in bank 0.
+Population 0 comes from the node's own slot ``s`` in bank ``5s mod 8``, so
+bank 0 serves 18 reads of every node, a 19th for one node in eight and one
+write for five nodes in eight, 18.75 accesses a node with the two window
+slots in series. It takes 3,626 cycles with 3,411 replay cycles for 192
+nodes, in the cycle model and in the RTL alike. A search with the cycle
+model that changed the banks of random reads from this window, four runs of
+400 steps, found no longer step, and 3,000 random windows of 1 to 192 nodes
+(one or two hot banks, a bank for each group of nodes, random banks, solid
+links and neighbor numbers of 204 or more) all kept the three bounds.
+
+``step_control`` asserts the bounds one cycle after each done, when both
+results have been loaded. ``step_length`` holds STEP_CYCLES to 29 N + 35,
+and ``step_replays_bound`` holds the replay count to 24 N - 5 and to 29
+below STEP_CYCLES for N of 1 or more. They held in every run of ``make
+bench``. The forced queues of the ``replay_saturation`` run grant writes
+that never retire, which breaks the busy class of the table, so that run
+turns both assertions off for its held step and on again for the step
+after it. Each was seen to fail on a bad input, as listed below.
+
+================================ ============================================ ===========================================
+ assertion                        bad input                                    result
+================================ ============================================ ===========================================
+ ``step_length``                  ``replay_saturation`` without the            fails at the held step's done, 65,535
+                                  ``$assertoff``                               cycles against 499
+ ``step_replays_bound``           replay count never cleared (``replay_clear`` ``arbitration`` fails in its second
+                                  held at 0)                                   window before any check of the bench;
+                                                                               ``workload`` fails in step 5, after
+                                                                               three bench errors
+================================ ============================================ ===========================================
+
+2.5 Results
 -----------
 
 The runs were made on the RTL of commit f9db0ac, in which the replay count
@@ -404,6 +496,14 @@ The ``replay_saturation`` run is built by ``make bench`` with
 ``LBM_BENCH_RTL`` and runs there. The sign-off configuration gives no define,
 so its bench, coverage and mutant checks do not include the run, and a
 mutant that only the run would catch survives there.
+
+The step bounds of section 2.4 were added as assertions in commit b66b775.
+On that RTL ``make bench`` passed every run of section 2 in 20 s, and
+neither assertion fired. The bench check of the metal change's sign-off
+configuration (``signoff run signoff/lbm_engine_metal.toml --only bench
+-j 4``) passed its ten runs and four other items in 101 s, with the
+figures unchanged (node interval 4.15, start-to-start 4.79). No whole
+sign-off run and no mutant run was made for the assertions.
 
 3. Running
 ==========
@@ -568,10 +668,15 @@ first draw, were worked through by hand and are answered below.
 Release 1.2.1's sign-off run (run 28) drew three survivors: the ``ring_regs``
 mutant above again (all), the ``stream_port`` mutant above again (control),
 and one in the new logic (control): bit 0 of the replay count inverted in
-the full test of ``replay_inc``. It blocks a step only at a count of 65,534,
-which no step reaches; the ``replay_saturation`` run of the RTL bench would
-catch it, but sign-off's runs may not reach inside the design, so it stays a
-survivor there (section 10).
+the full test of ``replay_inc``. Below a count of 65,534 the mutant counts
+as the design does. From there it stops at 65,534 if a cycle without a
+replay follows, and otherwise passes 65,535 and wraps to 0. No step that the
+ports can start counts more than 4,603 replay cycles (section 2.4), so the
+mutant changes no output under legal stimulus, and it stays a survivor of
+the sign-off runs. The prover of the check starts from zeros with no bound
+on the step and did not decide it. Applied by hand to a copy of the RTL, it
+passes ``workload`` and ``arbitration`` and fails ``replay_saturation``,
+which reads 378 replay cycles after the held step (section 10).
 
 7. Scan shift check
 ===================
@@ -686,10 +791,13 @@ specification and therefore not judged.
   A window in which no read loses its bank and every node reads no bank more
   than four times was not found beyond three nodes, so the window that reads
   0 spaces its first nodes with one node that reads bank 0 nineteen times.
-* Saturation of the replay count is checked only by the ``replay_saturation``
-  run, on the RTL, in ``make bench`` and outside the sign-off runs. The
-  mutant and coverage checks of sign-off do not see it, and a replay count
-  that wraps passes every sign-off run.
+* Neither field of STEP_CYCLES can saturate in a step that the ports start
+  (section 2.4), so saturation is checked only by the ``replay_saturation``
+  run, which forces nets inside the RTL, in ``make bench`` and outside the
+  sign-off runs. The mutant and coverage checks of sign-off do not see it,
+  and a replay count that wraps or stops at 65,534 passes every sign-off
+  run. The step bounds are RTL assertions and are checked in RTL simulation
+  only, not on netlists.
 * After a ring reset in the start crossing the core may run a step with part
   of its configuration reset, so the words it writes are not compared.
 * STATUS.error after a core reset with no start outstanding, and after a frame
