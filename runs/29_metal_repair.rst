@@ -72,6 +72,13 @@ through the repeaters of run 28 and those added here (its bound is one core
 period). A second scratch run with the slack rule at 25 ps and inverter
 pairs allowed on clock leaves reached 48 pins at SS and 8 at TT, but setup
 went to -7.4 ps and hold at FF to -70.1 ps, the clock pairs' latency.
+A third scratch run after the review took its findings H1 to H3: inverter
+pairs across neighbouring islands, the scan enable tree read without its
+case analysis, a repeater half way along a wire to one or two far loads,
+the slack rule at the loads that move, and a double-width rule on clock
+leaves that no spare buffer reached. It read 81 pins at SS and 13 at TT,
+with setup at -6.6 ps and hold at -89.7 ps at FF on the ring copy flop of
+the widened leaf, and was not kept.
 
 3. Conclusion
 =============
