@@ -454,8 +454,8 @@ after it. Each was seen to fail on a bad input, as listed below.
 ================================ ============================================ ===========================================
  ``step_length``                  ``replay_saturation`` without the            fails at the held step's done, 65,535
                                   ``$assertoff``                               cycles against 499
- ``step_replays_bound``           replay count never cleared (``replay_clear`` ``arbitration`` fails in its second
-                                  held at 0)                                   window before any check of the bench;
+ ``step_replays_bound``           replay count never cleared                   ``arbitration`` fails in its second
+                                  (``replay_clear`` held at 0)                 window before any check of the bench;
                                                                                ``workload`` fails in step 5, after
                                                                                three bench errors
 ================================ ============================================ ===========================================
