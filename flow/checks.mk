@@ -37,3 +37,18 @@ LANE_CELLS_GOAL ?= 19588
 .PHONY: check-lane-cells
 check-lane-cells: $(UNITS_RST)
 	$(PYTHON) flow/check_lane_cells.py $(UNITS_RST) $(LANE_CELLS_GOAL)
+
+# =============================================================================
+# Clock sinks and skew at SS
+# =============================================================================
+
+CLOCK_DB     ?= $(FLOW_FINAL_DB)
+CLOCK_REPORT ?= $(FLOW_BUILD)/final/clock_skew.rpt
+
+.PHONY: clock-skew
+clock-skew:
+	mkdir -p $(dir $(CLOCK_REPORT))
+	CLOCK_DB=$(CLOCK_DB) CLOCK_REPORT=$(CLOCK_REPORT) FLOW_CORNERS="ss SS" \
+	    $(PNR_RUN) flow/clock_skew.tcl > $(CLOCK_REPORT:.rpt=.log) 2>&1 \
+	    || { tail -20 $(CLOCK_REPORT:.rpt=.log); exit 1; }
+	grep -E "^(clk|ring_clk)$$|^sinks " $(CLOCK_REPORT)
