@@ -216,3 +216,87 @@ same clone with the target's commands:
     check-lane-cells           21,493 against the goal of 19,588: fail
 
 The Liberty and lane cell results fail as listed in ``signoff/pending``.
+
+7. Clock skew
+=============
+
+Sign-off's skew over all registers of ``clk`` at SS rose from 32.2 ps on the
+base (run 27) to 38.0 ps on the change. ``make clock-skew`` lists the
+register sinks of each clock at SS from the layout tool's own extraction,
+with their leaf nets and drivers, and was run on both layouts:
+
+.. code-block:: text
+
+    make clock-skew THREADS=4 CLOCK_DB=build/base-1.2/src/build/eco/lbm_engine.odb \
+        CLOCK_REPORT=/var/cache/lbm_skew/base.rpt
+    make clock-skew THREADS=4 CLOCK_DB=build/metal/lbm_engine.odb \
+        CLOCK_REPORT=/var/cache/lbm_skew/metal.rpt
+
+The table sets the two reports side by side. Arrivals are at SS in ps, and
+the SRAM clock pins are left out, as sign-off leaves them out.
+
+=================================== ================= =================
+ figure                              base (1.2 ECO)    change (1.2.1)
+=================================== ================= =================
+ ``clk`` register sinks, leaves      11,756, 650       11,795, 650
+ ``clk`` arrival, mean               241.8 to 275.3,   242.5 to 282.5,
+                                     257.6             258.8
+ ``clk`` skew, this report           33.5              39.9
+ ``clk`` skew, sign-off              32.2              38.0
+ ``clk`` latest sink                 collide buffer    ``lost_bank[7]``
+                                     entry 0, pop 8    of the arbiter
+ ``ring_clk`` sinks, arrival         230, 124.3 to     246, 125.9 to
+                                     127.9             147.6
+ ``ring_clk`` skew                   3.5               21.7
+ port offset ``clk``, ``ring_clk``   10.9, 2.2         11.1, 6.5
+ port offset, sign-off               16.3, none given  16.4, 6.1
+=================================== ================= =================
+
+The report reads 1.3 ps and 1.9 ps above sign-off. The sink sets are the
+same (11,795 ``clk`` pins on the change, name for name), and the gap is the
+extraction. With sign-off's own SS parasitics read in place of the layout
+tool's, the same report gives 242.6 to 280.6 ps on the change, a skew of
+38.0 ps, and ``ring_clk`` at 21.5 ps. Sink by sink the two extractions
+differ by -2.8 to +2.7 ps (mean +0.5 ps).
+
+The 38.0 ps lies between ``u_bank_arbiter.lost_bank[7]`` (280.7 ps in
+sign-off) and ``g_lane[2].u_collide_lane.pop_2[0]`` (242.7 ps). The early
+end is base logic of the lanes and moved by 0.7 ps. The late end moved by
+7.2 ps, and it is set by one leaf:
+
+======================================== =============== ===============
+ ``clknet_leaf_131_clk`` (BUFx8)          base            change
+======================================== =============== ===============
+ sinks                                    25              27
+ farthest sink from the buffer (um)       7.9             26.0
+ mean arrival (ps)                        274.6           281.1
+ latest arrival (ps)                      275.1           282.5
+======================================== =============== ===============
+
+Two new registers of the change were placed in spare flops at the far side
+of this leaf, ``u_bank_arbiter.lost_bank[7]`` at 24.9 um from the leaf
+buffer and ``u_step_control.replay_count[13]`` at 26.0 um. Their clock pins
+were joined to the leaf and the leaf was routed again, so its 25 base
+sinks (the momentum sum registers and three bank output flags) come 6.4 ps
+later, and the two new flops at its far end later still (282.4 and
+282.5 ps). The same happened on the other 19
+rerouted ``clk`` leaves that took the 39 new core-clock flops, with
+``clknet_leaf_106_clk`` the largest (+9.4 ps, with ``replay_count[9]`` at
+42.8 um), but none of them reaches the old maximum. No base sink changed
+its leaf, and the tree keeps its cells. Every base sink also arrives 0.7 ps
+or more later (1.2 ps on the mean). This shift was not split between its
+causes.
+
+The ``ring_clk`` skew rose from 3.5 to 21.7 ps for the same reason. The 16
+new ring flops sit 19 to 105 um from their leaf buffers, and the latest,
+``u_ring_node.u_ring_regs.step_replays[14]`` at 104.5 um, is the pin that
+also misses the clock slew limit (section 4).
+
+The port registers meet their limit on both clocks. Sign-off allows 41.7 ps
+on ``clk`` (5% of its period) and 250 ps on ``ring_clk`` in functional
+mode. Sign-off finds 1,086 ``clk`` port registers against the 1,072 that the
+flow's port patterns give, and its worst is
+``u_momentum_acc.momentum[32]`` at 16.4 ps, on ``clknet_leaf_130_clk``
+beside the late leaf. The skew over all registers has no limit of its own,
+and the change meets setup and hold (section 3). The cost of the skew on individual paths was not
+worked out. The port offset was not reproduced for those 14 registers.
