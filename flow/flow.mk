@@ -100,12 +100,20 @@ $(FLOW_PLACED) $(FLOW_PLACED_NETLIST) &: $(FLOW_STAMPS)/place.sha
 
 # The island places are fixed in flow/spare_islands.tcl. They are written
 # again only on purpose, from the first placement that SPARE_PLAN_DEF names
-# (release 1.1's for the islands as committed).
+# and the register slack of the placed design SPARE_PLAN_DB (release 1.3's
+# for the islands as committed).
 SPARE_PLAN_DEF ?= $(FLOW_BUILD)/place/$(FLOW_TOP).global.def
+SPARE_PLAN_DB  ?= $(FLOW_PLACED_DB)
+SPARE_SLACK    := $(FLOW_BUILD)/register_slack.txt
 
 .PHONY: spare-plan
 spare-plan:
-	$(PYTHON) flow/spare_plan.py $(SPARE_PLAN_DEF) --islands 56 --control-islands 12 --bands 7 \
+	PLACED_DB=$(SPARE_PLAN_DB) SLACK_FILE=$(SPARE_SLACK) \
+	    $(PNR_RUN) flow/register_slack.tcl > $(FLOW_BUILD)/register_slack.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/register_slack.log; exit 1; }
+	$(PYTHON) flow/spare_plan.py $(SPARE_PLAN_DEF) --slack $(SPARE_SLACK) \
+	    --islands 44 --bands 7 --control-pitch 20 --control-registers 4 \
+	    --tight-groups 12 --tight-control-slack 150 \
 	    --tcl flow/spare_islands.tcl --rst $(FLOW_BUILD)/spare_islands.rst
 
 # =============================================================================

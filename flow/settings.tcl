@@ -122,15 +122,26 @@ set flow(dont_use)            {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRH
 # Spare cells
 # =============================================================================
 
-# One mix for every island, in the design's main flavour. AO22 with a spare
-# inverter on its select is the two-input mux, which the library lacks.
-set flow(spare_vt)            R
-set flow(spare_mix)           {INVx1 2  INVx2 1  BUFx2 1  BUFx4 1
-                               NAND2x1 2  NOR2x1 2  AOI21x1 1  OAI21x1 1
-                               AOI22x1 1  OAI22x1 1  XOR2x1 1  XNOR2x1 1
-                               AO22x1 1  SDFHx1 2  HB1xp67 1
-                               TIEHIx1 1  TIELOx1 1}
-# each island ties the inputs of its spares to this many low tie cells
-set flow(spare_ties)          2
-set flow(spare_rows)          3
+# Island kinds, each with its flavour, its low tie cells, its rows and its
+# cells. AO22 with a spare inverter on its select is the two-input mux, which
+# the library lacks. Control islands add flops and drive for the control,
+# arbiter, ring and stream registers. A tap buffer stands beside each tight
+# register group, so that a fix can isolate its outputs without taking an
+# island's buffer. The clock spares take the trees' flavour and their leaf
+# masters (BUFx8 on clk, BUFx12 on ring_clk).
+set flow(spare_kinds) {
+    general {vt R  ties 2  rows 3  cells {INVx1 2  INVx2 1  BUFx2 1  BUFx4 1
+                                          NAND2x1 2  NOR2x1 2  AOI21x1 1  OAI21x1 1
+                                          AOI22x1 1  OAI22x1 1  XOR2x1 1  XNOR2x1 1
+                                          AO22x1 1  SDFHx1 2  HB1xp67 1
+                                          TIEHIx1 1  TIELOx1 1}}
+    control {vt R  ties 2  rows 3  cells {INVx1 2  INVx2 1  INVx4 1  BUFx2 1  BUFx4 1  BUFx6f 1
+                                          NAND2x1 2  NOR2x1 2  AOI21x1 1  OAI21x1 1
+                                          AOI22x1 1  OAI22x1 1  XOR2x1 1  XNOR2x1 1
+                                          AO22x1 1  SDFHx1 4  HB1xp67 1
+                                          TIEHIx1 1  TIELOx1 1}}
+    tap     {vt R  ties 1  rows 1  cells {BUFx4 1}}
+    clock   {vt L  ties 1  rows 1  cells {BUFx8 1  BUFx12 1}}
+}
+set flow(spare_tie)           TIELOx1_ASAP7_75t_R
 source [file join [file dirname [info script]] spare_islands.tcl]

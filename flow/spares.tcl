@@ -16,24 +16,29 @@ proc place_spare_islands {} {
     set row_height [[$row getSite] getHeight]
     set site_width [[$row getSite] getWidth]
     set core  [$block getCoreArea]
-    set tie_master [$db findMaster TIELOx1_ASAP7_75t_$flow(spare_vt)]
+    set tie_master [$db findMaster $flow(spare_tie)]
 
     set spares 0
     set ties 0
-    foreach {island x y} $flow(spare_islands) {
+    set islands 0
+    foreach {island kind x y} $flow(spare_islands) {
+        if {![dict exists $flow(spare_kinds) $kind]} { error "spares: island $island of unknown kind $kind" }
+        set plan [dict get $flow(spare_kinds) $kind]
+        set tie_count [dict get $plan ties]
+        set rows [dict get $plan rows]
 
         # island cells
         set members {}
-        foreach {cell count} $flow(spare_mix) {
-            set master [$db findMaster ${cell}_ASAP7_75t_$flow(spare_vt)]
-            if {$master eq ""} { error "spares: no master $cell" }
+        foreach {cell count} [dict get $plan cells] {
+            set master [$db findMaster ${cell}_ASAP7_75t_[dict get $plan vt]]
+            if {$master eq "NULL"} { error "spares: no master $cell in [dict get $plan vt]" }
             for {set index 0} {$index < $count} {incr index} {
                 lappend members [odb::dbInst_create $block $master spare_${island}_${cell}_$index]
             }
         }
         set tie_nets {}
         set tie_insts {}
-        for {set index 0} {$index < $flow(spare_ties)} {incr index} {
+        for {set index 0} {$index < $tie_count} {incr index} {
             set tie [odb::dbInst_create $block $tie_master spare_${island}_tie_$index]
             set net [odb::dbNet_create $block spare_${island}_low_$index]
             [$tie findITerm L] connect $net
@@ -48,7 +53,7 @@ proc place_spare_islands {} {
                 set mterm [$iterm getMTerm]
                 if {[$mterm getSigType] in {POWER GROUND}} continue
                 if {[$mterm getIoType] ne "INPUT"} continue
-                $iterm connect [lindex $tie_nets [expr {$pin % $flow(spare_ties)}]]
+                $iterm connect [lindex $tie_nets [expr {$pin % $tie_count}]]
                 incr pin
             }
         }
@@ -58,11 +63,11 @@ proc place_spare_islands {} {
         set cells [concat $tie_insts $members]
         set width 0
         foreach inst $cells { incr width [[$inst getMaster] getWidth] }
-        set row_width [expr {$width / $flow(spare_rows) + 4 * $site_width}]
+        set row_width [expr {$width / $rows + 4 * $site_width}]
         set x0 [expr {round($x * $dbu) - $row_width / 2}]
         set y0 [expr {round($y * $dbu) - $row_height}]
         set x0 [expr {max([$core xMin], min([$core xMax] - $row_width, $x0))}]
-        set y0 [expr {max([$core yMin], min([$core yMax] - $flow(spare_rows) * $row_height, $y0))}]
+        set y0 [expr {max([$core yMin], min([$core yMax] - $rows * $row_height, $y0))}]
         set cursor $x0
         set line 0
         foreach inst $cells {
@@ -83,10 +88,10 @@ proc place_spare_islands {} {
         }
         incr spares [llength $members]
         incr ties [llength $tie_insts]
+        incr islands
     }
     global_connect
-    puts [format "spares: %d islands, %d spare cells, %d tie cells" \
-        [expr {[llength $flow(spare_islands)] / 3}] $spares $ties]
+    puts [format "spares: %d islands, %d spare cells, %d tie cells" $islands $spares $ties]
 }
 
 # Spares keep the places that the first legalization gave them.
