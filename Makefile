@@ -79,7 +79,7 @@ signoff: metal
 
 # Each item runs in order and is counted; a failed item does not stop the rest.
 CHECK_ITEMS ?= tools-check model-test cases-check lane-proof signoff-function sim-x place \
-               check-floorplan equiv early
+               check-floorplan check-spares equiv early
 
 .PHONY: check
 check:
@@ -94,4 +94,4 @@ check:
 
 .PHONY: help
 help:
-	@echo "targets: check model-test cases cases-check lane-proof bench sim-x model synth floorplan place cts route route-eco gds final picture picture-routed check-floorplan check-vt cell-table scan-shift equiv early synth-units eco eco-check-vt check-floorplan-eco handoff check-handoff check-liberty check-lane-cells signoff-only signoff-function signoff"
+	@echo "targets: check model-test cases cases-check lane-proof bench sim-x model synth floorplan place cts route route-eco gds final picture picture-routed check-floorplan check-spares check-vt cell-table scan-shift equiv early synth-units eco eco-check-vt check-floorplan-eco handoff check-handoff check-liberty check-lane-cells signoff-only signoff-function signoff"

@@ -31,7 +31,7 @@ FLOW_PICTURE        := $(FLOW_BUILD)/placed.png
 FLOW_ROUTED_PICTURE := $(FLOW_BUILD)/routed.png
 FLOW_SPARE_PICTURE  := $(FLOW_BUILD)/spares.png
 
-.PHONY: synth floorplan place cts route route-eco gds final picture picture-routed picture-spares check-floorplan check-floorplan-routed early signoff-only
+.PHONY: synth floorplan place cts route route-eco gds final picture picture-routed picture-spares check-floorplan check-spares check-floorplan-routed early signoff-only
 
 # =============================================================================
 # Content stamps
@@ -215,6 +215,15 @@ $(FLOW_ROUTED_PICTURE): $(FLOW_FINAL_DEF) flow/picture.tcl
 check-floorplan: $(FLOW_PLACED)
 	GLOBAL_DEF=$(FLOW_BUILD)/place/$(FLOW_TOP).global.def PLACED_DEF=$(FLOW_PLACED) \
 	    openroad -no_splash -exit flow/check_floorplan.tcl
+
+# Spare flops about the control registers, tap and clock spares beside
+# their registers, and the spares' share of the placed cells
+SPARE_CHECK_DEF ?= $(FLOW_PLACED)
+SPARE_FLOPS_MIN ?= 64
+
+check-spares: $(SPARE_CHECK_DEF)
+	$(PYTHON) flow/check_spares.py $(SPARE_CHECK_DEF) --plan flow/spare_islands.tcl \
+	    --flops $(SPARE_FLOPS_MIN) --reach 40 --beside 5 --share 1.5 3.0
 
 # The same check on the routed layout, with the first placement's figures.
 check-floorplan-routed: $(FLOW_FINAL_DEF)
