@@ -15,6 +15,9 @@ TIES       = (90, 160, 255)
 SPARES     = (255, 64, 48)
 USED       = (255, 220, 40)
 
+# Tap buffers and clock spares stand apart from the islands.
+KINDS      = {"t": (255, 80, 255), "k": (80, 255, 255)}
+
 
 def macro_sizes(lef_files):
     sizes = {}
@@ -109,7 +112,8 @@ def main():
             fill(x, y, w, h, USED, grow=1)
             spares += 1
         elif name.startswith("spare_"):
-            fill(x, y, w, h, TIES if "_tie_" in name else SPARES, grow=1)
+            colour = KINDS.get(name[6], SPARES)
+            fill(x, y, w, h, TIES if "_tie_" in name else colour, grow=1)
             spares += 1
         else:
             fill(x, y, w, h, CELLS)
