@@ -492,7 +492,9 @@ below. The floorplan check read 53.45% at the first placement of the
 freeze, taps included. Release 1.1 forms the force constants once instead
 of in every lane, which takes 1,021 cells and 332 flops off the flat
 synthesis, so its first placement fills 52.87% of the same core. Release
-1.2 adds the spare cells of section 8.2 (147.8 um2) and fills 53.31%. The die
+1.2 adds 56 islands of spare cells (147.8 um2) and fills 53.31%. Release 1.3
+carries the replay count and the spare plan of section 8.2 (178.3 um2) and
+fills 53.42%. The die
 stays as frozen, since the chip has a slot of this size for each engine,
 and the check fails only above 53.5%.
 
@@ -623,119 +625,267 @@ tree cells and 2,253 hold buffers.
 8.2 Spare cells
 ---------------
 
-The layout carries spare cells for fixes in the metal layers alone. They
-are planned at about 2% of the placed cells, in 56 islands of one mix.
-Every island holds the cells below, all RVT, the flavour of most of the
-design. The library has no two-input mux, so an AO22 with a spare inverter
-on its select takes that role.
+The layout carries spare cells for fixes in the metal layers alone. From
+release 1.3 they stand in four kinds of island, sized for a change as large
+as the replay count of section 5.6: general islands of one mix over the
+whole core, control islands with more flops and drive where the control,
+arbiter, ring and stream registers are, a tap buffer beside each register
+group whose outputs are tight, and a clock spare for each tree beside the
+ring registers. Release 1.2 and its metal change 1.2.1 carry 56 general
+islands and nothing else (commit e70c337). Every spare is RVT, the flavour
+of most of the design, except the clock spares, which take the LVT flavour
+and the leaf masters of the trees. The library has no two-input mux, so an
+AO22 with a spare inverter on its select takes that role.
 
-==================== ======= ============================================
- cell                 count   use in a fix
-==================== ======= ============================================
- ``INVx1``            2       inversion, mux select
- ``INVx2``            1       inversion with drive
- ``BUFx2``            1       buffering
- ``BUFx4``            1       buffering of a longer net
- ``NAND2x1``          2       logic
- ``NOR2x1``           2       logic
- ``AOI21x1``          1       logic
- ``OAI21x1``          1       logic
- ``AOI22x1``          1       logic
- ``OAI22x1``          1       logic
- ``XOR2x1``           1       compare, count
- ``XNOR2x1``          1       compare, count
- ``AO22x1``           1       two-input mux
- ``SDFHx1``           2       scan flop
- ``HB1xp67``          1       hold delay
- ``TIEHIx1``          1       constant one
- ``TIELOx1``          1       constant zero
- island total         21
-==================== ======= ============================================
+The table gives the cells of each kind.
 
-Two further low tie cells in each island hold every input of its spares,
-the flops' clock, data, scan input and scan enable included, so no spare
-switches and no spare flop is clocked until a fix connects it. Spares are
-named ``spare_<island>_<cell>_<index>``, their tie cells
-``spare_<island>_tie_<index>`` and the tie nets ``spare_<island>_low_<index>``. They are placed after the first global
-placement and the scan stitching, legalized with the rest of the cells and
-then locked in place. The optimizer may not resize, move or remove any
-spare except the flops, which stay free because a flop under dont-touch
-stops the clock tree builder. No spare flop is in a scan chain: a fix that
-uses one stitches it in. The Vt checks count spares as placed cells, and
-the leakage ECO leaves them in RVT.
+==================== ======== ======== ==== ====== ==================================
+ cell                general  control  tap  clock  use in a fix
+==================== ======== ======== ==== ====== ==================================
+ ``INVx1``           2        2                    inversion, mux select
+ ``INVx2``           1        1                    inversion with drive
+ ``INVx4``                    1                    inversion of a long or loaded net
+ ``BUFx2``           1        1                    buffering
+ ``BUFx4``           1        1        1           buffering of a longer net, a tap
+ ``BUFx6f``                   1                    buffering of a long or loaded net
+ ``NAND2x1``         2        2                    logic
+ ``NOR2x1``          2        2                    logic
+ ``AOI21x1``         1        1                    logic
+ ``OAI21x1``         1        1                    logic
+ ``AOI22x1``         1        1                    logic
+ ``OAI22x1``         1        1                    logic
+ ``XOR2x1``          1        1                    compare, count
+ ``XNOR2x1``         1        1                    compare, count
+ ``AO22x1``          1        1                    two-input mux
+ ``SDFHx1``          2        4                    scan flop
+ ``HB1xp67``         1        1                    hold delay
+ ``TIEHIx1``         1        1                    constant one
+ ``TIELOx1``         1        1                    constant zero
+ ``BUFx8`` (LVT)                            1      new leaf of ``clk``
+ ``BUFx12`` (LVT)                           1      new leaf of ``ring_clk``
+ spares              21       25       1    2
+ low tie cells       2        2        1    1
+==================== ======== ======== ==== ====== ==================================
 
-The islands follow the logic. Forty-four are placed at the centres of
-equal shares of the placed cells, taken band by band over seven bands of
-the core, so that dense logic gets more islands and the macro channels
-few. Twelve more are placed at the centres of equal shares of the control,
-arbiter, stream and ring registers, where late fixes most often land. The
-places come from the first placement of release 1.1 and are fixed in the
-flow settings (``flow/spare_plan.py`` writes them). The region is that of
-most registers near the island.
+The low tie cells of an island hold every input of its spares, the flops'
+clock, data, scan input and scan enable included, so no spare switches and
+no spare flop is clocked until a fix connects it. Spares are named
+``spare_<island>_<cell>_<index>``, their tie cells
+``spare_<island>_tie_<index>`` and the tie nets
+``spare_<island>_low_<index>``. The first letter of an island's name gives
+its kind: ``s`` general, ``c`` control, ``t`` tap and ``k`` clock. The
+spares are placed after the first global placement and the scan stitching,
+legalized with the rest of the cells and then locked in place. The
+optimizer may not resize, move or remove any spare except the flops, which
+stay free because a flop under dont-touch stops the clock tree builder. No
+spare flop is in a scan chain: a fix that uses one stitches it in. The Vt
+checks count spares as placed cells, and the leakage ECO leaves every spare
+in its flavour.
+
+The places come from the first placement of release 1.3 and the setup
+slack of its placed design, and are fixed in the flow settings
+(``flow/spare_plan.py`` writes them, called by ``make spare-plan``). A
+register group is the set of registers of one RTL signal.
+
+* Control islands are placed where a 20 um square holds the most registers
+  of the step control, the bank arbiter and bank address unit, the ring
+  node with the ring registers, the reset synchronizers and the stream port,
+  each at the centre of those registers and at least 20 um, along x plus y,
+  from the other control islands, until no square holds four. This gives
+  16 islands, ten in the control, arbiter and ring band along the south
+  edge and six in the stream port.
+* The 44 general islands are placed at the centres of equal shares of the
+  other cells, taken band by band over seven bands of the core and leaving
+  out the cells within 10 um of a control island, so that dense logic gets
+  more islands and the macro channels few.
+* A tap buffer stands beside the register with the least slack of each of
+  28 groups: the 12 groups of the design with the least setup slack at
+  their outputs, and the 16 further control groups with less than 150 ps,
+  the slack below which a metal fix takes a tapped net through a buffer
+  beside its driver. A fix can then isolate such a group's outputs without
+  taking an island's buffer.
+* The clock spares stand at the centre of the ring registers. A fix that
+  adds registers there connects a spare's input to the parent net of the
+  nearest leaf buffer of its clock, as the flow does for the SRAM clock
+  pins, so that no new flop hangs at the end of a long leaf wire.
+
+The plan holds three figures, which ``make check-spares`` checks on the
+placed layout and which fail the check when missed: at least 64 spare flops
+within 40 um, along x plus y, of a register of the step control, the
+arbiter slots (``u_bank_arbiter.g_slot[*]``) or the ring registers
+(``u_ring_node.u_ring_regs``); every tap buffer and clock spare within 5 um
+of its registers; and spare and tie cells at 1.5% to 3% of the placed cells
+without taps and fill. The table gives the count of each kind.
+
+========= ======== ======= ========== ====== ================ ==========
+ kind     islands  spares  tie cells  flops  BUFx4 or larger  area (um2)
+========= ======== ======= ========== ====== ================ ==========
+ general  44       924     88         88     44               116.1
+ control  16       400     32         64     32               57.6
+ tap      28       28      28         0      28               4.1
+ clock    1        2       1          0      2 (clock)        0.5
+ total    89       1,354   149        152    106              178.3
+========= ======== ======= ========== ====== ================ ==========
+
+The spares take 178.3 um2, 0.53% of the core, against 147.8 um2 in release
+1.2. The first placement of release 1.3 holds 1,503 spare and tie cells,
+2.56% of its 58,816 placed cells without taps and fill, and 80 spare flops
+within 40 um of the step control, arbiter slots and ring registers (62, 47
+and 51 of each alone).
+
+The metal change of release 1.2.1 took 55 spare flops, 87 buffers and 98
+repeater cells, most of them near the registers that the replay count
+touches (run 28). The table counts the spares within 40 um, along x plus y,
+of those registers (``u_step_control``, ``u_bank_arbiter``,
+``u_ring_node.u_ring_regs`` and the grant registers ``sram_valid``,
+``sram_write`` and ``sram_tag[9]`` of each population bank), on the placed
+layout of each release, as ``make check-spares`` reports them. Release 1.2
+has no replay count, so it counts fewer registers.
+
+============================================================== ============ ============
+ figure                                                        release 1.2  release 1.3
+============================================================== ============ ============
+ registers counted                                             1,203        1,258
+ spare flops within 40 um of them                              61 of 112    87 of 152
+ spare buffers of BUFx4 or larger within 40 um                 30 of 56     54 of 104
+ spare flops within 40 um of the step control, slots and ring  51           80
+ islands with four flops                                       none         16
+ tap buffers, clock spares                                     none         28, 2
+============================================================== ============ ============
+
+The register groups beside the tap buffers, with their registers and the
+worst setup slack at their outputs in the first placement after its repair
+at SS, are:
+
+======= ================================================== ========= ==========
+ island register group                                     registers slack (ps)
+======= ================================================== ========= ==========
+ t00    ``g_lane[1].u_collide_lane.cu``                           22       27.9
+ t01    ``g_lane[1].u_collide_lane.diff``                         21       29.1
+ t02    ``g_lane[2].u_collide_lane.omega_local``                  16       29.1
+ t03    ``g_lane[2].u_collide_lane.cu_square``                    42       30.6
+ t04    ``g_lane[0].u_collide_lane.cu``                           22       31.3
+ t05    ``g_lane[2].u_collide_lane.a_round``                       1       31.3
+ t06    ``g_lane[3].u_collide_lane.omega_local``                  16       31.5
+ t07    ``g_lane[2].u_collide_lane.cu``                           22       31.7
+ t08    ``u_index_fetch.index_fields``                           162       31.9
+ t09    ``g_lane[2].u_collide_lane.a_floor``                      26       32.7
+ t10    ``u_momentum_acc.momentum``                               40       32.9
+ t11    ``g_lane[0].u_collide_lane.diff``                         21       33.1
+ t12    ``u_bank_addr.self_base``                                 10       42.4
+ t13    ``u_stream_port.in_read_ptr``                              1       54.7
+ t14    ``u_stream_port.in_entry0``                              129       62.2
+ t15    ``u_stream_port.in_entry1``                              129       67.3
+ t16    ``u_bank_arbiter.any_read``                               16       84.3
+ t17    ``u_bank_arbiter.head``                                  304       84.5
+ t18    ``u_stream_port.words_left``                              11       94.0
+ t19    ``u_stream_port.out_count``                                3      121.1
+ t20    ``u_bank_arbiter.busy``                                    2      124.2
+ t21    ``u_bank_arbiter.pending``                               304      125.6
+ t22    ``u_stream_port.word``                                    10      129.3
+ t23    ``u_stream_port.return_valid``                             4      133.6
+ t24    ``u_stream_port.request_pop``                              1      136.9
+ t25    ``u_stream_port.state``                                    3      136.9
+ t26    ``u_stream_port.out_read_ptr``                             3      143.3
+ t27    ``u_ring_node.u_request_sync.stage2``                      1      147.0
+======= ================================================== ========= ==========
 
 The islands and their places, with the cell nearest to each place as the
 anchor, are:
 
-======= ========== ========== ====================
- island   x (um)     y (um)    region
-======= ========== ========== ====================
- s00        22.986     14.982  bank arbiter
- s01        37.041     12.285  bank arbiter
- s02        51.901     12.569  bank arbiter
- s03       103.743     18.590  bank arbiter
- s04       211.034     21.694  lane 0
- s05       208.103     32.005  lane 0
- s06       186.461     37.054  lane 0
- s07       170.240     33.416  lane 0
- s08        68.860     31.395  writeback
- s09        42.113     28.377  bank arbiter
- s10        38.540     44.943  bank arbiter
- s11        79.305     53.705  population banks
- s12       100.572     54.362  collide buffer
- s13       118.748     55.006  collide buffer
- s14       137.204     54.549  collide buffer
- s15       158.456     56.123  moments
- s16       175.672     53.694  lane 1
- s17       190.615     53.783  moments
- s18       207.779     54.985  moments
- s19       222.904     58.609  lane 1
- s20       216.472     73.636  lane 4
- s21       197.843     74.198  moments
- s22       178.498     75.437  lane 4
- s23       162.004     73.353  moments
- s24       148.761     73.373  moments
- s25       130.252     74.274  collide buffer
- s26       112.852     72.439  collide buffer
- s27        98.240     73.593  collide buffer
- s28        78.899     75.274  writeback
- s29        44.916     95.025  stream port
- s30        79.718     93.789  writeback
- s31       103.579     95.055  population banks
- s32       122.503     92.845  collide buffer
- s33       143.742     93.076  collide buffer
- s34       163.888     93.134  lane 2
- s35       180.659     95.063  lane 3
- s36       203.180     93.955  lane 3
- s37       218.395     97.255  lane 3
- s38       204.348    114.376  lane 2
- s39       186.980    115.256  lane 3
- s40       101.221    112.693  population banks
- s41        44.541    118.066  stream port
- s42        22.770    125.114  stream port
- s43        97.938    130.795  population banks
- s44        21.289     16.134  bank arbiter
- s45        39.728      8.456  bank arbiter
- s46        60.550     16.527  bank arbiter
- s47        77.171     32.825  ring and control
- s48        35.445     26.490  bank arbiter
- s49        42.837     45.759  bank arbiter
- s50        17.774     97.283  stream port
- s51        44.484    116.186  stream port
- s52        39.236    118.551  stream port
- s53        17.445    118.263  stream port
- s54        12.699    118.113  stream port
- s55        35.649    129.422  stream port
-======= ========== ========== ====================
+======= ========= ========== ========== ==================================================
+ island kind          x (um)     y (um) region or register group
+======= ========= ========== ========== ==================================================
+ c00    control       22.112     19.590 bank arbiter
+ c01    control       33.194      9.002 bank arbiter
+ c02    control       54.084     12.364 bank arbiter
+ c03    control      100.964      2.160 ring and control
+ c04    control      143.557     14.754 ring and control
+ c05    control       35.650     27.156 bank arbiter
+ c06    control       97.990     30.971 ring and control
+ c07    control       41.357     51.156 bank arbiter
+ c08    control       70.737     43.250 ring and control
+ c09    control      143.526     45.119 ring and control
+ c10    control       17.531     79.573 stream port
+ c11    control       12.860     99.473 stream port
+ c12    control       41.135     92.857 stream port
+ c13    control       14.746    118.783 stream port
+ c14    control       42.794    111.785 stream port
+ c15    control       34.240    123.512 stream port
+ s00    general       77.341     19.411 bank arbiter
+ s01    general      213.884     29.226 lane 0
+ s02    general      205.617     31.949 lane 0
+ s03    general      189.628     32.844 moments
+ s04    general      174.537     34.604 lane 0
+ s05    general       65.959     27.625 writeback
+ s06    general       47.520     39.336 collide buffer
+ s07    general       89.229     54.544 collide buffer
+ s08    general      101.840     53.995 collide buffer
+ s09    general      116.192     54.942 collide buffer
+ s10    general      133.078     57.975 moments
+ s11    general      157.289     57.063 lane 0
+ s12    general      173.267     54.391 moments
+ s13    general      187.316     52.021 moments
+ s14    general      204.870     51.459 lane 1
+ s15    general      217.621     51.678 lane 1
+ s16    general      224.064     69.150 lane 4
+ s17    general      211.702     74.573 lane 4
+ s18    general      196.665     76.158 lane 4
+ s19    general      182.661     75.161 lane 1
+ s20    general      168.691     75.440 lane 0
+ s21    general      154.196     71.789 lane 4
+ s22    general      141.506     72.276 moments
+ s23    general      125.100     73.364 collide buffer
+ s24    general      112.139     73.223 collide buffer
+ s25    general      100.295     72.602 population banks
+ s26    general       87.390     73.812 collide buffer
+ s27    general       72.968     73.496 writeback
+ s28    general       69.708     93.061 writeback
+ s29    general       86.212     94.644 writeback
+ s30    general      101.924     93.722 population banks
+ s31    general      115.044     92.070 population banks
+ s32    general      140.078     91.548 collide buffer
+ s33    general      154.263     92.469 lane 3
+ s34    general      168.020     94.051 lane 3
+ s35    general      179.685     94.813 lane 2
+ s36    general      199.148     90.315 lane 2
+ s37    general      213.894     96.412 lane 2
+ s38    general      215.380    107.335 lane 2
+ s39    general      201.391    115.953 lane 3
+ s40    general      186.391    114.128 lane 3
+ s41    general      171.670    112.394 population banks
+ s42    general       70.205    115.298 writeback
+ s43    general       74.633    131.351 population banks
+ t00    tap          222.372     56.700 g_lane[1].u_collide_lane.cu
+ t01    tap          186.570     67.500 g_lane[1].u_collide_lane.diff
+ t02    tap          187.704     99.360 g_lane[2].u_collide_lane.omega_local
+ t03    tap          224.424     95.580 g_lane[2].u_collide_lane.cu_square
+ t04    tap          215.406     38.340 g_lane[0].u_collide_lane.cu
+ t05    tap          207.684     96.120 g_lane[2].u_collide_lane.a_round
+ t06    tap          173.502    103.680 g_lane[3].u_collide_lane.omega_local
+ t07    tap          214.434     89.910 g_lane[2].u_collide_lane.cu
+ t08    tap           40.608     36.990 u_index_fetch.index_fields
+ t09    tap          206.982     96.390 g_lane[2].u_collide_lane.a_floor
+ t10    tap          145.854     42.120 u_momentum_acc.momentum
+ t11    tap          169.128     43.470 g_lane[0].u_collide_lane.diff
+ t12    tap           38.448     36.990 u_bank_addr.self_base
+ t13    tap           16.578    105.300 u_stream_port.in_read_ptr
+ t14    tap           17.118    103.410 u_stream_port.in_entry0
+ t15    tap           17.172    103.140 u_stream_port.in_entry1
+ t16    tap           56.862     10.800 u_bank_arbiter.any_read
+ t17    tap           30.672     17.010 u_bank_arbiter.head
+ t18    tap           20.952    117.450 u_stream_port.words_left
+ t19    tap           17.172    124.470 u_stream_port.out_count
+ t20    tap           59.454     23.760 u_bank_arbiter.busy
+ t21    tap           19.386     16.740 u_bank_arbiter.pending
+ t22    tap           24.408    117.180 u_stream_port.word
+ t23    tap           17.874    126.630 u_stream_port.return_valid
+ t24    tap           64.692     42.120 u_stream_port.request_pop
+ t25    tap           17.604     94.500 u_stream_port.state
+ t26    tap           12.798    112.860 u_stream_port.out_read_ptr
+ t27    tap           76.032     36.720 u_ring_node.u_request_sync.stage2
+ k00    clock        144.994     40.979 ring registers
+======= ========= ========== ========== ==================================================
 
 9. Timing budget
 ================

@@ -201,19 +201,19 @@ def main():
     with open(args.rst, "w") as handle:
         rule = "======= ========= ========== ========== " + "=" * 50 + "\n"
         handle.write(rule)
-        handle.write(f" {'island':<7} {'kind':<9} {'x (um)':>10} {'y (um)':>10} region or register group\n")
+        handle.write(f" {'island':<6} {'kind':<9} {'x (um)':>10} {'y (um)':>10} region or register group\n")
         handle.write(rule)
         for name, kind, x, y, region in named:
-            handle.write(f" {name:<7} {kind:<9} {x:>10.3f} {y:>10.3f}  {region}\n")
+            handle.write(f" {name:<6} {kind:<9} {x:>10.3f} {y:>10.3f} {region}\n")
         handle.write(rule)
         handle.write("\n")
         rule = "======= " + "=" * 50 + " ========= ==========\n"
         handle.write(rule)
-        handle.write(f" {'island':<7} {'register group':<50} {'registers':>9} {'slack (ps)':>10}\n")
+        handle.write(f" {'island':<6} {'register group':<50} {'registers':>9} {'slack (ps)':>10}\n")
         handle.write(rule)
         tap_names = [name for name, kind, _, _, _ in named if kind == "tap"]
         for name, (stem, size, slack) in zip(tap_names, taps):
-            handle.write(f" {name:<7} {'``' + stem + '``':<50} {size:>9} {slack:>10.1f}\n")
+            handle.write(f" {name:<6} {'``' + stem + '``':<50} {size:>9} {slack:>10.1f}\n")
         handle.write(rule)
 
     for kind in ("general", "control", "tap", "clock"):
