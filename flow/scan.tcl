@@ -337,6 +337,17 @@ proc scan_order_by_clock {clock corner report_file} {
             continue
         }
 
+        # A chain can end on a synchronizer's second stage. Its first stage
+        # then stays just ahead of it, or the pairing would move the end.
+        set tail [list $last]
+        if {[regexp {^(.*[.])?stage2([^.]*)$} [$last getName] -> prefix suffix]} {
+            set partner [$block findInst "${prefix}stage1$suffix"]
+            if {$partner in $inner} {
+                set inner [lsearch -all -inline -not -exact $inner $partner]
+                set tail [list $partner $last]
+            }
+        }
+
         # groups by leaf net, in order of first appearance
         set groups {}
         foreach inst $inner {
@@ -359,7 +370,7 @@ proc scan_order_by_clock {clock corner report_file} {
         foreach item [lsort -real -decreasing -index 0 $keyed] {
             lappend ordered {*}[lindex $item 1]
         }
-        lappend ordered $last
+        lappend ordered {*}$tail
         set ordered [scan_pair_stages $ordered]
         if {[lindex $ordered end] ne $last} {
             error "scan: chain $chain no longer ends on [$last getName]"
