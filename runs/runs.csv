@@ -27,3 +27,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 26_drc_windows,drc,,,,,0,,release 1.2 layouts; 105 seeds drawn reach 333 windows; seeds 0 39 16 5 51 86 40 10 15 27 judged on both layouts; 251 of 360 windows each; 0 violations; 90% not reached (29 more seeds a layout)
 27_release_1_2,signoff,47.2,0,6.7,0,0,9884,release 1.2 (e70c337): 56 spare islands and M2 rails; SIGNOFF PASS on both configurations with --record and from a clean clone with --release; IR 0.85%; 90.69 and 90.14 mW; ECO +35.4 ps and 1.340 mW; lane cells and Liberty setup (tool) open
 28_metal_eco,signoff,34.9,0,7.8,0,0,9884,release 1.2.1 metal-only change on the 1.2 base rebuilt from e70c337: 523 spares in 45 islands; 994 nets rerouted; M1 (V1 landings) to M7 and V1 to V6 changed; +23.5 mm wire; 90.44 mW; SIGNOFF OPEN: slew over limit on 168 pins at SS and 35 at TT and one ring clock pin at TT
+29_spares_1_3,route_eco,27.5,0,7.1,,0,9909,release 1.3 layout of the current RTL with its spare plan (flow's own reports; no sign-off): 44 general and 16 control islands 28 tap buffers and 2 clock spares (1503 cells 178.3 um2); first placement 53.42%; 80 spare flops within 40 um of the control registers; ECO +27.5 ps and RVT 82.66%; TT leakage 1.382 and 1.339 mW (flow)
