@@ -31,7 +31,7 @@ FLOW_PICTURE        := $(FLOW_BUILD)/placed.png
 FLOW_ROUTED_PICTURE := $(FLOW_BUILD)/routed.png
 FLOW_SPARE_PICTURE  := $(FLOW_BUILD)/spares.png
 
-.PHONY: synth floorplan place cts route route-eco gds final picture picture-routed picture-spares check-floorplan check-floorplan-routed early signoff-only
+.PHONY: synth floorplan place cts route route-eco gds final picture picture-routed picture-spares check-floorplan check-spares check-floorplan-routed early signoff-only
 
 # =============================================================================
 # Content stamps
@@ -100,12 +100,20 @@ $(FLOW_PLACED) $(FLOW_PLACED_NETLIST) &: $(FLOW_STAMPS)/place.sha
 
 # The island places are fixed in flow/spare_islands.tcl. They are written
 # again only on purpose, from the first placement that SPARE_PLAN_DEF names
-# (release 1.1's for the islands as committed).
+# and the register slack of the placed design SPARE_PLAN_DB (release 1.3's
+# for the islands as committed).
 SPARE_PLAN_DEF ?= $(FLOW_BUILD)/place/$(FLOW_TOP).global.def
+SPARE_PLAN_DB  ?= $(FLOW_PLACED_DB)
+SPARE_SLACK    := $(FLOW_BUILD)/register_slack.txt
 
 .PHONY: spare-plan
 spare-plan:
-	$(PYTHON) flow/spare_plan.py $(SPARE_PLAN_DEF) --islands 56 --control-islands 12 --bands 7 \
+	PLACED_DB=$(SPARE_PLAN_DB) SLACK_FILE=$(SPARE_SLACK) \
+	    $(PNR_RUN) flow/register_slack.tcl > $(FLOW_BUILD)/register_slack.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/register_slack.log; exit 1; }
+	$(PYTHON) flow/spare_plan.py $(SPARE_PLAN_DEF) --slack $(SPARE_SLACK) \
+	    --islands 44 --bands 7 --control-pitch 20 --control-registers 4 \
+	    --tight-groups 12 --tight-control-slack 150 \
 	    --tcl flow/spare_islands.tcl --rst $(FLOW_BUILD)/spare_islands.rst
 
 # =============================================================================
@@ -207,6 +215,15 @@ $(FLOW_ROUTED_PICTURE): $(FLOW_FINAL_DEF) flow/picture.tcl
 check-floorplan: $(FLOW_PLACED)
 	GLOBAL_DEF=$(FLOW_BUILD)/place/$(FLOW_TOP).global.def PLACED_DEF=$(FLOW_PLACED) \
 	    openroad -no_splash -exit flow/check_floorplan.tcl
+
+# Spare flops about the control registers, tap and clock spares beside
+# their registers, and the spares' share of the placed cells
+SPARE_CHECK_DEF ?= $(FLOW_PLACED)
+SPARE_FLOPS_MIN ?= 64
+
+check-spares: $(SPARE_CHECK_DEF)
+	$(PYTHON) flow/check_spares.py $(SPARE_CHECK_DEF) --plan flow/spare_islands.tcl \
+	    --flops $(SPARE_FLOPS_MIN) --reach 40 --beside 5 --share 1.5 3.0
 
 # The same check on the routed layout, with the first placement's figures.
 check-floorplan-routed: $(FLOW_FINAL_DEF)
