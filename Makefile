@@ -51,26 +51,41 @@ signoff-function:
 	    --out $(BUILD)/signoff-function | tee $(BUILD)/signoff-function.log
 	tail -1 $(BUILD)/signoff-function.log | grep -Eq "SIGNOFF (PARTIAL|OPEN)"
 
-# Release 1.2.1: the metal-only change on release 1.2's base, which the
-# stage rebuilds from that release's commit, its whole sign-off run, the
-# project's own checks on the changed layout, and the hand-off views of it
-# with their checks, the Liberty views also against the block's own timing.
-# A lane cell count above its goal, or a Liberty view off the block's own
-# timing, passes only while signoff/pending lists it. The target fails
-# unless sign-off says SIGNOFF PASS, after the own checks have run.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
-# the main figures, and --release runs the release bars.
+# Release 1.3: the routed layout and its leakage ECO, each signed off, the
+# project's own checks on both, and the hand-off views of the ECO with their
+# checks, the Liberty views also against the block's own timing. A lane cell
+# count above its goal, or a Liberty view off the block's own timing, passes
+# only while signoff/pending lists it. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv after a change that moves the main figures, and --release
+# runs the release bars.
 SIGNOFF_ARGS ?=
 
-signoff: metal
-	signoff run signoff/lbm_engine_metal.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff_metal.log || true
+signoff: final eco
+	signoff run signoff/lbm_engine.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff.log
+	tail -1 $(BUILD)/signoff.log | grep -Eq "SIGNOFF PASS"
+	signoff run signoff/lbm_engine_vt.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff_vt.log
+	tail -1 $(BUILD)/signoff_vt.log | grep -Eq "SIGNOFF PASS"
 	$(MAKE) --no-print-directory sim-x
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(METAL_NETLIST) SCAN_REPORT=$(METAL_BUILD)/scan_chains.rpt
-	$(MAKE) --no-print-directory metal-check-vt
-	$(MAKE) --no-print-directory check-floorplan-metal
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_FINAL_NETLIST)
+	$(MAKE) --no-print-directory check-vt VT_DEF=$(FLOW_FINAL_DEF)
+	$(MAKE) --no-print-directory check-floorplan-routed
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_NETLIST)
+	$(MAKE) --no-print-directory eco-check-vt
+	$(MAKE) --no-print-directory check-floorplan-eco
+	$(MAKE) --no-print-directory check-spares SPARE_CHECK_DEF=$(ECO_DEF)
 	$(MAKE) --no-print-directory handoff check-handoff
 	$(MAKE) --no-print-directory check-liberty || grep -q '^liberty_views ' signoff/pending
 	$(MAKE) --no-print-directory check-lane-cells || grep -q '^lane_cells ' signoff/pending
+
+# Release 1.2.1, the metal-only change on release 1.2's base, which the
+# stage rebuilds from that release's commit. It is not signed off (runs 28
+# and 29); its sign-off run and own checks stay for the record.
+.PHONY: signoff-metal
+signoff-metal: metal
+	signoff run signoff/lbm_engine_metal.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff_metal.log || true
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(METAL_NETLIST) SCAN_REPORT=$(METAL_BUILD)/scan_chains.rpt
+	$(MAKE) --no-print-directory metal-check-vt
+	$(MAKE) --no-print-directory check-floorplan-metal
 	tail -1 $(BUILD)/signoff_metal.log | grep -Eq "SIGNOFF PASS"
 
 # =============================================================================
@@ -94,4 +109,4 @@ check:
 
 .PHONY: help
 help:
-	@echo "targets: check model-test cases cases-check lane-proof bench sim-x model synth floorplan place cts route route-eco gds final picture picture-routed check-floorplan check-spares check-vt cell-table scan-shift equiv early synth-units eco eco-check-vt check-floorplan-eco handoff check-handoff check-liberty check-lane-cells signoff-only signoff-function signoff"
+	@echo "targets: check model-test cases cases-check lane-proof bench sim-x model synth floorplan place cts route route-eco gds final picture picture-routed check-floorplan check-spares check-vt cell-table scan-shift equiv early synth-units eco eco-check-vt check-floorplan-eco handoff check-handoff check-liberty check-lane-cells signoff-only signoff-function signoff signoff-metal metal-base metal metal-repair clock-skew check-spares"

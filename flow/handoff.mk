@@ -2,10 +2,9 @@
 # handoff.mk : views of the block for chip integration
 # =============================================================================
 
-# The views are those of the metal-only change of release 1.2.1, which is
-# what is handed.
-HANDOFF_DB      ?= $(METAL_DB)
-HANDOFF_GDS     ?= $(METAL_GDS)
+# The views are those of the leakage ECO database, which is what is handed.
+HANDOFF_DB      ?= $(ECO_DB)
+HANDOFF_GDS     ?= $(ECO_GDS)
 HANDOFF_BUILD   ?= build/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift

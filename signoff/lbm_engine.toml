@@ -110,11 +110,13 @@ max    = 35028.0
 figure = "ir_drop_pct"
 max    = 1.8
 
-# Release 1.1 against release 1.0 (run 16): less power on the workload,
-# setup at SS no worse, and the throughput of 1.0. Release 1.2 keeps them.
+# Release 1.1 against release 1.0 (run 16): setup at SS no worse, and the
+# throughput of 1.0, which releases 1.2 and 1.3 keep. Release 1.3 may spend
+# at most 0.5 mW on the replay count and its larger spare plan over release
+# 1.2's closed 90.69 mW on the workload.
 [[goal]]
 figure = "power_mw"
-max    = 90.93
+max    = 91.19
 
 [[goal]]
 figure = "setup_slack_ns"
