@@ -76,6 +76,16 @@ $(ECO_LEAKAGE): $(ECO_STAMPS)/leakage.sha
 	mv $@.new $@
 	cat $@
 
+# The leakage of the ECO layout with every cell in RVT, the floor that no
+# threshold ECO can pass
+.PHONY: eco-leakage-floor
+eco-leakage-floor: $(ECO_DB)
+	POWER_DB=$(ECO_DB) POWER_REPORT=$(ECO_BUILD)/leakage_floor.txt POWER_ALL_RVT=1 \
+	    $(PNR_RUN) eco/power.tcl > $(ECO_BUILD)/power_floor.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/power_floor.log; exit 1; }
+	grep -q "^tt  total" $(ECO_BUILD)/leakage_floor.txt
+	cat $(ECO_BUILD)/leakage_floor.txt
+
 # =============================================================================
 # Checks
 # =============================================================================

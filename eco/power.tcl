@@ -58,6 +58,21 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 # Leakage by group in mW: the cells, the spare cells among them, the SRAMs
 # and their sum. Activity is the timer's default, which moves leakage only
 # through the cell states.
+# The floor of any threshold ECO: every cell that has an RVT twin of the
+# same footprint takes it, whatever the timing.
+if {[info exists ::env(POWER_ALL_RVT)] && $::env(POWER_ALL_RVT)} {
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> base]} continue
+        set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+        if {$twin eq "NULL"} continue
+        $inst setDoNotTouch 0
+        $inst swapMaster $twin
+        incr swapped
+    }
+    puts "power: $swapped cells taken to RVT"
+}
+
 proc leakage {corner} {
     set cells 0.0
     set spares 0.0

@@ -127,11 +127,11 @@ max    = 35028.0
 figure = "ir_drop_pct"
 max    = 1.8
 
-# TT leakage of the closed layout of release 1.2 at its sign-off is
-# 1.436 mW, of which the SRAMs take 1.289 mW and the cells 0.147 mW. The
-# ECO must recover at least 90 uW of it, 61% of the cells' share. The RVT
+# TT leakage of the closed layout of release 1.3 at its sign-off is
+# 1.389 mW (run 31), of which the SRAMs take 1.289 mW and the cells 0.100
+# mW. As in release 1.2, the ECO must recover at least 90 uW of it. The RVT
 # floor of 35% and the SLVT cap of 25% are held by the project's threshold
 # check on the ECO layout.
 [[goal]]
 figure = "leakage_power_mw"
-max    = 1.346
+max    = 1.299
