@@ -52,3 +52,10 @@ clock-skew:
 	    $(PNR_RUN) flow/clock_skew.tcl > $(CLOCK_REPORT:.rpt=.log) 2>&1 \
 	    || { tail -20 $(CLOCK_REPORT:.rpt=.log); exit 1; }
 	grep -E "^(clk|ring_clk)$$|^sinks " $(CLOCK_REPORT)
+
+# Workload power of the replay count, from sign-off's per-instance power
+POWER_INSTANCES ?= build/signoff/lbm_engine/power/instances.tsv
+
+.PHONY: power-share
+power-share: $(FLOW_FINAL_NETLIST)
+	$(PYTHON) flow/power_share.py $(FLOW_FINAL_NETLIST) $(POWER_INSTANCES)
