@@ -55,16 +55,15 @@ signoff-function:
 # project's own checks on both, and the hand-off views of the ECO with their
 # checks, the Liberty views also against the block's own timing. A lane cell
 # count above its goal, or a Liberty view off the block's own timing, passes
-# only while signoff/pending lists it. SIGNOFF_ARGS=--record renews
+# only while signoff/pending lists it. The own checks run whatever the two
+# verdicts, and the target fails unless both say SIGNOFF PASS. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv after a change that moves the main figures, and --release
 # runs the release bars.
 SIGNOFF_ARGS ?=
 
 signoff: final eco
-	signoff run signoff/lbm_engine.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff.log
-	tail -1 $(BUILD)/signoff.log | grep -Eq "SIGNOFF PASS"
-	signoff run signoff/lbm_engine_vt.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff_vt.log
-	tail -1 $(BUILD)/signoff_vt.log | grep -Eq "SIGNOFF PASS"
+	signoff run signoff/lbm_engine.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff.log || true
+	signoff run signoff/lbm_engine_vt.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff_vt.log || true
 	$(MAKE) --no-print-directory sim-x
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_FINAL_NETLIST)
 	$(MAKE) --no-print-directory check-vt VT_DEF=$(FLOW_FINAL_DEF)
@@ -76,6 +75,8 @@ signoff: final eco
 	$(MAKE) --no-print-directory handoff check-handoff
 	$(MAKE) --no-print-directory check-liberty || grep -q '^liberty_views ' signoff/pending
 	$(MAKE) --no-print-directory check-lane-cells || grep -q '^lane_cells ' signoff/pending
+	tail -1 $(BUILD)/signoff.log | grep -Eq "SIGNOFF PASS"
+	tail -1 $(BUILD)/signoff_vt.log | grep -Eq "SIGNOFF PASS"
 
 # Release 1.2.1, the metal-only change on release 1.2's base, which the
 # stage rebuilds from that release's commit. It is not signed off (runs 28
