@@ -727,3 +727,38 @@ as run 28 built it and the count goes into release 1.3.
        FF slew. Shift mode, router DRC and the DRC windows were not run.
  H10   No fault.
 ===== =========================================================================
+
+9. Reading of release 1.2.1
+===========================
+
+A reading of release 1.2.1 as landed (commit b07a6a7, run 28, the change
+plan, the pending list, the specification section 5.6, the verification
+record and the pictures) found the cases below. Each was checked against
+the design and its records before it was fixed. All three held.
+
+===== ============================================ ========= =========================================== ==========================================
+ id    failing case                                 severity fix                                         covered by
+===== ============================================ ========= =========================================== ==========================================
+ J1    the metal change was judged for DRC on the   medium   the released layouts (release 1.3) judged    DRC window record, run 32, ``make
+       default draw only (72 of 360 windows),                on the ten seeds of run 26 side by side,     drc-windows``
+       although the plan asked for the windows               with the windows named by grid square and
+       that hold changed nets                                the undrawn ones listed; release 1.2.1 is
+                                                             not released, so its windows with changed
+                                                             nets stay undrawn beyond the default draw
+ J2    the count's full-test mutant survived on     medium   the largest cycle and replay counts of one   verification record section 2.4,
+       "no step reaches 65,534", with no bound               step bounded from the ports: at most         assertions ``step_length`` and
+                                                             29N + 35 cycles and 24N - 5 replays for N    ``step_replays_bound`` in every
+                                                             nodes (5,603 and 4,603 at 192), since a      workload run; the survivor listed as
+                                                             stalled output stream only delays the        unreachable under legal stimulus
+                                                             start's acceptance; neither field can
+                                                             saturate, so no port-level case exists
+ J3    the skew over all registers rose from 32.2   low      the rise traced to one leaf,                 run 28 section 7, run 31 section 4,
+       to 38.0 ps in the metal change with no                ``clknet_leaf_131_clk``, whose new flops     ``make clock-skew``
+       cause given                                           ``lost_bank[7]`` and ``replay_count[13]``
+                                                             sit 25 to 26 um from its BUFx8 (latest
+                                                             sink 280.7 ps); in release 1.3 the ends are
+                                                             the lane and write-back packer branches of
+                                                             run 17 (38.8 ps); port registers within
+                                                             16.4 ps (1.2.1) and 14.1 ps (1.3) of their
+                                                             clock's mean, inside 30 ps
+===== ============================================ ========= =========================================== ==========================================

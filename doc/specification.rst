@@ -549,8 +549,9 @@ to M1 by cuts along its length, and the same buffer drops 0.95%.
 --------------
 
 The requirements estimate about 50,000 placed cells. The block at
-``LANES`` = 5 synthesizes to 55,862 cells, 11,986 of them flops, and its
-routed layout places 67,669 cells with taps and spares (release 1.2, run 27).
+``LANES`` = 5 synthesizes to 55,764 cells, 12,041 of them flops, and its
+routed layout places 68,646 cells with taps and spares (release 1.3, run
+31). Release 1.2 synthesized 55,862 cells and placed 67,669 (run 27).
 Neither is padded or cut: the difference comes from the pipeline that
 1.2 GHz needs and from what the layout adds. The table below gives the
 cells of each unit from a synthesis that keeps every unit of the top as a
@@ -592,30 +593,33 @@ run 18. The gather crossbar, the bank arbiter and the moments unit hold
 another 18,000 cells.
 
 The placed count of the routed layout is split by origin below
-(``make cell-table`` on the final DEF of release 1.2). The scan swap
+(``make cell-table`` on the final DEF of each release). The scan swap
 replaces each flop by its SDFH twin in place, so it adds area but no cells
-apart from the four scan-out inverters of chains of odd length.
+apart from the scan-out inverters of chains of odd length.
 
-=============================  =======
- origin                          cells
-=============================  =======
- synthesized logic and flops    54,404
- logic rebuilt by repair         1,474
- scan-out inverters                  4
- clock tree                        649
- hold buffers                    2,355
- other repair buffers            2,001
- taps                            5,484
- port buffers                       10
- spare cells                     1,288
- placed cells                   67,669
-=============================  =======
+=============================  =============  =============
+ origin                          release 1.2    release 1.3
+=============================  =============  =============
+ synthesized logic and flops          54,404         55,276
+ logic rebuilt by repair               1,474            606
+ scan-out inverters                        4              7
+ clock tree                              649            741
+ hold buffers                          2,355          2,936
+ other repair buffers                  2,001          2,086
+ taps                                  5,484          5,484
+ port buffers                             10              7
+ spare cells                           1,288          1,503
+ placed cells                         67,669         68,646
+=============================  =============  =============
 
-Repair removed 1,458 synthesized cells and rebuilt their cones as 1,474
-new ones. The spare cells include their 112 tie cells (section 8.2). Taps, one at each end of every row piece and every 25 um along
-it, are 8% of the count and the largest addition. The hold buffers serve
-the 50 ps hold of the SRAM inputs, the stream inputs, whose registers are
-clocked after the port at FF, and short paths between flops. Release 1.1
+In release 1.3, repair removed 488 synthesized cells and rebuilt their
+cones as 606 new ones, against 1,474 in release 1.2, because its first
+placement met the repair's margin with less sizing. The spare cells include
+their tie cells (section 8.2). Taps, one at each end of every row piece and
+every 25 um along it, are 8% of the count and the largest addition. The
+hold buffers serve the 50 ps hold of the SRAM inputs, the stream inputs,
+whose registers are clocked after the port at FF, and short paths between
+flops. Release 1.1
 placed 66,476 cells with taps, with 658 clock tree cells and 2,183 hold
 buffers, and release 1.0
 placed 67,874 cells with taps from 56,883 synthesized cells, with 946 clock
