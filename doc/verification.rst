@@ -678,6 +678,11 @@ on the step and did not decide it. Applied by hand to a copy of the RTL, it
 passes ``workload`` and ``arbitration`` and fails ``replay_saturation``,
 which reads 378 replay cycles after the held step (section 10).
 
+Release 1.3's sign-off runs (run 31) drew the same three survivors on both
+layouts: the ``ring_regs`` mutant (all), the ``stream_port`` mutant
+(control) and the full test of ``replay_inc`` (control), with 29 of 30 and
+18 of 20 caught.
+
 7. Scan shift check
 ===================
 
