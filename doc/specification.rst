@@ -555,40 +555,42 @@ routed layout places 68,646 cells with taps and spares (release 1.3, run
 Neither is padded or cut: the difference comes from the pipeline that
 1.2 GHz needs and from what the layout adds. The table below gives the
 cells of each unit from a synthesis that keeps every unit of the top as a
-module (``make synth-units`` on the same RTL). Its sum is 215 cells above
-the flat build, because logic is not merged across the kept borders.
+module (``make synth-units`` on release 1.3's RTL). Its sum is 451 cells
+above the flat build, because logic is not merged across the kept borders.
 
 ============================  =========  =========  ===========  ======  ======  ==========
 Unit                          Instances  Registers  Other cells   Total  Macros  Area (um2)
 ============================  =========  =========  ===========  ======  ======  ==========
 ``reset_sync``                        4          8           12      20       0         2.9
-``u_stream_port``                     1      1,247        2,428   3,675       0       632.5
-``u_step_control``                    1         92          281     373       0        51.6
+``u_stream_port``                     1      1,247        2,391   3,638       0       632.1
+``u_step_control``                    1        120          360     480       0        65.9
 ``u_index_fetch``                     1        172          199     371       2        60.6
-``u_bank_addr``                       1         18          912     930       0        95.2
-``u_bank_arbiter``                    1        937        4,983   5,920       0       783.4
-``g_bank[*].u_pop_bank``              8      1,384        1,456   2,840       8       474.5
-``u_gather_xbar``                     1          0        6,254   6,254       0       718.2
-``u_collide_buffer``                  1      1,669        1,393   3,062       0       651.8
-``u_moments``                         1      1,088        4,749   5,837       0       832.4
-``u_force_constants``                 1         72          427     499       0        64.0
-``g_lane[*].u_collide_lane``          5      3,584       17,298  20,882       0     2,938.1
-``u_momentum_acc``                    1         61          232     293       0        42.2
-``u_writeback_packer``                1      1,359        2,080   3,439       0       649.3
-``u_ring_node``                       1        295          697     992       0       145.8
-Top level                                        0          690     690       0        79.9
-Sum of units                                11,986       44,091  56,077      10     8,222.3
-Flat build                                  11,986       43,876  55,862      10     8,189.7
+``u_bank_addr``                       1         18          930     948       0        95.6
+``u_bank_arbiter``                    1        948        5,011   5,959       0       790.1
+``g_bank[*].u_pop_bank``              8      1,384        1,464   2,848       8       475.1
+``u_gather_xbar``                     1          0        6,074   6,074       0       712.1
+``u_collide_buffer``                  1      1,669        1,392   3,061       0       651.6
+``u_moments``                         1      1,088        4,696   5,784       0       824.3
+``u_force_constants``                 1         72          432     504       0        63.9
+``g_lane[*].u_collide_lane``          5      3,584       17,405  20,989       0     2,938.4
+``u_momentum_acc``                    1         61          230     291       0        42.2
+``u_writeback_packer``                1      1,359        2,168   3,527       0       654.3
+``u_ring_node``                       1        311          719   1,030       0       152.8
+Top level                                        0          691     691       0        79.9
+Sum of units                                12,041       44,174  56,215      10     8,242.0
+Flat build                                  12,041       43,723  55,764      10     8,191.7
 ============================  =========  =========  ===========  ======  ======  ==========
 
 The five collide lanes hold 37% of the cells and 30% of the flops, since
 each lane is pipelined over eleven stages for the equilibrium, force and
 relaxation arithmetic at 833 ps. The face and edge force are formed once in
 ``force_constants`` and drive all lanes from its registers, which saves
-2,163 lane cells and 332 flops against one copy in every lane, for 499
-cells in the shared unit. Lanes and shared unit together take 21,381
-cells, 7.2% fewer than the 23,045 of release 1.0, short of the goal of 15%
-(``make check-lane-cells``). The forms that were tried to go further are in
+2,163 lane cells and 332 flops against one copy in every lane, for 504
+cells in the shared unit. Lanes and shared unit together take 21,493
+cells, 6.7% fewer than the 23,045 of release 1.0, short of the goal of 15%
+(``make check-lane-cells``; 21,381 on release 1.2's RTL). The replay count
+adds 28 registers to the step control, 11 to the bank arbiter and 16 to the
+ring node. The forms that were tried to go further are in
 run 18. The gather crossbar, the bank arbiter and the moments unit hold
 another 18,000 cells.
 
