@@ -15,13 +15,15 @@ cells. Its origin is the lower-left corner of the die, and the abstract names
 the cell itself as its foreign cell at (0, 0). The block is handed as its
 leakage ECO layout, which differs from the closed layout only in the
 threshold flavour of its cells. The ports, pins, outline and supply are the
-same in releases 1.0, 1.1 and 1.2. Release 1.2 adds spare cells for fixes in
-the metal layers (section 8) and M2 rails to the power grid. The timing figures of sections 4 and 5 are
-those of release 1.0 (run 16) and of the views built there from its ECO
-database, unless a paragraph names release 1.1. Release 1.1 builds its views
-with the same commands, and its own figures are in run 20. Release 1.2's
-figures are in run 27. Release 1.2.1 (section 8.1) is not signed off; the
-block is handed as release 1.2 until it is.
+same in releases 1.0 to 1.3. Release 1.2 adds spare cells for fixes in the
+metal layers (section 8) and M2 rails to the power grid. The timing figures
+of sections 4 and 5 are those of release 1.0 (run 16) and of the views built
+there from its ECO database, unless a paragraph names release 1.1. Release
+1.1 builds its views with the same commands, and its own figures are in run
+20. Release 1.2's figures are in run 27. Release 1.2.1 (section 8.1) is not
+signed off. Release 1.3 (section 8.2) carries the replay count in a new
+layout with the same abstract; its closed layout is signed off and its ECO
+misses only its leakage goal (run 31).
 
 The outline and layer use are given below.
 
@@ -298,29 +300,35 @@ The chip must count this figure as setup margin on the stream and scan
 inputs at the slew that it gives at the pins. Hold and clock-to-output stay
 within 3.3 ps in both directions.
 
+On the views of release 1.3 every arc of ``make check-liberty`` lies within
+the check's 5 ps tolerance at every corner: the worst setup figures are
++4.00 ps at SS, +3.38 ps at TT and +2.14 ps at FF, and the worst hold
+figures -3.49, -2.59 and -1.85 ps.
+
 6. Power
 ========
 
-The power of the release 1.2 ECO layout on the sustained porous workload of
-the testbench, at TT and 0.7 V, is given below (run 27).
+The power of the ECO layouts on the sustained porous workload of the
+testbench, at TT and 0.7 V, is given below (runs 27 and 31).
 
-=========================== ==========
- part                        power (mW)
-=========================== ==========
- SRAM macros                 67.9
- registers                   10.6
- logic                       7.0
- clock network               4.7
- total                       90.1
-=========================== ==========
+=========================== ============ ============
+ part                        1.2 (mW)     1.3 (mW)
+=========================== ============ ============
+ SRAM macros                 67.9         67.9
+ registers                   10.6         10.5
+ logic                       7.0          6.9
+ clock network               4.7          4.8
+ total                       90.1         90.1
+=========================== ============ ============
 
-Leakage is 1.34 mW of the total, 1.29 mW of it in the SRAM models. For IR analysis each 256x64 macro is taken at
+Leakage is 1.34 mW of the total in both, 1.29 mW of it in the SRAM models.
+The replay count of release 1.3 takes 0.075 mW. For IR analysis each 256x64 macro is taken at
 3 mW and each 256x128 macro at 5 mW.
 
 The specification's limit of 2% static drop per rail is the block's share,
 counted from its M9 supply pins to the cells. The block's own drop in
 release 1.2 is 0.85% on VDD and 0.54% on VSS with every M9 strap fed (run
-27), against 1.99% in release 1.1, whose rails were on M1 alone. The chip's drop up to those pins
+27), and 0.86% on the worse rail in release 1.3 (run 31), against 1.99% in release 1.1, whose rails were on M1 alone. The chip's drop up to those pins
 adds to it and must be held within the chip's own share.
 
 7. Hand-off views
@@ -353,7 +361,7 @@ parasitics on every net of the netlist that reaches a load.
 8. Spare cells
 ==============
 
-The block carries 1,176 spare cells in 56 islands for functional fixes in
+Release 1.2 carries 1,176 spare cells in 56 islands for functional fixes in
 the metal and via layers alone, with 112 tie cells that hold their inputs.
 The mix of an island, the naming and the islands' places are in the
 specification, section 8.2. Every island holds inverters, buffers, NAND2,
@@ -386,7 +394,34 @@ and via layers of release 1.2, on 523 of its spares (run 28). For the chip:
 * The timing views of the change were built and pass the view checks; the
   setup and hold figures of the block move by a few picoseconds (run 28).
 * The change misses the slew limit on 168 pins at SS and one ring clock pin
-  at TT, so release 1.2.1 is not signed off.
+  at TT, and three attempts did not close it (runs 28 and 29), so release
+  1.2.1 is not signed off and the count is handed in release 1.3.
+
+8.2 Release 1.3
+---------------
+
+Release 1.3 lays out the head's RTL, with the replay count, afresh on the
+same outline, pins and supply, and replaces the spare plan of section 8
+with that of the specification, section 8.2 (run 30). For the chip:
+
+* The abstract, pins, pin order and supply are those of release 1.2. Every
+  mask changes, since the cells are placed again.
+* The block carries 1,354 spares and 149 tie cells (178.3 um2): 44 general
+  islands of release 1.2's mix, 16 control islands with four spare flops, a
+  BUFx6f and an INVx4 each near the step control, arbiter, ring and stream
+  registers, 28 tap buffers beside tight register groups, and a BUFx8 and a
+  BUFx12 for new leaves of ``clk`` and ``ring_clk`` beside the ring
+  registers. 80 spare flops lie within 40 um of the control registers,
+  against 51 in release 1.2.
+* STEP_CYCLES is four bytes wide, as in release 1.2.1 (interface
+  specification, section 3.2).
+* Setup at SS is +33.2 ps on the closed layout and +30.5 ps on the ECO,
+  hold at FF +7.1 ps, and the port registers lie within 14.1 ps of their
+  clock's mean (run 31). The hand-off views are built from the ECO and
+  checked: LEF, GDS, Liberty at SS, TT and FF, SDC and SPEF pass, and the
+  Liberty views lie within 4.0 ps of the block's own timing (section 5.4).
+* The ECO's TT leakage is 1.343 mW against a goal of 1.299 mW that lies
+  below the all-RVT floor of the layout; it is listed as open (run 31).
 
 9. Estimates
 ============
