@@ -8,7 +8,8 @@ and via layers of release 1.2 alone, from its spare cells and from the cells
 that the change frees.
 
 Sections 1 to 4 are the plan as it was reviewed (design review, section 7).
-Section 5 gives what was built after the review's findings.
+Section 5 gives what was built after the review's findings, and section 6
+the third attempt.
 
 1. RTL change
 =============
@@ -193,3 +194,10 @@ another master, the ``[frozen]`` table is the same, and hold is repaired
 with spares only. The layers that change are reported again. The result is
 judged at the layout tool's own report (slew at SS and at TT, clock slew,
 setup and hold), and sign-off runs only on a layout that passes there.
+
+The review of this plan is the design review, section 8. The repair was
+built after it as ``make metal-repair`` and did not close: 67 pins over the
+limit at SS and 17 at TT remained, with setup at +3.3 ps, because no free
+buffer-capable spare was left near nine nets of the arbiter and control
+band (run 29, design review section 8.1). The replay count is carried by
+the full-layer release 1.3 instead (run 31).
