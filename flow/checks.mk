@@ -59,3 +59,19 @@ POWER_INSTANCES ?= build/signoff/lbm_engine/power/instances.tsv
 .PHONY: power-share
 power-share: $(FLOW_FINAL_NETLIST)
 	$(PYTHON) flow/power_share.py $(FLOW_FINAL_NETLIST) $(POWER_INSTANCES)
+
+# =============================================================================
+# Grid squares of sign-off's DRC windows
+# =============================================================================
+
+DRC_WINDOWS_GDS  ?= $(FLOW_GDS)
+DRC_WINDOWS_DIRS ?= $(BUILD)/signoff/$(FLOW_TOP)/drc
+DRC_WINDOWS_DEF  ?=
+DRC_WINDOWS_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                    $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+# DRC_WINDOWS_DEF adds what the squares left unjudged hold
+.PHONY: drc-windows
+drc-windows:
+	$(PYTHON) flow/drc_windows.py $(DRC_WINDOWS_GDS) $(DRC_WINDOWS_DIRS) \
+	    $(if $(DRC_WINDOWS_DEF),--def $(DRC_WINDOWS_DEF) --lef $(DRC_WINDOWS_LEFS))
