@@ -30,3 +30,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 29_metal_repair,eco,3.3,0,7.9,0,,,release 1.2.1 third attempt: slew repair of the routed change from 67 free spares in six rounds; layout tool's report: 67 pins over 0.32 ns at SS and 17 at TT (run 28: 168 and 35); ring clock pin 61.4 ps at TT; setup +3.3 ps SS on the count's crossing; not closed for want of free buffer-capable spares in the control band; not signed off
 30_spares_1_3,route_eco,27.5,0,7.1,,0,9909,release 1.3 layout of the current RTL with its spare plan (flow's own reports; no sign-off): 44 general and 16 control islands 28 tap buffers and 2 clock spares (1503 cells 178.3 um2); first placement 53.42%; 80 spare flops within 40 um of the control registers; ECO +27.5 ps and RVT 82.66%; TT leakage 1.382 and 1.339 mW (flow)
 31_release_1_3,signoff,33.2,0,7.1,0,0,9909,release 1.3 (head RTL with the replay count laid out afresh with the spare plan of run 30): closed SIGNOFF PASS; ECO SIGNOFF OPEN on its leakage goal alone (1.343 mW against 1.299 below the all-RVT floor of about 1.304); ECO +30.5 ps; 90.41 and 90.13 mW; IR 0.86%; skew 38.8 ps
+32_drc_windows_1_3,drc,,,,,0,,release 1.3 layouts of run 31; seeds 0 39 16 5 51 86 40 10 15 27 judged on both layouts with the same windows; 243 of 360 windows each; 0 violations; 117 unjudged (51 macro 6 keep-out 3 channel 57 cell rows); 90% not reached
