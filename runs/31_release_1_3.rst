@@ -83,7 +83,7 @@ estimates.
  wire                                      535 mm             545 mm                 545 mm
  node interval; start to start             4.15; 4.84         4.15; 4.79             4.15; 4.79
  mutants caught, all; control              29/30; 19/20       29/30; 18/20           29/30; 18/20
- DRC windows judged, no violation          251 of 360         run 32                 run 32
+ DRC windows judged, no violation          251 of 360         243 of 360 (run 32)    243 of 360 (run 32)
 ========================================== ================== ====================== ========================
 
 Release 1.3's closed layout draws 0.28 mW less than release 1.2's (90.69
@@ -131,3 +131,26 @@ off them with a tied clock) and ``make check-spares`` on the ECO layout (80
 spare flops within 40 um of the control registers, 1,503 spare and tie
 cells at 2.38%, tap buffers and clock spares within 5 um of their
 registers).
+
+6. Release run
+==============
+
+``make signoff THREADS=6 SIGNOFF_ARGS=--release`` ran on a clean clone of
+commit 26f7cbb beside the locked files. Its final and ECO DEFs are byte for
+byte those of the recorded runs. The sign-off runs ended:
+
+.. code-block:: text
+
+    SIGNOFF PASS lbm_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL lbm_engine_vt (not signed off): 29 passed; failed: goals; not applicable:
+        antenna, rebuilt, levels, faults
+
+The ECO fails only on the leakage goal of section 2, which the release bars
+refuse although ``signoff/pending`` lists it. The own checks then ran in the
+same clone: the four-state reset check, the scan-shift check on both
+netlists (0 wrong bits), the Vt checks, the floorplan checks of both
+layouts, ``make check-spares``, the hand-off views with ``make
+check-handoff`` (LEF, GDS, Liberty, both SDCs and SPEF pass) and ``make
+check-liberty`` (every arc within 5 ps at SS, TT and FF; worst setup +4.00
+ps at SS) all passed. ``make check-lane-cells`` failed at 21,493 cells
+against 19,588, as listed. The target then failed on the ECO's verdict.
