@@ -86,6 +86,33 @@ eco-leakage-floor: $(ECO_DB)
 	grep -q "^tt  total" $(ECO_BUILD)/leakage_floor.txt
 	cat $(ECO_BUILD)/leakage_floor.txt
 
+# What holds each cell of the ECO layout off RVT, judged by the ECO's own
+# settings, with its leakage above the RVT twin from sign-off's instance table
+ECO_REASONS_DB        ?= $(ECO_DB)
+ECO_REASONS_INSTANCES ?= build/signoff/lbm_engine_vt/power/instances.tsv
+ECO_REASONS           ?= $(ECO_BUILD)/leakage_reasons.tsv
+
+.PHONY: eco-leakage-reasons
+eco-leakage-reasons: $(ECO_REASONS_DB)
+	ECO_DIR=$(ECO_BUILD)/reasons ROUTED_DB=$(ECO_REASONS_DB) ECO_PROBE=$(ECO_REASONS) \
+	    $(PNR_RUN) eco/vt_swap.tcl > $(ECO_BUILD)/leakage_reasons.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/leakage_reasons.log; exit 1; }
+	$(PYTHON) eco/leakage_table.py --reasons $(ECO_REASONS) --instances $(ECO_REASONS_INSTANCES) \
+	    --liberty "$(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*))" \
+	    --details $(ECO_REASONS:.tsv=_cells.tsv)
+
+# Endpoint slack of the ECO's own timing against sign-off's
+ECO_ENDPOINTS_DB      ?= $(ECO_DB)
+ECO_ENDPOINTS_SIGNOFF ?= build/signoff/lbm_engine_vt/timing/func
+ECO_ENDPOINTS         ?= $(ECO_BUILD)/endpoint_slack.tsv
+
+.PHONY: eco-slack-compare
+eco-slack-compare: $(ECO_ENDPOINTS_DB)
+	ECO_DIR=$(dir $(ECO_ENDPOINTS))endpoints ROUTED_DB=$(ECO_ENDPOINTS_DB) ECO_ENDPOINTS=$(ECO_ENDPOINTS) \
+	    $(PNR_RUN) eco/vt_swap.tcl > $(ECO_ENDPOINTS:.tsv=.log) 2>&1 \
+	    || { tail -20 $(ECO_ENDPOINTS:.tsv=.log); exit 1; }
+	$(PYTHON) eco/slack_compare.py --endpoints $(ECO_ENDPOINTS) --signoff $(ECO_ENDPOINTS_SIGNOFF)
+
 # =============================================================================
 # Checks
 # =============================================================================

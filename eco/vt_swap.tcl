@@ -350,6 +350,18 @@ puts [format "eco before: setup %.1f hold %.1f ps, %d candidates, margins %.2f a
     $worst_setup $worst_hold [dict size $candidates] $eco(setup_margin) $eco(hold_margin) \
     [dict size $setup_floor] [dict size $hold_floor]]
 
+# On a finished ECO, ECO_PROBE names a table of what holds each cell left
+# at SLVT or LVT, and ECO_ENDPOINTS one of the endpoint slacks that this
+# timing reads. Nothing is swapped.
+if {[info exists ::env(ECO_PROBE)]} {
+    source [file join [file dirname [info script]] leakage_reasons.tcl]
+    exit
+}
+if {[info exists ::env(ECO_ENDPOINTS)]} {
+    source [file join [file dirname [info script]] endpoint_slack.tcl]
+    exit
+}
+
 # =============================================================================
 # Swaps
 # =============================================================================

@@ -53,12 +53,16 @@ clock-skew:
 	    || { tail -20 $(CLOCK_REPORT:.rpt=.log); exit 1; }
 	grep -E "^(clk|ring_clk)$$|^sinks " $(CLOCK_REPORT)
 
-# Workload power of the replay count, from sign-off's per-instance power
+# Workload power of the replay count, from sign-off's per-instance power.
+# POWER_COLUMN=leakage_w gives its leakage; the ECO layout's share is read
+# with POWER_NETLIST=build/eco/lbm_engine.v and that layout's instance table.
 POWER_INSTANCES ?= build/signoff/lbm_engine/power/instances.tsv
+POWER_NETLIST   ?= $(FLOW_FINAL_NETLIST)
+POWER_COLUMN    ?= total_w
 
 .PHONY: power-share
-power-share: $(FLOW_FINAL_NETLIST)
-	$(PYTHON) flow/power_share.py $(FLOW_FINAL_NETLIST) $(POWER_INSTANCES)
+power-share: $(POWER_NETLIST)
+	$(PYTHON) flow/power_share.py $(POWER_NETLIST) $(POWER_INSTANCES) $(POWER_COLUMN)
 
 # =============================================================================
 # Grid squares of sign-off's DRC windows

@@ -8,8 +8,13 @@ import csv
 import re
 import sys
 
-if len(sys.argv) != 3:
-    raise SystemExit("usage: power_share.py NETLIST INSTANCES_TSV")
+# The third argument names the column of sign-off's instance table that is
+# summed: total_w (the default) or leakage_w.
+if len(sys.argv) not in (3, 4):
+    raise SystemExit("usage: power_share.py NETLIST INSTANCES_TSV [COLUMN]")
+column = sys.argv[3] if len(sys.argv) == 4 else 'total_w'
+if column not in ('total_w', 'leakage_w', 'internal_w', 'switching_w'):
+    raise SystemExit(f"power_share: unknown column {column}")
 net_txt=open(sys.argv[1]).read()
 inst_re=re.compile(r'^\s*(\w+)\s+(\\\S+\s|\S+)\s*\((.*?)\);',re.S|re.M)
 drivers={};loads=collections.defaultdict(set);outs_of=collections.defaultdict(set);ins_of=collections.defaultdict(set)
@@ -37,9 +42,10 @@ while changed:
                 group.add(d);changed=True
 pw={}
 for r in csv.DictReader(open(sys.argv[2]),delimiter='\t'):
-    pw[r['instance'].replace('\\','')]=float(r['total_w'])
+    pw[r['instance'].replace('\\','')]=float(r[column])
 g=sum(pw.get(i.replace('\\',''),0) for i in group); rg=sum(pw.get(i.replace('\\',''),0) for i in regs)
 sp=sum(v for k,v in pw.items() if k.startswith('spare_'))
 if not regs or not pw:
     raise SystemExit("power_share: no count registers or no instance power read")
-print(f"count registers {len(regs)}: {rg*1e3:.4f} mW; with exclusive cones {len(group)} cells: {g*1e3:.4f} mW; spares {sp*1e3:.4f} mW")
+print(f"{column}: count registers {len(regs)}: {rg*1e3:.4f} mW ({rg*1e6:.3f} uW); "
+      f"with exclusive cones {len(group)} cells: {g*1e3:.4f} mW ({g*1e6:.3f} uW); spares {sp*1e3:.4f} mW ({sp*1e6:.3f} uW)")
