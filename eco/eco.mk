@@ -3,6 +3,7 @@
 # =============================================================================
 
 ECO_BUILD   ?= build/eco
+OPEN_PNR    ?= openroad -no_splash -no_init -threads $(THREADS) -exit
 ECO_STAMPS  := $(ECO_BUILD)/stamps
 ECO_SDC     := $(FLOW_SDC) constraints/lbm_engine.shift.sdc
 ECO_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/report.tcl $(ECO_SDC) eco/vt_swap.tcl
@@ -29,13 +30,24 @@ eco: $(ECO_GDS) $(ECO_DEF) $(ECO_NETLIST) $(ECO_LEAKAGE)
 # Swaps on the routed database
 # =============================================================================
 
+# Wires of the closed layout, extracted once by OpenROAD
+ECO_SPEF    := $(ECO_BUILD)/closed.spef
+
+$(eval $(call eco_stamp,extract,eco/extract.tcl,$(FLOW_FINAL_DEF)))
+
+$(ECO_SPEF): $(ECO_STAMPS)/extract.sha
+	mkdir -p $(ECO_BUILD)
+	EXTRACT_DEF=$(FLOW_FINAL_DEF) EXTRACT_SPEF=$@ \
+	    $(OPEN_PNR) eco/extract.tcl > $(ECO_BUILD)/extract.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/extract.log; exit 1; }
+
 # The swaps start from the closed database, after the routed hold repair.
-$(eval $(call eco_stamp,swap,$(ECO_SCRIPTS),$(FLOW_FINAL_DB)))
+$(eval $(call eco_stamp,swap,$(ECO_SCRIPTS),$(FLOW_FINAL_DB) $(ECO_SPEF)))
 
 $(ECO_DB) $(ECO_DEF) $(ECO_NETLIST) &: $(ECO_STAMPS)/swap.sha
 	mkdir -p $(ECO_BUILD)
 	rm -f $(ECO_DB) $(ECO_DEF) $(ECO_NETLIST)
-	ECO_DIR=$(ECO_BUILD) ROUTED_DB=$(FLOW_FINAL_DB) \
+	ECO_DIR=$(ECO_BUILD) ROUTED_DB=$(FLOW_FINAL_DB) ECO_SPEF=$(ECO_SPEF) \
 	    $(PNR_RUN) eco/vt_swap.tcl > $(ECO_BUILD)/vt_swap.log 2>&1 \
 	    || { tail -20 $(ECO_BUILD)/vt_swap.log; exit 1; }
 	test -s $(ECO_DEF)
@@ -93,8 +105,8 @@ ECO_REASONS_INSTANCES ?= build/signoff/lbm_engine_vt/power/instances.tsv
 ECO_REASONS           ?= $(ECO_BUILD)/leakage_reasons.tsv
 
 .PHONY: eco-leakage-reasons
-eco-leakage-reasons: $(ECO_REASONS_DB)
-	ECO_DIR=$(ECO_BUILD)/reasons ROUTED_DB=$(ECO_REASONS_DB) ECO_PROBE=$(ECO_REASONS) \
+eco-leakage-reasons: $(ECO_REASONS_DB) $(ECO_SPEF)
+	ECO_DIR=$(ECO_BUILD)/reasons ROUTED_DB=$(ECO_REASONS_DB) ECO_PROBE=$(ECO_REASONS) ECO_SPEF=$(ECO_SPEF) \
 	    $(PNR_RUN) eco/vt_swap.tcl > $(ECO_BUILD)/leakage_reasons.log 2>&1 \
 	    || { tail -20 $(ECO_BUILD)/leakage_reasons.log; exit 1; }
 	$(PYTHON) eco/leakage_table.py --reasons $(ECO_REASONS) --instances $(ECO_REASONS_INSTANCES) \
@@ -107,11 +119,17 @@ ECO_ENDPOINTS_SIGNOFF ?= build/signoff/lbm_engine_vt/timing/func
 ECO_ENDPOINTS         ?= $(ECO_BUILD)/endpoint_slack.tsv
 
 .PHONY: eco-slack-compare
-eco-slack-compare: $(ECO_ENDPOINTS_DB)
-	ECO_DIR=$(dir $(ECO_ENDPOINTS))endpoints ROUTED_DB=$(ECO_ENDPOINTS_DB) ECO_ENDPOINTS=$(ECO_ENDPOINTS) \
+eco-slack-compare: $(ECO_ENDPOINTS_DB) $(ECO_SPEF)
+	ECO_DIR=$(dir $(ECO_ENDPOINTS))endpoints ROUTED_DB=$(ECO_ENDPOINTS_DB) ECO_ENDPOINTS=$(ECO_ENDPOINTS) ECO_SPEF=$(ECO_SPEF) \
 	    $(PNR_RUN) eco/vt_swap.tcl > $(ECO_ENDPOINTS:.tsv=.log) 2>&1 \
 	    || { tail -20 $(ECO_ENDPOINTS:.tsv=.log); exit 1; }
 	$(PYTHON) eco/slack_compare.py --endpoints $(ECO_ENDPOINTS) --signoff $(ECO_ENDPOINTS_SIGNOFF)
+
+# Cell delay and slew of the kit at SS and FF against TT, on which the ECO's
+# guard and slew share rest
+.PHONY: corner-ratio
+corner-ratio:
+	$(PYTHON) eco/corner_ratio.py $(PLATFORM_DIR)/lib/NLDM
 
 # =============================================================================
 # Checks

@@ -64,7 +64,7 @@ dict for {name record} $candidates {
     set hold_floor_cell  [expr {min($eco(hold_margin), $hold eq "INF" ? $eco(hold_margin) : $hold) - $eco(tolerance)}]
 
     # The first reason that applies, in the order the sweep meets them
-    if {$role ne "" && ($setup eq "INF" || $setup < $eco(guard_setup) || $hold eq "INF" || $hold < $eco(guard_hold))} {
+    if {[guarded $role $setup $hold]} {
         set reason guard_$role
     } elseif {$share > $eco(slew_share)} {
         set reason slew_share

@@ -15,11 +15,13 @@ file mkdir $out_dir
 set eco(shift_sdc)        constraints/lbm_engine.shift.sdc
 
 # Least slack after a swap, in ps, for every endpoint that had more before.
-# This extraction reads setup 0.5 to 17 ps below sign-off's and hold up to
-# 7 ps above it. The margins keep sign-off's worst slack of the closed
-# layout, about 20 ps of setup and 7 ps of hold.
-set eco(setup_margin)     20.0
-set eco(hold_margin)      15.0
+# Sign-off must still read the closed layout's setup goal of +26.2 ps at SS
+# and hold met at every corner. On release 1.3 this timing read setup at
+# most 0.53 ps above sign-off's and hold at most 6.0 ps above it, on every
+# endpoint under 60 ps (run 33, make eco-slack-compare), and each margin
+# holds that difference and the tolerance.
+set eco(setup_margin)     27.0
+set eco(hold_margin)      6.5
 # Slews carried from cells two or more steps off a path, and clock pin loads
 # higher in the tree, move an endpoint by up to about 0.2 ps, which no path
 # search names.
@@ -27,22 +29,36 @@ set eco(tolerance)        0.25
 
 # least slack of slew and capacitance, as a share of the limit
 set eco(limit_margin)     0.10
-# a driver is swapped only while its slew is below this share of the limit
-set eco(slew_share)       0.50
+# A driver is swapped only while its slew is below this share of the limit.
+# RVT slews up to 1.43 times SLVT at SS (make corner-ratio), so a driver
+# under 0.9 / 1.43 of the limit keeps the limit margin after both steps.
+set eco(slew_share)       0.62
 
-# Port and SRAM interface registers are swapped only with this much slack,
-# in ps, because their budgets are set outside the block.
-set eco(guard_setup)      150.0
-set eco(guard_hold)       30.0
+# Least setup and hold slack, in ps, with which a register is swapped. Port
+# registers are timed against the chip's budgets at every corner by the
+# constraints and need no more than the margins. The SRAM models are typical
+# only under a 10% derate, and cells here run up to 1.48 times their TT
+# delay at SS and down to 0.72 at FF (make corner-ratio), so the 218 ps read
+# output could come 83 ps later and 40 ps earlier than sign-off times it.
+set eco(guard)            [dict create \
+                              port [list $eco(setup_margin) $eco(hold_margin)] \
+                              sram [list [expr {$eco(setup_margin) + 83.0}] [expr {$eco(hold_margin) + 40.0}]]]
 
 # Each step swaps one flavour for the next slower one. A cell is tried once
 # its slack exceeds the setup margin by the first value below, in ps, and
 # the later ones follow in turn.
 set eco(steps)            {SL L  L R}
-set eco(thresholds)       {400 250 160 100 60 35 20 10 5}
+set eco(thresholds)       {400 250 160 100 60 35 20 10 5 2 0.5}
 set eco(batch)            1000
 set eco(least_batch)      60
 set eco(repair_rounds)    12
+
+# Whether a port or SRAM register lacks the slack of its guard
+proc guarded {role setup hold} {
+    if {$role eq ""} { return 0 }
+    lassign [dict get $::eco(guard) $role] least_setup least_hold
+    return [expr {$setup eq "INF" || $setup < $least_setup || $hold eq "INF" || $hold < $least_hold}]
+}
 
 # =============================================================================
 # Design and modes
@@ -50,6 +66,14 @@ set eco(repair_rounds)    12
 
 read_db $::env(ROUTED_DB)
 set ::clock_tree_built 1
+
+# The wires come from OpenROAD's extraction of the closed layout, which
+# sign-off also uses. The layout tool's own extraction gave loads about 2%
+# higher and read setup up to 27 ps (median 10 ps) below sign-off (run 33).
+# The port budgets count from the mean clock arrival when the constraints
+# are read, so the wires are read before them, and again after them for the
+# port nets whose loads the constraints set.
+read_spef $::env(ECO_SPEF)
 
 # The functional mode takes the corners of the setup. Shift gets the same
 # corners as scenes of its own.
@@ -77,7 +101,7 @@ set_mode func
 
 set scenes [lmap scene [sta::scenes] {$scene name}]
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_spef $::env(ECO_SPEF)
 
 # =============================================================================
 # Timing figures
@@ -325,12 +349,12 @@ set before_ratios [limit_ratios]
 set before_counts [limit_counts]
 set before_vt     [vt_table]
 
-# The worst slack of the closed layout stays as it is: the margins are
-# raised to it where it lies above them, and endpoints under a margin may
-# lose only the tolerance and never fall under that worst slack.
+# Endpoints under a margin may lose only the tolerance and never fall under
+# the worst slack of the closed layout. Setup above the margin is given to
+# the swaps down to it, and the hold margin is raised to the closed layout's
+# worst hold where that lies above it.
 set worst_setup [tcl::mathfunc::min {*}[lmap {scene slacks} $before_slacks {lindex $slacks 0}]]
 set worst_hold  [tcl::mathfunc::min {*}[lmap {scene slacks} $before_slacks {lindex $slacks 1}]]
-set eco(setup_margin) [expr {max($eco(setup_margin), $worst_setup + $eco(tolerance))}]
 set eco(hold_margin)  [expr {max($eco(hold_margin), $worst_hold + $eco(tolerance))}]
 
 set setup_floor {}
@@ -597,8 +621,7 @@ proc sweep {from to threshold batch_size} {
             set cell [dict get $record cell]
             lassign [cell_slack $cell] setup hold
             if {$setup eq "INF" || $setup < $threshold} continue
-            if {[dict get $record role] ne ""
-                && ($setup < $eco(guard_setup) || $hold eq "INF" || $hold < $eco(guard_hold))} continue
+            if {[guarded [dict get $record role] $setup $hold]} continue
             if {[twin [[dict get $record inst] getMaster] $to] eq ""} continue
             if {[drive_share $cell] > $eco(slew_share)} continue
             lappend ready [list $name $setup]
@@ -703,7 +726,7 @@ dict for {name record} $candidates {
     if {[dict get $record vt] eq "R"} continue
     lassign [cell_slack [dict get $record cell]] setup hold
     set role [dict get $record role]
-    if {$role ne "" && ($setup < $eco(guard_setup) || $hold eq "INF" || $hold < $eco(guard_hold))} {
+    if {[guarded $role $setup $hold]} {
         dict lappend kept ${role}_register [list $name [dict get $record vt] $setup $hold]
     } else {
         dict lappend kept slack [list $name [dict get $record vt] $setup $hold]
@@ -740,9 +763,8 @@ foreach {reason text} $reasons {
     puts $report [format "  %-14s %6d  %s" $reason [llength $names] $text]
 }
 close $detail
-puts $report [format "\nPort and SRAM registers, swapped only with %.0f ps setup and %.0f ps hold slack" \
-    $eco(guard_setup) $eco(guard_hold)]
-puts $report [format "  %-8s %6s %8s %8s %6s" registers found "SL or L" swapped left]
+puts $report "\nPort and SRAM registers, swapped only with the setup and hold slack of their guard, in ps"
+puts $report [format "  %-8s %6s %8s %8s %6s %7s %7s" registers found "SL or L" swapped left setup hold]
 foreach {role registers} [list port $port_registers sram $macro_registers] {
     set fast 0
     set swapped 0
@@ -751,7 +773,9 @@ foreach {role registers} [list port $port_registers sram $macro_registers] {
         incr fast
         if {[dict get $record vt] ne [dict get $record from]} { incr swapped }
     }
-    puts $report [format "  %-8s %6d %8d %8d %6d" $role [dict size $registers] $fast $swapped [expr {$fast - $swapped}]]
+    lassign [dict get $eco(guard) $role] least_setup least_hold
+    puts $report [format "  %-8s %6d %8d %8d %6d %7.1f %7.1f" $role [dict size $registers] $fast $swapped \
+        [expr {$fast - $swapped}] $least_setup $least_hold]
 }
 close $report
 

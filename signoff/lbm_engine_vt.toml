@@ -127,11 +127,17 @@ max    = 35028.0
 figure = "ir_drop_pct"
 max    = 1.8
 
-# TT leakage of the closed layout of release 1.3 at its sign-off is
-# 1.389 mW (run 31), of which the SRAMs take 1.289 mW and the cells 0.100
-# mW. As in release 1.2, the ECO must recover at least 90 uW of it. The RVT
-# floor of 35% and the SLVT cap of 25% are held by the project's threshold
-# check on the ECO layout.
+# The ECO leaks no more at TT than release 1.2's signed-off ECO, 1.340 mW
+# (run 27), which release 1.3.1 replaces. Release 1.3's closed layout leaks
+# 1.389 mW (run 31). The replay count's own cells leak 0.03 uW at their ECO
+# threshold by sign-off's per-instance figures, under 1 uW, so the bound
+# takes nothing for them. The RVT floor of 35% and the SLVT cap of 25% are
+# held by the project's threshold check on the ECO layout.
 [[goal]]
 figure = "leakage_power_mw"
-max    = 1.299
+max    = 1.340
+
+# The ECO keeps the closed layout's setup goal.
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.0262
