@@ -79,3 +79,32 @@ DRC_WINDOWS_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)
 drc-windows:
 	$(PYTHON) flow/drc_windows.py $(DRC_WINDOWS_GDS) $(DRC_WINDOWS_DIRS) \
 	    $(if $(DRC_WINDOWS_DEF),--def $(DRC_WINDOWS_DEF) --lef $(DRC_WINDOWS_LEFS))
+
+# =============================================================================
+# Hold buffers by endpoint group and cause
+# =============================================================================
+
+HOLD_DB        ?= $(FLOW_FINAL_DB)
+HOLD_SIGNOFF   ?= $(BUILD)/signoff/$(FLOW_TOP)
+HOLD_SPEF_DIR  ?= $(HOLD_SIGNOFF)/parasitics
+HOLD_INSTANCES ?= $(HOLD_SIGNOFF)/power/instances.tsv
+HOLD_CORNERS   ?= FF SS TT
+HOLD_DIR       ?= $(FLOW_BUILD)/final/hold_trace
+
+# One session per corner and mode, since the timer gives the fast corner
+# wrong delays with several corners loaded.
+.PHONY: hold-trace
+hold-trace:
+	mkdir -p $(HOLD_DIR)
+	rm -f $(HOLD_DIR)/*.tsv
+	for corner in $(HOLD_CORNERS); do \
+	  for mode in func shift; do \
+	    HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF_DIR)/$$corner.spef HOLD_CORNER=$$corner HOLD_MODE=$$mode \
+	    HOLD_REPORT=$(HOLD_DIR)/$${mode}_$$corner.tsv FLOW_CORNERS="$$(echo $$corner | tr A-Z a-z) $$corner" \
+	        $(PNR_RUN) flow/hold_trace.tcl > $(HOLD_DIR)/$${mode}_$$corner.log 2>&1 \
+	        || { tail -20 $(HOLD_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	    tail -1 $(HOLD_DIR)/$${mode}_$$corner.log; \
+	  done; \
+	done
+	$(PYTHON) flow/hold_trace.py --instances $(HOLD_INSTANCES) --report $(HOLD_DIR)/hold_trace.rpt \
+	    $(foreach corner,$(HOLD_CORNERS),$(HOLD_DIR)/func_$(corner).tsv $(HOLD_DIR)/shift_$(corner).tsv)
