@@ -762,3 +762,33 @@ the design and its records before it was fixed. All three held.
                                                              16.4 ps (1.2.1) and 14.1 ps (1.3) of their
                                                              clock's mean, inside 30 ps
 ===== ============================================ ========= =========================================== ==========================================
+
+10. Release 1.3.1
+=================
+
+Release 1.3.1 keeps release 1.3's closed layout and replaces its Vt ECO,
+whose leakage goal lay below the layout's all-RVT floor. The table gives
+each item of the release with the run that covers it.
+
+===== ============================================ =========================================== ==========================================
+ item  subject                                      outcome                                     covered by
+===== ============================================ =========================================== ==========================================
+ 1     ECO goal and the count's share               1.340 mW, release 1.2's signed-off ECO;     ECO configuration's goal comment, run 35
+                                                    the count's cells leak 0.030 uW, so the     section 1, ``make power-share
+                                                    bound takes nothing                         POWER_COLUMN=leakage_w``
+ 2     leakage above the floor by cause             45.2 uW above the floor: 15.8 on cells      run 33 section 2, ``make
+                                                    that miss setup at RVT, 20.1 under the      eco-leakage-reasons``
+                                                    setup margin, 8.3 in the clock tree, 0.5
+                                                    under the guards
+ 3     margins and guards derived                   setup 27.0 ps, hold 6.5 ps, port            run 33 section 3, run 35 section 2,
+                                                    registers on the margins, SRAM registers    ``make eco-slack-compare``, ``make
+                                                    110 and 46.5 ps, slew share 0.62            corner-ratio``
+ 4     ECO run, sign-off and own checks             1.3377 mW at sign-off; own checks and       run 35 sections 4 and 5
+                                                    hand-off views pass; DRC seeds and the
+                                                    release run not yet run
+ 5     attempts                                     three, recorded with method and figure;     run 35 section 3
+                                                    the third met the goal
+ 6     hold buffers traced                          2,936 by group and cause: 1,769 repair      run 34, ``make hold-trace``
+                                                    margin, 820 SRAM input hold, 328 stream
+                                                    input, 19 scan shift, none for skew
+===== ============================================ =========================================== ==========================================

@@ -42,8 +42,8 @@ lbm_engine_vt,exceptions,18
 lbm_engine_vt,hold_slack_ns,0.007098
 lbm_engine_vt,max_delays_ns,0.8333
 lbm_engine_vt,period_ns,0.8333
-lbm_engine_vt,power_mw,90.1276
-lbm_engine_vt,setup_slack_ns,0.030515
+lbm_engine_vt,power_mw,90.1021
+lbm_engine_vt,setup_slack_ns,0.026791
 lbm_engine_vt,synth_cells,55764
 lbm_engine_vt,timed_endpoints,50562
 lbm_engine_vt,wire_length_um,545257

@@ -30,8 +30,10 @@ base's 56 islands, with the spares left in red (`make picture-metal`, run 28).
 
 ## Status
 
-The head is release 1.3. Five releases stand, each buildable from its
-commit; releases 1.0, 1.1 and 1.2 are signed off.
+The head is release 1.3.1. Six releases stand, each buildable from its
+commit; releases 1.0, 1.1 and 1.2 are signed off, and release 1.3.1's two
+layouts each read SIGNOFF PASS in their record runs (run 35) but have not
+yet had a release run from a clean clone.
 
 - Release 1.0 is commit c93c267. A `make signoff` from a clean clone of it
   gave **SIGNOFF PASS** from the installed `signoff` command, with the
@@ -69,11 +71,21 @@ commit; releases 1.0, 1.1 and 1.2 are signed off.
   every own and hand-off check passed but the listed lane cell count (run
   31, section 6).
 
-Four items stand on the pending list:
+- Release 1.3.1 keeps release 1.3's closed layout and replaces its Vt ECO.
+  The ECO's goal is release 1.2's signed-off 1.340 mW at TT, and its
+  margins and guards are derived in run 35, section 2: a setup margin of
+  27.0 ps that keeps sign-off at or above the +26.2 ps goal, the port
+  registers on the margins alone, and the SRAM registers with the corner
+  spread that the typical SRAM model leaves out. It times on OpenROAD's
+  extraction of the closed layout, which reads within 0.53 ps of sign-off,
+  where the layout tool's own read up to 27 ps low (run 33). Sign-off reads
+  1.3377 mW and setup +26.8 ps (run 35). Its record run failed only on
+  release 1.3's pending row, which the run read before the row was taken
+  off; every check and goal item passed. Every hold buffer of the closed layout is traced by
+  group and cause in run 34 (`make hold-trace`).
 
-- `lbm_engine_vt:goals:leakage_power_mw`: the ECO leakage goal of release
-  1.3, below the all-RVT floor of its layout (run 31, `make
-  eco-leakage-floor`).
+Three items stand on the pending list:
+
 - `lbm_engine_metal:electrical` and `lbm_engine_metal:clocks`: release
   1.2.1's slew misses, with the best figure of its three attempts (runs 28
   and 29).
@@ -90,39 +102,40 @@ The Liberty views of release 1.3 pass `make check-liberty` at every corner
 
 The table gives each target of the specification against the measured
 figure of release 1.2's ECO (run 27, commit e70c337) and of release 1.3's
-two layouts (run 31, release run on commit 26f7cbb). Release 1.2's closed layout, 1.1 and
+two layouts (run 31, release run on commit 26f7cbb), and of release 1.3.1's
+ECO (run 35, record run at commit b54aa70; no release run yet). Release 1.2's closed layout, 1.1 and
 1.0 are in runs 27, 20 and 16, and release 1.2.1 in runs 28 and 29. Power,
 leakage, IR drop and the paths through the SRAMs rest on the abstract,
 typical-only SRAM models and are estimates.
 
-| target | limit or goal | 1.2 ECO | 1.3 closed | 1.3 ECO |
-|---|---|---|---|---|
-| setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 833.3 ps; goal >= +26.2 ps | +35.4 ps | +33.2 ps | +30.5 ps |
-| hold, func, FF | slack >= 0 | +7.8 ps | +7.1 ps | +7.1 ps |
-| setup and hold, shift at 10 ns | slack >= 0 | +459.4 ps, +7.8 ps | +436.2 ps, +7.1 ps | +436.1 ps, +7.1 ps |
-| sustained node interval, per step, worse of two porous samples | <= 5.0 cycles; goal 4.15 | 4.15 | 4.15 | 4.15 |
-| sustained node interval, start to start | <= 5.0 cycles; goal 4.84 | 4.84 | 4.79 | 4.79 |
-| conflict-free node interval | 4 cycles | 4 | 4 | same RTL |
-| index read to last population, conflict-free | <= 12 cycles | RTL assertion, never fired | RTL assertion, never fired | same RTL |
-| cycles and replays of one step | at most 65,535 each | -- | at most 29N + 35 and 24N - 5 for N nodes, by argument and RTL assertion | same RTL |
-| cells (estimate), synthesized and placed without taps | about 50,000 | 55,862, 62,185 | 55,764, 63,162 with 1,503 spare and tie cells | same |
-| collide-lane cells, unit build | goal <= 19,588 | 21,381 (open) | 21,493 (open) | same |
-| die area goal | 34,400 to 35,100 um2 | 35,027 um2 | 35,027 um2 | 35,027 um2 |
-| utilization, first placement; routed | check fails above 53.5% | 53.31%; 55.33% | 53.42%; 55.40% | same |
-| TT leakage | reported; ECO goal <= 1.299 mW (1.3) | 1.340 mW | 1.389 mW | 1.343 mW (open) |
-| static IR drop, worse rail | <= 2% per rail; goal <= 1.8% | 0.85% | 0.86% | 0.86% |
-| power on the workload | goal <= 91.19 mW (1.3) | 90.14 mW | 90.41 mW, of which the count 0.075 mW | 90.13 mW |
-| power: sequential, combinational, clock, SRAM | reported | 10.56, 6.97, 4.69, 67.91 mW | 10.58, 7.11, 4.85, 67.88 mW | 10.47, 6.93, 4.84, 67.88 mW |
-| clock skew over all registers; port registers to mean | port limit 30 ps | 32.2 ps; 16.3 ps | 38.8 ps; 14.1 ps | 38.8 ps; 14.1 ps |
-| slew at SS, TT, FF; clock slew at register pins, TT | at most 0.32 ns; 60 ps | passes | passes; 31.4 ps | passes; 31.4 ps |
-| wire length | reported | 535 mm | 545 mm | 545 mm |
-| SLVT share at closure; RVT share after recovery | <= 25%; >= 35% | 83.38% RVT | 10.23% SLVT | 3.76% SLVT, 82.66% RVT |
-| spare flops within 40 um of the control registers | at least 64 (1.3) | 51 | 80 | 80 |
-| DRC windows judged, no violation | 90% aimed at | 251 of 360 over ten seeds | 243 of 360 over ten seeds (run 32) | 243 of 360, the same windows |
-| keep-out, pin sides, macro tracks, chains, spares, layers | as specified | passes | passes | passes |
-| coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% |
-| mutants caught | 26/30, 14/20 | 29/30, 19/20 | 29/30, 18/20 | 29/30, 18/20 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built; Liberty setup off by up to 7.8 ps (tool, open) | -- | built and checked; Liberty within 4.0 ps of the block's timing |
+| target | limit or goal | 1.2 ECO | 1.3 closed | 1.3 ECO | 1.3.1 ECO (run 35) |
+|---|---|---|---|---|---|
+| setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 833.3 ps; goal >= +26.2 ps | +35.4 ps | +33.2 ps | +30.5 ps | +26.8 ps |
+| hold, func, FF | slack >= 0 | +7.8 ps | +7.1 ps | +7.1 ps | +7.1 ps |
+| setup and hold, shift at 10 ns | slack >= 0 | +459.4 ps, +7.8 ps | +436.2 ps, +7.1 ps | +436.1 ps, +7.1 ps | +436.1 ps, +7.1 ps |
+| sustained node interval, per step, worse of two porous samples | <= 5.0 cycles; goal 4.15 | 4.15 | 4.15 | 4.15 | as 1.3 |
+| sustained node interval, start to start | <= 5.0 cycles; goal 4.84 | 4.84 | 4.79 | 4.79 | as 1.3 |
+| conflict-free node interval | 4 cycles | 4 | 4 | same RTL | as 1.3 |
+| index read to last population, conflict-free | <= 12 cycles | RTL assertion, never fired | RTL assertion, never fired | same RTL | as 1.3 |
+| cycles and replays of one step | at most 65,535 each | -- | at most 29N + 35 and 24N - 5 for N nodes, by argument and RTL assertion | same RTL | as 1.3 |
+| cells (estimate), synthesized and placed without taps | about 50,000 | 55,862, 62,185 | 55,764, 63,162 with 1,503 spare and tie cells | same | as 1.3 |
+| collide-lane cells, unit build | goal <= 19,588 | 21,381 (open) | 21,493 (open) | same | as 1.3 |
+| die area goal | 34,400 to 35,100 um2 | 35,027 um2 | 35,027 um2 | 35,027 um2 | as 1.3 |
+| utilization, first placement; routed | check fails above 53.5% | 53.31%; 55.33% | 53.42%; 55.40% | same | as 1.3 |
+| TT leakage | reported; ECO goal <= 1.299 mW (1.3), 1.340 mW (1.3.1) | 1.340 mW | 1.389 mW | 1.343 mW (open) | 1.3377 mW (goal <= 1.340) |
+| static IR drop, worse rail | <= 2% per rail; goal <= 1.8% | 0.85% | 0.86% | 0.86% | passes |
+| power on the workload | goal <= 91.19 mW (1.3) | 90.14 mW | 90.41 mW, of which the count 0.075 mW | 90.13 mW | 90.10 mW |
+| power: sequential, combinational, clock, SRAM | reported | 10.56, 6.97, 4.69, 67.91 mW | 10.58, 7.11, 4.85, 67.88 mW | 10.47, 6.93, 4.84, 67.88 mW | not read from run 35 |
+| clock skew over all registers; port registers to mean | port limit 30 ps | 32.2 ps; 16.3 ps | 38.8 ps; 14.1 ps | 38.8 ps; 14.1 ps | as 1.3 |
+| slew at SS, TT, FF; clock slew at register pins, TT | at most 0.32 ns; 60 ps | passes | passes; 31.4 ps | passes; 31.4 ps | passes |
+| wire length | reported | 535 mm | 545 mm | 545 mm | as 1.3 |
+| SLVT share at closure; RVT share after recovery | <= 25%; >= 35% | 83.38% RVT | 10.23% SLVT | 3.76% SLVT, 82.66% RVT | 3.10% SLVT, 83.17% RVT |
+| spare flops within 40 um of the control registers | at least 64 (1.3) | 51 | 80 | 80 | as 1.3 |
+| DRC windows judged, no violation | 90% aimed at | 251 of 360 over ten seeds | 243 of 360 over ten seeds (run 32) | 243 of 360, the same windows | default draw only, 0 violations |
+| keep-out, pin sides, macro tracks, chains, spares, layers | as specified | passes | passes | passes | passes |
+| coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | as 1.3 |
+| mutants caught | 26/30, 14/20 | 29/30, 19/20 | 29/30, 18/20 | 29/30, 18/20 | as 1.3 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built; Liberty setup off by up to 7.8 ps (tool, open) | -- | built and checked; Liberty within 4.0 ps of the block's timing | built and checked; Liberty within 4.0 ps |
 
 `LANES` is 5. Both 5 and 6 lanes give 4 cycles per node, and 5 comes nearer
 the planned 50,000 cells. The difference from the estimate comes from the
@@ -147,7 +160,9 @@ hand-off views with their checks, the integration notes, releases 1.0, 1.1
 and 1.2, the shared force unit of the lanes with its proof chain (`make
 lane-proof`), the comparison of the Liberty views with the block's timing
 (`make check-liberty`), the M2 rails with the IR goal, the Liberty views within the check's tolerance on release 1.3, and the review
-findings up to section 8 of the design review. For the replay count: its
+findings up to section 8 of the design review, the ECO's margins derived
+from measured differences to sign-off (runs 33 and 35), and the hold
+buffer trace (run 34). For the replay count: its
 definition, RTL, models and bench checks, the bound on one step's cycles
 and replays (verification record, section 2.4), the metal-only change of
 release 1.2.1 with its three attempts (runs 28 and 29, design review
@@ -156,8 +171,12 @@ section 8.2, `make check-spares`), whose closed layout is signed off.
 
 Open:
 
-- Release 1.3's ECO leakage goal, below the all-RVT floor of the layout,
-  so the ECO reads SIGNOFF OPEN (run 31).
+- Release 1.3.1 has had no release run from a clean clone with the release
+  bars, and its ECO layout was judged by sign-off's DRC on the default draw
+  alone, not over the ten seeds of run 32. Until both are done, release
+  1.3.1 is not signed off as a release.
+- Release 1.3's ECO leakage goal of 1.299 mW lay below the all-RVT floor of
+  the layout (run 31); release 1.3.1 replaces it by release 1.2's 1.340 mW.
 - Release 1.2.1's slew misses, which three attempts did not close (runs 28
   and 29); the count is in release 1.3 instead.
 - The lane cell goal, listed in `signoff/pending`.
