@@ -215,7 +215,7 @@ equivalence and the early sign-off, and prints the number passed and failed.
 | `make check-floorplan-metal`, `make metal-check-vt`, `make picture-metal` | the floorplan and Vt checks of the changed layout, and its spares drawn |
 | `make lane-proof`, `make check-lane-cells` | the lane proof chain, and the lane cells against their goal |
 | `make check-liberty` | the Liberty views against the block's own port timing |
-| `make signoff` | release 1.3: both layouts, their sign-off runs, the project's checks and the hand-off views; it fails unless both say SIGNOFF PASS |
+| `make signoff` | release 1.3.1 (release 1.3's closed layout and the new Vt ECO): both layouts, their sign-off runs, the project's checks and the hand-off views; it fails unless both say SIGNOFF PASS |
 | `make signoff-metal` | release 1.2.1's sign-off run and own checks, for the record |
 | `make clock-skew`, `make power-share`, `make drc-windows` | the clock sinks and skew by clock, the replay count's power, and the DRC windows that sign-off runs judged |
 
