@@ -23,7 +23,10 @@ there from its ECO database, unless a paragraph names release 1.1. Release
 20. Release 1.2's figures are in run 27. Release 1.2.1 (section 8.1) is not
 signed off. Release 1.3 (section 8.2) carries the replay count in a new
 layout with the same abstract; its closed layout is signed off and its ECO
-misses only its leakage goal (run 31).
+misses only its leakage goal (run 31). Release 1.3.1 keeps that closed
+layout and hands the views of a new ECO, which leaks 1.3377 mW at TT
+against release 1.2's 1.340 mW (run 35). Its clock tree and wires are those
+of release 1.3, so the clock latencies of the views are unchanged.
 
 The outline and layer use are given below.
 
@@ -300,8 +303,9 @@ The chip must count this figure as setup margin on the stream and scan
 inputs at the slew that it gives at the pins. Hold and clock-to-output stay
 within 3.3 ps in both directions.
 
-On the views of release 1.3 every arc of ``make check-liberty`` lies within
-the check's 5 ps tolerance at every corner: the worst setup figures are
+On the views of releases 1.3 and 1.3.1 every arc of ``make check-liberty``
+lies within the check's 5 ps tolerance at every corner, with the same
+figures in both: the worst setup figures are
 +4.00 ps at SS, +3.38 ps at TT and +2.14 ps at FF, and the worst hold
 figures -3.49, -2.59 and -1.85 ps.
 
