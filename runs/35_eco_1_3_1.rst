@@ -111,8 +111,14 @@ Every check passed, frozen (25 of 25), equivalence, LVS, DRC on the default
 draw, slack, clocks, electrical and IR among them, and every goal item
 passed, the leakage and setup goals included. The one failure is the
 pending row of release 1.3's goal, which the run read at its start and which
-was taken off the list while it ran, since the goal is now met. The verdict
-with the row gone was not seen in this run.
+was taken off the list while it ran, since the goal is now met. A second
+record run on the same layout, with the row gone (commit f45b3be and the
+integration notes after it), gave::
+
+    PASS  goals        9 of 9 items passed
+    SIGNOFF PASS lbm_engine_vt: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+and wrote the same figures to ``runs/signoff.csv``.
 
 ============================== ============== ==============
  figure                         release 1.3    release 1.3.1

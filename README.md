@@ -32,8 +32,8 @@ base's 56 islands, with the spares left in red (`make picture-metal`, run 28).
 
 The head is release 1.3.1. Six releases stand, each buildable from its
 commit; releases 1.0, 1.1 and 1.2 are signed off, and release 1.3.1's two
-layouts each read SIGNOFF PASS in their record runs (run 35) but have not
-yet had a release run from a clean clone.
+layouts each read SIGNOFF PASS in their record runs (runs 31 and 35) but
+have not yet had a release run from a clean clone.
 
 - Release 1.0 is commit c93c267. A `make signoff` from a clean clone of it
   gave **SIGNOFF PASS** from the installed `signoff` command, with the
@@ -79,9 +79,9 @@ yet had a release run from a clean clone.
   spread that the typical SRAM model leaves out. It times on OpenROAD's
   extraction of the closed layout, which reads within 0.53 ps of sign-off,
   where the layout tool's own read up to 27 ps low (run 33). Sign-off reads
-  1.3377 mW and setup +26.8 ps (run 35). Its record run failed only on
+  1.3377 mW and setup +26.8 ps (run 35). Its first record run failed only on
   release 1.3's pending row, which the run read before the row was taken
-  off; every check and goal item passed. Every hold buffer of the closed layout is traced by
+  off; a second record run gave **SIGNOFF PASS** (29 passed). Every hold buffer of the closed layout is traced by
   group and cause in run 34 (`make hold-trace`).
 
 Three items stand on the pending list:
