@@ -783,12 +783,17 @@ each item of the release with the run that covers it.
  3     margins and guards derived                   setup 27.0 ps, hold 6.5 ps, port            run 33 section 3, run 35 section 2,
                                                     registers on the margins, SRAM registers    ``make eco-slack-compare``, ``make
                                                     110 and 46.5 ps, slew share 0.62            corner-ratio``
- 4     ECO run, sign-off and own checks             1.3377 mW at sign-off; own checks and       run 35 sections 4 and 5
-                                                    hand-off views pass; DRC seeds and the
-                                                    release run not yet run
+ 4     ECO run, sign-off and own checks             1.3377 mW at sign-off; own checks and       run 35 sections 4 and 5, run 36
+                                                    hand-off views pass; DRC on the ten seeds
+                                                    of run 26 with 0 violations and the same
+                                                    243 windows as run 32
  5     attempts                                     three, recorded with method and figure;     run 35 section 3
                                                     the third met the goal
  6     hold buffers traced                          2,936 by group and cause: 1,769 repair      run 34, ``make hold-trace``
                                                     margin, 820 SRAM input hold, 328 stream
                                                     input, 19 scan shift, none for skew
+ rel   release run                                  clean clone of 9ce2e7c with the release     run 37
+                                                    bars: SIGNOFF PASS for both layouts; own
+                                                    and hand-off checks pass but the listed
+                                                    lane cell count
 ===== ============================================ =========================================== ==========================================

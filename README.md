@@ -31,9 +31,9 @@ base's 56 islands, with the spares left in red (`make picture-metal`, run 28).
 ## Status
 
 The head is release 1.3.1. Six releases stand, each buildable from its
-commit; releases 1.0, 1.1 and 1.2 are signed off, and release 1.3.1's two
-layouts each read SIGNOFF PASS in their record runs (runs 31 and 35) but
-have not yet had a release run from a clean clone.
+commit; releases 1.0, 1.1, 1.2 and 1.3.1 are signed off. Release 1.3.1 is
+commit 9ce2e7c: a `make signoff SIGNOFF_ARGS=--release` from a clean clone
+of it gave **SIGNOFF PASS** for both of its layouts (run 37).
 
 - Release 1.0 is commit c93c267. A `make signoff` from a clean clone of it
   gave **SIGNOFF PASS** from the installed `signoff` command, with the
@@ -81,7 +81,14 @@ have not yet had a release run from a clean clone.
   where the layout tool's own read up to 27 ps low (run 33). Sign-off reads
   1.3377 mW and setup +26.8 ps (run 35). Its first record run failed only on
   release 1.3's pending row, which the run read before the row was taken
-  off; a second record run gave **SIGNOFF PASS** (29 passed). Every hold buffer of the closed layout is traced by
+  off; a second record run gave **SIGNOFF PASS** (29 passed). Sign-off's
+  DRC judged the ECO layout over the ten seeds of run 32 with no violation,
+  on the same 243 windows (run 36). A `make signoff THREADS=8
+  SIGNOFF_ARGS=--release` from a clean clone of commit 9ce2e7c beside the
+  locked files rebuilt both DEFs as runs 31 and 35 recorded them and gave
+  **SIGNOFF PASS** for the closed layout (29 passed) and for the ECO (30
+  passed); every own and hand-off check passed but the listed lane cell
+  count (run 37). Every hold buffer of the closed layout is traced by
   group and cause in run 34 (`make hold-trace`).
 
 Three items stand on the pending list:
@@ -103,12 +110,13 @@ The Liberty views of release 1.3 pass `make check-liberty` at every corner
 The table gives each target of the specification against the measured
 figure of release 1.2's ECO (run 27, commit e70c337) and of release 1.3's
 two layouts (run 31, release run on commit 26f7cbb), and of release 1.3.1's
-ECO (run 35, record run at commit b54aa70; no release run yet). Release 1.2's closed layout, 1.1 and
+ECO (run 35, record run at commit b54aa70; release run on commit 9ce2e7c,
+run 37, with the same figures; DRC windows run 36). Release 1.2's closed layout, 1.1 and
 1.0 are in runs 27, 20 and 16, and release 1.2.1 in runs 28 and 29. Power,
 leakage, IR drop and the paths through the SRAMs rest on the abstract,
 typical-only SRAM models and are estimates.
 
-| target | limit or goal | 1.2 ECO | 1.3 closed | 1.3 ECO | 1.3.1 ECO (run 35) |
+| target | limit or goal | 1.2 ECO | 1.3 closed | 1.3 ECO | 1.3.1 ECO (runs 35 to 37) |
 |---|---|---|---|---|---|
 | setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 833.3 ps; goal >= +26.2 ps | +35.4 ps | +33.2 ps | +30.5 ps | +26.8 ps |
 | hold, func, FF | slack >= 0 | +7.8 ps | +7.1 ps | +7.1 ps | +7.1 ps |
@@ -123,15 +131,15 @@ typical-only SRAM models and are estimates.
 | die area goal | 34,400 to 35,100 um2 | 35,027 um2 | 35,027 um2 | 35,027 um2 | as 1.3 |
 | utilization, first placement; routed | check fails above 53.5% | 53.31%; 55.33% | 53.42%; 55.40% | same | as 1.3 |
 | TT leakage | reported; ECO goal <= 1.299 mW (1.3), 1.340 mW (1.3.1) | 1.340 mW | 1.389 mW | 1.343 mW (open) | 1.3377 mW (goal <= 1.340) |
-| static IR drop, worse rail | <= 2% per rail; goal <= 1.8% | 0.85% | 0.86% | 0.86% | passes |
+| static IR drop, worse rail | <= 2% per rail; goal <= 1.8% | 0.85% | 0.86% | 0.86% | 0.86% |
 | power on the workload | goal <= 91.19 mW (1.3) | 90.14 mW | 90.41 mW, of which the count 0.075 mW | 90.13 mW | 90.10 mW |
-| power: sequential, combinational, clock, SRAM | reported | 10.56, 6.97, 4.69, 67.91 mW | 10.58, 7.11, 4.85, 67.88 mW | 10.47, 6.93, 4.84, 67.88 mW | not read from run 35 |
+| power: sequential, combinational, clock, SRAM | reported | 10.56, 6.97, 4.69, 67.91 mW | 10.58, 7.11, 4.85, 67.88 mW | 10.47, 6.93, 4.84, 67.88 mW | 10.46, 6.92, 4.84, 67.88 mW |
 | clock skew over all registers; port registers to mean | port limit 30 ps | 32.2 ps; 16.3 ps | 38.8 ps; 14.1 ps | 38.8 ps; 14.1 ps | as 1.3 |
 | slew at SS, TT, FF; clock slew at register pins, TT | at most 0.32 ns; 60 ps | passes | passes; 31.4 ps | passes; 31.4 ps | passes |
 | wire length | reported | 535 mm | 545 mm | 545 mm | as 1.3 |
 | SLVT share at closure; RVT share after recovery | <= 25%; >= 35% | 83.38% RVT | 10.23% SLVT | 3.76% SLVT, 82.66% RVT | 3.10% SLVT, 83.17% RVT |
 | spare flops within 40 um of the control registers | at least 64 (1.3) | 51 | 80 | 80 | as 1.3 |
-| DRC windows judged, no violation | 90% aimed at | 251 of 360 over ten seeds | 243 of 360 over ten seeds (run 32) | 243 of 360, the same windows | default draw only, 0 violations |
+| DRC windows judged, no violation | 90% aimed at | 251 of 360 over ten seeds | 243 of 360 over ten seeds (run 32) | 243 of 360, the same windows | 243 of 360, the same windows (run 36) |
 | keep-out, pin sides, macro tracks, chains, spares, layers | as specified | passes | passes | passes | passes |
 | coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | as 1.3 |
 | mutants caught | 26/30, 14/20 | 29/30, 19/20 | 29/30, 18/20 | 29/30, 18/20 | as 1.3 |
@@ -157,7 +165,7 @@ constraints for both modes, the flow from synthesis to GDS with its
 content-stamped stages and the routed hold repair, the frozen 1.6:1
 outline, the Vt leakage ECO with its own sign-off configuration, the
 hand-off views with their checks, the integration notes, releases 1.0, 1.1
-and 1.2, the shared force unit of the lanes with its proof chain (`make
+and 1.2, release 1.3.1 (runs 35 to 37), the shared force unit of the lanes with its proof chain (`make
 lane-proof`), the comparison of the Liberty views with the block's timing
 (`make check-liberty`), the M2 rails with the IR goal, the Liberty views within the check's tolerance on release 1.3, and the review
 findings up to section 8 of the design review, the ECO's margins derived
@@ -171,17 +179,15 @@ section 8.2, `make check-spares`), whose closed layout is signed off.
 
 Open:
 
-- Release 1.3.1 has had no release run from a clean clone with the release
-  bars, and its ECO layout was judged by sign-off's DRC on the default draw
-  alone, not over the ten seeds of run 32. Until both are done, release
-  1.3.1 is not signed off as a release.
 - Release 1.3's ECO leakage goal of 1.299 mW lay below the all-RVT floor of
-  the layout (run 31); release 1.3.1 replaces it by release 1.2's 1.340 mW.
+  the layout (run 31), so release 1.3 is not signed off as a whole; release
+  1.3.1 replaces that goal by release 1.2's 1.340 mW and is signed off.
 - Release 1.2.1's slew misses, which three attempts did not close (runs 28
   and 29); the count is in release 1.3 instead.
 - The lane cell goal, listed in `signoff/pending`.
 - DRC: sign-off's deck judged 243 of the 360 windows of each release 1.3
-  layout over the ten seeds of run 26, with no violation (run 32), not the
+  layout and of release 1.3.1's ECO over the ten seeds of run 26, with no
+  violation (runs 32 and 36), not the
   90% aimed at; the 117 windows not drawn lie mostly over macros, in the
   keep-out or at the die's edges and hold 2.3% of the cells. Release
   1.2.1's windows with changed nets were judged only on the default draw,
