@@ -108,3 +108,51 @@ hold-trace:
 	done
 	$(PYTHON) flow/hold_trace.py --instances $(HOLD_INSTANCES) --report $(HOLD_DIR)/hold_trace.rpt \
 	    $(foreach corner,$(HOLD_CORNERS),$(HOLD_DIR)/func_$(corner).tsv $(HOLD_DIR)/shift_$(corner).tsv)
+
+# =============================================================================
+# A stage's hold timing against sign-off's
+# =============================================================================
+
+# HOLD_ERROR_METHODS are the parasitics of the stages measured: placement
+# (the clock tree stage's repair), global_route, extract (the layout tool's
+# extraction) and spef (OpenROAD's extraction, in HOLD_ERROR_SPEF). Each is
+# timed at FF with the corners of the flow's stages, on the layout that
+# sign-off's FF endpoint table HOLD_ERROR_SIGNOFF belongs to.
+HOLD_ERROR_DB      ?= $(FLOW_FINAL_DB)
+HOLD_ERROR_SIGNOFF ?= $(BUILD)/signoff/$(FLOW_TOP)/timing/func/FF/sta.tsv
+HOLD_ERROR_SPEF    ?= $(BUILD)/signoff/$(FLOW_TOP)/parasitics/FF.spef
+HOLD_ERROR_METHODS ?= placement global_route extract spef
+HOLD_ERROR_DIR     ?= $(FLOW_BUILD)/final/hold_error
+
+.PHONY: hold-error
+hold-error:
+	mkdir -p $(HOLD_ERROR_DIR)
+	for method in $(HOLD_ERROR_METHODS); do \
+	  HOLD_DB=$(HOLD_ERROR_DB) HOLD_PARASITICS=$$method HOLD_SPEF=$(HOLD_ERROR_SPEF) \
+	  HOLD_REPORT=$(HOLD_ERROR_DIR)/$$method.tsv FLOW_CORNERS="ss SS ff FF" \
+	      $(PNR_RUN) flow/hold_error.tcl > $(HOLD_ERROR_DIR)/$$method.log 2>&1 \
+	      || { tail -20 $(HOLD_ERROR_DIR)/$$method.log; exit 1; }; \
+	done
+	$(PYTHON) flow/hold_error.py --signoff $(HOLD_ERROR_SIGNOFF) \
+	    $(foreach method,$(HOLD_ERROR_METHODS),$(HOLD_ERROR_DIR)/$(method).tsv)
+
+# =============================================================================
+# SRAM clock offsets and path groups
+# =============================================================================
+
+# One session per corner on sign-off's SPEF; the groups are held to the
+# margins of the specification's timing budget (section 9).
+SRAM_DB       ?= $(FLOW_FINAL_DB)
+SRAM_SPEF_DIR ?= $(BUILD)/signoff/$(FLOW_TOP)/parasitics
+SRAM_DIR      ?= $(FLOW_BUILD)/final/sram_paths
+
+.PHONY: sram-paths
+sram-paths:
+	mkdir -p $(SRAM_DIR)
+	for corner in FF SS TT; do \
+	  SRAM_DB=$(SRAM_DB) SRAM_SPEF=$(SRAM_SPEF_DIR)/$$corner.spef SRAM_REPORT=$(SRAM_DIR)/$$corner.tsv \
+	  FLOW_CORNERS="$$(echo $$corner | tr A-Z a-z) $$corner" \
+	      $(PNR_RUN) flow/sram_paths.tcl > $(SRAM_DIR)/$$corner.log 2>&1 \
+	      || { tail -20 $(SRAM_DIR)/$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) flow/sram_paths.py --dir $(SRAM_DIR) --check

@@ -111,6 +111,128 @@ foreach pin [dict keys $sram_pins] {
         [expr {$nearest_distance / $dbu}]]
 }
 
+# =============================================================================
+# SRAM clock lead
+# =============================================================================
+
+# The SRAM clock pins lead the registers that write them (specification,
+# section 6.1): each SRAM clock buffer is moved up the register tree, one
+# level at a time, until the pin's early arrival at FF stands at least
+# flow(sram_clock_lead) before the mean early arrival of the registers that
+# drive its inputs. The SRAMs and the levels are found by query.
+set ::clock_tree_built 1
+load_constraints
+estimate_parasitics -placement
+
+# Early and late clock arrival at a pin in one corner, in ps
+proc clock_pin_arrival {pin scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 6 [get_pins $pin]]
+    if {![regexp {\(clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
+        error "cts: no clock arrival at $pin in $scene"
+    }
+    return [list $early $late]
+}
+
+# Clock pins of the registers that drive an SRAM's inputs
+proc sram_writers {sram} {
+    set inputs [get_pins -quiet $sram/* -filter "direction == input"]
+    set inputs [lsearch -all -inline -not -exact [lmap pin $inputs {get_full_name $pin}] $sram/$::flow(sram_clock_pin)]
+    set writers {}
+    foreach inst [get_fanin -to [get_pins $inputs] -startpoints_only -only_cells] {
+        if {[get_full_name $inst] eq "" || [get_property $inst is_macro]} continue
+        foreach pin [get_pins -quiet -of_objects $inst -filter "is_register_clock == 1"] {
+            lappend writers [get_full_name $pin]
+        }
+    }
+    return [lsort -unique $writers]
+}
+
+# The tree nets above a net, through buffers, nearest first
+proc tree_ancestors {net} {
+    set found {}
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} break
+        lappend found $net
+    }
+    return $found
+}
+
+proc sram_lead {sram writers} {
+    set pin [lindex [clock_pin_arrival $sram/$::flow(sram_clock_pin) ff] 0]
+    set sum 0.0
+    foreach writer $writers {
+        set sum [expr {$sum + [lindex [clock_pin_arrival $writer ff] 0]}]
+    }
+    return [list [expr {$sum / [llength $writers]}] $pin]
+}
+
+# Name of a database pin for the timer
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+set sram_leads {}
+set sram_moved {}
+foreach pin [dict keys $sram_pins] {
+    set sram [[$pin getInst] getName]
+    set writers [sram_writers $sram]
+    if {[llength $writers] == 0} {
+        error "cts: no register drives $sram"
+    }
+    set buffer [[[$pin getNet] getFirstOutput] getInst]
+    dict set sram_leads $sram [list $writers $buffer]
+}
+
+set rounds 0
+while {1} {
+    set short {}
+    dict for {sram entry} $sram_leads {
+        lassign $entry writers buffer
+        lassign [sram_lead $sram $writers] mean arrival
+        set lead [expr {$mean - $arrival}]
+        if {$lead < $flow(sram_clock_lead)} {
+            dict set short $sram [list $buffer $lead $arrival]
+        } elseif {$rounds == 0 || [dict exists $sram_moved $sram]} {
+            puts [format "cts: %s clock pin at %.1f ps (ff), %.1f ps before its %d writers" \
+                $sram $arrival $lead [llength $writers]]
+        }
+    }
+    if {[dict size $short] == 0} break
+    if {[incr rounds] > 6} {
+        error "cts: SRAM clock lead not reached after 6 rounds: [dict keys $short]"
+    }
+    dict for {sram entry} $short {
+        lassign $entry buffer lead arrival
+        set input [$buffer findITerm A]
+        set net [$input getNet]
+        set ancestors [tree_ancestors $net]
+        if {[llength $ancestors] == 0} {
+            error "cts: $sram is short of its clock lead by [expr {$flow(sram_clock_lead) - $lead}] ps at the tree root"
+        }
+        # the nearest ancestor whose arrival makes up the shortfall, else the root
+        set here [lindex [clock_pin_arrival [iterm_name [$net getFirstOutput]] ff] 0]
+        set chosen [lindex $ancestors end]
+        foreach ancestor $ancestors {
+            set there [lindex [clock_pin_arrival [iterm_name [$ancestor getFirstOutput]] ff] 0]
+            if {$lead + ($here - $there) >= $flow(sram_clock_lead)} {
+                set chosen $ancestor
+                break
+            }
+        }
+        $input disconnect
+        $input connect $chosen
+        dict set sram_moved $sram 1
+        puts [format "cts: %s lead %.1f ps, its clock buffer moved from %s to %s" \
+            $sram $lead [$net getName] [$chosen getName]]
+    }
+    estimate_parasitics -placement
+}
+
 # A row piece reaches the supply straps only where a strap crosses it, so
 # the rail beyond its last crossing hangs from one stack. A clock buffer
 # there, the largest static load of the block, gave the largest drop (2.1%

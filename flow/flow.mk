@@ -31,7 +31,7 @@ FLOW_PICTURE        := $(FLOW_BUILD)/placed.png
 FLOW_ROUTED_PICTURE := $(FLOW_BUILD)/routed.png
 FLOW_SPARE_PICTURE  := $(FLOW_BUILD)/spares.png
 
-.PHONY: synth floorplan place cts route route-eco gds final picture picture-routed picture-spares check-floorplan check-spares check-floorplan-routed early signoff-only
+.PHONY: synth floorplan place cts route route-eco hold-eco gds final picture picture-routed picture-spares check-floorplan check-spares check-floorplan-routed early signoff-only
 
 # =============================================================================
 # Content stamps
@@ -145,19 +145,53 @@ $(FLOW_ROUTED): $(FLOW_STAMPS)/route.sha
 	    || { tail -20 $(@D)/route.log; exit 1; }
 
 # =============================================================================
-# Hold and limit repair on the routed database, final DEF and netlist
+# Limit and setup repair on the routed database
 # =============================================================================
 
-route-eco: $(FLOW_FINAL_DB)
+FLOW_ROUTE_ECO_DB  := $(FLOW_BUILD)/route_eco/$(FLOW_TOP).odb
+FLOW_ROUTE_ECO_DEF := $(FLOW_BUILD)/route_eco/$(FLOW_TOP).def
+
+route-eco: $(FLOW_ROUTE_ECO_DB)
 
 $(eval $(call flow_stamp,route_eco,$(FLOW_SCRIPTS) flow/route_eco.tcl flow/report.tcl $(ROUTED_REPAIR),$(FLOW_ROUTED)))
 
-$(FLOW_FINAL_DB) $(FLOW_FINAL_DEF) $(FLOW_FINAL_NETLIST) &: $(FLOW_STAMPS)/route_eco.sha
-	rm -rf $(FLOW_BUILD)/route_eco $(FLOW_BUILD)/final && mkdir -p $(FLOW_BUILD)/route_eco $(FLOW_BUILD)/final
-	STAGE_DIR=$(FLOW_BUILD)/route_eco FINAL_DIR=$(FLOW_BUILD)/final ROUTED_DB=$(FLOW_ROUTED) \
-	    ROUTED_REPAIR=$(ROUTED_REPAIR) \
+$(FLOW_ROUTE_ECO_DB) $(FLOW_ROUTE_ECO_DEF) &: $(FLOW_STAMPS)/route_eco.sha
+	rm -rf $(FLOW_BUILD)/route_eco && mkdir -p $(FLOW_BUILD)/route_eco
+	STAGE_DIR=$(FLOW_BUILD)/route_eco ROUTED_DB=$(FLOW_ROUTED) ROUTED_REPAIR=$(ROUTED_REPAIR) \
 	    $(PNR_RUN) flow/route_eco.tcl > $(FLOW_BUILD)/route_eco/route_eco.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/route_eco/route_eco.log; exit 1; }
+
+# =============================================================================
+# Hold repair on OpenROAD's extraction, final DEF and netlist
+# =============================================================================
+
+# Each round extracts the layout with OpenROAD as sign-off does, and the
+# layout tool repairs hold on those wires and routes what it touched. The
+# round that finds hold met writes the final views; a layout still short
+# after HOLD_ROUNDS rounds stops the stage.
+HOLD_ROUNDS ?= 4
+FLOW_HOLD    = $(FLOW_BUILD)/hold_eco
+
+hold-eco: $(FLOW_FINAL_DB)
+
+$(eval $(call flow_stamp,hold_eco,$(FLOW_SCRIPTS) flow/hold_eco.tcl flow/report.tcl eco/extract.tcl,$(FLOW_ROUTE_ECO_DB)))
+
+$(FLOW_FINAL_DB) $(FLOW_FINAL_DEF) $(FLOW_FINAL_NETLIST) &: $(FLOW_STAMPS)/hold_eco.sha
+	rm -rf $(FLOW_HOLD) $(FLOW_BUILD)/final && mkdir -p $(FLOW_HOLD) $(FLOW_BUILD)/final
+	db=$(FLOW_ROUTE_ECO_DB); def=$(FLOW_ROUTE_ECO_DEF); \
+	for round in $$(seq 1 $(HOLD_ROUNDS)); do \
+	  dir=$(FLOW_HOLD)/round$$round; mkdir -p $$dir; \
+	  EXTRACT_DEF=$$def EXTRACT_SPEF=$$dir/$(FLOW_TOP).spef \
+	      $(OPEN_PNR) eco/extract.tcl > $$dir/extract.log 2>&1 \
+	      || { tail -20 $$dir/extract.log; exit 1; }; \
+	  STAGE_DIR=$$dir FINAL_DIR=$(FLOW_BUILD)/final HOLD_DB=$$db HOLD_SPEF=$$dir/$(FLOW_TOP).spef \
+	      $(PNR_RUN) flow/hold_eco.tcl > $$dir/hold_eco.log 2>&1 \
+	      || { tail -20 $$dir/hold_eco.log; exit 1; }; \
+	  grep "^hold_eco:" $$dir/hold_eco.log; \
+	  if grep -q "^hold_eco: hold met" $$dir/hold_eco.log; then exit 0; fi; \
+	  db=$$dir/$(FLOW_TOP).odb; def=$$dir/$(FLOW_TOP).def; \
+	done; \
+	echo "hold-eco: hold not met after $(HOLD_ROUNDS) rounds"; rm -f $(FLOW_FINAL_DB); exit 1
 
 # =============================================================================
 # GDS

@@ -1,13 +1,12 @@
 # =============================================================================
-# route_eco.tcl : hold and limit repair on the routed database
+# route_eco.tcl : limit and setup repair on the routed database
 # =============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
 
 set out_dir $::env(STAGE_DIR)
-set final_dir $::env(FINAL_DIR)
-file mkdir $out_dir $final_dir
+file mkdir $out_dir
 
 read_db $::env(ROUTED_DB)
 set ::clock_tree_built 1
@@ -19,9 +18,10 @@ set_wire_rc -clock -layer $flow(clock_layer)
 # Repair on extracted parasitics
 # =============================================================================
 
-# Hold is judged here on the extracted wires, not on the global-route
-# estimate, which was up to 16 ps early on the scan and input paths. Each
+# Limits and setup are mended here on the layout tool's extraction, which
+# reads setup up to 27 ps below sign-off and so errs on the safe side. Each
 # round adds its cells, routes the nets that they touch and extracts again.
+# Hold is left to the next stage, which times on OpenROAD's extraction.
 set extraction_rules $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 set before [stage_slack]
@@ -45,9 +45,8 @@ check_antennas -report_file $out_dir/antenna.rpt
 # Views
 # =============================================================================
 
-write_db $final_dir/$flow(top).odb
-write_def $final_dir/$flow(top).def
-write_verilog -remove_cells {FILLER* DECAP*} $final_dir/$flow(top).v
+write_db $out_dir/$flow(top).odb
+write_def $out_dir/$flow(top).def
 
 # =============================================================================
 # Reports
