@@ -111,12 +111,17 @@ figure = "ir_drop_pct"
 max    = 1.8
 
 # Release 1.1 against release 1.0 (run 16): setup at SS no worse, and the
-# throughput of 1.0, which releases 1.2 and 1.3 keep. Release 1.3 may spend
-# at most 0.5 mW on the replay count and its larger spare plan over release
-# 1.2's closed 90.69 mW on the workload.
+# throughput of 1.0, which releases 1.2 and 1.3 keep. Release 1.4 recovers
+# hold buffers at their causes: power on the workload at most 90.30 mW and
+# cell area at most 9,808 um2, against release 1.3's 90.41 mW and
+# 9,908.83 um2 (run 31).
 [[goal]]
 figure = "power_mw"
-max    = 91.19
+max    = 90.30
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 9808.0
 
 [[goal]]
 figure = "setup_slack_ns"
