@@ -22,6 +22,8 @@ SYNTH_SPARE_RUN = $(SYNTH_TOOL) tools/synth_eco.tcl
 PNR_RUN        = $(PNR_TOOL) -exit
 # the layout tool's own repair of the routed design, sourced by its ECO stage
 ROUTED_REPAIR ?= tools/routed_repair.tcl
+# the layout tool's hold repair on OpenROAD's wires, sourced by the stage after it
+ROUTED_HOLD_REPAIR ?= tools/routed_hold_repair.tcl
 # tree options of the layout tool's own: skew bounded, so that port
 # registers stay near the mean arrival. At 25 ps the builder's reserve for
 # routing (41 ps) used up the bound, and it balanced with 1,243 buffers where
