@@ -135,10 +135,12 @@ proc clock_pin_arrival {pin scene} {
 
 # Clock pins of the registers that drive an SRAM's inputs
 proc sram_writers {sram} {
-    set inputs [get_pins -quiet $sram/* -filter "direction == input"]
-    set inputs [lsearch -all -inline -not -exact [lmap pin $inputs {get_full_name $pin}] $sram/$::flow(sram_clock_pin)]
+    set inputs [lmap pin [get_pins $sram/* -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] eq $::flow(sram_clock_pin)} continue
+        set pin
+    }]
     set writers {}
-    foreach inst [get_fanin -to [get_pins $inputs] -startpoints_only -only_cells] {
+    foreach inst [get_fanin -to $inputs -startpoints_only -only_cells] {
         if {[get_full_name $inst] eq "" || [get_property $inst is_macro]} continue
         foreach pin [get_pins -quiet -of_objects $inst -filter "is_register_clock == 1"] {
             lappend writers [get_full_name $pin]
@@ -386,6 +388,8 @@ estimate_parasitics -placement
 
 # scan_en is held by case analysis and would keep its loads without
 # -case_ports.
+# The setup repair also mends hold misses on the placement estimate, to
+# 0 ps, so the hold repair's own margin acts only on what it leaves below.
 repair_design -case_ports
 repair_timing -setup -setup_margin $flow(setup_margin)
 repair_timing -hold -hold_margin $flow(hold_margin)
@@ -399,5 +403,25 @@ check_placement
 
 estimate_parasitics -placement
 stage_reports $out_dir cts
+
+# The SRAM clock lead once the tree, the buffers and the repair stand. The
+# upper bound keeps the input paths' setup at SS (specification, section 6.1).
+set lead_report [open $out_dir/sram_lead.rpt w]
+set lead_faults {}
+dict for {sram entry} $sram_leads {
+    lassign $entry writers buffer
+    lassign [sram_lead $sram $writers] mean arrival
+    set lead [expr {$mean - $arrival}]
+    set tap [[$buffer findITerm A] getNet]
+    puts $lead_report [format "%-40s lead %6.1f ps (ff)  writers %4d  tap %s" \
+        $sram $lead [llength $writers] [$tap getName]]
+    if {$lead < $flow(sram_clock_lead) - $flow(sram_clock_lead_slip) || $lead > $flow(sram_clock_lead_max)} {
+        lappend lead_faults [format "%s %.1f" $sram $lead]
+    }
+}
+close $lead_report
+if {[llength $lead_faults]} {
+    error "cts: SRAM clock lead outside [expr {$flow(sram_clock_lead) - $flow(sram_clock_lead_slip)}] to $flow(sram_clock_lead_max) ps: [join $lead_faults {, }]"
+}
 
 write_db $out_dir/$flow(top).odb

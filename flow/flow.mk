@@ -167,31 +167,32 @@ $(FLOW_ROUTE_ECO_DB) $(FLOW_ROUTE_ECO_DEF) &: $(FLOW_STAMPS)/route_eco.sha
 
 # Each round extracts the layout with OpenROAD as sign-off does, and the
 # layout tool repairs hold on those wires and routes what it touched. The
-# round that finds hold met writes the final views; a layout still short
-# after HOLD_ROUNDS rounds stops the stage.
-HOLD_ROUNDS ?= 4
+# round that finds hold met writes the final views. After HOLD_ROUNDS
+# repairs one more round judges, and a layout still short stops the stage.
+HOLD_ROUNDS ?= 3
 FLOW_HOLD    = $(FLOW_BUILD)/hold_eco
 
 hold-eco: $(FLOW_FINAL_DB)
 
-$(eval $(call flow_stamp,hold_eco,$(FLOW_SCRIPTS) flow/hold_eco.tcl flow/report.tcl eco/extract.tcl,$(FLOW_ROUTE_ECO_DB)))
+$(eval $(call flow_stamp,hold_eco,$(FLOW_SCRIPTS) flow/hold_eco.tcl flow/report.tcl eco/extract.tcl $(ROUTED_HOLD_REPAIR),$(FLOW_ROUTE_ECO_DB)))
 
 $(FLOW_FINAL_DB) $(FLOW_FINAL_DEF) $(FLOW_FINAL_NETLIST) &: $(FLOW_STAMPS)/hold_eco.sha
 	rm -rf $(FLOW_HOLD) $(FLOW_BUILD)/final && mkdir -p $(FLOW_HOLD) $(FLOW_BUILD)/final
 	db=$(FLOW_ROUTE_ECO_DB); def=$(FLOW_ROUTE_ECO_DEF); \
-	for round in $$(seq 1 $(HOLD_ROUNDS)); do \
+	for round in $$(seq 1 $$(($(HOLD_ROUNDS) + 1))); do \
 	  dir=$(FLOW_HOLD)/round$$round; mkdir -p $$dir; \
 	  EXTRACT_DEF=$$def EXTRACT_SPEF=$$dir/$(FLOW_TOP).spef \
 	      $(OPEN_PNR) eco/extract.tcl > $$dir/extract.log 2>&1 \
 	      || { tail -20 $$dir/extract.log; exit 1; }; \
 	  STAGE_DIR=$$dir FINAL_DIR=$(FLOW_BUILD)/final HOLD_DB=$$db HOLD_SPEF=$$dir/$(FLOW_TOP).spef \
+	      ROUTED_HOLD_REPAIR=$(ROUTED_HOLD_REPAIR) HOLD_LAST=$$((round > $(HOLD_ROUNDS))) \
 	      $(PNR_RUN) flow/hold_eco.tcl > $$dir/hold_eco.log 2>&1 \
 	      || { tail -20 $$dir/hold_eco.log; exit 1; }; \
 	  grep "^hold_eco:" $$dir/hold_eco.log; \
 	  if grep -q "^hold_eco: hold met" $$dir/hold_eco.log; then exit 0; fi; \
 	  db=$$dir/$(FLOW_TOP).odb; def=$$dir/$(FLOW_TOP).def; \
 	done; \
-	echo "hold-eco: hold not met after $(HOLD_ROUNDS) rounds"; rm -f $(FLOW_FINAL_DB); exit 1
+	exit 1
 
 # =============================================================================
 # GDS

@@ -61,12 +61,21 @@ puts [format "hold_eco: on the extracted wires setup %.1f ps, hold %.1f ps, marg
 # =============================================================================
 
 if {$hold >= $flow(routed_hold_margin)} {
+    if {[dict get $before wns] < 0.0} {
+        error [format "hold_eco: hold met but setup at %.1f ps" [dict get $before wns]]
+    }
     stage_reports $out_dir hold_eco
     write_db $final_dir/$flow(top).odb
     write_def $final_dir/$flow(top).def
     write_verilog -remove_cells {FILLER* DECAP*} $final_dir/$flow(top).v
     puts "hold_eco: hold met, final views written"
     exit 0
+}
+
+# The last round only judges.
+if {[info exists ::env(HOLD_LAST)] && $::env(HOLD_LAST)} {
+    error [format "hold_eco: hold at %.1f ps after the last repair, under the %.1f ps margin" \
+        $hold $flow(routed_hold_margin)]
 }
 
 # =============================================================================
@@ -76,7 +85,7 @@ if {$hold >= $flow(routed_hold_margin)} {
 set cells_before [llength [[ord::get_db_block] getInsts]]
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $flow(routed_hold_margin) -setup_margin $flow(setup_margin)
+source $::env(ROUTED_HOLD_REPAIR)
 detailed_placement
 global_route -end_incremental
 filler_placement $flow(fill_cells)
@@ -87,7 +96,12 @@ detailed_route \
     -output_drc $out_dir/drc.rpt \
     -bottom_routing_layer [lindex [split $flow(signal_layers) -] 0] \
     -top_routing_layer [lindex [split $flow(signal_layers) -] 1]
-check_antennas -report_file $out_dir/antenna.rpt
+if {[file size $out_dir/drc.rpt] > 0} {
+    error "hold_eco: the router left violations, see $out_dir/drc.rpt"
+}
+if {[check_antennas -report_file $out_dir/antenna.rpt] > 0} {
+    error "hold_eco: antenna violations after routing, see $out_dir/antenna.rpt"
+}
 
 set cells_after [llength [[ord::get_db_block] getInsts]]
 puts "hold_eco: round added [expr {$cells_after - $cells_before}] instances, fill included"

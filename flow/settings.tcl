@@ -74,11 +74,14 @@ set flow(clock_buffers)       {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_
 set flow(clock_max_slew)      60.0
 set flow(sram_clock_pin)      clk
 # Least lead of each SRAM clock pin before the mean early arrival of the
-# registers that write it, in ps at FF (specification, section 6.1). The
-# worst SRAM input path of release 1.3 needed 5.4 ps of lead over its own
-# launch register to meet hold at sign-off without buffers; the rest covers
-# the spread of the writers' arrivals about their mean and the estimate.
-set flow(sram_clock_lead)     20.0
+# registers that write it, in ps at FF on the clock tree stage's estimate
+# (specification, section 6.1)
+set flow(sram_clock_lead)     10.0
+# the lead may fall this far after the lead is built, and the clock tree
+# stage fails above the upper bound, which keeps 26.2 ps and the SRAM's setup
+# time growth on the input paths at SS
+set flow(sram_clock_lead_slip) 5.0
+set flow(sram_clock_lead_max)  80.0
 # gap between an SRAM clock buffer and the end of its macro, in um
 set flow(sram_buffer_gap)     1.0
 
@@ -86,14 +89,13 @@ set flow(port_buffer)         BUFx4_ASAP7_75t_R
 
 # Hold repair margins, in ps, derived in the specification's timing budget
 # (section 9) from each stage's hold at FF against sign-off's, endpoint by
-# endpoint, on release 1.3's closed layout (make hold-error). Before routing
-# the placement estimate reads from 35.6 ps above to 38.6 ps below sign-off,
-# 12.3 ps below it at the 99th percentile, so that repair only fills what
-# sign-off will still need: it aims 12.3 ps under zero. The routed repair
-# times on OpenROAD's extraction, which reads at most 0.95 ps above sign-off,
-# and aims at that plus 0.25 ps.
+# endpoint (make hold-error). The placement estimate reads up to 35.6 ps
+# above sign-off and 12.3 ps below it at the 99th percentile, so the repair
+# before routing aims 12.3 ps under zero and fills only what sign-off will
+# still need. The routed repair times on OpenROAD's extraction, which read
+# at most 1.12 ps above sign-off on the ends under 30 ps.
 set flow(hold_margin)         -12.3
-set flow(routed_hold_margin)  1.2
+set flow(routed_hold_margin)  1.4
 
 # =============================================================================
 # Routing
@@ -103,11 +105,10 @@ set flow(signal_layers)       M2-M7
 
 # detailed routing starts only from a global route this close to closure, in ps
 set flow(route_wns_floor)     -20.0
-# Hold is left at -12.3 ps before routing on the placement estimate, which
-# read up to 35.6 ps above sign-off, so the repair can leave -47.9 ps at
-# sign-off's figures; a global route below that holds a miss that the
-# pre-route repair did not leave, and stops the stage.
-set flow(route_hold_floor)    -48.0
+# Hold is left at -12.3 ps before routing, and the global route estimate
+# read up to 36.2 ps below sign-off, so a global route under -48.5 ps holds
+# a miss that the pre-route repair did not leave.
+set flow(route_hold_floor)    -48.5
 
 # every threshold flavour needs fill of its own implant
 set flow(fill_cells)          {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*

@@ -81,6 +81,10 @@ def main():
     ]
     failed = 0
     print()
+    lag = max(row["offset_write"] for row in tables["FF"])
+    verdict = "met" if lag < 0.0 else "MISSED"
+    failed += verdict != "met"
+    print(f"{'every SRAM clock pin ahead of its writers, FF':<46} {lag:8.1f} against {0.0:6.1f}  {verdict}")
     for corner, key, floor, label in checks:
         row = min(tables[corner], key=lambda row: row[key])
         verdict = "met" if row[key] >= floor else "MISSED"

@@ -26,6 +26,15 @@ read_spef $::env(SRAM_SPEF)
 load_constraints
 read_spef $::env(SRAM_SPEF)
 
+# a SPEF of another layout leaves drivers partly annotated
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "sram_paths: cannot read the parasitic annotation report"
+}
+if {$partial > 0} {
+    error "sram_paths: $partial drivers partly annotated by $::env(SRAM_SPEF), which belongs to another layout"
+}
+
 proc early_arrival {pin} {
     with_output_to_variable text [list report_arrival -scene $::scene -digits 6 [get_pins $pin]]
     if {![regexp {\(clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
