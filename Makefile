@@ -51,8 +51,8 @@ signoff-function:
 	    --out $(BUILD)/signoff-function | tee $(BUILD)/signoff-function.log
 	tail -1 $(BUILD)/signoff-function.log | grep -Eq "SIGNOFF (PARTIAL|OPEN)"
 
-# Release 1.3: the routed layout and its leakage ECO, each signed off, the
-# project's own checks on both, and the hand-off views of the ECO with their
+# Release 1.4: the routed layout and its leakage ECO, each signed off, the
+# project's own checks on both (the SRAM path groups among them), and the hand-off views of the ECO with their
 # checks, the Liberty views also against the block's own timing. A lane cell
 # count above its goal, or a Liberty view off the block's own timing, passes
 # only while signoff/pending lists it. The own checks run whatever the two
@@ -72,6 +72,9 @@ signoff: final eco
 	$(MAKE) --no-print-directory eco-check-vt
 	$(MAKE) --no-print-directory check-floorplan-eco
 	$(MAKE) --no-print-directory check-spares SPARE_CHECK_DEF=$(ECO_DEF)
+	$(MAKE) --no-print-directory sram-paths
+	$(MAKE) --no-print-directory sram-paths SRAM_DB=$(ECO_DB) SRAM_DIR=$(ECO_BUILD)/sram_paths \
+	    SRAM_SPEF_DIR=$(BUILD)/signoff/$(FLOW_TOP)_vt/parasitics
 	$(MAKE) --no-print-directory handoff check-handoff
 	$(MAKE) --no-print-directory check-liberty || grep -q '^liberty_views ' signoff/pending
 	$(MAKE) --no-print-directory check-lane-cells || grep -q '^lane_cells ' signoff/pending
