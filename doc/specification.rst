@@ -400,51 +400,53 @@ grant cycles, and those that wait behind its own reads are not counted.
 
 SRAM clock pins. Each of the ten SRAM clock pins has a clock buffer of its
 own, fed from the register tree of ``clk``, and leads the registers that
-write it. From release 1.4 its early arrival at FF stands at least 20 ps
-before the mean early arrival of the registers that drive its inputs. The
-tree builder would put the SRAMs on a macro tree of their own with no
-bound on their lead, so their pins are taken off before the tree is built.
-After it, each SRAM's buffer is first fed from the parent net of the
-nearest register leaf, as in releases 1.0 to 1.3, and is then moved up the
-tree one buffer level at a time until the lead is reached. The SRAMs, their
-writers and the tree levels are found by query in the clock script, and
-the lead is the setting ``sram_clock_lead``.
+write it. From release 1.4 its early arrival at FF, on the clock tree
+stage's placement estimate, stands at least 10 ps before the mean early
+arrival of the registers that drive its inputs. The tree builder would put
+the SRAMs on a macro tree of their own with no bound on their lead, so
+their pins are taken off before the tree is built. After it, each SRAM's
+buffer is first fed from the parent net of the nearest register leaf, as
+in releases 1.0 to 1.3, and is then moved up the tree one buffer level at a
+time until the lead is reached. The SRAMs, their writers and the tree
+levels are found by query in the clock script. Once the stage's repair is
+done the lead is read again, and the stage fails below 5 ps or above 80 ps.
 
-The lead is derived on release 1.3's closed layout with sign-off's wires
-(runs 34 and 38):
+The lead is derived from release 1.3's closed layout and the first layout
+of release 1.4, with sign-off's wires (runs 34 and 38). All SRAM path
+figures rest on the typical-only SRAM models and are estimates.
 
 * Releases 1.0 to 1.3 clocked each SRAM pin 14.1 to 26.8 ps after the mean
-  of its writers at FF (early arrivals; 19.0 to 45.9 ps at SS). The SRAM
-  models give every input a hold time of 50 ps, and the input paths needed
-  820 hold buffers at sign-off's figures, with a worst deficit of 48.1 ps
-  at FF.
-* Without those buffers, the worst input path needs the SRAM clock 5.4 ps
-  ahead of its own launch register to meet hold at FF. The lead of 20 ps
-  over the writers' mean covers that, the spread of the writers' arrivals
-  about their mean (up to about 10 ps) and the placement estimate on which
-  the clock script judges the lead. Every lead of 50 ps or more over
-  release 1.3's arrivals (13 ps or more over the writers' mean) takes out
-  all 820 of those buffers by run 34's margin rule; a smaller lead keeps
-  some (799 go at 40 ps, 547 at 20 ps).
+  of its writers at FF in early arrivals. The models give every input a
+  hold time of 50 ps, and the input paths needed 820 hold buffers at
+  sign-off's figures, with a worst deficit of 48.1 ps at FF.
+* The first layout of release 1.4, built to a lead of 20 ps, reached leads
+  of 22.5 to 64.5 ps at sign-off and needed no SRAM input hold buffer. Its
+  input hold at FF without such buffers ran from the lead less 7.8 ps to
+  the lead plus 9.5 ps, the lead being read in early arrivals and hold in
+  the check's own terms with the late SRAM arrival and the reconvergence
+  credit. A lead of 10 ps on the estimate therefore keeps the input paths
+  at about 2 ps or more without buffers, and the routed repair covers the
+  rest. Moving up the tree only as far as that lead asks keeps the taps on
+  the second and third tree levels, whose long wires toggle every cycle.
 * A leading SRAM clock takes time from the input paths' setup and from the
-  read paths' hold, and gives the read paths' setup more. On release 1.3 the
-  input paths had 236.2 ps of setup at SS and the read paths 184.2 ps of
-  hold at FF and 442.7 ps of setup at SS. The margins of section 9 for the
-  corner spread that the typical-only models leave out bound the lead: the
-  input setup at SS must keep the 26.2 ps goal and 24 ps of setup time
-  growth, which allows about 112 ps more lead at FF (the tree's delays at
-  SS are 1.66 times those at FF), and the read hold at FF must keep 40 ps,
-  which allows about 144 ps. The read paths' setup only gains.
+  read paths' hold, and gives the read paths' setup more. On release 1.3
+  the input paths had 236.2 ps of setup at SS and the read paths 184.2 ps
+  of hold at FF. Section 9 keeps the 26.2 ps setup goal and 24 ps of setup
+  time growth on the input paths at SS, which allows about 112 ps more lead
+  at FF (the tree's delays at SS are 1.65 to 1.78 times those at FF), and
+  40 ps of hold on the read paths at FF, which allows about 144 ps. The
+  upper bound of 80 ps keeps inside both.
 * The SRAM input pins keep a hold margin of 24 ps at SS for the spread of
   the SRAM's own hold time, 50 ps times the kit's largest SS to TT delay
-  ratio less one (1.48 - 1.00), since the SRAMs' derate of section 9 acts on
-  their arcs and not on their checks. At FF the hold time would shrink
-  (0.72), so no margin is kept there beyond the routed repair's. The lead
-  leaves these pins 84.9 ps or more at SS before it and 102.5 ps after it.
+  ratio less one (1.48 - 1.00). The SRAMs' derate of section 9 acts on
+  their arcs and not on their checks. At FF the hold time is taken to
+  shrink with the kit's cells (0.72), an assumption about an abstract
+  model, so no margin is kept there beyond the routed repair's.
 
-``make sram-paths`` gives the offsets and the two path groups at each
-corner on sign-off's wires and fails where a group is under its margin.
-The figures before and after the lead are in run 38.
+``make sram-paths`` gives the offsets and both path groups at each corner
+on sign-off's wires and fails where a group is under its margin or an SRAM
+clock pin does not lead. ``make signoff`` runs it on both layouts. The
+figures before and after the lead are in run 38.
 
 6.2 Resets
 ----------
@@ -966,38 +968,46 @@ paths 24 ps above the setup goal and 24 ps of hold at SS (section 6.1).
 Hold repair plan. From release 1.4 hold is repaired in two places, each on
 timing whose error against sign-off was measured endpoint by endpoint at FF
 on release 1.3's closed layout and sign-off's figures of the same layout
-(``make hold-error``, run 38). The figures are sign-off's slack less the
-stage's, in ps, over the 19,045 endpoints under 60 ps at sign-off; a
-negative figure is a stage reading hold above sign-off.
+(``make hold-error``, run 38). The sessions load the SS and FF corners, as
+the flow's stages do. The figures are sign-off's slack less the stage's, in
+ps, over the 19,045 endpoints under 60 ps at sign-off. A negative figure is
+a stage reading hold above sign-off.
 
 ================================= ======== ======== ======== ======== ========
  timing of the stage               least    1%       median   99%      most
 ================================= ======== ======== ======== ======== ========
  placement estimate (clock tree)   -35.56   -15.31   -0.54    12.28    38.57
  global route estimate             -22.38   -8.11    -0.56    10.72    36.23
- layout tool's extraction          -7.67    -3.88    -0.63    7.59     35.67
- OpenROAD's extraction             -0.95    -0.10    0.00     8.33     37.07
+ layout tool's extraction          -7.67    -3.97    -0.64    7.07     35.14
+ OpenROAD's extraction             -5.99    -1.02    0.00     8.32     36.55
 ================================= ======== ======== ======== ======== ========
 
-* The clock tree stage repairs on the placement estimate, which reads
-  hold both far above and far below sign-off. No margin there makes the
-  layout meet hold at sign-off without also buffering paths that do not
-  need it, so that repair only fills what sign-off will surely still need:
-  it aims at -12.3 ps, the 99th percentile of the estimate's reading below
-  sign-off. In release 1.3 this stage aimed at +2 ps and placed 2,613 of
-  the 2,936 hold buffers, 1,471 of them not needed at sign-off (run 34).
-* Global routing repairs no hold. Its floor for detailed routing is
-  -48 ps: the clock tree stage leaves -12.3 ps on an estimate that read up
-  to 35.6 ps above sign-off.
+* The clock tree stage repairs on the placement estimate, which reads hold
+  both far above and far below sign-off, so no margin there both meets
+  hold at sign-off and leaves out paths that do not need buffers. Its hold
+  repair aims at -12.3 ps, the 99th percentile of the estimate's reading
+  below sign-off. The layout tool's setup repair, which runs first, also
+  mends every hold miss on the estimate to 0 ps, so the stage in fact
+  leaves hold at about 0 ps and the -12.3 ps bound only acts on what that
+  repair leaves. In release 1.3 the stage aimed at +2 ps and placed 2,613
+  of the 2,936 hold buffers, 1,471 of them not needed at sign-off (run 34).
+* Global routing repairs no hold of its own, though its setup repair mends
+  misses too. Its floor for detailed routing is -48.5 ps: -12.3 ps less the
+  36.2 ps by which the global route estimate read below sign-off.
 * The routed repair times the routed design on OpenROAD's extraction, run
-  as sign-off runs it, and aims at 1.2 ps: the most by which that timing
-  read hold above sign-off (0.95 ps) and 0.25 ps. Each round extracts the
-  layout, repairs, places and routes what it touched, and the round that
-  reads hold met on its own layout's extraction writes the final views; a
-  layout still short after four rounds stops the flow. The layout tool's
-  own extraction would have needed 7.9 ps at every endpoint, and limits and
-  setup are still repaired on it before this stage, since it reads setup
-  below sign-off.
+  as sign-off runs it, and aims at 1.4 ps: the most by which that timing
+  read hold above sign-off on the endpoints under 30 ps at sign-off
+  (1.12 ps), and 0.25 ps. The larger differences of the table lie on
+  endpoints with 50 ps or more at sign-off, which no repair reaches. Ends
+  that already meet the margin are not padded. Each round extracts the
+  layout, repairs, places and routes what it touched, and fails on router
+  or antenna violations. The round that reads hold met on its own layout's
+  extraction, with setup met, writes the final views. After three repairs
+  one more round judges, and a layout still short stops the flow. The
+  layout tool's own extraction would have needed 5.6 ps on the same
+  endpoints.
+  Limits and setup are still repaired on it before this stage, since it
+  reads setup below sign-off.
 
 The stream and scan inputs keep a minimum input delay of 0 ps, since the
 chip sets none; what an agreed minimum would save is in the integration
