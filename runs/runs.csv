@@ -33,6 +33,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 32_drc_windows_1_3,drc,,,,,0,,release 1.3 layouts of run 31; seeds 0 39 16 5 51 86 40 10 15 27 judged on both layouts with the same windows; 243 of 360 windows each; 0 violations; 117 unjudged (51 macro 6 keep-out 3 channel 57 cell rows); 90% not reached
 33_leakage_reasons_1_3,eco,27.5,0,7.1,,,,release 1.3 ECO of run 31 probed cell by cell: 45.2 uW above the all-RVT floor of which 15.8 on cells missing setup at RVT 20.1 under the setup margin 8.3 clock tree 0.5 guards; layout tool's timing reads setup -0.13 to +27 ps against sign-off (median 9.75); OpenROAD's SPEF read before and after the constraints -0.53 to +17.5 (median 0.41)
 34_hold_buffers_1_3,route_eco,,,7.1,,,,release 1.3 closed layout: 2936 hold buffers traced with sign-off's SPEF: 1769 repair margin 820 SRAM input hold 328 stream input minimum delay 19 scan shift 0 clock skew 0 SRAM output hold; 242.8 um2 0.219 mW 0.30 uW leakage
-35_eco_1_3_1,signoff,,0,,0,,9909,release 1.3.1 Vt ECO on release 1.3's closed layout with derived margins and OpenROAD's wires: three attempts (layout tool 1.3373 1.3371 1.3337 mW); sign-off TT leakage 1.3377 mW against the goal of 1.340; RVT 83.17% SLVT 3.10%
+35_eco_1_3_1,signoff,26.8,0,7.1,0,,9909,release 1.3.1 Vt ECO on release 1.3's closed layout with derived margins and OpenROAD's wires: three attempts (layout tool 1.3373 1.3371 1.3337 mW); sign-off TT leakage 1.3377 mW against the goal of 1.340; RVT 83.17% SLVT 3.10%
 36_drc_eco_1_3_1,drc,,,,,0,,release 1.3.1 ECO of run 35; seeds 0 39 16 5 51 86 40 10 15 27; 243 of 360 windows judged with 0 violations; the same windows and stock marker counts as run 32; 117 unjudged; 90% not reached
 37_release_1_3_1,signoff,26.8,0,7.1,,0,9909,release run of release 1.3.1 on a clean clone of 9ce2e7c with the release bars: SIGNOFF PASS for the closed layout (29 passed) and the ECO (30 passed); DEFs as runs 31 and 35; own and hand-off checks pass but the listed lane cell count; 58 min 33 s
