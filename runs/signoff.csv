@@ -2,19 +2,19 @@ name,figure,value
 lbm_engine,bench_between_step_cycles,84
 lbm_engine,bench_node_interval,4.15
 lbm_engine,bench_start_to_start_interval,4.79
-lbm_engine,cell_area_um2,9908.83
+lbm_engine,cell_area_um2,9751.44
 lbm_engine,core_area_um2,33384.2
 lbm_engine,die_area_um2,35027.5
 lbm_engine,excepted_endpoints,488
 lbm_engine,exceptions,18
-lbm_engine,hold_slack_ns,0.007098
+lbm_engine,hold_slack_ns,0.001758
 lbm_engine,max_delays_ns,0.8333
 lbm_engine,period_ns,0.8333
-lbm_engine,power_mw,90.4133
-lbm_engine,setup_slack_ns,0.03324
+lbm_engine,power_mw,90.3245
+lbm_engine,setup_slack_ns,0.033476
 lbm_engine,synth_cells,55764
 lbm_engine,timed_endpoints,50562
-lbm_engine,wire_length_um,545257
+lbm_engine,wire_length_um,544391
 lbm_engine_metal,bench_between_step_cycles,84
 lbm_engine_metal,bench_node_interval,4.15
 lbm_engine_metal,bench_start_to_start_interval,4.79
