@@ -797,3 +797,99 @@ each item of the release with the run that covers it.
                                                     and hand-off checks pass but the listed
                                                     lane cell count
 ===== ============================================ =========================================== ==========================================
+
+11. Release 1.4
+===============
+
+Release 1.4 lays the head's RTL out again with the SRAM clock pins ahead of
+their writers (specification, section 6.1) and with hold repaired on
+sign-off's wires after routing (specification, section 9). The revised
+clocking section and the hold repair plan were read against the
+requirements, the flow scripts, runs 33 to 35 and the first layout of the
+release, with its SRAM path tables, the hold-error tables and its partial
+sign-off run. No flow stage or sign-off check was run for the reading. The
+findings are listed below.
+
+===== ======== =================================================================
+ id    severity  finding
+===== ======== =================================================================
+ C1    high      The routed hold margin of 1.2 ps came from a session with the
+                 FF corner alone. The routed stage loads SS and FF, and in such
+                 a session OpenROAD's extraction read hold up to 5.99 ps above
+                 sign-off.
+ C2    high      The -12.3 ps margin before routing never acts. The layout
+                 tool's setup repair mends every hold miss on the estimate to
+                 0 ps first (277 buffers), and the hold repair then finds none.
+ C3    medium    The specification cites run 38 before it is written, and the
+                 hold-error rows mix corner settings and databases.
+ C4    medium    The lead is judged in early arrivals, while the hold check
+                 at an SRAM input takes the SRAM's late arrival with the
+                 reconvergence credit, and the writers' mean rather than the
+                 earliest writer.
+ C5    medium    The lead has no upper bound, and on the first layout it
+                 reached 22.5 to 64.5 ps at FF against the 20 ps asked.
+ C6    medium    The move rule ignores distance and the load that a tap adds,
+                 and SRAMs on one net shift each other. The lead is not read
+                 again after the stage's repair.
+ C7    medium    Clock slew on the long taps (39 to 89 um) is not checked by
+                 the flow.
+ C8    low       The taps change the register tree's balance, and nothing
+                 tracks it.
+ C9    medium    The floor of -48 ps is a sign-off figure applied to a global
+                 route estimate.
+ C10   medium    A routed hold round writes the final views on hold alone,
+                 without router, antenna or setup checks.
+ C11   medium    The release target runs no SRAM path check, the check reads a
+                 SPEF without testing its annotation, and the clock script
+                 and the check count the writers differently (75 and 74).
+ C12   low       The last of four repairs is never judged.
+ C13   low       Some counts are on different bases, and the SRAM figures are
+                 not marked as estimates.
+===== ======== =================================================================
+
+11.1 Disposition
+----------------
+
+===== =========================================================================
+ id    disposition
+===== =========================================================================
+ C1    Mended. The margin is 1.4 ps, the most by which the two-corner session
+       read hold above sign-off on the endpoints under 30 ps at sign-off
+       (1.12 ps), and 0.25 ps. The 5.99 ps difference lies on endpoints with
+       50 ps or more at sign-off. On release 1.4's layout the same session
+       reads at most 6.67 ps above sign-off, again on such endpoints (run 38).
+ C2    Held and stated. No setting of the setup repair keeps hold out of it:
+       a hold margin on the setup call changed nothing. The specification
+       now says that the stage leaves hold at about 0 ps on the estimate and
+       that the -12.3 ps bound acts only on what the setup repair leaves. Of
+       the 278 buffers placed before routing, 19 are not needed at sign-off
+       (run 38).
+ C3    Mended. Run 38 holds the commands, databases and corner settings, and
+       the table in section 9 gives the two-corner session of each stage.
+ C4    Mended in the derivation. The lead stays a construction target in
+       early arrivals, and the value of 10 ps rests on the first layout's
+       measured input hold without buffers, the lead less 7.8 ps to the lead
+       plus 9.5 ps, which holds the late arrival and the credit.
+ C5    Mended. The stage reads the lead again at its end and fails above
+       80 ps. ``make sram-paths`` shows the input setup at SS against its
+       margin on the layout (121.5 ps against 50.2).
+ C6    Partly mended. The lead is read again at the end of the stage and
+       fails below 5 ps (``sram_lead.rpt`` gives each SRAM's tap). A choice
+       by distance was not made.
+ C7    Covered by sign-off. The clocks check reads 31.4 ps of clock pin slew
+       at TT against 60 ps on release 1.4 (run 38).
+ C8    Open. The register tree's skew is 44.9 ps at sign-off against 38.8 ps
+       in release 1.3, and the port registers keep 11.5 ps of the mean
+       against a budget of 41.7 ps.
+ C9    Mended. The floor is -48.5 ps, -12.3 ps less the 36.2 ps by which the
+       global route estimate read below sign-off. The routed repair mended
+       -25.3 ps with 44 buffers.
+ C10   Mended. A round fails on router or antenna violations and on a setup
+       miss. Limits, the TT corner and the shift mode are judged by sign-off.
+ C11   Mended. ``make signoff`` runs the check on both layouts, the check
+       refuses a partly annotated SPEF and tests that every SRAM clock pin
+       leads, and both scripts use one writer query (74 for a bank).
+ C12   Mended. After three repairs one more round only judges.
+ C13   Mended. The counts in section 6.1 are restated on one base and the
+       SRAM figures are marked as estimates.
+===== =========================================================================

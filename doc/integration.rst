@@ -27,6 +27,11 @@ misses only its leakage goal (run 31). Release 1.3.1 keeps that closed
 layout and hands the views of a new ECO, which leaks 1.3377 mW at TT
 against release 1.2's 1.340 mW (run 35). Its clock tree and wires are those
 of release 1.3, so the clock latencies of the views are unchanged.
+Release 1.4 is a new layout of the same RTL and abstract, with the SRAM
+clock pins ahead of the registers that write them and the hold repair on
+sign-off's wires, which cuts the hold buffers from 2,936 to 322 (run 38).
+Its clock latencies are given in section 5.1, and its input hold figures in
+section 5.5.
 
 The outline and layer use are given below.
 
@@ -147,10 +152,12 @@ hold is not checked.
 
 Because the budgets count from the mean arrival at the registers, the chip's
 clock tree must deliver ``clk`` and ``ring_clk`` to the pins with the block's
-own insertion delay taken into account. In the signed-off layout the mean
-insertion delay of ``clk`` is 258 ps at SS, 192 ps at TT and 154 ps at FF,
-and that of ``ring_clk`` 147, 111 and 91 ps. The port registers lie within
-9.2 ps of the mean. Every stream and ring output is driven by a register, and
+own insertion delay taken into account. In the signed-off layout of
+release 1.3 the mean insertion delay of ``clk`` is 258 ps at SS, 192 ps at
+TT and 154 ps at FF, and that of ``ring_clk`` 147, 111 and 91 ps. The port
+registers lie within 9.2 ps of the mean. In release 1.4 they are 271, 203
+and 164 ps for ``clk`` and 152, 116 and 96 ps for ``ring_clk``, with the
+port registers within 11.5 ps of the mean (run 38). Every stream and ring output is driven by a register, and
 every input enters a register through at most a few gates, so no port arc
 passes through an SRAM.
 
@@ -308,6 +315,38 @@ lies within the check's 5 ps tolerance at every corner, with the same
 figures in both: the worst setup figures are
 +4.00 ps at SS, +3.38 ps at TT and +2.14 ps at FF, and the worst hold
 figures -3.49, -2.59 and -1.85 ps.
+
+5.5 Input hold and minimum delays
+---------------------------------
+
+The stream and scan inputs are timed with a minimum input delay of 0 ps
+from the mean clock arrival, since the chip sets none, and the block
+delays them with hold buffers. A minimum delay agreed for the fabric next
+to the block, or for the test wiring, would let some of those buffers go.
+The table gives what each agreement would save, estimated from sign-off's
+figures by moving the slack of the paths that it reaches and taking out
+the buffers that then keep hold without their delay (``make hold-trace``,
+release 1.3 in run 34 and release 1.4 in run 38). Effects on wires and on
+the repair's own choices are not modelled.
+
+============================================ ======================== ========================
+ agreement                                    release 1.3 (run 34)     release 1.4 (run 38)
+============================================ ======================== ========================
+ stream inputs, minimum input delay 20 ps     156 buffers, 9.0 uW      141 buffers, 8.2 uW
+ stream inputs, minimum input delay 40 ps     323 buffers, 19.0 uW     264 buffers, 15.4 uW
+ scan inputs, a minimum delay for the links   16 buffers on first      18 buffers on first
+ from ``scan_in``                             links                    links
+ SRAM hold time of 20 ps in place of the      718 buffers, 44.0 uW     none left to save
+ models' 50 ps
+============================================ ======================== ========================
+
+Release 1.4 holds 280 buffers for the stream inputs and 20 for the scan
+links, 18 of them on the first link of a chain. Its SRAM clock pins lead
+the registers that write them (specification, section 6.1), so no buffer
+serves an SRAM input. A real SRAM hold time of 20 ps would instead let the
+lead shrink, and with it the clock taps on the upper tree levels, which
+draw about 19 uW. All SRAM figures rest on the abstract models and, like
+the savings, are estimates.
 
 6. Power
 ========

@@ -11,7 +11,7 @@ them.
 
 ![routed layout](doc/images/routed.png)
 
-The picture shows the routed leakage ECO layout of release 1.3 (run 31,
+The picture shows the routed leakage ECO layout of release 1.4 (run 38,
 `flow/picture.tcl` with `WIDTH=800` on the ECO DEF): the neighbor macros
 in the west centre, the population banks in a north and a south row with
 their pin channels, the collide lanes in the east half and the keep-out in
@@ -30,10 +30,14 @@ base's 56 islands, with the spares left in red (`make picture-metal`, run 28).
 
 ## Status
 
-The head is release 1.3.1. Six releases stand, each buildable from its
+The head is release 1.4. Seven releases stand, each buildable from its
 commit; releases 1.0, 1.1, 1.2 and 1.3.1 are signed off. Release 1.3.1 is
 commit 9ce2e7c: a `make signoff SIGNOFF_ARGS=--release` from a clean clone
-of it gave **SIGNOFF PASS** for both of its layouts (run 37).
+of it gave **SIGNOFF PASS** for both of its layouts (run 37). Release 1.4
+is a new layout of the same RTL, with the SRAM clock pins ahead of the
+registers that write them and hold repaired on sign-off's wires; its ECO
+is signed off and its closed layout misses its power goal by 25 uW (run
+38), so release 1.4 is not signed off as a whole.
 
 - Release 1.0 is commit c93c267. A `make signoff` from a clean clone of it
   gave **SIGNOFF PASS** from the installed `signoff` command, with the
@@ -91,7 +95,26 @@ of it gave **SIGNOFF PASS** for both of its layouts (run 37).
   count (run 37). Every hold buffer of the closed layout is traced by
   group and cause in run 34 (`make hold-trace`).
 
-Three items stand on the pending list:
+- Release 1.4 (run 38) lays the head's RTL out again. Each SRAM clock pin
+  now leads the registers that write it by at least 10 ps at FF
+  (specification, section 6.1), so that no SRAM input needs a hold buffer,
+  and hold is repaired after routing on OpenROAD's extraction, which reads
+  within 1.4 ps of sign-off, instead of on placement estimates
+  (specification, section 9). The hold buffers fell from 2,936 to 322, of
+  which 21 are not needed at sign-off's figures (`make hold-trace`), and
+  the cell area from 9,908.83 to 9,751.44 um2. The closed layout's record
+  run gave SIGNOFF FAIL on its power goal alone, 90.325 mW against 90.30,
+  which three attempts did not close; the goal is on the pending list with
+  its best figure and cause. The Vt ECO's margins were measured again on
+  the new layout (setup 26.75 ps, hold 6.9 ps), and its record run gave
+  **SIGNOFF PASS** (29 passed) with 1.3383 mW of TT leakage and +26.5 ps of
+  setup. The plan was reviewed before the release (design review, section
+  11). Sign-off's DRC on the ten seeds and the release run are in run 38.
+
+Four items stand on the pending list:
+
+- `lbm_engine:goals:power_mw`: release 1.4's closed layout draws 90.325 mW
+  on the workload against its goal of 90.30 mW (run 38, section 6).
 
 - `lbm_engine_metal:electrical` and `lbm_engine_metal:clocks`: release
   1.2.1's slew misses, with the best figure of its three attempts (runs 28
@@ -108,7 +131,8 @@ The Liberty views of release 1.3 pass `make check-liberty` at every corner
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of release 1.2's ECO (run 27, commit e70c337) and of release 1.3's
+figure of release 1.4's two layouts (run 38, record runs at commits
+cfd06a3 and 86fe3c8), of release 1.2's ECO (run 27, commit e70c337) and of release 1.3's
 two layouts (run 31, release run on commit 26f7cbb), and of release 1.3.1's
 ECO (run 35, record run at commit b54aa70; release run on commit 9ce2e7c,
 run 37, with the same figures; DRC windows run 36). Release 1.2's closed layout, 1.1 and
@@ -116,34 +140,36 @@ run 37, with the same figures; DRC windows run 36). Release 1.2's closed layout,
 leakage, IR drop and the paths through the SRAMs rest on the abstract,
 typical-only SRAM models and are estimates.
 
-| target | limit or goal | 1.2 ECO | 1.3 closed | 1.3 ECO | 1.3.1 ECO (runs 35 to 37) |
-|---|---|---|---|---|---|
-| setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 833.3 ps; goal >= +26.2 ps | +35.4 ps | +33.2 ps | +30.5 ps | +26.8 ps |
-| hold, func, FF | slack >= 0 | +7.8 ps | +7.1 ps | +7.1 ps | +7.1 ps |
-| setup and hold, shift at 10 ns | slack >= 0 | +459.4 ps, +7.8 ps | +436.2 ps, +7.1 ps | +436.1 ps, +7.1 ps | +436.1 ps, +7.1 ps |
-| sustained node interval, per step, worse of two porous samples | <= 5.0 cycles; goal 4.15 | 4.15 | 4.15 | 4.15 | as 1.3 |
-| sustained node interval, start to start | <= 5.0 cycles; goal 4.84 | 4.84 | 4.79 | 4.79 | as 1.3 |
-| conflict-free node interval | 4 cycles | 4 | 4 | same RTL | as 1.3 |
-| index read to last population, conflict-free | <= 12 cycles | RTL assertion, never fired | RTL assertion, never fired | same RTL | as 1.3 |
-| cycles and replays of one step | at most 65,535 each | -- | at most 29N + 35 and 24N - 5 for N nodes, by argument and RTL assertion | same RTL | as 1.3 |
-| cells (estimate), synthesized and placed without taps | about 50,000 | 55,862, 62,185 | 55,764, 63,162 with 1,503 spare and tie cells | same | as 1.3 |
-| collide-lane cells, unit build | goal <= 19,588 | 21,381 (open) | 21,493 (open) | same | as 1.3 |
-| die area goal | 34,400 to 35,100 um2 | 35,027 um2 | 35,027 um2 | 35,027 um2 | as 1.3 |
-| utilization, first placement; routed | check fails above 53.5% | 53.31%; 55.33% | 53.42%; 55.40% | same | as 1.3 |
-| TT leakage | reported; ECO goal <= 1.299 mW (1.3), 1.340 mW (1.3.1) | 1.340 mW | 1.389 mW | 1.343 mW (open) | 1.3377 mW (goal <= 1.340) |
-| static IR drop, worse rail | <= 2% per rail; goal <= 1.8% | 0.85% | 0.86% | 0.86% | 0.86% |
-| power on the workload | goal <= 91.19 mW (1.3) | 90.14 mW | 90.41 mW, of which the count 0.075 mW | 90.13 mW | 90.10 mW |
-| power: sequential, combinational, clock, SRAM | reported | 10.56, 6.97, 4.69, 67.91 mW | 10.58, 7.11, 4.85, 67.88 mW | 10.47, 6.93, 4.84, 67.88 mW | 10.46, 6.92, 4.84, 67.88 mW |
-| clock skew over all registers; port registers to mean | port limit 30 ps | 32.2 ps; 16.3 ps | 38.8 ps; 14.1 ps | 38.8 ps; 14.1 ps | as 1.3 |
-| slew at SS, TT, FF; clock slew at register pins, TT | at most 0.32 ns; 60 ps | passes | passes; 31.4 ps | passes; 31.4 ps | passes |
-| wire length | reported | 535 mm | 545 mm | 545 mm | as 1.3 |
-| SLVT share at closure; RVT share after recovery | <= 25%; >= 35% | 83.38% RVT | 10.23% SLVT | 3.76% SLVT, 82.66% RVT | 3.10% SLVT, 83.17% RVT |
-| spare flops within 40 um of the control registers | at least 64 (1.3) | 51 | 80 | 80 | as 1.3 |
-| DRC windows judged, no violation | 90% aimed at | 251 of 360 over ten seeds | 243 of 360 over ten seeds (run 32) | 243 of 360, the same windows | 243 of 360, the same windows (run 36) |
-| keep-out, pin sides, macro tracks, chains, spares, layers | as specified | passes | passes | passes | passes |
-| coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | as 1.3 |
-| mutants caught | 26/30, 14/20 | 29/30, 19/20 | 29/30, 18/20 | 29/30, 18/20 | as 1.3 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built; Liberty setup off by up to 7.8 ps (tool, open) | -- | built and checked; Liberty within 4.0 ps of the block's timing | built and checked; Liberty within 4.0 ps |
+| target | limit or goal | 1.2 ECO | 1.3 closed | 1.3 ECO | 1.3.1 ECO (runs 35 to 37) | 1.4 closed (run 38) | 1.4 ECO (run 38) |
+|---|---|---|---|---|---|---|---|
+| setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 833.3 ps; goal >= +26.2 ps | +35.4 ps | +33.2 ps | +30.5 ps | +26.8 ps | +33.5 ps | +26.5 ps |
+| hold, func, FF | slack >= 0 | +7.8 ps | +7.1 ps | +7.1 ps | +7.1 ps | +1.8 ps | +2.1 ps |
+| setup and hold, shift at 10 ns | slack >= 0 | +459.4 ps, +7.8 ps | +436.2 ps, +7.1 ps | +436.1 ps, +7.1 ps | +436.1 ps, +7.1 ps | +439.1 ps, +1.8 ps | +439.1 ps, +2.1 ps |
+| sustained node interval, per step, worse of two porous samples | <= 5.0 cycles; goal 4.15 | 4.15 | 4.15 | 4.15 | as 1.3 | 4.15 | 4.15 |
+| sustained node interval, start to start | <= 5.0 cycles; goal 4.84 | 4.84 | 4.79 | 4.79 | as 1.3 | 4.79 | 4.79 |
+| conflict-free node interval | 4 cycles | 4 | 4 | same RTL | as 1.3 | same RTL | same RTL |
+| index read to last population, conflict-free | <= 12 cycles | RTL assertion, never fired | RTL assertion, never fired | same RTL | as 1.3 | same RTL | same RTL |
+| cycles and replays of one step | at most 65,535 each | -- | at most 29N + 35 and 24N - 5 for N nodes, by argument and RTL assertion | same RTL | as 1.3 | same RTL | same RTL |
+| cells (estimate), synthesized and placed without taps | about 50,000 | 55,862, 62,185 | 55,764, 63,162 with 1,503 spare and tie cells | same | as 1.3 | 55,764, 61,108 with the spare and tie cells | same |
+| collide-lane cells, unit build | goal <= 19,588 | 21,381 (open) | 21,493 (open) | same | as 1.3 | 21,493 (open) | same |
+| die area goal | 34,400 to 35,100 um2 | 35,027 um2 | 35,027 um2 | 35,027 um2 | as 1.3 | 35,027 um2 | 35,027 um2 |
+| utilization, first placement; routed | check fails above 53.5% | 53.31%; 55.33% | 53.42%; 55.40% | same | as 1.3 | 53.42%; 54.93% | same |
+| TT leakage | reported; ECO goal <= 1.299 mW (1.3), 1.340 mW (1.3.1) | 1.340 mW | 1.389 mW | 1.343 mW (open) | 1.3377 mW (goal <= 1.340) | 1.391 mW | 1.3383 mW (goal <= 1.340) |
+| static IR drop, worse rail | <= 2% per rail; goal <= 1.8% | 0.85% | 0.86% | 0.86% | 0.86% | 0.85% | 0.84% |
+| power on the workload | goal <= 91.19 mW (1.3), 90.30 mW (1.4) | 90.14 mW | 90.41 mW, of which the count 0.075 mW | 90.13 mW | 90.10 mW | 90.325 mW (open) | 89.99 mW |
+| power: sequential, combinational, clock, SRAM | reported | 10.56, 6.97, 4.69, 67.91 mW | 10.58, 7.11, 4.85, 67.88 mW | 10.47, 6.93, 4.84, 67.88 mW | 10.46, 6.92, 4.84, 67.88 mW | 10.58, 7.00, 4.86, 67.88 mW | 10.45, 6.80, 4.86, 67.88 mW |
+| clock skew over all registers; port registers to mean | port limit 30 ps | 32.2 ps; 16.3 ps | 38.8 ps; 14.1 ps | 38.8 ps; 14.1 ps | as 1.3 | 44.9 ps; 11.5 ps | 44.9 ps; 11.6 ps |
+| slew at SS, TT, FF; clock slew at register pins, TT | at most 0.32 ns; 60 ps | passes | passes; 31.4 ps | passes; 31.4 ps | passes | passes; 31.4 ps | passes; 31.4 ps |
+| wire length | reported | 535 mm | 545 mm | 545 mm | as 1.3 | 544 mm | 544 mm |
+| SLVT share at closure; RVT share after recovery | <= 25%; >= 35% | 83.38% RVT | 10.23% SLVT | 3.76% SLVT, 82.66% RVT | 3.10% SLVT, 83.17% RVT | 10.83% SLVT | 3.09% SLVT, 82.16% RVT |
+| spare flops within 40 um of the control registers | at least 64 (1.3) | 51 | 80 | 80 | as 1.3 | as 1.3 | as 1.3 |
+| DRC windows judged, no violation | 90% aimed at | 251 of 360 over ten seeds | 243 of 360 over ten seeds (run 32) | 243 of 360, the same windows | 243 of 360, the same windows (run 36) | 72 on the default draw | see run 38 |
+| keep-out, pin sides, macro tracks, chains, spares, layers | as specified | passes | passes | passes | passes | passes | passes |
+| coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | as 1.3 | same RTL | same RTL |
+| mutants caught | 26/30, 14/20 | 29/30, 19/20 | 29/30, 18/20 | 29/30, 18/20 | as 1.3 | 29/30, 18/20 | 29/30, 18/20 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built; Liberty setup off by up to 7.8 ps (tool, open) | -- | built and checked; Liberty within 4.0 ps of the block's timing | built and checked; Liberty within 4.0 ps | -- | built and checked; Liberty within 4.66 ps |
+| hold buffers; of them not needed at sign-off | goal <= 1,500; <= 250 (1.4) | -- | 2,936; 1,769 (run 34) | as closed | as 1.3 | 322; 21 | as closed |
+| cell area | goal <= 9,808 um2 (1.4) | -- | 9,908.83 um2 | same | same | 9,751.44 um2 | same |
 
 `LANES` is 5. Both 5 and 6 lanes give 4 cycles per node, and 5 comes nearer
 the planned 50,000 cells. The difference from the estimate comes from the
@@ -176,9 +202,17 @@ and replays (verification record, section 2.4), the metal-only change of
 release 1.2.1 with its three attempts (runs 28 and 29, design review
 sections 7 and 8), and release 1.3 with its spare plan (specification
 section 8.2, `make check-spares`), whose closed layout is signed off.
+For release 1.4: the SRAM clock lead and the hold repair plan in the
+specification (sections 6.1 and 9) with their review (design review,
+section 11), the hold buffer goals (322 buffers, 21 of them not needed),
+the cell area goal and the Vt ECO with its margins measured again (run 38).
 
 Open:
 
+- Release 1.4's power goal of 90.30 mW: the closed layout draws 90.325 mW
+  after three attempts (run 38, section 6), so release 1.4 is not signed
+  off as a whole. The register tree's skew rose from 38.8 to 44.9 ps and
+  is not bounded by the flow (design review, finding C8).
 - Release 1.3's ECO leakage goal of 1.299 mW lay below the all-RVT floor of
   the layout (run 31), so release 1.3 is not signed off as a whole; release
   1.3.1 replaces that goal by release 1.2's 1.340 mW and is signed off.
@@ -221,7 +255,8 @@ equivalence and the early sign-off, and prints the number passed and failed.
 | `make check-floorplan-metal`, `make metal-check-vt`, `make picture-metal` | the floorplan and Vt checks of the changed layout, and its spares drawn |
 | `make lane-proof`, `make check-lane-cells` | the lane proof chain, and the lane cells against their goal |
 | `make check-liberty` | the Liberty views against the block's own port timing |
-| `make signoff` | release 1.3.1 (release 1.3's closed layout and the new Vt ECO): both layouts, their sign-off runs, the project's checks and the hand-off views; it fails unless both say SIGNOFF PASS |
+| `make signoff` | release 1.4: both layouts, their sign-off runs, the project's checks (the SRAM path groups among them) and the hand-off views; it fails unless both say SIGNOFF PASS |
+| `make hold-eco`, `make hold-error`, `make sram-paths`, `make hold-trace` | the routed hold repair on OpenROAD's extraction, each stage's hold timing against sign-off's, the SRAM clock offsets and path groups against their margins, and every hold buffer by cause |
 | `make signoff-metal` | release 1.2.1's sign-off run and own checks, for the record |
 | `make clock-skew`, `make power-share`, `make drc-windows` | the clock sinks and skew by clock, the replay count's power, and the DRC windows that sign-off runs judged |
 
