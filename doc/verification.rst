@@ -779,6 +779,25 @@ held as its ones' complement, also leaves the checker without a proof, so
 the steps are written to keep every register's value.
 
 
+9.1 SRAM path and hold timing checks
+------------------------------------
+
+``make sram-paths`` times the SRAM path groups on a layout with sign-off's
+SPEF, one session per corner, and fails where a group is under its margin
+of the specification's timing budget (section 9) or an SRAM clock pin does
+not lead its writers. It refuses a SPEF that leaves drivers partly
+annotated. ``make hold-error`` sets a stage's hold timing against sign-off's,
+endpoint by endpoint, and fails on an unparsed line or on an endpoint of
+sign-off's that the stage's table lacks. The routed hold stage fails on
+router or antenna violations, on a setup miss, and when a round after the
+last repair still reads hold under its margin. The checks were seen to
+fail on bad inputs (run 38, section 5): an input hold of 10 ps written into
+a copy of the SS table, a SPEF of release 1.3's layout, a table cut short,
+and a judging round on the unrepaired routed database (``hold at -25.3 ps
+after the last repair``, exit 1). The hold stage's router, antenna and
+setup checks and the clock tree stage's bounds on the SRAM lead have not
+been seen to fail.
+
 10. Limits
 ===========
 

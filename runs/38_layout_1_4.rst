@@ -197,7 +197,12 @@ read hold at FF 125.0 against 40. The check was seen to fail on a copy of
 the SS table with one input hold set to 10 ps (``input hold at SS ... 10.0
 against 24.0 MISSED``, exit 1), and the session on a SPEF of another
 layout (``8508 drivers partly annotated ... which belongs to another
-layout``). ``hold_error.py`` was seen to fail on a table cut short.
+layout``). ``hold_error.py`` was seen to fail on a table cut short, and
+the hold stage, given the routed database before its repair as the round
+after the last, stopped with ``hold_eco: hold at -25.3 ps after the last
+repair, under the 1.4 ps margin`` (exit 1). The stage's router, antenna and
+setup checks and the clock tree stage's bounds on the lead were not seen
+to fail.
 
 6. Power attempts
 =================
