@@ -893,3 +893,39 @@ findings are listed below.
  C13   Mended. The counts in section 6.1 are restated on one base and the
        SRAM figures are marked as estimates.
 ===== =========================================================================
+
+11.2 Items of the release
+-------------------------
+
+The table gives each item of release 1.4 with the run that covers it.
+
+===== ============================================ =========================================== ==========================================
+ item  subject                                      outcome                                     covered by
+===== ============================================ =========================================== ==========================================
+ 1     hold repair plan                             before routing -12.3 ps on the placement    specification section 9, run 38
+                                                    estimate, floor -48.5 ps, after routing     sections 1 and 5, ``make hold-error``,
+                                                    1.4 ps on OpenROAD's extraction; sign-off   ``make hold-eco``
+                                                    hold met at every corner in both modes
+ 2     SRAM clock arrival                           lead of at least 10 ps at FF, 80 ps at      specification section 6.1, section 11
+                                                    most; no SRAM input hold buffer; both       of this review, run 38 sections 1 and
+                                                    path groups above their margins             5, ``make sram-paths``
+ 3     inputs                                       minimum delays kept at 0 ps; savings of     integration notes section 5.5, runs 34
+                                                    agreed delays given as estimates            and 38
+ 4     goals                                        322 hold buffers, 21 not needed, 9,751.44   run 38 sections 3 and 4, the pending
+                                                    um2, +33.5 ps; power 90.325 mW against      list
+                                                    90.30, open; the ECO at 1.3383 mW and
+                                                    +26.5 ps with margins measured again
+ 5     runs                                         record runs of both layouts, hold trace,    run 38 sections 2 to 7
+                                                    DRC over the ten seeds with 0 violations
+                                                    on 240 windows, hand-off views and their
+                                                    checks
+ 6     attempts at the missed goal                  three, recorded with method and figure;     run 38 section 6
+                                                    best 90.324 mW
+ 7     records                                      runs table row 35 filled; the README        runs table, README
+                                                    picture is release 1.4's ECO layout
+ rel   release run                                  clean clone of 209a0b9 with the release     run 38 section 8
+                                                    bars: SIGNOFF FAIL for the closed layout on
+                                                    the listed power goal alone, SIGNOFF PASS
+                                                    for the ECO; own and hand-off checks pass
+                                                    but the listed lane cell count
+===== ============================================ =========================================== ==========================================

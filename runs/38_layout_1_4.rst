@@ -227,7 +227,86 @@ release 1.3's rebuilt 138. Three attempts were made:
 The goal stays in the pending list with the released layout's 90.325 mW
 and its cause. Power rests on the abstract SRAM models and is an estimate.
 
-7. Not run or uncertain
+7. ECO, DRC and hand-off views
+==============================
+
+The Vt ECO's margins were measured again on the new layout by run 35's
+method: the ECO's own timing set against sign-off's of the ECO layout
+(``make eco-slack-compare`` with a slack-only sign-off run). On the
+endpoints under 60 ps it read setup at most 0.29 ps above sign-off and hold
+at most 6.61 ps above it, so the setup margin is 26.2 + 0.29 + 0.25 =
+26.75 ps and the hold margin 6.61 + 0.25 = 6.9 ps (86fe3c8). The ECO then
+read 1.3346 mW in the layout tool's report, and its record run gave:
+
+.. code-block:: text
+
+    figures: ... cell_area_um2=9751.4 power_mw=89.988 setup_slack_ns=0.026497 hold_slack_ns=0.002077
+    SIGNOFF PASS lbm_engine_vt: 29 passed
+
+TT leakage is 1.3383 mW against the goal of 1.340, with 82.16% RVT and
+3.09% SLVT. Setup is +26.5 / +169.4 / +242.9 ps at SS / TT / FF, hold
++16.5 / +8.5 / +2.1 ps, slew at most 0.237 / 0.166 / 0.137 ns and clock
+pin slew 31.4 ps at TT, with no new violation.
+
+Sign-off's DRC ran on the nine further seeds of runs 32 and 36, two runs at
+a time (``signoff run signoff/lbm_engine_vt.toml --only drc --seed N -j 3
+--out ...``), beside the record run's default draw. Every run passed with
+0 violations:
+
+======= ========= =========== =======
+ seed    time s    stock       result
+                   markers
+======= ========= =========== =======
+ 0       1,177     47,497      pass
+ 39      976       44,563      pass
+ 16      1,021     46,433      pass
+ 5       931       45,360      pass
+ 51      980       47,704      pass
+ 86      1,013     45,602      pass
+ 40      1,096     48,412      pass
+ 10      1,038     47,672      pass
+ 15      997       48,639      pass
+ 27      1,014     47,729      pass
+======= ========= =========== =======
+
+``make drc-windows`` over the ten runs gave ``union: 240 of 360 squares``
+and ``squares not judged: 120``, against 243 and 117 in run 36. The same
+command on run 36's folders and release 1.3.1's GDS gave 243 again. The
+draws differ by layout: squares 9,14, 14,12, 14,13, 14,14 and 15,13 (bank
+0, bank 2 and its channel, bank 3) were judged in run 36 and not here, and
+13,3 and 23,13 here and not there. The 120 unjudged squares hold 1,185 of
+the 61,108 placed cells (1.9%). The aim of 90% of the windows was not
+reached.
+
+``make handoff check-handoff`` built the views from the new ECO and passed
+(LEF, GDS, Liberty, SDC of both modes, SPEF), and ``make check-liberty``
+passed at every corner with a worst setup offset of +4.66 ps at SS,
++3.74 ps at TT and +2.05 ps at FF against the 5 ps tolerance. The views
+give clk to m_axis_tvalid as 464.7, 330.9 and 254.0 ps.
+
+8. Release run
+==============
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on a clean clone of
+209a0b9 beside the locked files took 63 min 49 s, with two DRC runs beside
+it. It rebuilt the closed DEF (ba165895) and the ECO DEF (69d92455) byte for
+byte as the record runs had them, and gave:
+
+.. code-block:: text
+
+    fail power_mw: 90.325 (at most 90.3) [open: release 1.4 reads 90.325 mW ...]
+    SIGNOFF FAIL lbm_engine (not signed off): 28 passed; failed: goals
+    SIGNOFF PASS lbm_engine_vt: 30 passed
+
+The release bars refuse the listed power goal, so the closed layout, and
+with it release 1.4 as a whole, is not signed off. Every own and hand-off
+check passed but the listed lane cell count: scan shift on both netlists
+with 0 wrong bits, the Vt shares, the floorplan check on both layouts, the
+spare check, ``make sram-paths`` on both layouts (the ECO's input setup at
+SS 96.5 ps against 50.2), ``make check-handoff`` and ``make
+check-liberty``.
+
+9. Not run or uncertain
 =======================
 
 * The lead is judged on the clock tree stage's estimate, and at sign-off

@@ -109,7 +109,13 @@ is signed off and its closed layout misses its power goal by 25 uW (run
   the new layout (setup 26.75 ps, hold 6.9 ps), and its record run gave
   **SIGNOFF PASS** (29 passed) with 1.3383 mW of TT leakage and +26.5 ps of
   setup. The plan was reviewed before the release (design review, section
-  11). Sign-off's DRC on the ten seeds and the release run are in run 38.
+  11). Sign-off's DRC judged the ECO over the ten seeds with no violation,
+  on 240 of the 360 windows. A `make signoff THREADS=8
+  SIGNOFF_ARGS=--release` from a clean clone of commit 209a0b9 beside the
+  locked files rebuilt both DEFs as the record runs had them and gave
+  SIGNOFF FAIL for the closed layout on the listed power goal alone (28
+  passed) and **SIGNOFF PASS** for the ECO (30 passed); every own and
+  hand-off check passed but the listed lane cell count (run 38, section 8).
 
 Four items stand on the pending list:
 
@@ -132,7 +138,8 @@ The Liberty views of release 1.3 pass `make check-liberty` at every corner
 
 The table gives each target of the specification against the measured
 figure of release 1.4's two layouts (run 38, record runs at commits
-cfd06a3 and 86fe3c8), of release 1.2's ECO (run 27, commit e70c337) and of release 1.3's
+cfd06a3 and 86fe3c8, with the same figures in the release run on commit
+209a0b9), of release 1.2's ECO (run 27, commit e70c337) and of release 1.3's
 two layouts (run 31, release run on commit 26f7cbb), and of release 1.3.1's
 ECO (run 35, record run at commit b54aa70; release run on commit 9ce2e7c,
 run 37, with the same figures; DRC windows run 36). Release 1.2's closed layout, 1.1 and
@@ -163,7 +170,7 @@ typical-only SRAM models and are estimates.
 | wire length | reported | 535 mm | 545 mm | 545 mm | as 1.3 | 544 mm | 544 mm |
 | SLVT share at closure; RVT share after recovery | <= 25%; >= 35% | 83.38% RVT | 10.23% SLVT | 3.76% SLVT, 82.66% RVT | 3.10% SLVT, 83.17% RVT | 10.83% SLVT | 3.09% SLVT, 82.16% RVT |
 | spare flops within 40 um of the control registers | at least 64 (1.3) | 51 | 80 | 80 | as 1.3 | as 1.3 | as 1.3 |
-| DRC windows judged, no violation | 90% aimed at | 251 of 360 over ten seeds | 243 of 360 over ten seeds (run 32) | 243 of 360, the same windows | 243 of 360, the same windows (run 36) | 72 on the default draw | see run 38 |
+| DRC windows judged, no violation | 90% aimed at | 251 of 360 over ten seeds | 243 of 360 over ten seeds (run 32) | 243 of 360, the same windows | 243 of 360, the same windows (run 36) | 72 on the default draw | 240 of 360 over ten seeds, 0 violations (run 38) |
 | keep-out, pin sides, macro tracks, chains, spares, layers | as specified | passes | passes | passes | passes | passes | passes |
 | coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | as 1.3 | same RTL | same RTL |
 | mutants caught | 26/30, 14/20 | 29/30, 19/20 | 29/30, 18/20 | 29/30, 18/20 | as 1.3 | 29/30, 18/20 | 29/30, 18/20 |
@@ -220,8 +227,8 @@ Open:
   and 29); the count is in release 1.3 instead.
 - The lane cell goal, listed in `signoff/pending`.
 - DRC: sign-off's deck judged 243 of the 360 windows of each release 1.3
-  layout and of release 1.3.1's ECO over the ten seeds of run 26, with no
-  violation (runs 32 and 36), not the
+  layout and of release 1.3.1's ECO, and 240 of release 1.4's ECO, over the
+  ten seeds of run 26, with no violation (runs 32, 36 and 38), not the
   90% aimed at; the 117 windows not drawn lie mostly over macros, in the
   keep-out or at the die's edges and hold 2.3% of the cells. Release
   1.2.1's windows with changed nets were judged only on the default draw,
