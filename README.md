@@ -33,8 +33,8 @@ base's 56 islands, with the spares left in red (`make picture-metal`, run 28).
 The head is release 1.4. Seven releases stand, each buildable from its
 commit; releases 1.0, 1.1, 1.2 and 1.3.1 are signed off. Release 1.3.1 is
 commit 9ce2e7c: a `make signoff SIGNOFF_ARGS=--release` from a clean clone
-of it gave **SIGNOFF PASS** for both of its layouts (run 37). Release 1.4
-is a new layout of the same RTL, with the SRAM clock pins ahead of the
+of it gave **SIGNOFF PASS** for both of its layouts (run 37). Release 1.4,
+commit 209a0b9, is a new layout of the same RTL, with the SRAM clock pins ahead of the
 registers that write them and hold repaired on sign-off's wires; its ECO
 is signed off and its closed layout misses its power goal by 25 uW (run
 38), so release 1.4 is not signed off as a whole.
@@ -121,7 +121,6 @@ Four items stand on the pending list:
 
 - `lbm_engine:goals:power_mw`: release 1.4's closed layout draws 90.325 mW
   on the workload against its goal of 90.30 mW (run 38, section 6).
-
 - `lbm_engine_metal:electrical` and `lbm_engine_metal:clocks`: release
   1.2.1's slew misses, with the best figure of its three attempts (runs 28
   and 29).
