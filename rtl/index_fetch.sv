@@ -57,21 +57,25 @@ module index_fetch (
   assign nbr_addr = nbr_wr_en ? nbr_wr_addr : walk_slot;
 
   nbr_bank u_nbr_bank_0 (
-    .clk       (clk),
-    .req_valid (walk_take | (nbr_wr_en & ~nbr_wr_sel)),
-    .req_write (nbr_wr_en & ~nbr_wr_sel),
-    .req_addr  (nbr_addr),
-    .req_wdata (nbr_wr_data),
-    .rd_data   (nbr0_data)
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (test_enable),
+    .req_valid   (walk_take | (nbr_wr_en & ~nbr_wr_sel)),
+    .req_write   (nbr_wr_en & ~nbr_wr_sel),
+    .req_addr    (nbr_addr),
+    .req_wdata   (nbr_wr_data),
+    .rd_data     (nbr0_data)
   );
 
   nbr_bank u_nbr_bank_1 (
-    .clk       (clk),
-    .req_valid (walk_take | (nbr_wr_en & nbr_wr_sel)),
-    .req_write (nbr_wr_en & nbr_wr_sel),
-    .req_addr  (nbr_addr),
-    .req_wdata (nbr_wr_data),
-    .rd_data   (nbr1_data)
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (test_enable),
+    .req_valid   (walk_take | (nbr_wr_en & nbr_wr_sel)),
+    .req_write   (nbr_wr_en & nbr_wr_sel),
+    .req_addr    (nbr_addr),
+    .req_wdata   (nbr_wr_data),
+    .rd_data     (nbr1_data)
   );
 
   // ==========================================================================
