@@ -16,19 +16,25 @@ set_routing_layers -signal $flow(signal_layers)
 set block [ord::get_db_block]
 
 # =============================================================================
-# SRAM clock pins
+# SRAM clock gates
 # =============================================================================
 
-# The tree builder gives the SRAMs a macro tree of their own, clocked well
-# ahead of the registers. Their clock pins are taken off before the tree, and
-# after it each gets a leaf buffer of its own, driven from the parent net of
-# the nearest leaf of the register tree.
-set sram_pins {}
+# Each SRAM clock pin is driven by a clock gate of its own. The tree builder
+# would give the gates a tree of their own, clocked well ahead of the
+# registers, so their clock pins are taken off before the tree and fed from
+# the register tree after it.
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm $flow(sram_clock_pin)]
-    dict set sram_pins $pin [[$pin getNet] getName]
-    $pin disconnect
+    set gate [[[$pin getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        error "cts: [$inst getName] is clocked by [$gate getName], not by a clock gate"
+    }
+    set gate_clock [$gate findITerm CLK]
+    dict set sram_gates $pin [list $gate [[$gate_clock getNet] getName]]
+    $gate_clock disconnect
+    $gate swapMaster [[ord::get_db] findMaster $flow(sram_gate_cell)]
 }
 
 # =============================================================================
@@ -69,9 +75,56 @@ proc clock_leaves {net} {
     return $leaves
 }
 
+# Nearest pin of a net to a point, as {distance x y} in dbu (Manhattan)
+proc net_nearest {net x y} {
+    set nearest [list 1e30 $x $y]
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok pin_x pin_y
+        if {!$ok} continue
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$distance < [lindex $nearest 0]} {
+            set nearest [list $distance $pin_x $pin_y]
+        }
+    }
+    return $nearest
+}
+
+# A gate is fed through a tap buffer of its own, placed at the tree net's
+# nearest pin, so that the tree net carries one buffer input and not the
+# wire to the SRAM, which held the registers under a tapped net back by up
+# to 15 ps.
+proc tap_gate {gate net} {
+    global flow
+    set block [ord::get_db_block]
+    set name [string map {\\ "" [ "" ] "" . _} [$gate getName]]
+    set buffer [$block findInst clkbuf_tap_$name]
+    if {$buffer eq "NULL"} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $flow(sram_tap_buffer)] clkbuf_tap_$name]
+        set tap_net [odb::dbNet_create $block clknet_tap_$name]
+        $tap_net setSigType CLOCK
+        [$buffer findITerm Y] connect $tap_net
+        [$gate findITerm CLK] connect $tap_net
+    } else {
+        [$buffer findITerm A] disconnect
+    }
+    set gate_box [$gate getBBox]
+    lassign [net_nearest $net [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}] \
+        [expr {([$gate_box yMin] + [$gate_box yMax]) / 2}]] distance x y
+    [$buffer findITerm A] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return [list $buffer $distance]
+}
+
+# Each gate stands at the mouth of its SRAM's pin channel, on the side of
+# the nearest leaf, and is first tapped from that leaf's parent net. At the
+# channel's closed end, where a short row has one supply stack, two clock
+# cells gave the largest static drop.
+set dbu [expr {double([$block getDefUnits])}]
 set leaves {}
-foreach pin [dict keys $sram_pins] {
-    set root [$block findNet [dict get $sram_pins $pin]]
+foreach pin [dict keys $sram_gates] {
+    lassign [dict get $sram_gates $pin] gate root_name
+    set root [$block findNet $root_name]
     if {![dict exists $leaves $root]} {
         dict set leaves $root [clock_leaves $root]
     }
@@ -87,28 +140,21 @@ foreach pin [dict keys $sram_pins] {
             set nearest_distance $distance
         }
     }
-    set parent [[$nearest findITerm A] getNet]
-    $pin connect $parent
 
-    # The buffer stands at the mouth of the SRAM's pin channel, on the side
-    # of the leaf. At the channel's closed end, where a short row has one
-    # supply stack, two such buffers gave the largest static drop.
-    set dbu [expr {double([$block getDefUnits])}]
     set macro [[$pin getInst] getBBox]
+    set gate_box [$gate getBBox]
+    set gap [expr {round($flow(sram_buffer_gap) * $dbu)}]
     set leaf_y [expr {([[$nearest getBBox] yMin] + [[$nearest getBBox] yMax]) / 2}]
     if {$leaf_y < ([$macro yMin] + [$macro yMax]) / 2} {
-        set buffer_y [expr {[$macro yMin] / $dbu - $flow(sram_buffer_gap)}]
+        set gate_y [expr {[$macro yMin] - $gap - [$gate_box dy]}]
     } else {
-        set buffer_y [expr {[$macro yMax] / $dbu + $flow(sram_buffer_gap)}]
+        set gate_y [expr {[$macro yMax] + $gap}]
     }
-    set sram [[$pin getInst] getName]
-    set name [string map {\\ "" [ "" ] "" . _} $sram]
-    insert_buffer -load_pins [list "$sram/$flow(sram_clock_pin)"] \
-        -buffer_cell [[$nearest getMaster] getName] \
-        -location [list [expr {$pin_x / $dbu}] $buffer_y] \
-        -buffer_name clkbuf_${name} -net_name clknet_${name}
-    puts [format "cts: %s clocked from the parent of %s, %.1f um away" $sram [$nearest getName] \
-        [expr {$nearest_distance / $dbu}]]
+    $gate setLocation [expr {round($pin_x - [$gate_box dx] / 2)}] $gate_y
+    $gate setPlacementStatus PLACED
+    lassign [tap_gate $gate [[$nearest findITerm A] getNet]] tap distance
+    puts [format "cts: %s gated by %s, tapped from the parent of %s, %.1f um away" \
+        [[$pin getInst] getName] [$gate getName] [$nearest getName] [expr {$distance / $dbu}]]
 }
 
 # =============================================================================
@@ -178,27 +224,50 @@ proc iterm_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Tree nets of a clock's register tree below a net, through buffers, with
+# the registers' leaf nets among them
+proc tree_nets {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
 set sram_leads {}
 set sram_moved {}
-foreach pin [dict keys $sram_pins] {
+foreach pin [dict keys $sram_gates] {
     set sram [[$pin getInst] getName]
     set writers [sram_writers $sram]
     if {[llength $writers] == 0} {
         error "cts: no register drives $sram"
     }
-    set buffer [[[$pin getNet] getFirstOutput] getInst]
-    dict set sram_leads $sram [list $writers $buffer]
+    lassign [dict get $sram_gates $pin] gate root_name
+    dict set sram_leads $sram [list $writers $gate $root_name]
 }
 
+# A short gate is moved to the tree net that makes up its shortfall, at most
+# flow(sram_tap_spare) ps beyond it, whose nearest pin lies closest to the
+# gate. Each tap already on a net counts as that distance again, since SRAMs
+# on one net shift each other and the net's registers.
 set rounds 0
 while {1} {
     set short {}
     dict for {sram entry} $sram_leads {
-        lassign $entry writers buffer
+        lassign $entry writers gate root_name
         lassign [sram_lead $sram $writers] mean arrival
         set lead [expr {$mean - $arrival}]
         if {$lead < $flow(sram_clock_lead)} {
-            dict set short $sram [list $buffer $lead $arrival]
+            dict set short $sram [list $gate $root_name $lead]
         } elseif {$rounds == 0 || [dict exists $sram_moved $sram]} {
             puts [format "cts: %s clock pin at %.1f ps (ff), %.1f ps before its %d writers" \
                 $sram $arrival $lead [llength $writers]]
@@ -209,28 +278,45 @@ while {1} {
         error "cts: SRAM clock lead not reached after 6 rounds: [dict keys $short]"
     }
     dict for {sram entry} $short {
-        lassign $entry buffer lead arrival
-        set input [$buffer findITerm A]
+        lassign $entry gate root_name lead
+        set tap [[[$gate findITerm CLK] getNet] getFirstOutput]
+        set input [[$tap getInst] findITerm A]
         set net [$input getNet]
-        set ancestors [tree_ancestors $net]
-        if {[llength $ancestors] == 0} {
-            error "cts: $sram is short of its clock lead by [expr {$flow(sram_clock_lead) - $lead}] ps at the tree root"
-        }
-        # the nearest ancestor whose arrival makes up the shortfall, else the root
-        set here [lindex [clock_pin_arrival [iterm_name [$net getFirstOutput]] ff] 0]
-        set chosen [lindex $ancestors end]
-        foreach ancestor $ancestors {
-            set there [lindex [clock_pin_arrival [iterm_name [$ancestor getFirstOutput]] ff] 0]
-            if {$lead + ($here - $there) >= $flow(sram_clock_lead)} {
-                set chosen $ancestor
-                break
+        set here [lindex [clock_pin_arrival [iterm_name $input] ff] 0]
+        set need [expr {$flow(sram_clock_lead) - $lead}]
+        set gate_box [$gate getBBox]
+        set gate_x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]
+        set gate_y [expr {([$gate_box yMin] + [$gate_box yMax]) / 2}]
+        set chosen ""
+        set chosen_cost 1e30
+        foreach candidate [tree_nets [$block findNet $root_name]] {
+            set driver [$candidate getFirstOutput]
+            if {$driver eq "NULL" || $candidate eq $net} continue
+            if {[string match clkbuf_tap_* [[$driver getInst] getName]]} continue
+            set there [lindex [clock_pin_arrival [iterm_name $driver] ff] 0]
+            set gain [expr {$here - $there}]
+            if {$gain < $need || $gain > $need + $flow(sram_tap_spare)} continue
+            set taps 0
+            foreach iterm [$candidate getITerms] {
+                if {[string match clkbuf_tap_* [[$iterm getInst] getName]]} {
+                    incr taps
+                }
+            }
+            set distance [lindex [net_nearest $candidate $gate_x $gate_y] 0]
+            set cost [expr {$distance * (1 + $taps)}]
+            if {$cost < $chosen_cost} {
+                set chosen $candidate
+                set chosen_cost $cost
+                set chosen_distance $distance
             }
         }
-        $input disconnect
-        $input connect $chosen
+        if {$chosen eq ""} {
+            error "cts: no tree net gives $sram the [format %.1f $need] ps that it lacks"
+        }
+        tap_gate $gate $chosen
         dict set sram_moved $sram 1
-        puts [format "cts: %s lead %.1f ps, its clock buffer moved from %s to %s" \
-            $sram $lead [$net getName] [$chosen getName]]
+        puts [format "cts: %s lead %.1f ps, its clock gate's tap moved from %s to %s, %.1f um away" \
+            $sram $lead [$net getName] [$chosen getName] [expr {$chosen_distance / $dbu}]]
     }
     estimate_parasitics -placement
 }
@@ -409,12 +495,12 @@ stage_reports $out_dir cts
 set lead_report [open $out_dir/sram_lead.rpt w]
 set lead_faults {}
 dict for {sram entry} $sram_leads {
-    lassign $entry writers buffer
+    lassign $entry writers gate
     lassign [sram_lead $sram $writers] mean arrival
     set lead [expr {$mean - $arrival}]
-    set tap [[$buffer findITerm A] getNet]
-    puts $lead_report [format "%-40s lead %6.1f ps (ff)  writers %4d  tap %s" \
-        $sram $lead [llength $writers] [$tap getName]]
+    set tap [[[[[[$gate findITerm CLK] getNet] getFirstOutput] getInst] findITerm A] getNet]
+    puts $lead_report [format "%-40s lead %6.1f ps (ff)  writers %4d  gate %s  tap %s" \
+        $sram $lead [llength $writers] [$gate getName] [$tap getName]]
     if {$lead < $flow(sram_clock_lead) - $flow(sram_clock_lead_slip) || $lead > $flow(sram_clock_lead_max)} {
         lappend lead_faults [format "%s %.1f" $sram $lead]
     }
@@ -422,6 +508,23 @@ dict for {sram entry} $sram_leads {
 close $lead_report
 if {[llength $lead_faults]} {
     error "cts: SRAM clock lead outside [expr {$flow(sram_clock_lead) - $flow(sram_clock_lead_slip)}] to $flow(sram_clock_lead_max) ps: [join $lead_faults {, }]"
+}
+
+# Register tree skew at SS on the placement estimate, with the SRAM clock
+# pins left out as sign-off leaves them out (specification, section 6.1)
+set skew_report [open $out_dir/clock_skew.rpt w]
+set times {}
+dict for {pin latency} [dict get [::clock_arrival::sinks clk] ss] {
+    if {[[[[$block findITerm [get_full_name $pin]] getInst] getMaster] isBlock]} continue
+    lappend times $latency
+}
+set skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+puts $skew_report [format "clk ss registers %d  arrival %.1f to %.1f ps  skew %.1f ps  bound %.1f ps" \
+    [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $skew $flow(clock_skew_max)]
+close $skew_report
+puts [format "cts: register tree skew %.1f ps at ss, bound %.1f ps" $skew $flow(clock_skew_max)]
+if {$skew > $flow(clock_skew_max)} {
+    error [format "cts: register tree skew %.1f ps at ss above its bound of %.1f ps" $skew $flow(clock_skew_max)]
 }
 
 write_db $out_dir/$flow(top).odb

@@ -82,8 +82,18 @@ set flow(sram_clock_lead)     10.0
 # time growth on the input paths at SS
 set flow(sram_clock_lead_slip) 5.0
 set flow(sram_clock_lead_max)  80.0
-# gap between an SRAM clock buffer and the end of its macro, in um
+# SRAM clock gate, sized for the macro's clock pin (25 fF)
+set flow(sram_gate_cell)      ICGx5_ASAP7_75t_L
+# buffer between the register tree and an SRAM clock gate
+set flow(sram_tap_buffer)     BUFx4_ASAP7_75t_L
+# a short SRAM clock gate moves to a tree net at most this far beyond its
+# shortfall, in ps
+set flow(sram_tap_spare)      25.0
+# gap between an SRAM clock gate and the end of its macro, in um
 set flow(sram_buffer_gap)     1.0
+# register tree skew at SS on the clock tree stage's estimate, in ps
+# (specification, section 6.1)
+set flow(clock_skew_max)      30.0
 
 set flow(port_buffer)         BUFx4_ASAP7_75t_R
 
