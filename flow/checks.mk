@@ -90,6 +90,10 @@ HOLD_SPEF_DIR  ?= $(HOLD_SIGNOFF)/parasitics
 HOLD_INSTANCES ?= $(HOLD_SIGNOFF)/power/instances.tsv
 HOLD_CORNERS   ?= FF SS TT
 HOLD_DIR       ?= $(FLOW_BUILD)/final/hold_trace
+# goals of release 1.5's closed layout: all hold buffers, and those that the
+# margin rule of run 34 takes out
+HOLD_BUFFERS_MAX ?= 500
+HOLD_MARGIN_MAX  ?= 50
 
 # One session per corner and mode, since the timer gives the fast corner
 # wrong delays with several corners loaded.
@@ -107,6 +111,7 @@ hold-trace:
 	  done; \
 	done
 	$(PYTHON) flow/hold_trace.py --instances $(HOLD_INSTANCES) --report $(HOLD_DIR)/hold_trace.rpt \
+	    --max-buffers $(HOLD_BUFFERS_MAX) --max-margin $(HOLD_MARGIN_MAX) \
 	    $(foreach corner,$(HOLD_CORNERS),$(HOLD_DIR)/func_$(corner).tsv $(HOLD_DIR)/shift_$(corner).tsv)
 
 # =============================================================================

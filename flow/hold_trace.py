@@ -226,6 +226,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--instances", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--max-buffers", type=int)
+    parser.add_argument("--max-margin", type=int)
     parser.add_argument("sessions", nargs="+")
     args = parser.parse_args()
 
@@ -357,6 +359,12 @@ def main():
 
     counts = ", ".join(f"{name} {len(by_cause.get(name, []))}" for name in CAUSES)
     print(f"hold_trace: {len(buffers)} hold buffers, {counts}; report {args.report}")
+
+    # goals of the closed layout
+    if args.max_buffers is not None and len(buffers) > args.max_buffers:
+        fail(f"{len(buffers)} hold buffers, above the goal of {args.max_buffers}")
+    if args.max_margin is not None and len(margin) > args.max_margin:
+        fail(f"{len(margin)} hold buffers not needed at sign-off, above the goal of {args.max_margin}")
 
 
 if __name__ == "__main__":
