@@ -81,10 +81,14 @@ def main():
     ]
     failed = 0
     print()
-    lag = max(row["offset_write"] for row in tables["FF"])
-    verdict = "met" if lag < 0.0 else "MISSED"
-    failed += verdict != "met"
-    print(f"{'every SRAM clock pin ahead of its writers, FF':<46} {lag:8.1f} against {0.0:6.1f}  {verdict}")
+    # With a clock gate in front of each SRAM pin, the gate's delay grows
+    # faster from FF to SS than the tree's, so the lead is read at each corner.
+    for corner in ("FF", "SS", "TT"):
+        lag = max(row["offset_write"] for row in tables[corner])
+        verdict = "met" if lag < 0.0 else "MISSED"
+        failed += verdict != "met"
+        label = f"every SRAM clock pin ahead of its writers, {corner}"
+        print(f"{label:<46} {lag:8.1f} against {0.0:6.1f}  {verdict}")
     for corner, key, floor, label in checks:
         row = min(tables[corner], key=lambda row: row[key])
         verdict = "met" if row[key] >= floor else "MISSED"
