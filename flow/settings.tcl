@@ -93,7 +93,7 @@ set flow(sram_tap_spare)      25.0
 set flow(sram_buffer_gap)     1.0
 # register tree skew at SS on the clock tree stage's estimate, in ps
 # (specification, section 6.1)
-set flow(clock_skew_max)      30.0
+set flow(clock_skew_max)      28.0
 
 set flow(port_buffer)         BUFx4_ASAP7_75t_R
 
