@@ -398,21 +398,56 @@ grant cycles, and those that wait behind its own reads are not counted.
 ``clk`` runs the core at 833.3 ps. ``ring_clk`` runs the register ring at
 5 ns and is asynchronous to ``clk``. In scan shift both run at 10 ns.
 
-SRAM clock pins. Each of the ten SRAM clock pins has a clock buffer of its
-own, fed from the register tree of ``clk``, and leads the registers that
-write it. From release 1.4 its early arrival at FF, on the clock tree
-stage's placement estimate, stands at least 10 ps before the mean early
-arrival of the registers that drive its inputs. The tree builder would put
-the SRAMs on a macro tree of their own with no bound on their lead, so
-their pins are taken off before the tree is built. After it, each SRAM's
-buffer is first fed from the parent net of the nearest register leaf, as
-in releases 1.0 to 1.3, and is then moved up the tree one buffer level at a
-time until the lead is reached. The SRAMs, their writers and the tree
-levels are found by query in the clock script. Once the stage's repair is
-done the lead is read again, and the stage fails below 5 ps or above 80 ps.
+SRAM clock gates. From release 1.5 each of the ten SRAM clock pins is
+driven by a clock gate of its own, in its wrapper (``pop_bank``,
+``nbr_bank``) and through the ``clock_gate`` wrapper. The gate's enable is
+the macro's own enable (``sram_valid`` of a population bank, ``req_valid``
+of a neighbor macro), so the SRAM clock rises in exactly the cycles in
+which the macro is enabled. ``scan_en`` is its test enable, as for every
+other gate (section 7). The function and the cycle behaviour are those of
+release 1.4, because the SRAM model holds its output and its contents in a
+cycle without enable. An assertion in each wrapper checks that the gated
+clock rises at exactly the edges of ``clk`` before which the enable or
+``scan_en`` stood high. Each rise of the gated clock flips one toggle and
+each such edge of ``clk`` another, and at every falling edge of ``clk``
+the two must differ as they did in reset.
 
-The lead is derived from release 1.3's closed layout and the first layout
-of release 1.4, with sign-off's wires (runs 34 and 38). All SRAM path
+The gate is sized for the macro's clock pin (25 fF) in the clock tree
+stage, as an ICGx5, since an ICGx1 put the pins 79 ps behind their writers
+at the first leaf. It stands at the mouth of its SRAM's pin channel and is
+fed from the register tree of ``clk`` through a tap buffer of its own
+(BUFx4), which stands at the tree net's nearest pin. The tree net then
+carries one buffer input and not the wire to the SRAM. Without the tap
+buffer the gates' wires held the registers under a tapped BUFx4 net back
+by up to 15 ps, and the register skew rose to 36.8 ps.
+
+SRAM clock lead. Each SRAM clock pin leads the registers that write it.
+Its early arrival at FF, on the clock tree stage's placement estimate,
+stands at least 10 ps before the mean early arrival of the registers that
+drive its inputs. The lead is still taken at the SRAM's own clock pin,
+where the input and read paths are checked, so the gate's delay (18.8 to
+25.9 ps at FF and 44.7 to 52.0 ps at SS, run 39) is part of it and the tap
+moves up the tree by as much more. The tree builder would put the gates on
+a tree of their own with no bound on their lead, so their clock pins are
+taken off before the tree is built. After it, each gate is first tapped
+from the parent net of the nearest register leaf. A gate short of its
+lead then moves its tap to the tree net that makes up the shortfall, at
+most 25 ps beyond it, whose nearest pin lies closest to the gate. A net
+that already carries a tap counts its distance once more for each, since
+taps on one net shift each other and the net's registers. Every lead is
+read again after each round of moves, so a gate that a later tap pushed
+back moves again, and the stage fails after six rounds or where no tree
+net makes up a shortfall. The SRAMs, their writers and the tree nets are
+found by query in the clock script. Once the stage's repair is done the
+lead is read again, and the stage fails below 5 ps or above 80 ps. These
+bounds act on the stage's estimate. Sign-off's wires are judged by ``make
+sram-paths``, which fails where a pin does not lead at FF, SS or TT or a
+path group is under its margin.
+
+The lead of 10 ps and its bound of 80 ps are derived from release 1.3's
+closed layout and the first layout of release 1.4, with sign-off's wires
+(runs 34 and 38). The gate changes neither, because the checks that set
+them are taken at the SRAM pins, downstream of the gate. All SRAM path
 figures rest on the typical-only SRAM models and are estimates.
 
 * Releases 1.0 to 1.3 clocked each SRAM pin 14.1 to 26.8 ps after the mean
@@ -426,8 +461,7 @@ figures rest on the typical-only SRAM models and are estimates.
   the check's own terms with the late SRAM arrival and the reconvergence
   credit. A lead of 10 ps on the estimate therefore keeps the input paths
   at about 2 ps or more without buffers, and the routed repair covers the
-  rest. Moving up the tree only as far as that lead asks keeps the taps on
-  the second and third tree levels, whose long wires toggle every cycle.
+  rest.
 * A leading SRAM clock takes time from the input paths' setup and from the
   read paths' hold, and gives the read paths' setup more. On release 1.3
   the input paths had 236.2 ps of setup at SS and the read paths 184.2 ps
@@ -435,7 +469,11 @@ figures rest on the typical-only SRAM models and are estimates.
   time growth on the input paths at SS, which allows about 112 ps more lead
   at FF (the tree's delays at SS are 1.65 to 1.78 times those at FF), and
   40 ps of hold on the read paths at FF, which allows about 144 ps. The
-  upper bound of 80 ps keeps inside both.
+  upper bound of 80 ps keeps inside both. The gate's delay grows 2.0 to
+  2.4 times from FF to SS, more than the tree's, so the lead is smaller at
+  SS than the tree alone would make it. That gives the input paths' setup
+  at SS more room and takes from their hold at SS, which ``make
+  sram-paths`` checks against the 24 ps margin below.
 * The SRAM input pins keep a hold margin of 24 ps at SS for the spread of
   the SRAM's own hold time, 50 ps times the kit's largest SS to TT delay
   ratio less one (1.48 - 1.00). The SRAMs' derate of section 9 acts on
@@ -443,10 +481,37 @@ figures rest on the typical-only SRAM models and are estimates.
   shrink with the kit's cells (0.72), an assumption about an abstract
   model, so no margin is kept there beyond the routed repair's.
 
+Gate enable timing. The gate's clock pin arrives ahead of its SRAM's pin
+by the gate's delay, so it leads the registers that launch the enable by
+the lead and that delay together. The enable is checked at the gate's
+rising clock edge. Its setup therefore has the period less the lead, the
+gate's delay and the gate's setup time, where the SRAM's enable input has
+the period less the lead and the SRAM's 50 ps setup time. The population
+banks' enable comes straight from the ``sram_valid`` register and the
+neighbor macros' from the walk's issue logic, which already ends at the
+SRAM's enable pin. Hold at the gate gains the lead and the gate's delay
+over a path between registers of one leaf. On release 1.5's closed
+layout, on the layout tool's extraction, the enables keep 144.9 ps of
+setup at SS and 112.1 ps of hold at FF at the least (run 39). Sign-off
+checks both as clock gating checks.
+
+Register tree skew. The taps load the tree, and the skew of the register
+tree rose from 38.8 ps at sign-off in release 1.3 to 44.9 ps in release
+1.4. The setup repair that followed rebuilt 1,360 cones of logic, where
+release 1.3's had rebuilt 138, with about 98 uW more in logic and repair
+buffers (run 38). The clock tree stage measures the skew as the spread of
+the clock arrival over the registers of ``clk`` at SS, on its own
+placement estimate and without the SRAM clock pins, as sign-off leaves
+them out. That figure was 29.6 ps for release 1.3 and 32.3 ps for release
+1.4, 0.76 and 0.72 of sign-off's. The stage fails above 28 ps: release
+1.3's 38.8 ps at sign-off, the last skew with a small setup repair, times
+the smaller of the two ratios (``clock_skew.rpt`` of the stage).
+
 ``make sram-paths`` gives the offsets and both path groups at each corner
 on sign-off's wires and fails where a group is under its margin or an SRAM
 clock pin does not lead. ``make signoff`` runs it on both layouts. The
-figures before and after the lead are in run 38.
+figures before and after the lead are in run 38, and release 1.5's in run
+39.
 
 6.2 Resets
 ----------
@@ -524,6 +589,62 @@ Flops are swapped to SDFH cells after the floorplan, and the inverting scan
 output is accounted for in the chain order. ``scan_en`` drives every scan
 enable and the test enable of every clock gate. Shift runs at 10 ns on both
 clocks. Clock gates are ICG cells behind the ``clock_gate`` wrapper.
+
+From release 1.5 the ten SRAM clock gates of section 6.1 take ``scan_en``
+as their test enable too, so every SRAM is clocked in every shift cycle,
+as in the releases before. Each other gate of the design is enabled by the
+registers behind it, which hold their value in a cycle without enable, and
+each SRAM gate by the macro's own enable, which the macro samples at the
+same edge.
+
+7.1 SRAM clock gating power
+---------------------------
+
+The SRAM model charges its clock pin 1.345 pJ on every edge, enabled or
+not, so every SRAM drew 3.2254 mW at its clock pin in release 1.4 (2.398
+edges per ns on the workload of run 38). The gate removes the edges of
+the cycles without enable. The expected workload power of release 1.5's
+closed layout is release 1.4's 90.325 mW less, for each SRAM, that clock
+pin power times the fraction of the workload's cycles in which the macro
+is not enabled, plus what the gates add. The enable fractions below are
+the share of time at which each macro's enable pin stood high in the
+workload simulation of run 38's sign-off power check, which is the share
+of cycles because the enable changes only after a clock edge. All figures
+rest on the abstract SRAM model and are estimates.
+
+======================== ========= ============== ==================
+ macro                    enabled   not enabled    saving (mW)
+======================== ========= ============== ==================
+ population bank 0        0.5190    0.4810         1.5513
+ population bank 1        0.5195    0.4805         1.5500
+ population bank 2        0.5203    0.4797         1.5473
+ population bank 3        0.5178    0.4822         1.5552
+ population bank 4        0.5189    0.4811         1.5518
+ population bank 5        0.5185    0.4815         1.5531
+ population bank 6        0.5177    0.4823         1.5557
+ population bank 7        0.5201    0.4799         1.5479
+ neighbor macro 0         0.1876    0.8124         2.6205
+ neighbor macro 1         0.1876    0.8124         2.6205
+ all                                               17.653
+======================== ========= ============== ==================
+
+A population bank is enabled in about half of all cycles, by the step's
+reads and writes and by the stream port's loads and unloads between steps.
+A neighbor macro is enabled once a node and by the neighbor list loads.
+
+The gates add their own power. Each gate's clock pin toggles in every
+cycle as the clock buffer before it did, and run 38's ICGx5 gates drew
+1.88 uW each on average, so the ten add about 0.019 mW. Their enable pins
+add 0.6 fF each to nets that toggle at most 0.96 times a cycle (a
+population bank's enable, high 0.52 of the time), about 0.0015 mW in
+all. The gated net from each gate to its SRAM pin (25 fF of
+pin) toggles only in enabled cycles, which saves about 0.1 mW more that
+the estimate leaves out. The tap buffer takes the place of release 1.4's
+SRAM clock buffer.
+
+The expected workload power of the closed layout is therefore 90.325 -
+17.653 + 0.021 = 72.69 mW, and the goal of the sign-off configuration is
+the lower of 80.0 mW and this estimate plus 1.0 mW, 73.69 mW.
 
 8. Floorplan
 ============

@@ -111,13 +111,14 @@ figure = "ir_drop_pct"
 max    = 1.8
 
 # Release 1.1 against release 1.0 (run 16): setup at SS no worse, and the
-# throughput of 1.0, which releases 1.2 and 1.3 keep. Release 1.4 recovers
-# hold buffers at their causes: power on the workload at most 90.30 mW and
-# cell area at most 9,808 um2, against release 1.3's 90.41 mW and
-# 9,908.83 um2 (run 31).
+# throughput of 1.0, which later releases keep. Release 1.4 recovered hold
+# buffers at their causes, with cell area at most 9,808 um2 against release
+# 1.3's 9,908.83 um2 (run 31). Release 1.5 gates each SRAM clock with its
+# enable: power on the workload at most the lower of 80.0 mW and the
+# specification's estimate of 72.69 mW (section 7.1) plus 1.0 mW.
 [[goal]]
 figure = "power_mw"
-max    = 90.30
+max    = 73.69
 
 [[goal]]
 figure = "cell_area_um2"
