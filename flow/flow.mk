@@ -177,7 +177,10 @@ hold-eco: $(FLOW_FINAL_DB)
 $(eval $(call flow_stamp,hold_eco,$(FLOW_SCRIPTS) flow/hold_eco.tcl flow/report.tcl eco/extract.tcl $(ROUTED_HOLD_REPAIR),$(FLOW_ROUTE_ECO_DB)))
 
 $(FLOW_FINAL_DB) $(FLOW_FINAL_DEF) $(FLOW_FINAL_NETLIST) &: $(FLOW_STAMPS)/hold_eco.sha
-	rm -rf $(FLOW_HOLD) $(FLOW_BUILD)/final && mkdir -p $(FLOW_HOLD) $(FLOW_BUILD)/final
+	# The GDS stays, since make has read its date before this recipe runs and
+	# its stage is redone only when the DEF's content changes.
+	rm -rf $(FLOW_HOLD) $(FLOW_FINAL_DB) $(FLOW_FINAL_DEF) $(FLOW_FINAL_NETLIST)
+	mkdir -p $(FLOW_HOLD) $(FLOW_BUILD)/final
 	db=$(FLOW_ROUTE_ECO_DB); def=$(FLOW_ROUTE_ECO_DEF); \
 	for round in $$(seq 1 $$(($(HOLD_ROUNDS) + 1))); do \
 	  dir=$(FLOW_HOLD)/round$$round; mkdir -p $$dir; \
