@@ -75,15 +75,16 @@ proc clock_leaves {net} {
     return $leaves
 }
 
-# Nearest pin of a net to a point, as {distance x y} in dbu (Manhattan)
+# Nearest pin of a net to a point, as {distance x y iterm}, in dbu
+# (Manhattan)
 proc net_nearest {net x y} {
-    set nearest [list 1e30 $x $y]
+    set nearest [list 1e30 $x $y NULL]
     foreach iterm [$net getITerms] {
         lassign [$iterm getAvgXY] ok pin_x pin_y
         if {!$ok} continue
         set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
         if {$distance < [lindex $nearest 0]} {
-            set nearest [list $distance $pin_x $pin_y]
+            set nearest [list $distance $pin_x $pin_y $iterm]
         }
     }
     return $nearest
@@ -245,6 +246,7 @@ proc tree_nets {net} {
 
 set sram_leads {}
 set sram_moved {}
+set sram_tried {}
 foreach pin [dict keys $sram_gates] {
     set sram [[$pin getInst] getName]
     set writers [sram_writers $sram]
@@ -257,7 +259,9 @@ foreach pin [dict keys $sram_gates] {
 
 # A short gate is moved to the tree net that makes up its shortfall, at most
 # flow(sram_tap_spare) ps beyond it, whose nearest pin lies closest to the
-# gate. Each tap already on a net counts as that distance again, since SRAMs
+# gate. The gain is read at that pin, where the tap buffer will stand, and a
+# gate never returns to a net that it has left: one gate swapped between a
+# leaf and an upper net, 0.1 ps short each time, until the stage failed. Each tap already on a net counts as that distance again, since SRAMs
 # on one net shift each other and the net's registers.
 set rounds 0
 while {1} {
@@ -289,11 +293,14 @@ while {1} {
         set gate_y [expr {([$gate_box yMin] + [$gate_box yMax]) / 2}]
         set chosen ""
         set chosen_cost 1e30
+        dict lappend sram_tried $sram [$net getName]
         foreach candidate [tree_nets [$block findNet $root_name]] {
             set driver [$candidate getFirstOutput]
-            if {$driver eq "NULL" || $candidate eq $net} continue
+            if {$driver eq "NULL" || [$candidate getName] in [dict get $sram_tried $sram]} continue
             if {[string match clkbuf_tap_* [[$driver getInst] getName]]} continue
-            set there [lindex [clock_pin_arrival [iterm_name $driver] ff] 0]
+            lassign [net_nearest $candidate $gate_x $gate_y] distance pin_x pin_y nearest_pin
+            if {$nearest_pin eq "NULL"} continue
+            set there [lindex [clock_pin_arrival [iterm_name $nearest_pin] ff] 0]
             set gain [expr {$here - $there}]
             if {$gain < $need || $gain > $need + $flow(sram_tap_spare)} continue
             set taps 0
@@ -302,7 +309,6 @@ while {1} {
                     incr taps
                 }
             }
-            set distance [lindex [net_nearest $candidate $gate_x $gate_y] 0]
             set cost [expr {$distance * (1 + $taps)}]
             if {$cost < $chosen_cost} {
                 set chosen $candidate
