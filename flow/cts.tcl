@@ -474,6 +474,72 @@ set ::clock_tree_built 1
 load_constraints
 estimate_parasitics -placement
 
+# =============================================================================
+# Clock gate thresholds
+# =============================================================================
+
+# The tree builder balances with SLVT clock gates, which the leakage ECO
+# leaves as built: 133 of them leaked 8.9 uW at TT in the first gated
+# layout's ECO. Each goes back to LVT where the latest arrival at SS of the
+# registers below it stays within its clock's latest, so the skew does not
+# grow, and repair keeps clock gates out of SLVT from here on.
+proc gate_above {net} {
+    global gate_of_net
+    set name [$net getName]
+    if {[info exists gate_of_net($name)]} {
+        return $gate_of_net($name)
+    }
+    set gate ""
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set gate $inst
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+            set gate [gate_above [[lindex [lmap iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                set iterm}] 0] getNet]]
+        }
+    }
+    set gate_of_net($name) $gate
+    return $gate
+}
+
+set swapped 0
+set kept 0
+foreach clock {clk ring_clk} {
+    set latest -1e30
+    set gate_latest {}
+    dict for {pin latency} [dict get [::clock_arrival::sinks $clock] ss] {
+        set iterm [$block findITerm [get_full_name $pin]]
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        set latest [expr {max($latest, $latency)}]
+        set gate [gate_above [$iterm getNet]]
+        if {$gate eq ""} continue
+        if {![dict exists $gate_latest $gate] || [dict get $gate_latest $gate] < $latency} {
+            dict set gate_latest $gate $latency
+        }
+    }
+    dict for {gate gate_max} $gate_latest {
+        set master [[$gate getMaster] getName]
+        if {![string match *_75t_SL $master]} continue
+        set output "[$gate getName]/GCLK"
+        set before [lindex [clock_pin_arrival $output ss] 1]
+        $gate swapMaster [[ord::get_db] findMaster [string map {_75t_SL _75t_L} $master]]
+        set after [lindex [clock_pin_arrival $output ss] 1]
+        if {$gate_max + $after - $before > $latest} {
+            $gate swapMaster [[ord::get_db] findMaster $master]
+            incr kept
+        } else {
+            incr swapped
+        }
+    }
+}
+puts "cts: $swapped SLVT clock gates put back to LVT, $kept kept for the skew"
+set_dont_use $flow(tree_dont_use)
+estimate_parasitics -placement
+
 scan_order_by_clock clk ff $out_dir/scan_order_clk.rpt
 scan_order_by_clock ring_clk ff $out_dir/scan_order_ring_clk.rpt
 estimate_parasitics -placement

@@ -143,6 +143,9 @@ set flow(place_seed)          1
 # slack of release 1.0 with the smaller clock tree (+20.3 ps at SS without it).
 set flow(setup_margin)        15.0
 set flow(dont_use)            {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* DHL* DLL*}
+# clock gates that repair may not take once the tree stands (clock tree
+# stage)
+set flow(tree_dont_use)       {ICG*_ASAP7_75t_SL}
 
 # =============================================================================
 # Spare cells

@@ -69,4 +69,7 @@ proc load_constraints {} {
     global flow
     read_sdc $flow(func_sdc)
     set_dont_use $flow(dont_use)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_dont_use $flow(tree_dont_use)
+    }
 }
