@@ -17,11 +17,11 @@ set eco(shift_sdc)        constraints/lbm_engine.shift.sdc
 # Least slack after a swap, in ps, for every endpoint that had more before.
 # Sign-off must still read the closed layout's setup goal of +26.2 ps at SS
 # and hold met at every corner. On release 1.5 this timing read setup at
-# most 0.40 ps above sign-off's and hold at most 4.86 ps above it, on every
+# most 0.31 ps above sign-off's and hold at most 6.42 ps above it, on every
 # endpoint under 60 ps (run 39, make eco-slack-compare), and each margin
 # holds that difference and the tolerance.
-set eco(setup_margin)     26.85
-set eco(hold_margin)      5.1
+set eco(setup_margin)     26.8
+set eco(hold_margin)      6.7
 # Slews carried from cells two or more steps off a path, and clock pin loads
 # higher in the tree, move an endpoint by up to about 0.2 ps, which no path
 # search names.
