@@ -426,7 +426,7 @@ Its early arrival at FF, on the clock tree stage's placement estimate,
 stands at least 10 ps before the mean early arrival of the registers that
 drive its inputs. The lead is still taken at the SRAM's own clock pin,
 where the input and read paths are checked, so the gate's delay (18.8 to
-25.9 ps at FF and 44.7 to 52.0 ps at SS, run 39) is part of it and the tap
+26.0 ps at FF and 44.6 to 52.2 ps at SS, run 39) is part of it and the tap
 moves up the tree by as much more. The tree builder would put the gates on
 a tree of their own with no bound on their lead, so their clock pins are
 taken off before the tree is built. After it, each gate is first tapped
@@ -491,8 +491,8 @@ banks' enable comes straight from the ``sram_valid`` register and the
 neighbor macros' from the walk's issue logic, which already ends at the
 SRAM's enable pin. Hold at the gate gains the lead and the gate's delay
 over a path between registers of one leaf. On release 1.5's closed
-layout, on the layout tool's extraction, the enables keep 144.9 ps of
-setup at SS and 112.1 ps of hold at FF at the least (run 39). Sign-off
+layout, on the layout tool's extraction, the enables keep 136.6 ps of
+setup and 135.7 ps of hold at the least over SS and FF (run 39). Sign-off
 checks both as clock gating checks.
 
 Register tree skew. The taps load the tree, and the skew of the register
@@ -505,7 +505,18 @@ placement estimate and without the SRAM clock pins, as sign-off leaves
 them out. That figure was 29.6 ps for release 1.3 and 32.3 ps for release
 1.4, 0.76 and 0.72 of sign-off's. The stage fails above 28 ps: release
 1.3's 38.8 ps at sign-off, the last skew with a small setup repair, times
-the smaller of the two ratios (``clock_skew.rpt`` of the stage).
+the smaller of the two ratios (``clock_skew.rpt`` of the stage). Release
+1.5 reads 19.5 ps there (run 39).
+
+Clock gate thresholds. The tree builder balances the tree with SLVT clock
+gates, and the leakage ECO of section 9 leaves every cell of the tree as
+built. In the first gated layout 133 SLVT gates leaked 8.9 uW at TT after
+the ECO, which left it 1.0 uW over its goal. The clock tree stage
+therefore puts each SLVT gate back to LVT where the latest arrival at SS
+of the registers below it stays within its clock's latest, so that the
+skew cannot grow, and repair takes no SLVT gate after the tree. In
+release 1.5, 120 of the 133 went back and the stage's skew fell from 23.6
+to 19.5 ps (run 39).
 
 ``make sram-paths`` gives the offsets and both path groups at each corner
 on sign-off's wires and fails where a group is under its margin or an SRAM
