@@ -929,3 +929,75 @@ The table gives each item of release 1.4 with the run that covers it.
                                                     for the ECO; own and hand-off checks pass
                                                     but the listed lane cell count
 ===== ============================================ =========================================== ==========================================
+
+12. Release 1.5
+===============
+
+Release 1.5 gates each SRAM clock with the macro's enable (specification,
+sections 6.1, 7 and 7.1). The revised sections were read against the
+requirements alone, with no flow stage, script or run at hand, and the
+reader recomputed their figures. The findings are listed below.
+
+===== ======== =================================================================
+ id    severity  finding
+===== ======== =================================================================
+ G1    high      The gate's delay grows 2.0 to 2.4 times from FF to SS and the
+                 tree's 1.65 to 1.78 times, so a lead of 10 ps at FF can fall
+                 to 2.8 to 11.9 ps at SS, and a pin at the stage's 5 ps floor
+                 can trail its writers at SS. The SS input hold margin of 24
+                 ps is then not derived for the gated pin.
+ G2    medium    The 80 ps upper bound leaves no margin at the tree's worse
+                 SS ratio (1.78) once release 1.3's lag of 26.8 ps is counted,
+                 and it is applied to the stage's estimate, which read up to
+                 44.5 ps below sign-off in release 1.4.
+ G3    medium    The tap search ensures only the 5 ps floor at the stage's
+                 end, may leave a gate short where no net lies in its window,
+                 and may pick a net off the writers' branch, which shrinks the
+                 reconvergence credit that the FF input hold relied on.
+ G4    medium    The assertion as described would compare the enable at the
+                 falling edge, by when it already holds the next cycle's value,
+                 and would fire on every rise and fall of the enable.
+ G5    low       The enable pins' power used the neighbor macros' toggle rate
+                 (0.38 a cycle) where the population banks' reaches 0.96, and
+                 the gate power is taken from other gates of release 1.4.
+ G6    low       The 30 ps skew bound was the tree builder's own and not
+                 derived from a sign-off figure. At the ratios of releases
+                 1.3 and 1.4 it allows 39.5 to 41.7 ps at sign-off, above
+                 release 1.3's 38.8 ps.
+===== ======== =================================================================
+
+12.1 Disposition
+----------------
+
+===== =========================================================================
+ id    disposition
+===== =========================================================================
+ G1    Mended. ``make sram-paths`` reads the lead at FF, SS and TT and fails
+       where a pin lags its writers at any of them (2e98363). It failed on a
+       table with one SS offset set to +3.0 ps. On release 1.5 the SS
+       offsets are -78.8 to -11.9 ps and the SS input hold is 67.6 ps
+       against its 24 ps margin (run 39).
+ G2    Held and stated. The 80 ps bound acts on the stage's estimate, and
+       sign-off's wires are judged by ``make sram-paths``, which holds the
+       input setup at SS to the goal and the 24 ps spread: 203.2 ps against
+       50.2 ps on release 1.5 (run 39). The stage's leads are 11.1 to 35.5
+       ps.
+ G3    Mended in part. Every lead is read again after each round of moves,
+       a gate never returns to a net that it has left, and the stage fails
+       where no net makes up a shortfall or after six rounds. One gate of a
+       trial layout swapped between two nets 0.1 ps short of its lead until
+       the stage failed, which the second rule mends (2ba214c). The floor
+       at the stage's end stays 5 ps and candidates are not limited to the
+       writers' branch. Sign-off's input hold is judged by ``make
+       sram-paths``: 7.9 ps at FF with no SRAM input hold buffer (run 39).
+ G4    Mended in the text. The RTL compares the enable or ``scan_en`` as it
+       stood before each rising edge of ``clk`` with the rises of the gated
+       clock, and checks at the falling edge. The eleven bench runs pass, and
+       the gates held open fail the workload run at the assertion of each
+       wrapper (run 39).
+ G5    Mended. The specification uses 0.96 toggles a cycle (about 1.5 uW),
+       and run 39's power check gives the gates' own figures.
+ G6    Mended. The bound is 28 ps, release 1.3's 38.8 ps at sign-off times
+       the smaller ratio (0.72). Release 1.5 reads 19.5 ps at the stage and
+       27.1 ps at sign-off (run 39).
+===== =========================================================================
