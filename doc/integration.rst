@@ -31,7 +31,9 @@ Release 1.4 is a new layout of the same RTL and abstract, with the SRAM
 clock pins ahead of the registers that write them and the hold repair on
 sign-off's wires, which cuts the hold buffers from 2,936 to 322 (run 38).
 Its clock latencies are given in section 5.1, and its input hold figures in
-section 5.5.
+section 5.5. Release 1.5 gates each SRAM clock with the macro's enable
+(section 4) in a new layout with the same pins, outline and abstract
+(run 39).
 
 The outline and layer use are given below.
 
@@ -115,6 +117,14 @@ Both resets are asynchronous at the pins and synchronized inside, so the chip
 needs no reset sequencing between the domains. Each reset must be held low for
 at least 40 ns with both clocks running. A core reset acts within three
 ``clk`` cycles after ``rst_n`` falls.
+
+From release 1.5 each SRAM clock pin is driven by a clock gate of its own,
+enabled by the macro's own enable and forced on by ``scan_en``, so an SRAM
+is clocked only in the cycles in which it is read or written, and in every
+shift cycle. The chip sees no change at the pins. The power saving of
+section 6 rests on the abstract SRAM model, which charges its full clock
+energy on every edge, enabled or not. A compiled macro that draws less on
+an edge without enable would show a smaller saving.
 
 After every core reset, once ``rst_n`` has risen, the fabric must send a
 one-beat no-operation packet (opcode 0, ``tlast`` set) before any other
