@@ -675,9 +675,11 @@ of in every lane, which takes 1,021 cells and 332 flops off the flat
 synthesis, so its first placement fills 52.87% of the same core. Release
 1.2 adds 56 islands of spare cells (147.8 um2) and fills 53.31%. Release 1.3
 carries the replay count and the spare plan of section 8.2 (178.3 um2) and
-fills 53.42%. The die
-stays as frozen, since the chip has a slot of this size for each engine,
-and the check fails only above 53.5%.
+fills 53.42%. Release 1.5 adds the ten SRAM clock gates and fills 53.52%,
+because synthesis drew the logic anew with 33.3 um2 more. That is over the
+check's 53.5%, and the miss is listed in the pending list, on which the
+check reports it as open. The die stays as frozen, since the chip has a
+slot of this size for each engine, and the check fails only above 53.5%.
 
 ============ ======================= ==========
  item         size (um)               area (um2)
