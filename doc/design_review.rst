@@ -1001,3 +1001,36 @@ reader recomputed their figures. The findings are listed below.
        the smaller ratio (0.72). Release 1.5 reads 19.5 ps at the stage and
        27.1 ps at sign-off (run 39).
 ===== =========================================================================
+
+12.2 Items of the release
+-------------------------
+
+The table gives each item of release 1.5 with the run that covers it.
+
+===== ============================================ =========================================== ==========================================
+ item  subject                                      outcome                                     covered by
+===== ============================================ =========================================== ==========================================
+ 1     plan and review                              gates, enable timing and lead through the   specification sections 6.1, 7 and 7.1,
+                                                    gate specified; six findings, each mended   section 12 of this review, run 39
+                                                    or stated with its run
+ 2     RTL                                          a gate in each wrapper; bench unchanged at  run 39 section 1, verification record
+                                                    4.15 and 4.79; equivalence, coverage and    section 9.2
+                                                    mutants hold; the wrapper assertion fails
+                                                    the gates held open
+ 3     power estimate                               72.69 mW from run 38's enable fractions     specification section 7.1
+ 4     goals                                        72.961 mW against 73.69; +29.1 ps; 9,763.12 run 39 sections 2 to 5, the pending list
+                                                    um2; 261 hold buffers, 18 not needed; every
+                                                    SRAM pin leads at FF, SS and TT; stage skew
+                                                    19.5 ps against 28; taps by distance and
+                                                    load; the ECO at 1.3304 mW and +26.6 ps
+                                                    with margins measured again; first
+                                                    placement 53.52% against 53.5%, listed
+ 5     runs                                         trial layouts judged at the clock tree      runs 39 and 40
+                                                    stage, record runs of both layouts, hold
+                                                    trace, SRAM paths, DRC over the ten seeds,
+                                                    hand-off views and their checks
+ 6     attempts at the missed ECO leakage goal      three, recorded with method and figure;     run 39 section 4
+                                                    the third met it at 1.3304 mW
+ 7     README and release notes                     the README short, the history moved to the  README, release notes
+                                                    release notes
+===== ============================================ =========================================== ==========================================

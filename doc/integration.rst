@@ -362,19 +362,23 @@ the savings, are estimates.
 ========
 
 The power of the ECO layouts on the sustained porous workload of the
-testbench, at TT and 0.7 V, is given below (runs 27 and 31).
+testbench, at TT and 0.7 V, is given below (runs 27, 31 and 39).
 
-=========================== ============ ============
- part                        1.2 (mW)     1.3 (mW)
-=========================== ============ ============
- SRAM macros                 67.9         67.9
- registers                   10.6         10.5
- logic                       7.0          6.9
- clock network               4.7          4.8
- total                       90.1         90.1
-=========================== ============ ============
+=========================== ============ ============ ============
+ part                        1.2 (mW)     1.3 (mW)     1.5 (mW)
+=========================== ============ ============ ============
+ SRAM macros                 67.9         67.9         50.2
+ registers                   10.6         10.5         10.5
+ logic                       7.0          6.9          6.8
+ clock network               4.7          4.8          5.1
+ total                       90.1         90.1         72.6
+=========================== ============ ============ ============
 
-Leakage is 1.34 mW of the total in both, 1.29 mW of it in the SRAM models.
+Release 1.5's SRAM figure is lower because each SRAM is clocked only in
+its enabled cycles (section 4): about 52% of the workload's cycles for a
+population bank and 19% for a neighbor macro. Leakage is 1.34 mW of the
+total in releases 1.2 and 1.3 and 1.33 mW in release 1.5, 1.29 mW of it in
+the SRAM models.
 The replay count of release 1.3 takes 0.075 mW. For IR analysis each 256x64 macro is taken at
 3 mW and each 256x128 macro at 5 mW.
 

@@ -461,4 +461,78 @@ The figures of release 1.4 are given below.
 8. Release 1.5
 ==============
 
-Release 1.5 gates each SRAM clock with its enable; its figures follow with its runs.
+8.1 Changes
+-----------
+
+Release 1.5 gates each SRAM clock with the macro's own enable, through a
+clock gate in each SRAM wrapper (the specification, sections 6.1, 7 and
+7.1). The function and cycle behaviour are those of release 1.4, and an
+assertion in each wrapper checks that the gated clock rises in exactly the
+enabled cycles. The clock tree stage feeds each gate through a tap buffer
+chosen by distance and the taps already on a net, bounds the register
+tree's skew at 28 ps, and puts the tree builder's SLVT clock gates back to
+LVT where the skew allows. The plan was reviewed before the layout (the
+design review, section 12). The Vt ECO's margins were measured again on
+the new layout, 26.8 ps for setup and 6.7 ps for hold (run 39).
+
+8.2 Sign-off
+------------
+
+The record runs were made at commit 1da000a (run 39). Both layouts
+gave SIGNOFF PASS: the closed layout with 28 checks passed at 72.961 mW
+against its goal of 73.69 mW, and the ECO with 29 passed at 1.3304 mW of TT
+leakage against 1.340 mW. The first gated layout's ECO had missed its
+leakage goal at 1.3410 mW, and the third of three attempts, the clock gate
+thresholds, closed it (run 39, section 4). The first placement fills
+53.52% of the core against the floorplan check's 53.5%, which is listed
+(the specification, section 8). The release run and sign-off's DRC over
+the ten seeds are recorded in run 40.
+
+The SRAM clock pin power, estimated at 72.69 mW from the enable fractions
+of run 38 (the specification, section 7.1), is compared below with the
+measured figures by group. Power is an estimate.
+
+===================== ============== ==============
+ group (mW)            release 1.4    release 1.5
+===================== ============== ==============
+ sequential            10.58          10.66
+ combinational         7.00           6.96
+ clock                 4.86           5.12
+ SRAM                  67.88          50.22
+ all                   90.325         72.961
+===================== ============== ==============
+
+The figures of release 1.5 are given below (run 39).
+
+===================================== ================== ==================
+ figure                                closed             ECO
+===================================== ================== ==================
+ setup, func, SS / TT / FF             +29.1 / +168.6     +26.6 / +161.1
+                                       / +237.8 ps        / +232.8 ps
+ hold, func, SS / TT / FF              +13.1 / +6.2 /     +14.2 / +6.3 /
+                                       +1.5 ps            +1.6 ps
+ setup and hold, shift                 +427.6, +1.5 ps    +427.5, +1.6 ps
+ slew, worst at SS / TT / FF           0.244 / 0.158 /    0.244 / 0.158 /
+                                       0.146 ns           0.147 ns
+ clock pin slew, TT                    34.1 ps            33.9 ps
+ clock skew, port registers off mean   27.1, 11.2 ps      27.1, 11.2 ps
+ register skew at the clock tree       19.5 ps            as closed
+ stage, SS
+ synthesized cells                     56,071             same
+ utilization, first placement, routed  53.52%, 54.97%     same
+ cell area                             9,763.12 um2       9,763.12 um2
+ wire length                           550 mm             550 mm
+ SLVT, RVT share                       10.64%, --         2.59%, 82.21%
+ hold buffers, of them not needed      261, 18            as closed
+ node interval, start to start         4.15, 4.79         4.15, 4.79
+ Liberty setup, worst view less block  --                 +4.34 / +3.73 /
+                                                          +2.25 ps at SS /
+                                                          TT / FF
+ SRAM input setup at SS against 50.2   203.2 ps           124.6 ps
+ ps, estimate
+ power on the workload, estimate       72.961 mW          72.632 mW
+ sequential, combinational, clock,     10.66, 6.96,       10.54, 6.76,
+ SRAM power, estimate                  5.12, 50.22 mW     5.12, 50.22 mW
+ TT leakage, estimate                  1.384 mW           1.3304 mW
+ static IR drop, worse rail, estimate  0.84%              0.84%
+===================================== ================== ==================

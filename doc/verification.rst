@@ -798,6 +798,27 @@ after the last repair``, exit 1). The hold stage's router, antenna and
 setup checks and the clock tree stage's bounds on the SRAM lead have not
 been seen to fail.
 
+From release 1.5 the SRAM path check reads the lead at FF, SS and TT, and
+it failed on a copy of the SS table with one offset set to +3.0 ps. The
+hold buffer trace fails above 500 buffers or 50 that the margin rule takes
+out, and it failed on release 1.5's tables with a goal of 100. The clock
+tree stage fails above 28 ps of register skew at SS, and it failed on two
+trial layouts at 36.8 ps (with a bound of 30 ps then) and 29.9 ps (run 39,
+section 2).
+
+9.2 SRAM clock gate check
+-------------------------
+
+Each SRAM wrapper (``pop_bank``, ``nbr_bank``) asserts that the gated SRAM
+clock rises at exactly the edges of ``clk`` before which the macro's enable
+or ``scan_en`` stood high. It is active after the first reset in every run
+and never fired in the runs of release 1.5. Copies of the RTL with the
+population bank gates held open, and with the neighbor macro gates held
+open, each failed the workload run at the assertion of the wrapper
+concerned (run 39, section 1). Scan shift through the gates is covered by
+the netlist scan shift check of section 7, which the assertion does not
+reach.
+
 10. Limits
 ===========
 

@@ -4,45 +4,46 @@
 
 ![routed layout](doc/images/routed.png)
 
-The picture shows the routed leakage ECO layout of release 1.4 (run 38, `flow/picture.tcl` with `WIDTH=800` on the ECO DEF): the neighbor macros in the west centre, the population banks in a north and a south row with their pin channels, the collide lanes in the east half and the keep-out in the north-east corner. The floorplan is the same in every release.
+The picture shows the routed leakage ECO layout of release 1.5 (run 39, `flow/picture.tcl` with `WIDTH=800` on the ECO DEF): the neighbor macros in the west centre, the population banks in a north and a south row with their pin channels, the collide lanes in the east half and the keep-out in the north-east corner. The floorplan is the same in every release.
 
 ## Targets and results
 
-The table sets each target against release 1.4, the head's release, and release 1.3.1, the last release that is signed off. Release 1.4's figures are those of run 38 (record runs at commits cfd06a3 and 86fe3c8, the same figures in the release run on 209a0b9). Release 1.3.1's release run (run 37) rebuilt the DEFs of runs 31 and 35 byte for byte, and a figure that it does not print names the run that measured it. Both releases carry release 1.3's RTL, so the coverage, mutant and RTL assertion figures are those of run 31. Power, leakage, IR drop and the SRAM paths rest on the abstract, typical-only SRAM models and are estimates.
+The table sets each target against release 1.5, the head's release, and release 1.3.1, the last release signed off before it. Release 1.5's figures are those of run 39 (record runs at commit 1da000a). Release 1.3.1's release run (run 37) rebuilt the DEFs of runs 31 and 35 byte for byte, and a figure that it does not print names the run that measured it. Coverage and mutant figures are release 1.5's own (run 39). Power, leakage, IR drop and the SRAM paths rest on the abstract, typical-only SRAM models and are estimates.
 
-| target | limit or goal | 1.3.1 closed (run 37) | 1.3.1 ECO (run 37) | 1.4 closed (run 38) | 1.4 ECO (run 38) |
+| target | limit or goal | 1.3.1 closed (run 37) | 1.3.1 ECO (run 37) | 1.5 closed (run 39) | 1.5 ECO (run 39) |
 |---|---|---|---|---|---|
 | core clock period | 833.3 ps (1.2 GHz) | 833.3 ps | 833.3 ps | 833.3 ps | 833.3 ps |
-| setup slack, func, SS 0.63 V 100 C, 5% OCV | >= 0; goal >= +26.2 ps | +33.2 ps | +26.8 ps | +33.5 ps | +26.5 ps |
-| hold slack, func, FF | >= 0 | +7.1 ps | +7.1 ps | +1.8 ps | +2.1 ps |
-| setup and hold slack, shift at 10 ns | >= 0 | +436.2, +7.1 ps (run 31) | +436.1, +7.1 ps (run 35) | +439.1, +1.8 ps | +439.1, +2.1 ps |
-| slew, worst at SS, TT, FF | at most 0.32 ns | 0.238, 0.169, 0.138 ns (run 31) | passes (run 35) | 0.237, 0.166, 0.137 ns | 0.237, 0.166, 0.137 ns |
-| clock pin slew, TT | at most 60 ps | 31.4 ps (run 31) | passes (run 35) | 31.4 ps | 31.4 ps |
-| clock skew over all registers; port registers to mean | port limit 30 ps | 38.8; 14.1 ps (run 31) | as closed | 44.9; 11.5 ps | 44.9; 11.6 ps |
-| power on the workload (estimate) | goal <= 91.19 mW (1.3), 90.30 mW (1.4) | 90.41 mW | 90.10 mW | 90.325 mW (open) | 89.99 mW |
-| power: sequential, combinational, clock, SRAM (estimate) | reported | 10.58, 7.11, 4.85, 67.88 mW (run 31) | 10.46, 6.92, 4.84, 67.88 mW (run 35) | 10.58, 7.00, 4.86, 67.88 mW | 10.45, 6.80, 4.86, 67.88 mW |
-| TT leakage (estimate) | reported; ECO goal <= 1.340 mW | 1.389 mW (run 31) | 1.3377 mW (run 35) | 1.391 mW | 1.3383 mW |
-| static IR drop, worse rail (estimate) | <= 2% per rail; goal <= 1.8% | 0.86% (run 31) | 0.86% (run 35) | 0.85% | 0.84% |
-| SRAM input setup at SS (estimate) | margin 50.2 ps | 236.2 ps (run 38) | -- | 121.5 ps | 96.5 ps |
-| cell area | goal <= 9,808 um2 (1.4) | 9,908.83 um2 (run 31) | same | 9,751.44 um2 | same |
+| setup slack, func, SS 0.63 V 100 C, 5% OCV | >= 0; goal >= +26.2 ps | +33.2 ps | +26.8 ps | +29.1 ps | +26.6 ps |
+| hold slack, func, FF | >= 0 | +7.1 ps | +7.1 ps | +1.5 ps | +1.6 ps |
+| setup and hold slack, shift at 10 ns | >= 0 | +436.2, +7.1 ps (run 31) | +436.1, +7.1 ps (run 35) | +427.6, +1.5 ps | +427.5, +1.6 ps |
+| slew, worst at SS, TT, FF | at most 0.32 ns | 0.238, 0.169, 0.138 ns (run 31) | passes (run 35) | 0.244, 0.158, 0.146 ns | 0.244, 0.158, 0.147 ns |
+| clock pin slew, TT | at most 60 ps | 31.4 ps (run 31) | passes (run 35) | 34.1 ps | 33.9 ps |
+| clock skew over all registers; port registers to mean | port limit 30 ps; stage bound 28 ps at SS (1.5) | 38.8; 14.1 ps (run 31) | as closed | 27.1; 11.2 ps (19.5 ps at the stage) | 27.1; 11.2 ps |
+| power on the workload (estimate) | goal <= 91.19 mW (1.3), 73.69 mW (1.5) | 90.41 mW | 90.10 mW | 72.961 mW | 72.632 mW |
+| power: sequential, combinational, clock, SRAM (estimate) | reported | 10.58, 7.11, 4.85, 67.88 mW (run 31) | 10.46, 6.92, 4.84, 67.88 mW (run 35) | 10.66, 6.96, 5.12, 50.22 mW | 10.54, 6.76, 5.12, 50.22 mW |
+| TT leakage (estimate) | reported; ECO goal <= 1.340 mW | 1.389 mW (run 31) | 1.3377 mW (run 35) | 1.384 mW | 1.3304 mW |
+| static IR drop, worse rail (estimate) | <= 2% per rail; goal <= 1.8% | 0.86% (run 31) | 0.86% (run 35) | 0.84% | 0.84% |
+| SRAM clock lead at sign-off, FF; input setup at SS (estimate) | leads at FF, SS, TT; margin 50.2 ps | lags 14.1 to 26.8 ps; 236.2 ps (run 38) | -- | 11.6 to 46.6 ps; 203.2 ps | 11.6 to 46.6 ps; 124.6 ps |
+| cell area | goal <= 9,808 um2 | 9,908.83 um2 (run 31) | same | 9,763.12 um2 | same |
 | die area | 34,400 to 35,100 um2 | 35,027 um2 | 35,027 um2 | 35,027 um2 | 35,027 um2 |
-| utilization, first placement; routed | check fails above 53.5% | 53.42%; 55.40% (run 31) | same | 53.42%; 54.93% | same |
-| cells (estimate), synthesized; placed without taps | about 50,000 | 55,764; 63,162 (run 31) | same | 55,764; 61,108 | same |
+| utilization, first placement; routed | check fails above 53.5% | 53.42%; 55.40% (run 31) | same | 53.52% (open, listed); 54.97% | same |
+| cells (estimate), synthesized | about 50,000 | 55,764 (run 31) | same | 56,071 | same |
 | collide-lane cells, unit build | goal <= 19,588 | 21,493 (open) | 21,493 (open) | 21,493 (open) | 21,493 (open) |
-| SLVT share at closure; RVT share after recovery | <= 25%; >= 35% | 10.23% SLVT | 3.10% SLVT, 83.17% RVT | 10.83% SLVT | 3.09% SLVT, 82.16% RVT |
+| SLVT share at closure; RVT share after recovery | <= 25%; >= 35% | 10.23% SLVT | 3.10% SLVT, 83.17% RVT | 10.64% SLVT | 2.59% SLVT, 82.21% RVT |
 | sustained node interval, per step, worse of two porous samples | <= 5.0 cycles; goal 4.15 | 4.15 | 4.15 | 4.15 | 4.15 |
 | sustained node interval, start to start | <= 5.0 cycles; goal 4.84 | 4.79 | 4.79 | 4.79 | 4.79 |
-| conflict-free node interval | 4 cycles | 4 | same RTL | same RTL | same RTL |
-| index read to last population, conflict-free | <= 12 cycles | RTL assertion, never fired | same RTL | same RTL | same RTL |
-| cycles and replays of one step | at most 65,535 each | at most 29N + 35 and 24N - 5 for N nodes | same RTL | same RTL | same RTL |
-| hold buffers; of them not needed at sign-off | goal <= 1,500; <= 250 (1.4) | 2,936; 1,769 (run 34) | as closed | 322; 21 | as closed |
-| spare flops within 40 um of the control registers | at least 64 | 80 (run 30) | 80 (run 30) | as 1.3 | as 1.3 |
-| DRC windows judged, no violation | 90% aimed at | 243 of 360 over ten seeds (run 32) | 243 of 360 (run 36) | 72 on the default draw | 240 of 360 over ten seeds |
+| conflict-free node interval | 4 cycles | 4 | same RTL | 4 | same RTL |
+| index read to last population, conflict-free | <= 12 cycles | RTL assertion, never fired | same RTL | RTL assertion, never fired | same RTL |
+| SRAM clock edges | exactly the enabled cycles (1.5) | -- | -- | RTL assertion, never fired | same RTL |
+| cycles and replays of one step | at most 65,535 each | at most 29N + 35 and 24N - 5 for N nodes | same RTL | as 1.3.1 | same RTL |
+| hold buffers; of them not needed at sign-off | goal <= 500; <= 50 (1.5) | 2,936; 1,769 (run 34) | as closed | 261; 18 | as closed |
+| spare flops within 40 um of the control registers | at least 64 | 80 (run 30) | 80 (run 30) | spare check passes | spare check passes |
+| DRC windows judged, no violation | 90% aimed at | 243 of 360 over ten seeds (run 32) | 243 of 360 (run 36) | default draw | see run 40 |
 | keep-out, pin sides, macro tracks, chains, spares, layers | as specified | passes | passes | passes | passes |
-| coverage, lines and branches | >= 90% | 100%, 100% | same RTL | same RTL | same RTL |
-| mutants caught, all; control | 26/30, 14/20 | 29/30, 18/20 | same RTL | same RTL | same RTL |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | -- | built and checked; Liberty within 4.00 ps | -- | built and checked; Liberty within 4.66 ps |
-| wire length | reported | 545 mm (run 31) | as closed | 544 mm | 544 mm |
+| coverage, lines and branches | >= 90% | 100%, 100% | same RTL | 100%, 100% | same RTL |
+| mutants caught, all; control | 26/30, 14/20 | 29/30, 18/20 | same RTL | 29/30, 18/20 | same RTL |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | -- | built and checked; Liberty within 4.00 ps | -- | built and checked; Liberty within 4.34 ps |
+| wire length | reported | 545 mm (run 31) | as closed | 550 mm | 550 mm |
 
 `LANES` is 5. Both 5 and 6 lanes give 4 cycles per node, and 5 comes nearer the planned 50,000 cells. The cell count exceeds the estimate because of the pipelined lanes and what the layout adds, as the specification's section 8.1 shows.
 
