@@ -167,7 +167,9 @@ release 1.3 the mean insertion delay of ``clk`` is 258 ps at SS, 192 ps at
 TT and 154 ps at FF, and that of ``ring_clk`` 147, 111 and 91 ps. The port
 registers lie within 9.2 ps of the mean. In release 1.4 they are 271, 203
 and 164 ps for ``clk`` and 152, 116 and 96 ps for ``ring_clk``, with the
-port registers within 11.5 ps of the mean (run 38). Every stream and ring output is driven by a register, and
+port registers within 11.5 ps of the mean (run 38). In release 1.5 they
+are 271, 201 and 161 ps for ``clk`` and 181, 136 and 110 ps for
+``ring_clk``, with the port registers within 11.2 ps of the mean (run 39). Every stream and ring output is driven by a register, and
 every input enters a register through at most a few gates, so no port arc
 passes through an SRAM.
 
