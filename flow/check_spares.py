@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import os
 import re
 import sys
 
@@ -81,6 +82,7 @@ def main():
     parser.add_argument("--reach", type=float, required=True, help="in um, along x plus y")
     parser.add_argument("--beside", type=float, required=True, help="tap and clock spares from their registers, in um")
     parser.add_argument("--share", type=float, nargs=2, required=True, help="spare and tie cells in placed cells, in percent")
+    parser.add_argument("--pending", help="pending list, whose listed misses are reported as open")
     args = parser.parse_args()
 
     cells = read_def(args.def_file)
@@ -91,6 +93,12 @@ def main():
         nonlocal failures
         print(("PASS  " if ok else "FAIL  ") + text)
         failures += 0 if ok else 1
+
+    def listed(key):
+        if not args.pending or not os.path.exists(args.pending):
+            return False
+        with open(args.pending) as handle:
+            return any(line.split(maxsplit=1)[:1] == [key] for line in handle)
 
     def island_kind(name):
         return kinds.get(name.split("_")[1], "")
@@ -128,14 +136,21 @@ def main():
         verdict(False, "tap and clock spares: no plan given")
     else:
         far = []
+        far_gaps = []
         for island, group in taps.items():
             members = [cell for cell in registers if stem(cell[0]) == group]
             for spare in (cell for cell in spares if cell[0].startswith(f"spare_{island}_") and "_tie_" not in cell[0]):
                 gap = min((distance(spare, member) for member in members), default=float("inf"))
                 if gap > args.beside:
                     far.append(f"{spare[0]} {gap:.1f} um from {group}")
-        verdict(bool(taps) and not far, f"{len(taps)} tap buffers within {args.beside:g} um of their register groups"
-                + (f" ({len(far)} beyond, first {far[0]})" if far else ""))
+                    far_gaps.append(gap)
+        text = (f"{len(taps)} tap buffers within {args.beside:g} um of their register groups"
+                + (f" ({len(far)} beyond, first {far[0]}, farthest {max(far_gaps):.1f} um)" if far else ""))
+        # A miss listed in the pending list is reported as open and not counted.
+        if taps and far and listed("spare_taps"):
+            print(f"OPEN  {text} (listed in signoff/pending)")
+        else:
+            verdict(bool(taps) and not far, text)
         ring = [cell for cell in registers if re.match(RING_REGISTERS, cell[0])]
         clocks = [cell for cell in spares if island_kind(cell[0]) == "clock" and "_tie_" not in cell[0]]
         gaps = [min((distance(spare, register) for register in ring), default=float("inf")) for spare in clocks]

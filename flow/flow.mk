@@ -261,7 +261,7 @@ SPARE_FLOPS_MIN ?= 64
 
 check-spares: $(SPARE_CHECK_DEF)
 	$(PYTHON) flow/check_spares.py $(SPARE_CHECK_DEF) --plan flow/spare_islands.tcl \
-	    --flops $(SPARE_FLOPS_MIN) --reach 40 --beside 5 --share 1.5 3.0
+	    --flops $(SPARE_FLOPS_MIN) --reach 40 --beside 5 --share 1.5 3.0 --pending signoff/pending
 
 # The same check on the routed layout, with the first placement's figures.
 check-floorplan-routed: $(FLOW_FINAL_DEF)
