@@ -864,7 +864,11 @@ no spare flop is clocked until a fix connects it. Spares are named
 ``spare_<island>_low_<index>``. The first letter of an island's name gives
 its kind: ``s`` general, ``c`` control, ``t`` tap and ``k`` clock. The
 spares are placed after the first global placement and the scan stitching,
-legalized with the rest of the cells and then locked in place. The
+legalized with the rest of the cells and then locked in place. The places
+were planned on release 1.3's first placement. Release 1.5 keeps them,
+while its gated netlist placed the lane groups 12 to 91 um away, so 19 of
+the 28 tap spares lie beyond the 5 um that the spare check asks. The miss
+is listed in the pending list, on which the check reports it as open. The
 optimizer may not resize, move or remove any spare except the flops, which
 stay free because a flop under dont-touch stops the clock tree builder. No
 spare flop is in a scan chain: a fix that uses one stitches it in. The Vt
