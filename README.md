@@ -8,7 +8,7 @@ The picture shows the routed leakage ECO layout of release 1.5 (run 39, `flow/pi
 
 ## Targets and results
 
-The table sets each target against release 1.5, the head's release, and release 1.3.1, the last release signed off before it. Release 1.5's figures are those of run 39 (record runs at commit 1da000a). Release 1.3.1's release run (run 37) rebuilt the DEFs of runs 31 and 35 byte for byte, and a figure that it does not print names the run that measured it. Coverage and mutant figures are release 1.5's own (run 39). Power, leakage, IR drop and the SRAM paths rest on the abstract, typical-only SRAM models and are estimates.
+The table sets each target against release 1.5, the head's release and the last one signed off, and release 1.3.1, the one signed off before it. Release 1.5's figures are those of run 39 (record runs at commit 1da000a). Release 1.3.1's release run (run 37) rebuilt the DEFs of runs 31 and 35 byte for byte, and a figure that it does not print names the run that measured it. Coverage and mutant figures are release 1.5's own (run 39). Power, leakage, IR drop and the SRAM paths rest on the abstract, typical-only SRAM models and are estimates.
 
 | target | limit or goal | 1.3.1 closed (run 37) | 1.3.1 ECO (run 37) | 1.5 closed (run 39) | 1.5 ECO (run 39) |
 |---|---|---|---|---|---|
@@ -38,7 +38,7 @@ The table sets each target against release 1.5, the head's release, and release 
 | cycles and replays of one step | at most 65,535 each | at most 29N + 35 and 24N - 5 for N nodes | same RTL | as 1.3.1 | same RTL |
 | hold buffers; of them not needed at sign-off | goal <= 500; <= 50 (1.5) | 2,936; 1,769 (run 34) | as closed | 261; 18 | as closed |
 | spare flops within 40 um of the control registers | at least 64 | 80 (run 30) | 80 (run 30) | spare check passes | spare check passes |
-| DRC windows judged, no violation | 90% aimed at | 243 of 360 over ten seeds (run 32) | 243 of 360 (run 36) | default draw | see run 40 |
+| DRC windows judged, no violation | 90% aimed at | 243 of 360 over ten seeds (run 32) | 243 of 360 (run 36) | default draw | 242 of 360 over ten seeds (run 40) |
 | keep-out, pin sides, macro tracks, chains, spares, layers | as specified | passes | passes | passes | passes |
 | coverage, lines and branches | >= 90% | 100%, 100% | same RTL | 100%, 100% | same RTL |
 | mutants caught, all; control | 26/30, 14/20 | 29/30, 18/20 | same RTL | 29/30, 18/20 | same RTL |
@@ -49,7 +49,7 @@ The table sets each target against release 1.5, the head's release, and release 
 
 ## Status
 
-The head is release 1.4. Each release below is rebuilt from its commit. Each release's changes, sign-off and figures are given in the [release notes](doc/release_notes.rst).
+The head is release 1.5, which gates each SRAM clock with its enable and draws 72.961 mW on the workload against release 1.4's 90.325 mW (estimates, run 39). Releases 1.0, 1.1, 1.2, 1.3.1 and 1.5 are signed off. Each release below is rebuilt from its commit. Each release's changes, sign-off and figures are given in the [release notes](doc/release_notes.rst).
 
 | release | commit | status |
 |---|---|---|
@@ -60,27 +60,30 @@ The head is release 1.4. Each release below is rebuilt from its commit. Each rel
 | 1.3 | 26f7cbb | not signed off as a whole, closed layout passes, ECO misses a leakage goal below the all-RVT floor (run 31) |
 | 1.3.1 | 9ce2e7c | **SIGNOFF PASS** for both layouts (run 37) |
 | 1.4 | 209a0b9 | not signed off as a whole, ECO passes, closed layout 25 uW over its power goal (run 38) |
+| 1.5 | 2d09ebf | **SIGNOFF PASS** for both layouts with the release bars (run 40); the first-placement utilization and tap spare misses are listed |
 
 ## Closed and open
 
-Closed: the specification and interface specification, the protocol check of the bank arbitration, the reference and cycle models, the full-size RTL with the replay count, the testbench with full coverage and two porous workload samples, the constraints for both modes, the flow from synthesis to GDS with its content-stamped stages and the routed hold repair, the frozen 1.6:1 outline, the spare plan, the M2 rails with the IR goal, the Vt leakage ECO with its own sign-off configuration and margins derived from measured differences to sign-off (runs 33, 35 and 38), the hand-off views with their checks, the Liberty views within the check's tolerance, the lane proof chain, the bound on one step's cycles and replays (verification record, section 2.4), the hold buffer trace (run 34), the integration notes, the design review findings, and releases 1.0, 1.1, 1.2 and 1.3.1. For release 1.4, the SRAM clock lead and the hold repair plan (specification, sections 6.1 and 9), the hold buffer goals and the cell area goal are met.
+Closed: the specification and interface specification, the protocol check of the bank arbitration, the reference and cycle models, the full-size RTL with the replay count and the SRAM clock gates, the testbench with full coverage and two porous workload samples, the constraints for both modes, the flow from synthesis to GDS with its content-stamped stages, the SRAM clock lead through the gates, the register skew bound and the routed hold repair, the frozen 1.6:1 outline, the spare plan, the M2 rails with the IR goal, the Vt leakage ECO with its own sign-off configuration and margins derived from measured differences to sign-off (runs 33, 35, 38 and 39), the hand-off views with their checks, the Liberty views within the check's tolerance, the lane proof chain, the bound on one step's cycles and replays (verification record, section 2.4), the hold buffer trace with its goals, the integration notes, the design review findings, and releases 1.0, 1.1, 1.2, 1.3.1 and 1.5. Release 1.5 meets its power goal (72.961 mW against 73.69), the setup, cell area, interval and IR goals, the hold buffer goals (261 and 18 against 500 and 50), the SRAM lead at every corner, the skew bound (19.5 ps against 28 at the clock tree stage) and the ECO's leakage goal (1.3304 mW against 1.340) (run 39). Release 1.4's power goal and the unbounded skew of finding C8 are closed by it.
 
 Open:
 
-- Release 1.4's power goal of 90.30 mW, missed by the closed layout after three attempts (run 38, section 6).
-- The register tree's skew, which rose from 38.8 to 44.9 ps in release 1.4 and is not bounded by the flow (design review, finding C8).
+- Release 1.5's first placement fills 53.52% of the core against the floorplan check's 53.5% (run 39, section 6).
+- 19 of release 1.5's 28 tap spares lie beyond 5 um of their register groups, up to 91.4 um, since the spare places of release 1.3 are kept (run 39, section 6).
 - Release 1.3's ECO leakage goal of 1.299 mW, below the all-RVT floor of the layout (run 31). Release 1.3.1 replaces it by release 1.2's 1.340 mW.
 - Release 1.2.1's slew misses (runs 28 and 29). The replay count is in release 1.3 instead.
 - The lane cell goal.
-- Sign-off's DRC deck judged 243 of the 360 windows of release 1.3's layouts and release 1.3.1's ECO, and 240 of release 1.4's ECO, over ten seeds with no violation (runs 32, 36 and 38), not the 90% aimed at. The windows not drawn lie mostly over macros, in the keep-out or at the die's edges, and hold 1.9% of release 1.4's cells.
+- Sign-off's DRC deck judges only part of the 360 windows over ten seeds, not the 90% aimed at (runs 32, 36, 38 and 40). The windows not drawn lie mostly over macros, in the keep-out or at the die's edges.
 - Two mutant survivors of release 1.2 (one visible only under a core reset shorter than the specified 40 ns, one equivalent), and the count's full-test mutant, which no legal stimulus reaches (verification record, section 2.4).
+- The SRAM clock gating saving rests on the abstract SRAM model, which charges its full clock energy on every edge (integration notes, section 4).
 
-The pending list (`signoff/pending`) holds four rows:
+The pending list (`signoff/pending`) holds five rows:
 
-- `lbm_engine:goals:power_mw`: release 1.4 reads 90.325 mW on the workload against 90.30 mW, best attempt 90.324 mW (run 38).
+- `floorplan_utilization`: release 1.5's first placement fills 53.52% against at most 53.5% (run 39).
+- `spare_taps`: 19 of 28 tap spares lie 5.6 to 91.4 um from their register groups against 5 um (run 39).
 - `lbm_engine_metal:electrical:slew/*`: release 1.2.1 has 168 pins over 0.32 ns at SS and 35 at TT (run 28), and 67 and 17 after its third attempt (run 29).
 - `lbm_engine_metal:clocks:slew/*`: one new ring-clock flop of release 1.2.1 slews 60.9 ps at TT against 60 ps (run 28), and 61.4 ps after the third attempt (run 29).
-- `lane_cells`: the lanes and their shared force unit take 21,493 cells in the unit build, 6.7% below release 1.0, against a goal of 15% (19,588 cells, runs 18, 24 and 28).
+- `lane_cells`: the lanes and their shared force unit take 21,493 cells in the unit build in release 1.4 and 21,479 in release 1.5, about 6.8% below release 1.0, against a goal of 15% (19,588 cells, runs 18, 24, 28 and 40).
 
 ## How to use
 
