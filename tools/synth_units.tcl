@@ -79,7 +79,8 @@ set_keep_hierarchy [lsort -unique [dict values $unit_module]]
 read_rtl -top $top $rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+# the effort of synth.tcl
+synthesize -effort high
 
 report_results
 report_cell_usage > $out_dir/cells.rpt
