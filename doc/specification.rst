@@ -676,10 +676,11 @@ synthesis, so its first placement fills 52.87% of the same core. Release
 1.2 adds 56 islands of spare cells (147.8 um2) and fills 53.31%. Release 1.3
 carries the replay count and the spare plan of section 8.2 (178.3 um2) and
 fills 53.42%. Release 1.5 adds the ten SRAM clock gates and fills 53.52%,
-because synthesis drew the logic anew with 33.3 um2 more. That is over the
-check's 53.5%, and the miss is listed in the pending list, on which the
-check reports it as open. The die stays as frozen, since the chip has a
-slot of this size for each engine, and the check fails only above 53.5%.
+over the check's 53.5%, because synthesis drew the logic anew with 33.3 um2
+more (section 8.1). Release 1.5.1 synthesizes the same text at high effort,
+with 199.5 um2 less, and fills 52.92% (run 41). The die stays as frozen,
+since the chip has a slot of this size for each engine, and the check
+fails only above 53.5%.
 
 ============ ======================= ==========
  item         size (um)               area (um2)
@@ -770,12 +771,48 @@ relaxation arithmetic at 833 ps. The face and edge force are formed once in
 ``force_constants`` and drive all lanes from its registers, which saves
 2,163 lane cells and 332 flops against one copy in every lane, for 504
 cells in the shared unit. Lanes and shared unit together take 21,493
-cells, 6.7% fewer than the 23,045 of release 1.0, short of the goal of 15%
-(``make check-lane-cells``; 21,381 on release 1.2's RTL). The replay count
+cells on the RTL of releases 1.2.1 to 1.4 and 21,479 on that of releases
+1.5 and 1.5.1 (runs 37, 40 and 41), 6.7% and 6.8% fewer than the 23,045 of release
+1.0, short of the goal of 15% (``make check-lane-cells``; 21,381 on
+release 1.2's RTL, run 27). The replay count
 adds 28 registers to the step control, 11 to the bank arbiter and 16 to the
 ring node. The forms that were tried to go further are in
 run 18. The gather crossbar, the bank arbiter and the moments unit hold
 another 18,000 cells.
+
+Release 1.5 synthesized 56,071 cells and 16,480.7 um2 with the macros,
+33.3 um2 more than release 1.4's 55,764 cells and 16,447.4 um2 (run 39).
+The ten SRAM clock gates take 2.6 um2 of it. Synthesis at its medium
+effort rests on the order in which it meets the gates, and a change of the
+text anywhere draws the cells anew, by some 0.2% of the area either way,
+with the clock met by 1 ps instead of 4 by its own estimate. The unit
+build (``make synth-units``, the same text and settings with the units
+kept) shows the growth spread over units whose text did not change:
+
+============================  ============  ============  ========
+ unit (um2)                    release 1.4   release 1.5   change
+============================  ============  ============  ========
+ ``u_gather_xbar``                   712.1         724.1     +12.0
+ ``g_lane[*].u_collide_lane``      2,938.4       2,945.8      +7.4
+ ``u_moments``                       824.3         831.0      +6.7
+ ``g_bank[*].u_pop_bank``            475.1         477.3      +2.2
+ ``u_bank_arbiter``                  790.1         791.9      +1.8
+ top level                            79.9          81.4      +1.5
+ ten other units                   2,421.9       2,425.7      +3.8
+ sum of units                      8,242.0       8,277.2     +35.2
+ flat build                        8,191.7       8,225.0     +33.3
+============================  ============  ============  ========
+
+The population banks' share holds their eight gates (2.1 um2), and the
+neighbor fetch's 0.6 um2 its two. Three other draws of the same text, at
+other seeds, gave 16,408.1 to 16,427.0 um2, two of them missing the clock
+by 32 and 53 ps by the estimate. Release 1.5.1 synthesizes at high effort, which
+also builds at medium and keeps the better of the two: the flat build
+takes 52,819 cells and 8,025.5 um2 of standard cells (16,281.2 um2 with
+the macros), 199.5 um2 less than release 1.5 with the clock met by 2 ps
+by the estimate, and the same function and registers. In the unit build
+the medium build rates better and stands, so its units are those of
+release 1.5.
 
 The placed count of the routed layout is split by origin below
 (``make cell-table`` on the final DEF of each release). The scan swap
@@ -865,35 +902,50 @@ no spare flop is clocked until a fix connects it. Spares are named
 its kind: ``s`` general, ``c`` control, ``t`` tap and ``k`` clock. The
 spares are placed after the first global placement and the scan stitching,
 legalized with the rest of the cells and then locked in place. The places
-were planned on release 1.3's first placement. Release 1.5 keeps them,
-while its gated netlist placed the lane groups 12 to 91 um away, so 19 of
-the 28 tap spares lie beyond the 5 um that the spare check asks. The miss
-is listed in the pending list, on which the check reports it as open. The
+of release 1.5.1 were planned on its own first placement. The
 optimizer may not resize, move or remove any spare except the flops, which
 stay free because a flop under dont-touch stops the clock tree builder. No
 spare flop is in a scan chain: a fix that uses one stitches it in. The Vt
 checks count spares as placed cells, and the leakage ECO leaves every spare
 in its flavour.
 
-The places come from the first placement of release 1.3 and the setup
-slack of its placed design, and are fixed in the flow settings
+The places come from the first placement of a release and the setup slack
+of its placed design, and are fixed in the flow settings
 (``flow/spare_plan.py`` writes them, called by ``make spare-plan``). A
 register group is the set of registers of one RTL signal.
+
+The places follow the netlist that they serve. Every full-layer release
+plans them again on its own first placement, before its layout is closed,
+since any new netlist can move the register groups. A metal-only change
+keeps the places of its base, whose cells it uses. Release 1.5 kept the
+places of release 1.3 and missed the tap rule: its gated netlist, which
+synthesis drew anew, moved the five collide lanes, which are alike, to
+other places in the lane half of the core. Against release 1.4's first
+placement the placer put lane 0 north of the others (register centre from
+y = 42.6 um to 103.2 um), lanes 2 and 3 to the south (96.3 to 58.3 um and
+104.2 to 46.6 um) and lanes 1 and 4 between them, while every other unit
+of more than 20 registers moved by 2 to 14 um. The lane groups with tap
+spares moved by 21 to 94 um with their lanes, and the stream port groups
+by 3 to 43 um with the registers around them, so that 19 of the 28 tap
+spares stood 5.6 to 91.4 um from their groups (run 39). Release 1.5.1
+planned the places again (run 41).
 
 * Control islands are placed where a 20 um square holds the most registers
   of the step control, the bank arbiter and bank address unit, the ring
   node with the ring registers, the reset synchronizers and the stream port,
   each at the centre of those registers and at least 20 um, along x plus y,
   from the other control islands, until no square holds four. This gives
-  16 islands, ten in the control, arbiter and ring band along the south
-  edge and six in the stream port.
+  15 islands in release 1.5.1, eleven in the control, arbiter and ring band
+  along the south edge and four in the stream port (release 1.3: 16, ten
+  and six).
 * The 44 general islands are placed at the centres of equal shares of the
   other cells, taken band by band over seven bands of the core and leaving
   out the cells within 10 um of a control island, so that dense logic gets
   more islands and the macro channels few.
 * A tap buffer stands beside the register with the least slack of each of
-  28 groups: the 12 groups of the design with the least setup slack at
-  their outputs, and the 16 further control groups with less than 150 ps,
+  23 groups in release 1.5.1 (28 in release 1.3): the 12 groups of the
+  design with the least setup slack at their outputs, and the 11 further
+  control groups with less than 150 ps (16 in release 1.3),
   the slack below which a metal fix takes a tapped net through a buffer
   beside its driver. A fix can then isolate such a group's outputs without
   taking an island's buffer.
@@ -914,17 +966,19 @@ without taps and fill. The table gives the count of each kind.
  kind     islands  spares  tie cells  flops  BUFx4 or larger  area (um2)
 ========= ======== ======= ========== ====== ================ ==========
  general  44       924     88         88     44               116.1
- control  16       400     32         64     32               57.6
- tap      28       28      28         0      28               4.1
+ control  15       375     30         60     30               54.0
+ tap      23       23      23         0      23               3.4
  clock    1        2       1          0      2 (clock)        0.5
- total    89       1,354   149        152    106              178.3
+ total    83       1,324   142        148    99               173.9
 ========= ======== ======= ========== ====== ================ ==========
 
-The spares take 178.3 um2, 0.53% of the core, against 147.8 um2 in release
-1.2. The first placement of release 1.3 holds 1,503 spare and tie cells,
-2.56% of its 58,816 placed cells without taps and fill, and 80 spare flops
-within 40 um of the step control, arbiter slots and ring registers (62, 47
-and 51 of each alone).
+The table gives release 1.5.1's plan. Its spares take 173.9 um2, 0.52% of
+the core, against 178.3 um2 in releases 1.3 to 1.5 (16 control and 28 tap
+islands) and 147.8 um2 in release 1.2. The first placement of release
+1.5.1 holds 1,466 spare and tie cells, 2.61% of its 56,093 placed cells
+without taps and fill, and 76 spare flops within 40 um of the step
+control, arbiter slots and ring registers (66, 46 and 68 of each alone).
+That of release 1.3 held 1,503 (2.56% of 58,816) and 80 (62, 47 and 51).
 
 The metal change of release 1.2.1 took 55 spare flops, 87 buffers and 98
 repeater cells, most of them near the registers that the replay count
@@ -935,52 +989,47 @@ of those registers (``u_step_control``, ``u_bank_arbiter``,
 layout of each release, as ``make check-spares`` reports them. Release 1.2
 has no replay count, so it counts fewer registers.
 
-============================================================== ============ ============
- figure                                                        release 1.2  release 1.3
-============================================================== ============ ============
- registers counted                                             1,203        1,258
- spare flops within 40 um of them                              61 of 112    87 of 152
- spare buffers of BUFx4 or larger within 40 um                 30 of 56     54 of 104
- spare flops within 40 um of the step control, slots and ring  51           80
- islands with four flops                                       none         16
- tap buffers, clock spares                                     none         28, 2
-============================================================== ============ ============
+============================================================== ============ ============ ==============
+ figure                                                        release 1.2  release 1.3  release 1.5.1
+============================================================== ============ ============ ==============
+ registers counted                                             1,203        1,258        1,258
+ spare flops within 40 um of them                              61 of 112    87 of 152    80 of 148
+ spare buffers of BUFx4 or larger within 40 um                 30 of 56     54 of 104    48 of 97
+ spare flops within 40 um of the step control, slots and ring  51           80           76
+ islands with four flops                                       none         16           15
+ tap buffers, clock spares                                     none         28, 2        23, 2
+============================================================== ============ ============ ==============
 
-The register groups beside the tap buffers, with their registers and the
-worst setup slack at their outputs in the first placement after its repair
-at SS, are:
+The register groups beside the tap buffers of release 1.5.1, with their
+registers and the worst setup slack at their outputs in the first placement
+after its repair at SS, are:
 
 ======= ================================================== ========= ==========
  island register group                                     registers slack (ps)
 ======= ================================================== ========= ==========
- t00    ``g_lane[1].u_collide_lane.cu``                           22       27.9
- t01    ``g_lane[1].u_collide_lane.diff``                         21       29.1
- t02    ``g_lane[2].u_collide_lane.omega_local``                  16       29.1
- t03    ``g_lane[2].u_collide_lane.cu_square``                    42       30.6
- t04    ``g_lane[0].u_collide_lane.cu``                           22       31.3
- t05    ``g_lane[2].u_collide_lane.a_round``                       1       31.3
- t06    ``g_lane[3].u_collide_lane.omega_local``                  16       31.5
- t07    ``g_lane[2].u_collide_lane.cu``                           22       31.7
- t08    ``u_index_fetch.index_fields``                           162       31.9
- t09    ``g_lane[2].u_collide_lane.a_floor``                      26       32.7
- t10    ``u_momentum_acc.momentum``                               40       32.9
- t11    ``g_lane[0].u_collide_lane.diff``                         21       33.1
- t12    ``u_bank_addr.self_base``                                 10       42.4
- t13    ``u_stream_port.in_read_ptr``                              1       54.7
- t14    ``u_stream_port.in_entry0``                              129       62.2
- t15    ``u_stream_port.in_entry1``                              129       67.3
- t16    ``u_bank_arbiter.any_read``                               16       84.3
- t17    ``u_bank_arbiter.head``                                  304       84.5
- t18    ``u_stream_port.words_left``                              11       94.0
- t19    ``u_stream_port.out_count``                                3      121.1
- t20    ``u_bank_arbiter.busy``                                    2      124.2
- t21    ``u_bank_arbiter.pending``                               304      125.6
- t22    ``u_stream_port.word``                                    10      129.3
- t23    ``u_stream_port.return_valid``                             4      133.6
- t24    ``u_stream_port.request_pop``                              1      136.9
- t25    ``u_stream_port.state``                                    3      136.9
- t26    ``u_stream_port.out_read_ptr``                             3      143.3
- t27    ``u_ring_node.u_request_sync.stage2``                      1      147.0
+ t00    ``g_lane[0].u_collide_lane.a_floor``                      26       27.1
+ t01    ``u_force_constants.force_local``                         16       29.3
+ t02    ``g_lane[1].u_collide_lane.base_hold``                    22       31.6
+ t03    ``g_lane[0].u_collide_lane.square_ll``                    23       31.8
+ t04    ``g_lane[2].u_collide_lane.uz_hold``                      20       33.4
+ t05    ``g_lane[4].u_collide_lane.cu``                           22       33.8
+ t06    ``g_lane[1].u_collide_lane.cu``                           22       34.2
+ t07    ``g_lane[3].u_collide_lane.square_hl``                    22       34.5
+ t08    ``g_lane[2].u_collide_lane.cu_square``                    42       34.6
+ t09    ``g_lane[3].u_collide_lane.diff``                         21       34.7
+ t10    ``g_lane[1].u_collide_lane.cu_square``                    42       35.3
+ t11    ``g_lane[0].u_collide_lane.omega_local``                  16       35.7
+ t12    ``u_stream_port.in_read_ptr``                              1       76.1
+ t13    ``u_bank_arbiter.head``                                  304       78.4
+ t14    ``u_stream_port.in_entry0``                              129       80.4
+ t15    ``u_stream_port.in_entry1``                              129       84.9
+ t16    ``u_bank_arbiter.busy``                                    2      118.6
+ t17    ``u_stream_port.words_left``                              11      137.1
+ t18    ``u_stream_port.out_count``                                3      138.1
+ t19    ``u_bank_arbiter.pending``                               304      139.3
+ t20    ``u_stream_port.word``                                    10      145.4
+ t21    ``u_bank_addr.self_base``                                 10      147.8
+ t22    ``u_stream_port.request_pop``                              1      148.2
 ======= ================================================== ========= ==========
 
 The islands and their places, with the cell nearest to each place as the
@@ -989,95 +1038,89 @@ anchor, are:
 ======= ========= ========== ========== ==================================================
  island kind          x (um)     y (um) region or register group
 ======= ========= ========== ========== ==================================================
- c00    control       22.112     19.590 bank arbiter
- c01    control       33.194      9.002 bank arbiter
- c02    control       54.084     12.364 bank arbiter
- c03    control      100.964      2.160 ring and control
- c04    control      143.557     14.754 ring and control
- c05    control       35.650     27.156 bank arbiter
- c06    control       97.990     30.971 ring and control
- c07    control       41.357     51.156 bank arbiter
- c08    control       70.737     43.250 ring and control
- c09    control      143.526     45.119 ring and control
- c10    control       17.531     79.573 stream port
- c11    control       12.860     99.473 stream port
- c12    control       41.135     92.857 stream port
- c13    control       14.746    118.783 stream port
- c14    control       42.794    111.785 stream port
- c15    control       34.240    123.512 stream port
- s00    general       77.341     19.411 bank arbiter
- s01    general      213.884     29.226 lane 0
- s02    general      205.617     31.949 lane 0
- s03    general      189.628     32.844 moments
- s04    general      174.537     34.604 lane 0
- s05    general       65.959     27.625 writeback
- s06    general       47.520     39.336 collide buffer
- s07    general       89.229     54.544 collide buffer
- s08    general      101.840     53.995 collide buffer
- s09    general      116.192     54.942 collide buffer
- s10    general      133.078     57.975 moments
- s11    general      157.289     57.063 lane 0
- s12    general      173.267     54.391 moments
- s13    general      187.316     52.021 moments
- s14    general      204.870     51.459 lane 1
- s15    general      217.621     51.678 lane 1
- s16    general      224.064     69.150 lane 4
- s17    general      211.702     74.573 lane 4
- s18    general      196.665     76.158 lane 4
- s19    general      182.661     75.161 lane 1
- s20    general      168.691     75.440 lane 0
- s21    general      154.196     71.789 lane 4
- s22    general      141.506     72.276 moments
- s23    general      125.100     73.364 collide buffer
- s24    general      112.139     73.223 collide buffer
- s25    general      100.295     72.602 population banks
- s26    general       87.390     73.812 collide buffer
- s27    general       72.968     73.496 writeback
- s28    general       69.708     93.061 writeback
- s29    general       86.212     94.644 writeback
- s30    general      101.924     93.722 population banks
- s31    general      115.044     92.070 population banks
- s32    general      140.078     91.548 collide buffer
- s33    general      154.263     92.469 lane 3
- s34    general      168.020     94.051 lane 3
- s35    general      179.685     94.813 lane 2
- s36    general      199.148     90.315 lane 2
- s37    general      213.894     96.412 lane 2
- s38    general      215.380    107.335 lane 2
- s39    general      201.391    115.953 lane 3
- s40    general      186.391    114.128 lane 3
- s41    general      171.670    112.394 population banks
- s42    general       70.205    115.298 writeback
- s43    general       74.633    131.351 population banks
- t00    tap          222.372     56.700 g_lane[1].u_collide_lane.cu
- t01    tap          186.570     67.500 g_lane[1].u_collide_lane.diff
- t02    tap          187.704     99.360 g_lane[2].u_collide_lane.omega_local
- t03    tap          224.424     95.580 g_lane[2].u_collide_lane.cu_square
- t04    tap          215.406     38.340 g_lane[0].u_collide_lane.cu
- t05    tap          207.684     96.120 g_lane[2].u_collide_lane.a_round
- t06    tap          173.502    103.680 g_lane[3].u_collide_lane.omega_local
- t07    tap          214.434     89.910 g_lane[2].u_collide_lane.cu
- t08    tap           40.608     36.990 u_index_fetch.index_fields
- t09    tap          206.982     96.390 g_lane[2].u_collide_lane.a_floor
- t10    tap          145.854     42.120 u_momentum_acc.momentum
- t11    tap          169.128     43.470 g_lane[0].u_collide_lane.diff
- t12    tap           38.448     36.990 u_bank_addr.self_base
- t13    tap           16.578    105.300 u_stream_port.in_read_ptr
- t14    tap           17.118    103.410 u_stream_port.in_entry0
- t15    tap           17.172    103.140 u_stream_port.in_entry1
- t16    tap           56.862     10.800 u_bank_arbiter.any_read
- t17    tap           30.672     17.010 u_bank_arbiter.head
- t18    tap           20.952    117.450 u_stream_port.words_left
- t19    tap           17.172    124.470 u_stream_port.out_count
- t20    tap           59.454     23.760 u_bank_arbiter.busy
- t21    tap           19.386     16.740 u_bank_arbiter.pending
- t22    tap           24.408    117.180 u_stream_port.word
- t23    tap           17.874    126.630 u_stream_port.return_valid
- t24    tap           64.692     42.120 u_stream_port.request_pop
- t25    tap           17.604     94.500 u_stream_port.state
- t26    tap           12.798    112.860 u_stream_port.out_read_ptr
- t27    tap           76.032     36.720 u_ring_node.u_request_sync.stage2
- k00    clock        144.994     40.979 ring registers
+ c00    control       30.758     19.932 bank arbiter
+ c01    control       44.010     10.525 bank arbiter
+ c02    control       61.335     14.314 bank arbiter
+ c03    control       98.830      2.938 ring and control
+ c04    control       41.423     30.346 bank arbiter
+ c05    control       70.975     25.332 bank arbiter
+ c06    control      101.004     21.775 ring and control
+ c07    control       41.644     54.063 bank arbiter
+ c08    control       77.887     45.250 ring and control
+ c09    control       99.759     40.696 ring and control
+ c10    control      140.855     45.685 ring and control
+ c11    control       39.231     95.371 stream port
+ c12    control       15.154    118.442 stream port
+ c13    control       41.250    113.799 stream port
+ c14    control       32.389    124.964 stream port
+ s00    general      213.180     32.515 lane 3
+ s01    general      204.279     33.039 lane 3
+ s02    general      191.242     35.079 lane 3
+ s03    general      177.384     35.461 moments
+ s04    general       61.086     41.145 writeback
+ s05    general       89.191     58.189 collide buffer
+ s06    general      110.026     56.197 collide buffer
+ s07    general      124.307     55.705 collide buffer
+ s08    general      149.479     58.025 moments
+ s09    general      161.645     55.630 lane 3
+ s10    general      175.192     52.331 moments
+ s11    general      188.874     51.616 moments
+ s12    general      204.918     50.996 lane 2
+ s13    general      218.990     53.902 lane 2
+ s14    general      224.659     72.522 lane 0
+ s15    general      211.517     75.506 lane 0
+ s16    general      196.485     76.102 lane 4
+ s17    general      184.554     73.717 lane 2
+ s18    general      172.310     73.330 lane 3
+ s19    general      159.495     73.320 moments
+ s20    general      147.228     72.556 moments
+ s21    general      130.282     73.349 collide buffer
+ s22    general      118.193     73.950 collide buffer
+ s23    general      105.165     74.318 population banks
+ s24    general       93.174     73.190 population banks
+ s25    general       77.444     75.339 population banks
+ s26    general       66.203     90.265 writeback
+ s27    general       79.481     94.047 writeback
+ s28    general       96.577     94.821 writeback
+ s29    general      108.605     92.080 population banks
+ s30    general      124.542     92.072 collide buffer
+ s31    general      150.748     93.302 lane 4
+ s32    general      164.809     94.298 lane 4
+ s33    general      176.944     94.042 lane 0
+ s34    general      188.381     94.847 lane 0
+ s35    general      201.332     94.473 lane 4
+ s36    general      218.274     93.562 lane 0
+ s37    general      226.422     93.718 lane 0
+ s38    general      211.552    112.225 lane 1
+ s39    general      200.113    114.859 lane 1
+ s40    general      184.712    114.671 lane 1
+ s41    general      171.667    114.092 lane 1
+ s42    general       72.992    115.153 writeback
+ s43    general       65.308    128.337 population banks
+ t00    tap          225.504     85.320 g_lane[0].u_collide_lane.a_floor
+ t01    tap          165.564     78.030 u_force_constants.force_local
+ t02    tap          213.084    102.060 g_lane[1].u_collide_lane.base_hold
+ t03    tap          225.342     71.280 g_lane[0].u_collide_lane.square_ll
+ t04    tap          206.388     44.280 g_lane[2].u_collide_lane.uz_hold
+ t05    tap          197.100     70.200 g_lane[4].u_collide_lane.cu
+ t06    tap          208.926     95.850 g_lane[1].u_collide_lane.cu
+ t07    tap          215.622     36.450 g_lane[3].u_collide_lane.square_hl
+ t08    tap          226.692     42.120 g_lane[2].u_collide_lane.cu_square
+ t09    tap          179.388     52.110 g_lane[3].u_collide_lane.diff
+ t10    tap          213.570    114.210 g_lane[1].u_collide_lane.cu_square
+ t11    tap          190.026     89.100 g_lane[0].u_collide_lane.omega_local
+ t12    tap           17.010    110.160 u_stream_port.in_read_ptr
+ t13    tap           42.228     12.150 u_bank_arbiter.head
+ t14    tap           38.232     96.930 u_stream_port.in_entry0
+ t15    tap           38.016     98.010 u_stream_port.in_entry1
+ t16    tap           68.796     29.430 u_bank_arbiter.busy
+ t17    tap           40.500    104.760 u_stream_port.words_left
+ t18    tap           17.172    128.250 u_stream_port.out_count
+ t19    tap           65.394     27.000 u_bank_arbiter.pending
+ t20    tap           40.392     88.290 u_stream_port.word
+ t21    tap           38.016     48.870 u_bank_addr.self_base
+ t22    tap           65.286     31.860 u_stream_port.request_pop
+ k00    clock        101.744     43.553 ring registers
 ======= ========= ========== ========== ==================================================
 
 9. Timing budget
