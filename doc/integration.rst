@@ -328,6 +328,16 @@ figures in both: the worst setup figures are
 +4.00 ps at SS, +3.38 ps at TT and +2.14 ps at FF, and the worst hold
 figures -3.49, -2.59 and -1.85 ps.
 
+The ring pins lie in the west part of the south edge and the ring node 50
+to 80 um east of them, so each ring input ran on a long wire to its first
+cell. The pessimism of the paths where the ring inputs meet grows with that
+wire: release 1.5.1's first ECO read +6.45 ps on the rise setup of
+``ring_in_data[4]`` at SS (view 219.39 ps, block 212.95 ps, at a pin slew
+of 60 ps), over the tolerance. From release 1.5.1 each ring input drives a
+port buffer beside its pin, which the clock tree stage places and keeps
+under dont-touch, and the ring input setup figures fell to +0.19 ps at SS
+and +0.15 ps at FF (run 41).
+
 5.5 Input hold and minimum delays
 ---------------------------------
 

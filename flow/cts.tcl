@@ -436,7 +436,13 @@ proc bare_port {bterm} {
 set port_buffers {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {[$bterm getSigType] ne "SIGNAL" || $name in {clk ring_clk} || ![bare_port $bterm]} continue
+    set beside_pin 0
+    foreach pattern $flow(port_buffer_inputs) {
+        if {[$bterm getIoType] eq "INPUT" && [string match $pattern $name]} {
+            set beside_pin 1
+        }
+    }
+    if {[$bterm getSigType] ne "SIGNAL" || $name in {clk ring_clk} || !($beside_pin || [bare_port $bterm])} continue
     set label [string map {[ _ ] ""} $name]
     if {[$bterm getIoType] eq "OUTPUT"} {
         # The port keeps its net, whose name the netlist gives the port, and
@@ -453,6 +459,11 @@ foreach bterm [$block getBTerms] {
         set box [[lindex [$bterm getBPins] 0] getBBox]
         $buffer setLocation [$box xMin] [$box yMin]
         $buffer setPlacementStatus PLACED
+    } elseif {$beside_pin} {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell $flow(port_buffer) \
+            -buffer_name ${label}_port_buffer -net_name ${label}_port \
+            -location [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]]]
     } else {
         set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell $flow(port_buffer) \
             -buffer_name ${label}_port_buffer -net_name ${label}_port]

@@ -96,6 +96,11 @@ set flow(sram_buffer_gap)     1.0
 set flow(clock_skew_max)      28.0
 
 set flow(port_buffer)         BUFx4_ASAP7_75t_R
+# Ring inputs get a port buffer beside their pins whatever they drive: the
+# ring node lies 50 to 80 um from the ring pins, and the timing views' setup
+# error on the ring inputs grows with that wire (integration notes,
+# section 5.4).
+set flow(port_buffer_inputs)  {ring_in_*}
 
 # Hold repair margins, in ps, derived in the specification's timing budget
 # (section 9) from each stage's hold at FF against sign-off's, endpoint by
