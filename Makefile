@@ -113,4 +113,4 @@ check:
 
 .PHONY: help
 help:
-	@echo "targets: check model-test cases cases-check lane-proof bench sim-x model synth floorplan place cts route route-eco gds final picture picture-routed check-floorplan check-spares check-vt cell-table scan-shift equiv early synth-units eco eco-check-vt check-floorplan-eco handoff check-handoff check-liberty check-lane-cells signoff-only signoff-function signoff signoff-metal metal-base metal metal-repair clock-skew check-spares eco-leakage-floor power-share drc-windows hold-trace hold-eco hold-error sram-paths"
+	@echo "targets: check model-test cases cases-check lane-proof bench sim-x model synth floorplan place cts route route-eco gds final picture picture-routed congestion check-floorplan check-spares check-vt cell-table scan-shift equiv early synth-units eco eco-check-vt check-floorplan-eco handoff check-handoff check-liberty check-lane-cells signoff-only signoff-function signoff signoff-metal metal-base metal metal-repair clock-skew check-spares eco-leakage-floor power-share drc-windows hold-trace hold-eco hold-error sram-paths"

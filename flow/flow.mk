@@ -250,6 +250,22 @@ $(FLOW_ROUTED_PICTURE): $(FLOW_FINAL_DEF) flow/picture.tcl
 	    openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/picture-routed.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/picture-routed.log; exit 1; }
 
+# Routing congestion of the closed layout: the use of every gcell and signal
+# layer after the route stage's global routing and its repair, drawn as a
+# map with the macro outlines, and tabled by layer over the floorplan's
+# regions.
+CONGESTION_DB  ?= $(FLOW_BUILD)/route/$(FLOW_TOP).global.odb
+CONGESTION_DIR ?= $(FLOW_BUILD)/congestion
+
+.PHONY: congestion
+congestion: $(FLOW_ROUTED)
+	rm -rf $(CONGESTION_DIR) && mkdir -p $(CONGESTION_DIR)
+	CONGESTION_DB=$(CONGESTION_DB) CONGESTION_TSV=$(CONGESTION_DIR)/congestion.tsv \
+	    $(PNR_RUN) flow/congestion.tcl > $(CONGESTION_DIR)/congestion.log 2>&1 \
+	    || { tail -20 $(CONGESTION_DIR)/congestion.log; exit 1; }
+	$(PYTHON) flow/congestion_map.py $(CONGESTION_DIR)/congestion.tsv \
+	    --png $(CONGESTION_DIR)/congestion.png --rst $(CONGESTION_DIR)/congestion.rst
+
 check-floorplan: $(FLOW_PLACED)
 	GLOBAL_DEF=$(FLOW_BUILD)/place/$(FLOW_TOP).global.def PLACED_DEF=$(FLOW_PLACED) \
 	    openroad -no_splash -exit flow/check_floorplan.tcl
