@@ -16,12 +16,14 @@ set eco(shift_sdc)        constraints/lbm_engine.shift.sdc
 
 # Least slack after a swap, in ps, for every endpoint that had more before.
 # Sign-off must still read the closed layout's setup goal of +26.2 ps at SS
-# and hold met at every corner. On release 1.5 this timing read setup at
-# most 0.31 ps above sign-off's and hold at most 6.42 ps above it, on every
-# endpoint under 60 ps (run 39, make eco-slack-compare), and each margin
-# holds that difference and the tolerance.
-set eco(setup_margin)     26.8
-set eco(hold_margin)      6.7
+# and hold met at every corner. On release 1.5.1 this timing read setup at
+# most 2.59 ps above sign-off's and hold at most 4.04 ps above it, on every
+# endpoint under 60 ps (run 41, make eco-slack-compare), and each margin
+# holds that difference and the tolerance. The setup difference lies on the
+# stream port's input paths, whose budgets each timer places at a reference
+# register of its own; elsewhere it is at most 0.24 ps.
+set eco(setup_margin)     29.1
+set eco(hold_margin)      4.3
 # Slews carried from cells two or more steps off a path, and clock pin loads
 # higher in the tree, move an endpoint by up to about 0.2 ps, which no path
 # search names.
