@@ -735,7 +735,9 @@ to M1 by cuts along its length, and the same buffer drops 0.95%.
 The requirements estimate about 50,000 placed cells. The block at
 ``LANES`` = 5 synthesizes to 55,764 cells, 12,041 of them flops, and its
 routed layout places 68,646 cells with taps and spares (release 1.3, run
-31). Release 1.2 synthesized 55,862 cells and placed 67,669 (run 27).
+31). Release 1.2 synthesized 55,862 cells and placed 67,669 (run 27), and
+release 1.5.1 synthesizes 52,819 at high effort and places 63,451 (run
+41).
 Neither is padded or cut: the difference comes from the pipeline that
 1.2 GHz needs and from what the layout adds. The table below gives the
 cells of each unit from a synthesis that keeps every unit of the top as a
@@ -819,20 +821,20 @@ The placed count of the routed layout is split by origin below
 replaces each flop by its SDFH twin in place, so it adds area but no cells
 apart from the scan-out inverters of chains of odd length.
 
-=============================  =============  =============
- origin                          release 1.2    release 1.3
-=============================  =============  =============
- synthesized logic and flops          54,404         55,276
- logic rebuilt by repair               1,474            606
- scan-out inverters                        4              7
- clock tree                              649            741
- hold buffers                          2,355          2,936
- other repair buffers                  2,001          2,086
- taps                                  5,484          5,484
- port buffers                             10              7
- spare cells                           1,288          1,503
- placed cells                         67,669         68,646
-=============================  =============  =============
+=============================  =============  =============  =============
+ origin                          release 1.2    release 1.3  release 1.5.1
+=============================  =============  =============  =============
+ synthesized logic and flops          54,404         55,276         51,679
+ logic rebuilt by repair               1,474            606          1,640
+ scan-out inverters                        4              7              7
+ clock tree                              649            741            678
+ hold buffers                          2,355          2,936            206
+ other repair buffers                  2,001          2,086          2,276
+ taps                                  5,484          5,484          5,484
+ port buffers                             10              7             15
+ spare cells                           1,288          1,503          1,466
+ placed cells                         67,669         68,646         63,451
+=============================  =============  =============  =============
 
 In release 1.3, repair removed 488 synthesized cells and rebuilt their
 cones as 606 new ones, against 1,474 in release 1.2, because its first
