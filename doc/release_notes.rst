@@ -33,6 +33,7 @@ The releases are listed below with the runs that hold their figures.
                                     power goal by 25 uW
  1.5       2d09ebf   39, 40         signed off; utilization and tap spare
                                     misses listed
+ 1.5.1     a936ecc   41, 42         record runs pass; release run in run 42
 ========= ========= ============== ============================================
 
 1. Release 1.0
@@ -543,3 +544,57 @@ The figures of release 1.5 are given below (run 39).
  TT leakage, estimate                  1.384 mW           1.3304 mW
  static IR drop, worse rail, estimate  0.84%              0.84%
 ===================================== ================== ==================
+
+9. Release 1.5.1
+================
+
+9.1 Changes
+-----------
+
+Release 1.5.1 is a layout revision of release 1.5 with the same RTL,
+testbench and outline. Synthesis runs at high effort, which gives 52,819
+cells and 199.5 um2 less than release 1.5, so the first placement fills
+52.91% of the core against the floorplan check's 53.5% (the
+specification, sections 8 and 8.1). The spare places are planned again on
+that first placement, so every tap spare stands within 5 um of its group,
+and every full-layer release plans them again (section 8.2). Each ring
+input drives a port buffer beside its pin, which brought the Liberty
+views' worst ring input setup from +6.45 ps to +0.19 ps at SS
+(integration notes, section 5.4). The Vt ECO's margins were measured again
+on the new layout, 29.1 ps for setup and 4.3 ps for hold. ``make
+congestion`` draws the routing congestion map of the closed layout.
+
+9.2 Sign-off
+------------
+
+The record runs were made at commit a936ecc (run 41). Both layouts gave
+SIGNOFF PASS: the closed layout with 28 checks passed at 72.246 mW against
+its goal of 73.69 mW and +38.0 ps, and the ECO with 29 passed at 1.3365 mW
+of TT leakage against 1.340 mW and +28.3 ps. Every own and hand-off check
+passed but the listed lane cell count. The release run is run 42.
+
+The figures of release 1.5.1 are given below against release 1.5 (run 41).
+Power, leakage and IR drop are estimates.
+
+===================================== ================== ================== ==================
+ figure                                1.5 closed         1.5.1 closed       1.5.1 ECO
+===================================== ================== ================== ==================
+ setup, func, SS / TT / FF             +29.1 / +168.6     +38.0 / +180.7     +28.3 / +166.7
+                                       / +237.8 ps        / +244.3 ps        / +238.0 ps
+ hold, func, SS / TT / FF              +13.1 / +6.2 /     +11.3 / +6.7 /     +11.5 / +6.7 /
+                                       +1.5 ps            +0.5 ps            +0.6 ps
+ slew, worst at SS / TT / FF           0.244 / 0.158 /    0.268 / 0.173 /    0.268 / 0.173 /
+                                       0.146 ns           0.125 ns           0.125 ns
+ synthesized cells                     56,071             52,819             same
+ utilization, first placement, routed  53.52%, 54.97%     52.91%, 54.30%     same
+ cell area                             9,763.12 um2       9,541.47 um2       9,541.47 um2
+ tap spares within 5 um                9 of 28            23 of 23           23 of 23
+ hold buffers, of them not needed      261, 18            206, 8             as closed
+ power on the workload, estimate       72.961 mW          72.246 mW          71.890 mW
+ sequential, combinational, clock,     10.66, 6.96,       10.52, 6.82,       10.39, 6.59,
+ SRAM power, estimate                  5.12, 50.22 mW     4.67, 50.24 mW     4.66, 50.24 mW
+ TT leakage, estimate                  1.384 mW           1.396 mW           1.3365 mW
+ SLVT, RVT share                       10.64%, --         12.88%, --         3.68%, 81.88%
+ static IR drop, worse rail, estimate  0.84%              0.65%              0.65%
+===================================== ================== ================== ==================
+

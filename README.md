@@ -4,52 +4,53 @@
 
 ![routed layout](doc/images/routed.png)
 
-The picture shows the routed leakage ECO layout of release 1.5 (run 39, `flow/picture.tcl` with `WIDTH=800` on the ECO DEF): the neighbor macros in the west centre, the population banks in a north and a south row with their pin channels, the collide lanes in the east half and the keep-out in the north-east corner. The floorplan is the same in every release.
+The picture shows the routed leakage ECO layout of release 1.5.1 (run 41, `flow/picture.tcl` with `WIDTH=800` on the ECO DEF): the neighbor macros in the west centre, the population banks in a north and a south row with their pin channels, the collide lanes in the east half and the keep-out in the north-east corner. The floorplan is the same in every release.
 
 ## Targets and results
 
-The table sets each target against release 1.5, the head's release and the last one signed off, and release 1.3.1, the one signed off before it. Release 1.5's figures are those of run 39 (record runs at commit 1da000a). Release 1.3.1's release run (run 37) rebuilt the DEFs of runs 31 and 35 byte for byte, and a figure that it does not print names the run that measured it. Coverage and mutant figures are release 1.5's own (run 39). Power, leakage, IR drop and the SRAM paths rest on the abstract, typical-only SRAM models and are estimates.
+The table sets each target against release 1.5.1, the head's release, and release 1.5, the last one signed off before it. Release 1.5.1's figures are those of run 41 (record runs at commit a936ecc), and release 1.5's those of run 39, whose DEFs its release run (run 40) rebuilt byte for byte. Coverage and mutant figures are those of the unchanged RTL (run 39). Power, leakage, IR drop and the SRAM paths rest on the abstract, typical-only SRAM models and are estimates.
 
-| target | limit or goal | 1.3.1 closed (run 37) | 1.3.1 ECO (run 37) | 1.5 closed (run 39) | 1.5 ECO (run 39) |
+| target | limit or goal | 1.5 closed (run 39) | 1.5 ECO (run 39) | 1.5.1 closed (run 41) | 1.5.1 ECO (run 41) |
 |---|---|---|---|---|---|
 | core clock period | 833.3 ps (1.2 GHz) | 833.3 ps | 833.3 ps | 833.3 ps | 833.3 ps |
-| setup slack, func, SS 0.63 V 100 C, 5% OCV | >= 0; goal >= +26.2 ps | +33.2 ps | +26.8 ps | +29.1 ps | +26.6 ps |
-| hold slack, func, FF | >= 0 | +7.1 ps | +7.1 ps | +1.5 ps | +1.6 ps |
-| setup and hold slack, shift at 10 ns | >= 0 | +436.2, +7.1 ps (run 31) | +436.1, +7.1 ps (run 35) | +427.6, +1.5 ps | +427.5, +1.6 ps |
-| slew, worst at SS, TT, FF | at most 0.32 ns | 0.238, 0.169, 0.138 ns (run 31) | passes (run 35) | 0.244, 0.158, 0.146 ns | 0.244, 0.158, 0.147 ns |
-| clock pin slew, TT | at most 60 ps | 31.4 ps (run 31) | passes (run 35) | 34.1 ps | 33.9 ps |
-| clock skew over all registers; port registers to mean | port limit 30 ps; stage bound 28 ps at SS (1.5) | 38.8; 14.1 ps (run 31) | as closed | 27.1; 11.2 ps (19.5 ps at the stage) | 27.1; 11.2 ps |
-| power on the workload (estimate) | goal <= 91.19 mW (1.3), 73.69 mW (1.5) | 90.41 mW | 90.10 mW | 72.961 mW | 72.632 mW |
-| power: sequential, combinational, clock, SRAM (estimate) | reported | 10.58, 7.11, 4.85, 67.88 mW (run 31) | 10.46, 6.92, 4.84, 67.88 mW (run 35) | 10.66, 6.96, 5.12, 50.22 mW | 10.54, 6.76, 5.12, 50.22 mW |
-| TT leakage (estimate) | reported; ECO goal <= 1.340 mW | 1.389 mW (run 31) | 1.3377 mW (run 35) | 1.384 mW | 1.3304 mW |
-| static IR drop, worse rail (estimate) | <= 2% per rail; goal <= 1.8% | 0.86% (run 31) | 0.86% (run 35) | 0.84% | 0.84% |
-| SRAM clock lead at sign-off, FF; input setup at SS (estimate) | leads at FF, SS, TT; margin 50.2 ps | lags 14.1 to 26.8 ps; 236.2 ps (run 38) | -- | 11.6 to 46.6 ps; 203.2 ps | 11.6 to 46.6 ps; 124.6 ps |
-| cell area | goal <= 9,808 um2 | 9,908.83 um2 (run 31) | same | 9,763.12 um2 | same |
+| setup slack, func, SS 0.63 V 100 C, 5% OCV | >= 0; goal >= +26.2 ps | +29.1 ps | +26.6 ps | +38.0 ps | +28.3 ps |
+| hold slack, func, FF | >= 0 | +1.5 ps | +1.6 ps | +0.5 ps | +0.6 ps |
+| setup and hold slack, shift at 10 ns | >= 0 | +427.6, +1.5 ps | +427.5, +1.6 ps | +453.2, +0.5 ps | +434.7, +0.6 ps |
+| slew, worst at SS, TT, FF | at most 0.32 ns | 0.244, 0.158, 0.146 ns | 0.244, 0.158, 0.147 ns | 0.268, 0.173, 0.125 ns | 0.268, 0.173, 0.125 ns |
+| clock pin slew, TT | at most 60 ps | 34.1 ps | 33.9 ps | 34.1 ps | 34.1 ps |
+| clock skew over all registers; port registers to mean | port limit 30 ps; stage bound 28 ps at SS | 27.1; 11.2 ps (19.5 ps at the stage) | 27.1; 11.2 ps | 30.0; 9.4 ps (18.3 ps at the stage) | 30.0; 9.4 ps |
+| power on the workload (estimate) | goal <= 73.69 mW | 72.961 mW | 72.632 mW | 72.246 mW | 71.890 mW |
+| power: sequential, combinational, clock, SRAM (estimate) | reported | 10.66, 6.96, 5.12, 50.22 mW | 10.54, 6.76, 5.12, 50.22 mW | 10.52, 6.82, 4.67, 50.24 mW | 10.39, 6.59, 4.66, 50.24 mW |
+| TT leakage (estimate) | reported; ECO goal <= 1.340 mW | 1.384 mW | 1.3304 mW | 1.396 mW | 1.3365 mW |
+| static IR drop, worse rail (estimate) | <= 2% per rail; goal <= 1.8% | 0.84% | 0.84% | 0.65% | 0.65% |
+| SRAM clock lead at sign-off, FF; input setup at SS (estimate) | leads at FF, SS, TT; margin 50.2 ps | 11.6 to 46.6 ps; 203.2 ps | 11.6 to 46.6 ps; 124.6 ps | 8.8 to 44.3 ps; 238.5 ps | 8.8 to 44.3 ps; 93.3 ps |
+| cell area | goal <= 9,808 um2 | 9,763.12 um2 | same | 9,541.47 um2 | same |
 | die area | 34,400 to 35,100 um2 | 35,027 um2 | 35,027 um2 | 35,027 um2 | 35,027 um2 |
-| utilization, first placement; routed | check fails above 53.5% | 53.42%; 55.40% (run 31) | same | 53.52% (open, listed); 54.97% | same |
-| cells (estimate), synthesized | about 50,000 | 55,764 (run 31) | same | 56,071 | same |
-| collide-lane cells, unit build | goal <= 19,588 | 21,493 (open) | 21,493 (open) | 21,493 (open) | 21,493 (open) |
-| SLVT share at closure; RVT share after recovery | <= 25%; >= 35% | 10.23% SLVT | 3.10% SLVT, 83.17% RVT | 10.64% SLVT | 2.59% SLVT, 82.21% RVT |
+| utilization, first placement; routed | check fails above 53.5% | 53.52% (listed); 54.97% | same | 52.91%; 54.30% | same |
+| cells (estimate), synthesized | about 50,000 | 56,071 | same | 52,819 | same |
+| collide-lane cells, unit build | goal <= 19,588 | 21,479 (open, run 40) | same RTL | 21,479 (open) | same RTL |
+| SLVT share at closure; RVT share after recovery | <= 25%; >= 35% | 10.64% SLVT | 2.59% SLVT, 82.21% RVT | 12.88% SLVT | 3.68% SLVT, 81.88% RVT |
 | sustained node interval, per step, worse of two porous samples | <= 5.0 cycles; goal 4.15 | 4.15 | 4.15 | 4.15 | 4.15 |
 | sustained node interval, start to start | <= 5.0 cycles; goal 4.84 | 4.79 | 4.79 | 4.79 | 4.79 |
 | conflict-free node interval | 4 cycles | 4 | same RTL | 4 | same RTL |
-| index read to last population, conflict-free | <= 12 cycles | RTL assertion, never fired | same RTL | RTL assertion, never fired | same RTL |
-| SRAM clock edges | exactly the enabled cycles (1.5) | -- | -- | RTL assertion, never fired | same RTL |
-| cycles and replays of one step | at most 65,535 each | at most 29N + 35 and 24N - 5 for N nodes | same RTL | as 1.3.1 | same RTL |
-| hold buffers; of them not needed at sign-off | goal <= 500; <= 50 (1.5) | 2,936; 1,769 (run 34) | as closed | 261; 18 | as closed |
-| spare flops within 40 um of the control registers | at least 64 | 80 (run 30) | 80 (run 30) | spare check passes | spare check passes |
-| DRC windows judged, no violation | 90% aimed at | 243 of 360 over ten seeds (run 32) | 243 of 360 (run 36) | default draw | 242 of 360 over ten seeds (run 40) |
-| keep-out, pin sides, macro tracks, chains, spares, layers | as specified | passes | passes | passes | passes |
+| index read to last population, conflict-free | <= 12 cycles | RTL assertion, never fired | same RTL | as 1.5 | same RTL |
+| SRAM clock edges | exactly the enabled cycles | RTL assertion, never fired | same RTL | as 1.5 | same RTL |
+| cycles and replays of one step | at most 65,535 each | at most 29N + 35 and 24N - 5 for N nodes | same RTL | as 1.5 | same RTL |
+| hold buffers; of them not needed at sign-off | goal <= 500; <= 50 | 261; 18 | as closed | 206; 8 | as closed |
+| spares: tap spares within 5 um; flops within 40 um of the control registers | all; at least 64 | 9 of 28 (listed); passes | same | 23 of 23; 76 | same |
+| DRC windows judged, no violation | 90% aimed at | default draw | 242 of 360 over ten seeds (run 40) | default draw | default draw (ten seeds: run 42) |
+| keep-out, pin sides, macro tracks, chains, layers | as specified | passes | passes | passes | passes |
 | coverage, lines and branches | >= 90% | 100%, 100% | same RTL | 100%, 100% | same RTL |
 | mutants caught, all; control | 26/30, 14/20 | 29/30, 18/20 | same RTL | 29/30, 18/20 | same RTL |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | -- | built and checked; Liberty within 4.00 ps | -- | built and checked; Liberty within 4.34 ps |
-| wire length | reported | 545 mm (run 31) | as closed | 550 mm | 550 mm |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | -- | built and checked; Liberty within 4.34 ps | -- | built and checked; Liberty within 3.40 ps |
+| wire length | reported | 550 mm | 550 mm | 531 mm | 531 mm |
+| routing congestion, centre band; any gcell over capacity | reported | not drawn | -- | 40.3% of tracks; none (map: doc/images/congestion_1_5_1.png) | -- |
 
 `LANES` is 5. Both 5 and 6 lanes give 4 cycles per node, and 5 comes nearer the planned 50,000 cells. The cell count exceeds the estimate because of the pipelined lanes and what the layout adds, as the specification's section 8.1 shows.
 
 ## Status
 
-The head is release 1.5, which gates each SRAM clock with its enable and draws 72.961 mW on the workload against release 1.4's 90.325 mW (estimates, run 39). Releases 1.0, 1.1, 1.2, 1.3.1 and 1.5 are signed off. Each release below is rebuilt from its commit. Each release's changes, sign-off and figures are given in the [release notes](doc/release_notes.rst).
+The head is release 1.5.1, a layout revision of release 1.5: synthesis at high effort brings the first placement to 52.91% of the frozen core, the spare places are planned again on that placement, and each ring input gets a port buffer beside its pin, which keeps the Liberty views within their check (run 41). Its release run is run 42. Releases 1.0, 1.1, 1.2, 1.3.1 and 1.5 are signed off. Each release below is rebuilt from its commit. Each release's changes, sign-off and figures are given in the [release notes](doc/release_notes.rst).
 
 | release | commit | status |
 |---|---|---|
@@ -61,15 +62,14 @@ The head is release 1.5, which gates each SRAM clock with its enable and draws 7
 | 1.3.1 | 9ce2e7c | **SIGNOFF PASS** for both layouts (run 37) |
 | 1.4 | 209a0b9 | not signed off as a whole, ECO passes, closed layout 25 uW over its power goal (run 38) |
 | 1.5 | 2d09ebf | **SIGNOFF PASS** for both layouts with the release bars (run 40); the first-placement utilization and tap spare misses are listed |
+| 1.5.1 | a936ecc | record runs **SIGNOFF PASS** for both layouts (run 41); release run: run 42 |
 
 ## Closed and open
 
-Closed: the specification and interface specification, the protocol check of the bank arbitration, the reference and cycle models, the full-size RTL with the replay count and the SRAM clock gates, the testbench with full coverage and two porous workload samples, the constraints for both modes, the flow from synthesis to GDS with its content-stamped stages, the SRAM clock lead through the gates, the register skew bound and the routed hold repair, the frozen 1.6:1 outline, the spare plan, the M2 rails with the IR goal, the Vt leakage ECO with its own sign-off configuration and margins derived from measured differences to sign-off (runs 33, 35, 38 and 39), the hand-off views with their checks, the Liberty views within the check's tolerance, the lane proof chain, the bound on one step's cycles and replays (verification record, section 2.4), the hold buffer trace with its goals, the integration notes, the design review findings, and releases 1.0, 1.1, 1.2, 1.3.1 and 1.5. Release 1.5 meets its power goal (72.961 mW against 73.69), the setup, cell area, interval and IR goals, the hold buffer goals (261 and 18 against 500 and 50), the SRAM lead at every corner, the skew bound (19.5 ps against 28 at the clock tree stage) and the ECO's leakage goal (1.3304 mW against 1.340) (run 39). Release 1.4's power goal and the unbounded skew of finding C8 are closed by it.
+Closed: the specification and interface specification, the protocol check of the bank arbitration, the reference and cycle models, the full-size RTL with the replay count and the SRAM clock gates, the testbench with full coverage and two porous workload samples, the constraints for both modes, the flow from synthesis to GDS with its content-stamped stages, the SRAM clock lead through the gates, the register skew bound and the routed hold repair, the frozen 1.6:1 outline, the spare plan, the M2 rails with the IR goal, the Vt leakage ECO with its own sign-off configuration and margins derived from measured differences to sign-off (runs 33, 35, 38 and 39), the hand-off views with their checks, the Liberty views within the check's tolerance, the lane proof chain, the bound on one step's cycles and replays (verification record, section 2.4), the hold buffer trace with its goals, the routing congestion map, the integration notes, the design review findings, and releases 1.0, 1.1, 1.2, 1.3.1 and 1.5. Release 1.5 meets its power goal (72.961 mW against 73.69), the setup, cell area, interval and IR goals, the hold buffer goals (261 and 18 against 500 and 50), the SRAM lead at every corner, the skew bound (19.5 ps against 28 at the clock tree stage) and the ECO's leakage goal (1.3304 mW against 1.340) (run 39). Release 1.4's power goal and the unbounded skew of finding C8 are closed by it. Release 1.5.1 closes release 1.5's two floorplan misses: the first placement fills 52.91% against 53.5%, and all 23 tap spares stand within 5 um of their groups, with every goal of release 1.5 met (run 41).
 
 Open:
 
-- Release 1.5's first placement fills 53.52% of the core against the floorplan check's 53.5% (run 39, section 6).
-- 19 of release 1.5's 28 tap spares lie beyond 5 um of their register groups, up to 91.4 um, since the spare places of release 1.3 are kept (run 39, section 6).
 - Release 1.3's ECO leakage goal of 1.299 mW, below the all-RVT floor of the layout (run 31). Release 1.3.1 replaces it by release 1.2's 1.340 mW.
 - Release 1.2.1's slew misses (runs 28 and 29). The replay count is in release 1.3 instead.
 - The lane cell goal.
@@ -77,13 +77,11 @@ Open:
 - Two mutant survivors of release 1.2 (one visible only under a core reset shorter than the specified 40 ns, one equivalent), and the count's full-test mutant, which no legal stimulus reaches (verification record, section 2.4).
 - The SRAM clock gating saving rests on the abstract SRAM model, which charges its full clock energy on every edge (integration notes, section 4).
 
-The pending list (`signoff/pending`) holds five rows:
+The pending list (`signoff/pending`) holds three rows:
 
-- `floorplan_utilization`: release 1.5's first placement fills 53.52% against at most 53.5% (run 39).
-- `spare_taps`: 19 of 28 tap spares lie 5.6 to 91.4 um from their register groups against 5 um (run 39).
 - `lbm_engine_metal:electrical:slew/*`: release 1.2.1 has 168 pins over 0.32 ns at SS and 35 at TT (run 28), and 67 and 17 after its third attempt (run 29).
 - `lbm_engine_metal:clocks:slew/*`: one new ring-clock flop of release 1.2.1 slews 60.9 ps at TT against 60 ps (run 28), and 61.4 ps after the third attempt (run 29).
-- `lane_cells`: the lanes and their shared force unit take 21,493 cells in the unit build in release 1.4 and 21,479 in release 1.5, about 6.8% below release 1.0, against a goal of 15% (19,588 cells, runs 18, 24, 28 and 40).
+- `lane_cells`: the lanes and their shared force unit take 21,479 cells in the unit build of releases 1.5 and 1.5.1 (runs 40 and 41), 21,493 in releases 1.2.1 to 1.4 and 21,381 in releases 1.1 and 1.2, about 6.8% below release 1.0, against a goal of 15% (19,588 cells, runs 18, 24 and 28).
 
 ## How to use
 
@@ -105,6 +103,7 @@ The test command is `make check`, which CI calls through `.ci/run`. It runs the 
 | `make model` | the Murphi protocol models (not in CI) |
 | `make hold-eco`, `make hold-error`, `make sram-paths`, `make hold-trace` | the routed hold repair, each stage's hold timing against sign-off's, the SRAM path groups against their margins, and every hold buffer by cause |
 | `make cell-table`, `make synth-units`, `make clock-skew`, `make power-share`, `make drc-windows` | cells by origin and by unit, skew by clock, the replay count's power, and the DRC windows that sign-off runs judged |
+| `make congestion` | the routing congestion map of the closed layout and its use of tracks by layer and region |
 
 Release 1.2.1's targets (`make metal-base`, `make metal`, `make signoff-metal` and their checks) are given in the [release notes](doc/release_notes.rst). `make help` lists every target.
 
