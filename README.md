@@ -38,7 +38,7 @@ The table sets each target against release 1.5.1, the head's release, and releas
 | cycles and replays of one step | at most 65,535 each | at most 29N + 35 and 24N - 5 for N nodes | same RTL | as 1.5 | same RTL |
 | hold buffers; of them not needed at sign-off | goal <= 500; <= 50 | 261; 18 | as closed | 206; 8 | as closed |
 | spares: tap spares within 5 um; flops within 40 um of the control registers | all; at least 64 | 9 of 28 (listed); passes | same | 23 of 23; 76 | same |
-| DRC windows judged, no violation | 90% aimed at | default draw | 242 of 360 over ten seeds (run 40) | default draw | default draw (ten seeds: run 42) |
+| DRC windows judged, no violation | 90% aimed at | default draw | 242 of 360 over ten seeds (run 40) | default draw | 239 of 360 over ten seeds (run 42) |
 | keep-out, pin sides, macro tracks, chains, layers | as specified | passes | passes | passes | passes |
 | coverage, lines and branches | >= 90% | 100%, 100% | same RTL | 100%, 100% | same RTL |
 | mutants caught, all; control | 26/30, 14/20 | 29/30, 18/20 | same RTL | 29/30, 18/20 | same RTL |
@@ -50,7 +50,7 @@ The table sets each target against release 1.5.1, the head's release, and releas
 
 ## Status
 
-The head is release 1.5.1, a layout revision of release 1.5: synthesis at high effort brings the first placement to 52.91% of the frozen core, the spare places are planned again on that placement, and each ring input gets a port buffer beside its pin, which keeps the Liberty views within their check (run 41). Its release run is run 42. Releases 1.0, 1.1, 1.2, 1.3.1 and 1.5 are signed off. Each release below is rebuilt from its commit. Each release's changes, sign-off and figures are given in the [release notes](doc/release_notes.rst).
+The head is release 1.5.1, a layout revision of release 1.5: synthesis at high effort brings the first placement to 52.91% of the frozen core, the spare places are planned again on that placement, and each ring input gets a port buffer beside its pin, which keeps the Liberty views within their check (run 41). Releases 1.0, 1.1, 1.2, 1.3.1, 1.5 and 1.5.1 are signed off. Each release below is rebuilt from its commit. Each release's changes, sign-off and figures are given in the [release notes](doc/release_notes.rst).
 
 | release | commit | status |
 |---|---|---|
@@ -62,18 +62,18 @@ The head is release 1.5.1, a layout revision of release 1.5: synthesis at high e
 | 1.3.1 | 9ce2e7c | **SIGNOFF PASS** for both layouts (run 37) |
 | 1.4 | 209a0b9 | not signed off as a whole, ECO passes, closed layout 25 uW over its power goal (run 38) |
 | 1.5 | 2d09ebf | **SIGNOFF PASS** for both layouts with the release bars (run 40); the first-placement utilization and tap spare misses are listed |
-| 1.5.1 | a936ecc | record runs **SIGNOFF PASS** for both layouts (run 41); release run: run 42 |
+| 1.5.1 | a936ecc | **SIGNOFF PASS** for both layouts with the release bars (run 42) |
 
 ## Closed and open
 
-Closed: the specification and interface specification, the protocol check of the bank arbitration, the reference and cycle models, the full-size RTL with the replay count and the SRAM clock gates, the testbench with full coverage and two porous workload samples, the constraints for both modes, the flow from synthesis to GDS with its content-stamped stages, the SRAM clock lead through the gates, the register skew bound and the routed hold repair, the frozen 1.6:1 outline, the spare plan, the M2 rails with the IR goal, the Vt leakage ECO with its own sign-off configuration and margins derived from measured differences to sign-off (runs 33, 35, 38 and 39), the hand-off views with their checks, the Liberty views within the check's tolerance, the lane proof chain, the bound on one step's cycles and replays (verification record, section 2.4), the hold buffer trace with its goals, the routing congestion map, the integration notes, the design review findings, and releases 1.0, 1.1, 1.2, 1.3.1 and 1.5. Release 1.5 meets its power goal (72.961 mW against 73.69), the setup, cell area, interval and IR goals, the hold buffer goals (261 and 18 against 500 and 50), the SRAM lead at every corner, the skew bound (19.5 ps against 28 at the clock tree stage) and the ECO's leakage goal (1.3304 mW against 1.340) (run 39). Release 1.4's power goal and the unbounded skew of finding C8 are closed by it. Release 1.5.1 closes release 1.5's two floorplan misses: the first placement fills 52.91% against 53.5%, and all 23 tap spares stand within 5 um of their groups, with every goal of release 1.5 met (run 41).
+Closed: the specification and interface specification, the protocol check of the bank arbitration, the reference and cycle models, the full-size RTL with the replay count and the SRAM clock gates, the testbench with full coverage and two porous workload samples, the constraints for both modes, the flow from synthesis to GDS with its content-stamped stages, the SRAM clock lead through the gates, the register skew bound and the routed hold repair, the frozen 1.6:1 outline, the spare plan, the M2 rails with the IR goal, the Vt leakage ECO with its own sign-off configuration and margins derived from measured differences to sign-off (runs 33, 35, 38 and 39), the hand-off views with their checks, the Liberty views within the check's tolerance, the lane proof chain, the bound on one step's cycles and replays (verification record, section 2.4), the hold buffer trace with its goals, the routing congestion map, the integration notes, the design review findings, and releases 1.0, 1.1, 1.2, 1.3.1, 1.5 and 1.5.1. Release 1.5 meets its power goal (72.961 mW against 73.69), the setup, cell area, interval and IR goals, the hold buffer goals (261 and 18 against 500 and 50), the SRAM lead at every corner, the skew bound (19.5 ps against 28 at the clock tree stage) and the ECO's leakage goal (1.3304 mW against 1.340) (run 39). Release 1.4's power goal and the unbounded skew of finding C8 are closed by it. Release 1.5.1 closes release 1.5's two floorplan misses: the first placement fills 52.91% against 53.5%, and all 23 tap spares stand within 5 um of their groups, with every goal of release 1.5 met (run 41).
 
 Open:
 
 - Release 1.3's ECO leakage goal of 1.299 mW, below the all-RVT floor of the layout (run 31). Release 1.3.1 replaces it by release 1.2's 1.340 mW.
 - Release 1.2.1's slew misses (runs 28 and 29). The replay count is in release 1.3 instead.
 - The lane cell goal.
-- Sign-off's DRC deck judges only part of the 360 windows over ten seeds, not the 90% aimed at (runs 32, 36, 38 and 40). The windows not drawn lie mostly over macros, in the keep-out or at the die's edges.
+- Sign-off's DRC deck judges only part of the 360 windows over ten seeds, not the 90% aimed at (runs 32, 36, 38, 40 and 42). The windows not drawn lie mostly over macros, in the keep-out or at the die's edges.
 - Two mutant survivors of release 1.2 (one visible only under a core reset shorter than the specified 40 ns, one equivalent), and the count's full-test mutant, which no legal stimulus reaches (verification record, section 2.4).
 - The SRAM clock gating saving rests on the abstract SRAM model, which charges its full clock energy on every edge (integration notes, section 4).
 
