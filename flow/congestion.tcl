@@ -42,6 +42,14 @@ foreach inst [$block getInsts] {
             [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
     }
 }
+# Routing obstructions on the lower signal layers, such as the keep-out
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M$low"} continue
+    puts $out [format "blockage\t%.3f\t%.3f\t%.3f\t%.3f" \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
 set total_capacity 0
 for {set m $low} {$m <= $high} {incr m} {
     set layer [$tech findLayer M$m]

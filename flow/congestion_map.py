@@ -9,7 +9,7 @@
 # The picture gives each gcell the highest use of its capacity over the
 # layers, on a scale from dark blue (unused) through green and yellow to red
 # (full) and magenta (over capacity), with the macro outlines in white and
-# blocked gcells grey. Use counts the tracks that wires and blockages (the
+# gcells under macros and obstructions grey. Use counts the tracks that wires and blockages (the
 # supply straps and their vias, pins) take, as the router counts them. The
 # table gives the use of each layer outside the macros and the keep-out and
 # over the regions of the floorplan that the macro places bound.
@@ -22,7 +22,7 @@ from collections import defaultdict
 
 
 def read_tsv(path):
-    macros, cells = {}, defaultdict(dict)
+    macros, blockages, cells = {}, [], defaultdict(dict)
     xs, ys = set(), set()
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -31,6 +31,8 @@ def read_tsv(path):
             fields = line.rstrip("\n").split("\t")
             if fields[0] == "macro" and len(fields) == 6:
                 macros[fields[1].replace("\\", "")] = tuple(float(v) for v in fields[2:])
+            elif fields[0] == "blockage" and len(fields) == 5:
+                blockages.append(tuple(float(v) for v in fields[1:]))
             elif fields[0] == "gcell" and len(fields) == 8:
                 layer = fields[1]
                 x0, y0, x1, y1, usage, capacity = (float(v) for v in fields[2:])
@@ -41,7 +43,7 @@ def read_tsv(path):
                 sys.exit(f"congestion_map: {path}:{number}: line not understood")
     if not cells or not macros:
         sys.exit(f"congestion_map: {path} holds no gcells or no macros")
-    return macros, cells, sorted(xs), sorted(ys)
+    return macros, blockages, cells, sorted(xs), sorted(ys)
 
 
 def regions(macros):
@@ -100,7 +102,7 @@ def main():
     parser.add_argument("--scale", type=int, default=3)
     args = parser.parse_args()
 
-    macros, cells, xs, ys = read_tsv(args.tsv)
+    macros, blockages, cells, xs, ys = read_tsv(args.tsv)
     layers = sorted({layer for per in cells.values() for layer in per}, key=lambda n: int(n[1:]))
     column = {x: i for i, x in enumerate(xs)}
     row = {y: j for j, y in enumerate(ys)}
@@ -114,17 +116,13 @@ def main():
                 k = 3 * (i * args.scale + dx)
                 line[k:k + 3] = rgb
 
-    # A gcell under a macro, or one whose lower layers are blocked whole
-    # while nothing runs above them (the keep-out), holds no routing of its
-    # own: it is drawn grey and left out of the table.
-    lower = layers[:3]
-    upper = layers[3:]
+    # A gcell under a macro or a routing obstruction of the lowest signal
+    # layer (the keep-out) holds no routing of its own: it is drawn grey and
+    # left out of the table.
     def blocked(box, per):
         cx, cy = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-        if any(m[0] <= cx < m[2] and m[1] <= cy < m[3] for m in macros.values()):
-            return True
-        return (all(per.get(l, (0, 0))[0] >= per.get(l, (0, 0))[1] for l in lower)
-                and all(per.get(l, (0, 0))[0] == 0 for l in upper))
+        return any(m[0] <= cx < m[2] and m[1] <= cy < m[3]
+                   for m in list(macros.values()) + blockages)
 
     worst = 0.0
     open_cells = {}

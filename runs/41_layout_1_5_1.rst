@@ -265,15 +265,18 @@ yellow 80%, red full, grey blocked under the macros and the keep-out).
 ========================================= ======= ======= ======= ======= ======= ======= =======
  region, use of tracks                     M2      M3      M4      M5      M6      M7      all
 ========================================= ======= ======= ======= ======= ======= ======= =======
- die outside macros and keep-out           35.2%   19.7%   23.8%   21.1%   28.1%   18.9%   24.7%
+ die outside macros and keep-out           35.1%   19.7%   23.8%   21.1%   28.1%   18.9%   24.7%
  centre band (crossbar)                    50.2%   33.1%   43.5%   33.9%   49.6%   31.8%   40.3%
  bank channels, four (least, most)         24-37%  7-27%   23-25%  11-34%  22-34%  10-32%  16-31%
  neighbor macro channel                    39.5%   23.5%   25.1%   27.1%   28.8%   25.7%   28.6%
- lane half (east of the banks)             32.1%   13.3%   15.4%   13.6%   19.2%   11.1%   18.0%
+ lane half (east of the banks)             32.0%   13.2%   15.3%   13.6%   19.2%   11.1%   17.9%
 ========================================= ======= ======= ======= ======= ======= ======= =======
 
 No gcell is over its capacity on any layer. The full table is written to
-``build/flow/congestion/congestion.rst``.
+``build/flow/congestion/congestion.rst``. The first drawing took the
+keep-out's edge gcells, whose upper layers carry wires, for open ones; the
+map and the table above are drawn with the keep-out read from the layout's
+obstructions, which moved the lane half from 18.0% to 17.9%.
 
 8. Not run or uncertain
 =======================
