@@ -8,6 +8,15 @@ THREADS     ?= 8
 BUILD       ?= build
 PYTHON      ?= python3
 
+# A derivative layout of the same netlist (VARIANT=compact) takes its
+# outline, macro arrangement and spare places from flow/variants/, and
+# builds under build/VARIANT with sign-off configurations of its own name.
+VARIANT       ?=
+DESIGN        := lbm_engine$(if $(VARIANT),_$(VARIANT))
+VARIANT_BUILD := $(BUILD)$(if $(VARIANT),/$(VARIANT))
+SIGNOFF_BUILD := $(BUILD)/signoff
+export FLOW_VARIANT := $(VARIANT)
+
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
@@ -62,8 +71,9 @@ signoff-function:
 SIGNOFF_ARGS ?=
 
 signoff: final eco
-	signoff run signoff/lbm_engine.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff.log || true
-	signoff run signoff/lbm_engine_vt.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff_vt.log || true
+	mkdir -p $(VARIANT_BUILD)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(VARIANT_BUILD)/signoff.log || true
+	signoff run signoff/$(DESIGN)_vt.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(VARIANT_BUILD)/signoff_vt.log || true
 	$(MAKE) --no-print-directory sim-x
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_FINAL_NETLIST)
 	$(MAKE) --no-print-directory check-vt VT_DEF=$(FLOW_FINAL_DEF)
@@ -74,12 +84,12 @@ signoff: final eco
 	$(MAKE) --no-print-directory check-spares SPARE_CHECK_DEF=$(ECO_DEF)
 	$(MAKE) --no-print-directory sram-paths
 	$(MAKE) --no-print-directory sram-paths SRAM_DB=$(ECO_DB) SRAM_DIR=$(ECO_BUILD)/sram_paths \
-	    SRAM_SPEF_DIR=$(BUILD)/signoff/$(FLOW_TOP)_vt/parasitics
+	    SRAM_SPEF_DIR=$(SIGNOFF_BUILD)/$(DESIGN)_vt/parasitics
 	$(MAKE) --no-print-directory handoff check-handoff
 	$(MAKE) --no-print-directory check-liberty || grep -q '^liberty_views ' signoff/pending
 	$(MAKE) --no-print-directory check-lane-cells || grep -q '^lane_cells ' signoff/pending
-	tail -1 $(BUILD)/signoff.log | grep -Eq "SIGNOFF PASS"
-	tail -1 $(BUILD)/signoff_vt.log | grep -Eq "SIGNOFF PASS"
+	tail -1 $(VARIANT_BUILD)/signoff.log | grep -Eq "SIGNOFF PASS"
+	tail -1 $(VARIANT_BUILD)/signoff_vt.log | grep -Eq "SIGNOFF PASS"
 
 # Release 1.2.1, the metal-only change on release 1.2's base, which the
 # stage rebuilds from that release's commit. It is not signed off (runs 28
@@ -98,7 +108,21 @@ signoff-metal: metal
 
 # Each item runs in order and is counted; a failed item does not stop the rest.
 CHECK_ITEMS ?= tools-check model-test cases-check lane-proof signoff-function sim-x place \
-               check-floorplan check-spares equiv early
+               check-floorplan check-spares equiv early compact-early
+
+# The compact derivative through its first placement, with its floorplan,
+# spare and early sign-off checks, timed against the aim of 20 minutes.
+COMPACT_AIM_S ?= 1200
+
+.PHONY: compact-early
+compact-early:
+	@start=$$(date +%s); status=0; \
+	for item in place check-floorplan check-spares early; do \
+	  $(MAKE) --no-print-directory VARIANT=compact THREADS=$(THREADS) $$item || { status=1; echo "FAILED: compact $$item"; }; \
+	done; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "compact-early: $$seconds s against the aim of $(COMPACT_AIM_S) s"; \
+	exit $$status
 
 .PHONY: check
 check:

@@ -2,7 +2,7 @@
 # eco.mk : leakage recovery by threshold swaps on the routed block
 # =============================================================================
 
-ECO_BUILD   ?= build/eco
+ECO_BUILD   ?= $(VARIANT_BUILD)/eco
 OPEN_PNR    ?= openroad -no_splash -no_init -threads $(THREADS) -exit
 ECO_STAMPS  := $(ECO_BUILD)/stamps
 ECO_SDC     := $(FLOW_SDC) constraints/lbm_engine.shift.sdc
@@ -101,7 +101,7 @@ eco-leakage-floor: $(ECO_DB)
 # What holds each cell of the ECO layout off RVT, judged by the ECO's own
 # settings, with its leakage above the RVT twin from sign-off's instance table
 ECO_REASONS_DB        ?= $(ECO_DB)
-ECO_REASONS_INSTANCES ?= build/signoff/lbm_engine_vt/power/instances.tsv
+ECO_REASONS_INSTANCES ?= $(SIGNOFF_BUILD)/$(DESIGN)_vt/power/instances.tsv
 ECO_REASONS           ?= $(ECO_BUILD)/leakage_reasons.tsv
 
 .PHONY: eco-leakage-reasons
@@ -115,7 +115,7 @@ eco-leakage-reasons: $(ECO_REASONS_DB) $(ECO_SPEF)
 
 # Endpoint slack of the ECO's own timing against sign-off's
 ECO_ENDPOINTS_DB      ?= $(ECO_DB)
-ECO_ENDPOINTS_SIGNOFF ?= build/signoff/lbm_engine_vt/timing/func
+ECO_ENDPOINTS_SIGNOFF ?= $(SIGNOFF_BUILD)/$(DESIGN)_vt/timing/func
 ECO_ENDPOINTS         ?= $(ECO_BUILD)/endpoint_slack.tsv
 
 .PHONY: eco-slack-compare

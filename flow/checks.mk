@@ -2,7 +2,7 @@
 # checks.mk : project checks on the layout
 # =============================================================================
 
-VT_DEF ?= build/flow/place/lbm_engine.def
+VT_DEF ?= $(FLOW_BUILD)/place/$(FLOW_TOP).def
 
 .PHONY: check-vt
 
@@ -56,7 +56,7 @@ clock-skew:
 # Workload power of the replay count, from sign-off's per-instance power.
 # POWER_COLUMN=leakage_w gives its leakage; the ECO layout's share is read
 # with POWER_NETLIST=build/eco/lbm_engine.v and that layout's instance table.
-POWER_INSTANCES ?= build/signoff/lbm_engine/power/instances.tsv
+POWER_INSTANCES ?= $(SIGNOFF_BUILD)/$(DESIGN)/power/instances.tsv
 POWER_NETLIST   ?= $(FLOW_FINAL_NETLIST)
 POWER_COLUMN    ?= total_w
 
@@ -69,7 +69,7 @@ power-share: $(POWER_NETLIST)
 # =============================================================================
 
 DRC_WINDOWS_GDS  ?= $(FLOW_GDS)
-DRC_WINDOWS_DIRS ?= $(BUILD)/signoff/$(FLOW_TOP)/drc
+DRC_WINDOWS_DIRS ?= $(SIGNOFF_BUILD)/$(DESIGN)/drc
 DRC_WINDOWS_DEF  ?=
 DRC_WINDOWS_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                     $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -85,7 +85,7 @@ drc-windows:
 # =============================================================================
 
 HOLD_DB        ?= $(FLOW_FINAL_DB)
-HOLD_SIGNOFF   ?= $(BUILD)/signoff/$(FLOW_TOP)
+HOLD_SIGNOFF   ?= $(SIGNOFF_BUILD)/$(DESIGN)
 HOLD_SPEF_DIR  ?= $(HOLD_SIGNOFF)/parasitics
 HOLD_INSTANCES ?= $(HOLD_SIGNOFF)/power/instances.tsv
 HOLD_CORNERS   ?= FF SS TT
@@ -124,8 +124,8 @@ hold-trace:
 # timed at FF with the corners of the flow's stages, on the layout that
 # sign-off's FF endpoint table HOLD_ERROR_SIGNOFF belongs to.
 HOLD_ERROR_DB      ?= $(FLOW_FINAL_DB)
-HOLD_ERROR_SIGNOFF ?= $(BUILD)/signoff/$(FLOW_TOP)/timing/func/FF/sta.tsv
-HOLD_ERROR_SPEF    ?= $(BUILD)/signoff/$(FLOW_TOP)/parasitics/FF.spef
+HOLD_ERROR_SIGNOFF ?= $(SIGNOFF_BUILD)/$(DESIGN)/timing/func/FF/sta.tsv
+HOLD_ERROR_SPEF    ?= $(SIGNOFF_BUILD)/$(DESIGN)/parasitics/FF.spef
 HOLD_ERROR_METHODS ?= placement global_route extract spef
 HOLD_ERROR_DIR     ?= $(FLOW_BUILD)/final/hold_error
 
@@ -148,7 +148,7 @@ hold-error:
 # One session per corner on sign-off's SPEF; the groups are held to the
 # margins of the specification's timing budget (section 9).
 SRAM_DB       ?= $(FLOW_FINAL_DB)
-SRAM_SPEF_DIR ?= $(BUILD)/signoff/$(FLOW_TOP)/parasitics
+SRAM_SPEF_DIR ?= $(SIGNOFF_BUILD)/$(DESIGN)/parasitics
 SRAM_DIR      ?= $(FLOW_BUILD)/final/sram_paths
 
 .PHONY: sram-paths

@@ -4,7 +4,7 @@
 
 THREADS      ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-FLOW_BUILD   ?= build/flow
+FLOW_BUILD   ?= $(VARIANT_BUILD)/flow
 FLOW_TOP     := lbm_engine
 FLOW_SDC     := constraints/lbm_engine.func.sdc
 
@@ -14,7 +14,10 @@ export THREADS PLATFORM_DIR
 RTL_PACKAGES ?= $(sort $(wildcard rtl/*_pkg.sv))
 RTL_FILES    ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
 
-FLOW_SCRIPTS := flow/settings.tcl flow/spare_islands.tcl flow/setup.tcl $(FLOW_SDC) constraints/lbm_engine.shift.sdc
+# A variant's settings file and spare places join the engine's
+FLOW_VARIANT_FILES := $(if $(VARIANT),flow/variants/$(VARIANT).tcl flow/variants/$(VARIANT)_spares.tcl)
+FLOW_SCRIPTS := flow/settings.tcl flow/spare_islands.tcl flow/setup.tcl $(FLOW_SDC) constraints/lbm_engine.shift.sdc \
+                $(FLOW_VARIANT_FILES)
 
 FLOW_NETLIST        := $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 FLOW_FLOORPLAN      := $(FLOW_BUILD)/floorplan/$(FLOW_TOP).odb
@@ -105,6 +108,7 @@ $(FLOW_PLACED) $(FLOW_PLACED_NETLIST) &: $(FLOW_STAMPS)/place.sha
 SPARE_PLAN_DEF ?= $(FLOW_BUILD)/place/$(FLOW_TOP).global.def
 SPARE_PLAN_DB  ?= $(FLOW_PLACED_DB)
 SPARE_SLACK    := $(FLOW_BUILD)/register_slack.txt
+SPARE_ISLANDS  := $(if $(VARIANT),flow/variants/$(VARIANT)_spares.tcl,flow/spare_islands.tcl)
 
 .PHONY: spare-plan
 spare-plan:
@@ -114,7 +118,7 @@ spare-plan:
 	$(PYTHON) flow/spare_plan.py $(SPARE_PLAN_DEF) --slack $(SPARE_SLACK) \
 	    --islands 44 --bands 7 --control-pitch 20 --control-registers 4 \
 	    --tight-groups 12 --tight-control-slack 150 \
-	    --tcl flow/spare_islands.tcl --rst $(FLOW_BUILD)/spare_islands.rst
+	    --tcl $(SPARE_ISLANDS) --rst $(FLOW_BUILD)/spare_islands.rst
 
 # =============================================================================
 # Clock trees and repair at both corners
@@ -276,7 +280,7 @@ SPARE_CHECK_DEF ?= $(FLOW_PLACED)
 SPARE_FLOPS_MIN ?= 64
 
 check-spares: $(SPARE_CHECK_DEF)
-	$(PYTHON) flow/check_spares.py $(SPARE_CHECK_DEF) --plan flow/spare_islands.tcl \
+	$(PYTHON) flow/check_spares.py $(SPARE_CHECK_DEF) --plan $(SPARE_ISLANDS) \
 	    --flops $(SPARE_FLOPS_MIN) --reach 40 --beside 5 --share 1.5 3.0 --pending signoff/pending
 
 # The same check on the routed layout, with the first placement's figures.
@@ -285,10 +289,10 @@ check-floorplan-routed: $(FLOW_FINAL_DEF)
 	    openroad -no_splash -exit flow/check_floorplan.tcl
 
 early: $(FLOW_PLACED)
-	signoff run signoff/$(FLOW_TOP).toml --early $(FLOW_PLACED) --out build/signoff-early
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_PLACED) --out $(VARIANT_BUILD)/signoff-early
 
 # A few sign-off checks on the layout that stands, between layouts.
 CHECKS ?= slack,electrical
 
 signoff-only:
-	signoff run signoff/$(FLOW_TOP).toml --only $(CHECKS) --out build/signoff-only
+	signoff run signoff/$(DESIGN).toml --only $(CHECKS) --out $(VARIANT_BUILD)/signoff-only

@@ -179,3 +179,13 @@ set flow(spare_kinds) {
 }
 set flow(spare_tie)           TIELOx1_ASAP7_75t_R
 source [file join [file dirname [info script]] spare_islands.tcl]
+
+# =============================================================================
+# Derivatives
+# =============================================================================
+
+# A derivative of the same netlist (FLOW_VARIANT) replaces the outline, the
+# macro arrangement and the spare places with its own.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source [file join [file dirname [info script]] variants $::env(FLOW_VARIANT).tcl]
+}

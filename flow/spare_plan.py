@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import os
 import re
 import textwrap
 from collections import Counter, defaultdict
@@ -180,7 +181,7 @@ def main():
 
     with open(args.tcl, "w") as handle:
         handle.write("# " + "=" * 77 + "\n")
-        handle.write("# spare_islands.tcl : spare island places, written by spare_plan.py\n")
+        handle.write(f"# {os.path.basename(args.tcl)} : spare island places, written by spare_plan.py\n")
         handle.write("# " + "=" * 77 + "\n\n")
         words = ("Written by flow/spare_plan.py from a first placement and the register slack "
                  f"of its placed design, with {' '.join(options)}.")

@@ -3,7 +3,7 @@
 # =============================================================================
 
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
-SCAN_NETLIST   ?= build/flow/place/lbm_engine.v
+SCAN_NETLIST   ?= $(FLOW_BUILD)/place/$(FLOW_TOP).v
 SCAN_REPORT    ?= build/flow/place/scan_chains.rpt
 SCAN_BUILD     ?= build/scan
 SCAN_THREADS   ?= 4
