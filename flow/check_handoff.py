@@ -12,8 +12,8 @@ import klayout.db as db
 # Inputs
 # -----------------------------------------------------------------------------
 
-# view_dir, tech_file and settings come from the command line (-rd).
-top = "lbm_engine"
+# view_dir, tech_file, settings and the cell name top come from the command
+# line (-rd).
 
 
 # The layout viewer returns 0 for sys.exit with a message, so the message is

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set platform $::env(PLATFORM_DIR)
 set view_dir $::env(HANDOFF_DIR)
 set check    $::env(HANDOFF_CHECK)
-set top      $flow(top)
+set top      [expr {[info exists ::env(HANDOFF_CELL)] && $::env(HANDOFF_CELL) ne "" ? $::env(HANDOFF_CELL) : $flow(top)}]
 set corners  {SS TT FF}
 
 set faults 0

@@ -5,17 +5,24 @@
 # The views are those of the leakage ECO database, which is what is handed.
 HANDOFF_DB      ?= $(ECO_DB)
 HANDOFF_GDS     ?= $(ECO_GDS)
-HANDOFF_BUILD   ?= build/handoff
+HANDOFF_BUILD   ?= $(VARIANT_BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
 
-HANDOFF_LEF     := $(HANDOFF_BUILD)/$(FLOW_TOP).lef
-HANDOFF_NETLIST := $(HANDOFF_BUILD)/$(FLOW_TOP).v
-HANDOFF_SPEF    := $(HANDOFF_BUILD)/$(FLOW_TOP).spef
-HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/$(FLOW_TOP)_$(corner).lib)
-HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BUILD)/$(FLOW_TOP).$(mode).sdc)
-HANDOFF_COPY    := $(HANDOFF_BUILD)/$(FLOW_TOP).gds
+# The views' cell takes the design's name, lbm_engine_compact for the
+# compact derivative, so that one chip library holds both engines.
+HANDOFF_CELL    ?= $(DESIGN)
+export HANDOFF_CELL
+
+HANDOFF_LEF     := $(HANDOFF_BUILD)/$(HANDOFF_CELL).lef
+HANDOFF_NETLIST := $(HANDOFF_BUILD)/$(HANDOFF_CELL).v
+HANDOFF_SPEF    := $(HANDOFF_BUILD)/$(HANDOFF_CELL).spef
+HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/$(HANDOFF_CELL)_$(corner).lib)
+HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BUILD)/$(HANDOFF_CELL).$(mode).sdc)
+HANDOFF_COPY    := $(HANDOFF_BUILD)/$(HANDOFF_CELL).gds
 HANDOFF_WORK    := $(HANDOFF_BUILD)/work
+# the parasitics as the layout tool wrote them, under the design's own name
+HANDOFF_RAW_SPEF := $(if $(filter $(FLOW_TOP),$(HANDOFF_CELL)),$(HANDOFF_SPEF),$(HANDOFF_WORK)/raw/$(FLOW_TOP).spef)
 HANDOFF_TIMING  := $(HANDOFF_WORK)/$(FLOW_TOP).func.model.sdc
 
 .PHONY: handoff check-handoff
@@ -45,11 +52,13 @@ endef
 $(eval $(call handoff_stamp,gds,,$(HANDOFF_GDS)))
 
 $(HANDOFF_COPY): $(HANDOFF_STAMPS)/gds.sha
-	cp $(HANDOFF_GDS) $@
+	$(if $(filter $(FLOW_TOP),$(HANDOFF_CELL)),cp $(HANDOFF_GDS) $@,\
+	    klayout -zz -r flow/gds_rename.py -rd in_file=$(HANDOFF_GDS) -rd out_file=$@ \
+	    -rd from_cell=$(FLOW_TOP) -rd to_cell=$(HANDOFF_CELL))
 
 $(eval $(call handoff_stamp,sdc,$(FLOW_SDC) constraints/$(FLOW_TOP).shift.sdc,))
 
-$(HANDOFF_BUILD)/$(FLOW_TOP).%.sdc: $(HANDOFF_STAMPS)/sdc.sha
+$(HANDOFF_BUILD)/$(HANDOFF_CELL).%.sdc: $(HANDOFF_STAMPS)/sdc.sha
 	cp constraints/$(FLOW_TOP).$*.sdc $@
 
 # =============================================================================
@@ -79,7 +88,7 @@ $(HANDOFF_TIMING): $(HANDOFF_STAMPS)/liberty.sha
 	sed '/^[[:space:]]*set_driving_cell/d' $(FLOW_SDC) > $@
 	if grep -q set_driving_cell $@; then echo "$@: a driving cell is left"; rm $@; exit 1; fi
 
-$(HANDOFF_BUILD)/$(FLOW_TOP)_%.lib: $(HANDOFF_TIMING)
+$(HANDOFF_BUILD)/$(HANDOFF_CELL)_%.lib: $(HANDOFF_TIMING)
 	rm -f $@
 	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_BUILD) HANDOFF_CORNER=$* HANDOFF_SDC=$< \
 	    $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/liberty_$*.log 2>&1 \
@@ -100,7 +109,7 @@ check-handoff:
 	for check in $(HANDOFF_CHECKS); do \
 	  case $$check in \
 	    lef) command="openroad -no_splash -exit flow/check_handoff.tcl" ;; \
-	    gds) command="klayout -zz -r flow/check_handoff.py -rd view_dir=$(HANDOFF_BUILD) \
+	    gds) command="klayout -zz -r flow/check_handoff.py -rd view_dir=$(HANDOFF_BUILD) -rd top=$(HANDOFF_CELL) \
 	                  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd settings=flow/settings.tcl" ;; \
 	    *)   command="sta -no_splash -exit flow/check_handoff.tcl" ;; \
 	  esac; \
@@ -128,13 +137,13 @@ check-liberty:
 	  echo "=== liberty $$corner"; \
 	  report=$(LIBERTY_CHECK_DIR)/block_$$corner.txt; \
 	  rm -f $$report; \
-	  if ! LIBERTY_CORNER=$$corner LIBERTY_DB=$(HANDOFF_DB) LIBERTY_SPEF=$(HANDOFF_SPEF) \
+	  if ! LIBERTY_CORNER=$$corner LIBERTY_DB=$(HANDOFF_DB) LIBERTY_SPEF=$(HANDOFF_RAW_SPEF) \
 	       LIBERTY_SDC=$(FLOW_SDC) LIBERTY_REPORT=$$report \
 	       $(PNR_RUN) flow/check_liberty.tcl > $(LIBERTY_CHECK_DIR)/block_$$corner.log 2>&1; then \
 	    tail -20 $(LIBERTY_CHECK_DIR)/block_$$corner.log; failed=1; echo "FAILED: liberty $$corner"; continue; \
 	  fi; \
 	  $(PYTHON) flow/check_liberty.py --corner $$corner \
-	      --liberty $(HANDOFF_BUILD)/$(FLOW_TOP)_$$corner.lib --report $$report \
+	      --liberty $(HANDOFF_BUILD)/$(HANDOFF_CELL)_$$corner.lib --report $$report --top $(HANDOFF_CELL) \
 	      --details $(LIBERTY_CHECK_DIR)/arcs_$$corner.tsv \
 	      || { failed=1; echo "FAILED: liberty $$corner"; }; \
 	done; \

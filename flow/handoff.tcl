@@ -16,6 +16,30 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
     set corner $::env(HANDOFF_CORNER)
 }
 
+# The views name the block's cell HANDOFF_CELL, so that one chip library can
+# hold the engine and a derivative of the same netlist. The layout tool
+# writes the design's own name, so a derivative's views are written in the
+# work folder and copied with the cell renamed.
+set cell $flow(top)
+if {[info exists ::env(HANDOFF_CELL)] && $::env(HANDOFF_CELL) ne ""} {
+    set cell $::env(HANDOFF_CELL)
+}
+set raw_dir [expr {$cell eq $flow(top) ? $out_dir : "$out_dir/work/raw"}]
+file mkdir $raw_dir
+
+proc rename_cell {from to patterns} {
+    global flow cell
+    set channel [open $from]
+    set text [read $channel]
+    close $channel
+    foreach pattern $patterns {
+        set text [regsub -all -line [string map [list NAME $flow(top)] $pattern] $text "\\1$cell\\2"]
+    }
+    set channel [open $to w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
 # =============================================================================
 # Technology and cell views
 # =============================================================================
@@ -36,8 +60,8 @@ if {$corner eq ""} {
 
     # Every layer that the block uses is blocked over the whole die, which
     # holds the keep-out on M1 to M4 too. The chip routes around the block.
-    write_abstract_lef -bloat_occupied_layers $out_dir/$flow(top).lef
-    write_verilog -remove_cells {FILLER* DECAP*} $out_dir/$flow(top).v
+    write_abstract_lef -bloat_occupied_layers $raw_dir/$flow(top).lef
+    write_verilog -remove_cells {FILLER* DECAP*} $raw_dir/$flow(top).v
 
     # The technology LEF gives the cuts no resistance, so they take the via
     # values of the kit's wire estimates, in ohms. V9 has none there and
@@ -54,7 +78,13 @@ if {$corner eq ""} {
     # The kit's rules hold a single process corner, so one extraction serves
     # the timing views of every corner.
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out_dir/$flow(top).spef
+    write_spef $raw_dir/$flow(top).spef
+
+    if {$cell ne $flow(top)} {
+        rename_cell $raw_dir/$flow(top).lef $out_dir/$cell.lef {{^(\s*(?:MACRO|END)\s+)NAME(\s*)$}}
+        rename_cell $raw_dir/$flow(top).v $out_dir/$cell.v {{^(\s*module\s+)NAME(\s*\()}}
+        rename_cell $raw_dir/$flow(top).spef $out_dir/$cell.spef {{^(\*DESIGN\s+")NAME(")}}
+    }
 
     set die [[ord::get_db_block] getDieArea]
     puts [format "handoff: die %.3f x %.3f um, %d ports" \
@@ -84,7 +114,7 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 
 read_db $::env(HANDOFF_DB)
-read_spef $out_dir/$flow(top).spef
+read_spef $raw_dir/$flow(top).spef
 
 # The functional constraints without their input drivers, since the model
 # would count the clock port's driver into every arc.
@@ -94,9 +124,9 @@ read_sdc $::env(HANDOFF_SDC)
 puts [format "handoff %s: mean arrival clk %.1f ps, ring_clk %.1f ps" \
     $corner [mean_clock_arrival clk] [mean_clock_arrival ring_clk]]
 
-set model_file $out_dir/work/$flow(top)_$corner.model.lib
+set model_file $out_dir/work/${cell}_$corner.model.lib
 file mkdir [file dirname $model_file]
-write_timing_model -library_name $flow(top)_$corner -cell_name $flow(top) $model_file
+write_timing_model -library_name ${cell}_$corner -cell_name $cell $model_file
 
 # =============================================================================
 # Derates of the clock-to-output arcs
@@ -124,7 +154,7 @@ proc scale_numbers {line factor} {
 }
 
 set model [open $model_file]
-set view [open $out_dir/$flow(top)_$corner.lib w]
+set view [open $out_dir/${cell}_$corner.lib w]
 set role ""
 set early 0
 set factor ""
