@@ -15,19 +15,19 @@ Release 1.5's first placement filled 53.52% of the core against 53.5%
 standard cells. The RTL changed only in the two SRAM wrappers and the
 neighbor fetch, which hold the ten gates.
 
-============================  ============  ============  ========
- unit                          release 1.4   release 1.5   change
-============================  ============  ============  ========
- ``u_gather_xbar``                   712.1         724.1     +12.0
- ``g_lane[*].u_collide_lane``      2,938.4       2,945.8      +7.4
- ``u_moments``                       824.3         831.0      +6.7
- ``g_bank[*].u_pop_bank``            475.1         477.3      +2.2
- ``u_bank_arbiter``                  790.1         791.9      +1.8
- top level                            79.9          81.4      +1.5
- ten other units                   2,421.9       2,425.7      +3.8
- sum of units                      8,242.0       8,277.2     +35.2
- flat build                        8,191.7       8,225.0     +33.3
-============================  ============  ============  ========
+================================  ============  ============  ========
+ unit                              release 1.4   release 1.5    change
+================================  ============  ============  ========
+ ``u_gather_xbar``                       712.1         724.1     +12.0
+ ``g_lane[*].u_collide_lane``          2,938.4       2,945.8      +7.4
+ ``u_moments``                           824.3         831.0      +6.7
+ ``g_bank[*].u_pop_bank``                475.1         477.3      +2.2
+ ``u_bank_arbiter``                      790.1         791.9      +1.8
+ top level                                79.9          81.4      +1.5
+ ten other units                       2,421.9       2,425.7      +3.8
+ sum of units                          8,242.0       8,277.2     +35.2
+ flat build                            8,191.7       8,225.0     +33.3
+================================  ============  ============  ========
 
 The growth lies in units whose text did not change, so it is the draw of
 the medium build, which follows the order in which the gates are met. Its
@@ -82,14 +82,14 @@ first placement with them gave (``make check-spares``):
     PASS  23 tap buffers within 5 um of their register groups
     PASS  2 clock spares within 5 um of the ring registers (BUFx12_ASAP7_75t_L 0.6 um, BUFx8_ASAP7_75t_L 1.0 um)
 
-============================================= ======================= =====================
- figure                                        release 1.5 (run 39)    release 1.5.1
-============================================= ======================= =====================
- tap spares within 5 um of their groups        9 of 28 (farthest 91.4) 23 of 23
- tap and control islands                       28, 16                  23, 15
- spare and tie cells                           1,503                   1,466
- spare area                                    178.3 um2               173.9 um2
-============================================= ======================= =====================
+============================================= ========================= =====================
+ figure                                        release 1.5 (run 39)      release 1.5.1
+============================================= ========================= =====================
+ tap spares within 5 um of their groups        9 of 28 (farthest 91.4)   23 of 23
+ tap and control islands                       28, 16                    23, 15
+ spare and tie cells                           1,503                     1,466
+ spare area                                    178.3 um2                 173.9 um2
+============================================= ========================= =====================
 
 The check passes on the first placement and on the routed closed and ECO
 layouts (the ECO at 2.53% of its 57,967 placed cells).
