@@ -1034,3 +1034,103 @@ The table gives each item of release 1.5 with the run that covers it.
  7     README and release notes                     the README short, the history moved to the  README, release notes
                                                     release notes
 ===== ============================================ =========================================== ==========================================
+
+13. Compact derivative
+======================
+
+The plan of the compact derivative (specification, section 11) was read
+against the requirements alone, with no flow stage, script or run at
+hand, and the reader recomputed its figures: the outline rule, the die of
+29,982 um2, the core, the expected utilization, the macro places, the band
+and lane widths and the IR scaling agree. The findings are listed below.
+
+===== ========= =================================================================
+ id    severity  finding
+===== ========= =================================================================
+ D1    high      The requirements set 53% starting utilization, and the plan
+                moves the derivative to 62.0% without saying where its target
+                stands, so a check held to 53% would fail it.
+ D2    high      The banks keep their x places, so the region east of them
+                loses 33.6% of its area and the lanes, moments and packer sit
+                at about 1.5 times their engine density, with no limit or
+                figure for crowding.
+ D3    high      The crossbar estimate scales band averages only, gives no
+                peak gcell, leaves out M4 and names no floorplan to try if a
+                gcell goes over its capacity.
+ D4    medium    The IR estimate gives no VSS figure, misses the denser lanes
+                (about 1.1% by the same scaling) and is not marked as resting
+                on the SRAM power figures.
+ D5    medium    264 pins 0.50 um apart are not on whole M4 tracks, and 11
+                tracks apart they would not fit the core height.
+ D6    low       84% of the scan pin range lies in front of the south bank
+                row, against 61% in the engine.
+ D7    medium    A shorter register tree shrinks the SRAM clocks' lead, and the
+                plan gives neither a least nor a greatest lead.
+ D8    medium    The lower insertion delay moves the port budgets' reference
+                and the views' pin timing, and neither is quantified.
+ D9    low       The 28 ps skew bound holds at SS and before routing only, and
+                the corner of the 30 ps port window is not given.
+ D10   medium    Two files are named for the spare places, and the plan does
+                not say whether the places are committed or how they are
+                planned on a placement that holds them.
+ D11   high      No Vt ECO, ECO sign-off configuration, Vt shares or leakage
+                report is planned for the derivative.
+ D12   medium    The derivative's CI checks, hand-off views and run records
+                are not listed, nor the added CI time.
+ D13   low       The routed 63.6% assumes the engine's repair, hold and spare
+                area.
+===== ========= =================================================================
+
+13.1 Disposition
+----------------
+
+===== =========================================================================
+ id    disposition
+===== =========================================================================
+ D1    Stated. The size of the outline is the one requirement that the
+       derivative changes, and its first-placement utilization follows from
+       it. The derivative's floorplan check holds it to its own 62.0% with the
+       engine's 0.5% range (specification, section 11), and its first
+       placement reads 62.01% (run 43). The engine keeps 53%.
+ D2    Judged by run. The first floorplan placed the lanes, moments and
+       packer over the whole east part and into the band, at 21.4% use of
+       tracks east of the banks, no overflow and +40.1 ps of setup at SS
+       (run 43), so no second floorplan was needed.
+ D3    Judged by run. The derivative's congestion table gives every signal
+       layer, M4 among them, over the band, the channels and the lanes:
+       40.1% in the band, no gcell over its capacity, and the route stage
+       stops on any overflow (run 43). The plan's scaled 62% was not borne
+       out.
+ D4    Judged by run. Sign-off reads 0.90% on VDD and 0.58% on VSS, the worst
+       at a clock leaf buffer in the west, and marks the figure an estimate
+       (run 43).
+ D5    Mended in the text. The pin placer sets the pins on M4 tracks, 10 or
+       11 tracks apart, and the derivative's 264 west pins lie on tracks at
+       0.48 um at the least (run 43).
+ D6    Held. The scan pins keep their share of the south edge, routing
+       closed with no overflow, and sign-off's checks of the scan mode pass
+       on the closed derivative (+488.0 ps of shift setup). The scan shift
+       simulation of the derivative's chains is not run yet.
+ D7    Judged by run. ``make sram-paths`` holds every SRAM pin ahead of its
+       writers at FF, SS and TT, by 13.8 ps at the least on the closed
+       derivative, and its input setup at SS at 200.2 ps against 50.2 ps
+       (run 43).
+ D8    Open in part. Sign-off holds the port registers within 11.9 ps of
+       their mean at SS (limit 41.7 ps), and the mean arrival of clk at SS
+       is 263.8 ps against the engine's 271.2 ps. The derivative's timing
+       views are not built yet.
+ D9    Held. Sign-off bounds the port registers' window at every corner, and
+       the stage bound of 28 ps holds the register tree (23.3 ps on the
+       derivative, 36.6 ps over all registers at sign-off, run 43).
+ D10   Mended in the text. One file, ``flow/variants/compact_spares.tcl``,
+       holds the places and is committed with its generator, and the first
+       plan was made on a placement without spares.
+ D11   Mended in the plan. Section 11.8 plans the engine's ECO on the
+       derivative, its own configuration with a [frozen] table on the closed
+       derivative, and the Vt shares and leakage of both layouts.
+ D12   Mended in the text and CI. Section 11.8 lists the derivative's checks
+       and hand-off views, and CI runs ``make compact-early`` and prints its
+       time against 20 minutes.
+ D13   Judged by run. The routed derivative fills 63.74% of its core (run
+       43).
+===== =========================================================================

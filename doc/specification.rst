@@ -791,19 +791,19 @@ with the clock met by 1 ps instead of 4 by its own estimate. The unit
 build (``make synth-units``, the same text and settings with the units
 kept) shows the growth spread over units whose text did not change:
 
-============================  ============  ============  ========
- unit (um2)                    release 1.4   release 1.5   change
-============================  ============  ============  ========
- ``u_gather_xbar``                   712.1         724.1     +12.0
- ``g_lane[*].u_collide_lane``      2,938.4       2,945.8      +7.4
- ``u_moments``                       824.3         831.0      +6.7
- ``g_bank[*].u_pop_bank``            475.1         477.3      +2.2
- ``u_bank_arbiter``                  790.1         791.9      +1.8
- top level                            79.9          81.4      +1.5
- ten other units                   2,421.9       2,425.7      +3.8
- sum of units                      8,242.0       8,277.2     +35.2
- flat build                        8,191.7       8,225.0     +33.3
-============================  ============  ============  ========
+================================  ============  ============  ========
+ unit (um2)                        release 1.4   release 1.5    change
+================================  ============  ============  ========
+ ``u_gather_xbar``                       712.1         724.1     +12.0
+ ``g_lane[*].u_collide_lane``          2,938.4       2,945.8      +7.4
+ ``u_moments``                           824.3         831.0      +6.7
+ ``g_bank[*].u_pop_bank``                475.1         477.3      +2.2
+ ``u_bank_arbiter``                      790.1         791.9      +1.8
+ top level                                79.9          81.4      +1.5
+ ten other units                       2,421.9       2,425.7      +3.8
+ sum of units                          8,242.0       8,277.2     +35.2
+ flat build                            8,191.7       8,225.0     +33.3
+================================  ============  ============  ========
 
 The population banks' share holds their eight gates (2.1 um2), and the
 neighbor fetch's 0.6 um2 its two. Three other draws of the same text, at
@@ -1205,3 +1205,175 @@ that carries it. The outline of section 8 replaced the first frozen die of
 235.386 x 149.04 um, which was 1.579:1 because the aspect had been applied
 to the core before the margins were added. The die area is held as a goal of
 the sign-off configuration.
+
+11. Compact derivative
+======================
+
+``lbm_engine_compact`` is the same netlist, with the same function, clocks,
+modes, ports, port budgets and timing targets, laid out in a smaller
+outline beside the engine, which stays as released. The chip holds 64
+engines, and a die of at most 30,000 um2 saves at least 5,000 um2 on each.
+The derivative keeps every floorplan rule of section 8 but the size: the
+1.6:1 rectangle, the 25 x 25 um keep-out at the north-east corner with no
+cells and no routing on M1 to M4, streams and core clock on the west edge
+and the ring on the south edge, signals on M1 to M7 and supply on M8 and M9,
+static IR drop of at most 2% per rail, the Vt rules and eight scan chains.
+Only the outline's size changes, and the first-placement utilization
+follows from it: the derivative's floorplan check holds it to its own
+62.0% (section 11.1) where the engine's holds 53%. The flow builds it with
+``VARIANT=compact``, which takes the outline from
+``flow/variants/compact.tcl`` and the spare places from
+``flow/variants/compact_spares.tcl``, builds under ``build/compact``, and
+signs off with ``signoff/lbm_engine_compact.toml`` for the closed layout
+and ``signoff/lbm_engine_compact_vt.toml`` for its Vt ECO. Both include the
+locked limits of the derivative and the modes, macros, ports and crossings
+that every layout shares (``signoff/lbm_engine.common.toml``).
+
+11.1 Outline
+------------
+
+Release 1.5.1's first placement holds 17,663.8 um2 of cells, scan growth,
+spares, taps and macros (run 41). The engine's core of 33,384 um2 carries
+it at 52.91%, and its routed layout at 54.30% (18,128.3 um2). The
+derivative's die is the largest 1.6:1 die under 30,000 um2 whose core is a
+whole number of rows (0.27 um) and sites (0.054 um) inside the engine's
+margin of 2.16 um. For R rows the ratio holds exactly at 8R + 48 sites.
+
+============ ======================= ========== ======================= ==========
+ item         engine (um)             area um2   derivative (um)         area um2
+============ ======================= ========== ======================= ==========
+ die          236.736 x 147.960       35,027     219.024 x 136.890       29,982
+ core         232.416 x 143.640       33,384     214.704 x 132.570       28,463
+ rows         532 of 4,304 sites                 491 of 3,976 sites
+============ ======================= ========== ======================= ==========
+
+The taps (160 um2 in the engine) shrink with the rows by about 20 um2, so
+the first placement is expected at 62.0% of the smaller core. The
+engine's repair and hold buffers added 464.5 um2 after it, which would
+bring the derivative's routed layout to about 63.6%. A die one row smaller
+saves 118 um2 and adds 0.2 points.
+
+11.2 Macro places
+-----------------
+
+The macros keep the engine's order from west to east, which follows the
+data: the stream port on the west strip, the neighbor macros and the index
+fetch channel between them, the bank address unit and arbiter east of
+them, the population banks with the crossbar and collide buffer between
+their rows, and the moments, lanes and packer to the east. The same
+arrangement settings place them (``flow/floorplan.tcl``), so only the
+outline moves them: the north row comes down with the core top and the
+neighbor macros with the core centre.
+
+============ =============== ============ ============== ===============
+ macro        orientation     x (um)       y (um)         engine y (um)
+============ =============== ============ ============== ===============
+ NBR0         MY              20.142       25.920         32.400
+ NBR1         R0              46.862       25.920         32.400
+ banks 0, 4   MY              79.758       92.688, 2.16   103.776, 2.16
+ banks 1, 5   R0              106.478      92.688, 2.16   103.776, 2.16
+ banks 2, 6   MY              123.198      92.688, 2.16   103.776, 2.16
+ banks 3, 7   R0              149.918      92.688, 2.16   103.776, 2.16
+============ =============== ============ ============== ===============
+
+The banks end at x = 166.638 um, 27.4 um short of the keep-out, which
+starts at x = 194.024 um. The band between the bank rows narrows from
+59.6 um to 48.5 um, and the lanes east of the banks from 67.9 um to
+50.2 um of width.
+
+11.3 Bank pin channels
+----------------------
+
+Each facing pair of banks keeps its 10 um pin channel, and the neighbor
+macros theirs. Their pins stay on M4 tracks, since every macro sits on the
+48 nm pitch. The engine's channels use 16% to 31% of their tracks (make
+congestion, section 11.5), so they are kept as they are; a narrower
+channel would give the lanes the width back and is the second floorplan
+to try if the lanes crowd.
+
+11.4 Power grid
+---------------
+
+The grid keeps the engine's rails on M1 and M2, M8 straps every 42
+rows (11.34 um) and M9 straps every 5.4 um, with the block's supply pins
+on M9. The engine drops 0.73% on VDD at 72.3 mW (run 41). The drop lies
+mostly in the rails and stacks between neighbouring straps, whose pitch is
+unchanged, while the same power falls on 15% less area, so the derivative
+is expected at about 0.85%, under the 1.8% goal.
+
+11.5 Routing demand of the crossbar
+-----------------------------------
+
+The gather crossbar fans the eight 64-bit bank outputs into the collide
+buffer across the band between the bank rows, which is the first risk that
+the requirements name. ``make congestion`` gives the use of every gcell
+and signal layer after global routing (tracks taken by wires and by
+blockages over the tracks that the layer offers), and the engine's band
+uses 40.3% of its tracks, 50.2% on M2 and 49.6% on M6 (run 41). The
+horizontal layers (M2, M4, M6) carry the east-west wires from the banks to
+the collide buffer and moments, whose length stays, on 19% fewer tracks,
+so their use is expected to rise by a quarter, to about 62% on M2 and M6.
+The vertical layers carry wires whose length shrinks with the band, and
+stay near 33%. The derivative is judged on the same table at global route,
+with no overflow and no gcell over 100% allowed before detailed routing.
+
+11.6 Pins
+---------
+
+The pins keep their edges and shares of each edge: the 264 stream and
+clock pins on M4 along the west edge, spread over the core height and set
+on M4 tracks by the pin placer (10 or 11 tracks apart, 0.48 to 0.53 um),
+the ring pins on M5 between 5% and 30% of the south edge and the scan pins
+between 55% and 80%. Each ring input drives a port buffer beside its pin,
+as in the engine from release 1.5.1.
+
+11.7 Clocks and spares
+----------------------
+
+The clock trees are built as in the engine (section 6.1): the register
+tree's skew at SS is bounded by 28 ps at the clock tree stage, every SRAM
+clock pin leads the registers that write it at FF, SS and TT through its
+gate and tap buffer, and the port registers stay within 30 ps of the mean
+arrival of their clock. The shorter tree is expected to lower the
+insertion delay, which sets the port budgets' reference, but not the
+bounds.
+
+The spare places are planned on the derivative's own first placement by
+the rules of section 8.2 (``make spare-plan VARIANT=compact``), which
+writes ``flow/variants/compact_spares.tcl``, committed with its generator,
+and held by ``make check-spares`` as in the engine. The spares are placed
+after the first global placement, so the cell places that the plan reads
+do not depend on them. The derivative's first plan was made on a placement
+without spares, and the register slack that chooses the tap groups came
+from that placement's repair.
+
+11.8 Vt ECO, checks and hand-off
+--------------------------------
+
+The derivative's closed layout gets the engine's leakage ECO (section 9),
+with the same margins until they are measured again on the derivative by
+run 35's method, and its own sign-off configuration with a [frozen] table
+on the closed layout. The Vt shares are held by the same check, SLVT at
+most 25% at closure and RVT at least 35% after the ECO. The project's own
+checks run on both layouts as for the engine (``make signoff
+VARIANT=compact``). CI runs the derivative's flow through its first
+placement with the floorplan check, the spare check and the early
+sign-off (``make compact-early``), and reports the time against the aim
+of 20 minutes. The hand-off views name their cell ``lbm_engine_compact``,
+so that one chip library holds both engines: the layout tool writes the
+design's own name, and the abstract, netlist, parasitics and layout are
+copied with the cell renamed, while the timing views are written under
+the new name.
+
+11.9 First layout
+-----------------
+
+The first floorplan, with the engine's arrangement settings, closed (run
+43). The first placement fills 62.01% of the core and the routed layout
+63.74%. Global routing used 40.1% of the band's tracks, as in the engine,
+with no gcell over its capacity, since the placer spread the crossbar's
+cells over the band and the channels and shortened its horizontal wires.
+The closed derivative reads +40.1 ps of setup at SS, 72.878 mW on the
+workload, 9,567.35 um2 of cells and 0.90% of static drop on VDD
+(estimates where they rest on the SRAM models), and meets every goal of the
+engine.
