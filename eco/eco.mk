@@ -6,7 +6,8 @@ ECO_BUILD   ?= $(VARIANT_BUILD)/eco
 OPEN_PNR    ?= openroad -no_splash -no_init -threads $(THREADS) -exit
 ECO_STAMPS  := $(ECO_BUILD)/stamps
 ECO_SDC     := $(FLOW_SDC) constraints/lbm_engine.shift.sdc
-ECO_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/report.tcl $(ECO_SDC) eco/vt_swap.tcl
+ECO_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/report.tcl $(ECO_SDC) eco/vt_swap.tcl $(FLOW_VARIANT_FILES) \
+               $(if $(VARIANT),flow/variants/$(VARIANT)_eco.tcl)
 
 ECO_DB      := $(ECO_BUILD)/$(FLOW_TOP).odb
 ECO_DEF     := $(ECO_BUILD)/$(FLOW_TOP).def

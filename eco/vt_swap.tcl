@@ -24,6 +24,10 @@ set eco(shift_sdc)        constraints/lbm_engine.shift.sdc
 # register of its own; elsewhere it is at most 0.24 ps.
 set eco(setup_margin)     29.1
 set eco(hold_margin)      4.3
+# A derivative's layout has margins of its own, measured the same way.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source [file join [file dirname [info script]] .. flow variants $::env(FLOW_VARIANT)_eco.tcl]
+}
 # Slews carried from cells two or more steps off a path, and clock pin loads
 # higher in the tree, move an endpoint by up to about 0.2 ps, which no path
 # search names.
