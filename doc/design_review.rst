@@ -1125,9 +1125,12 @@ and lane widths and the IR scaling agree. The findings are listed below.
  D10   Mended in the text. One file, ``flow/variants/compact_spares.tcl``,
        holds the places and is committed with its generator, and the first
        plan was made on a placement without spares.
- D11   Mended in the plan. Section 11.8 plans the engine's ECO on the
-       derivative, its own configuration with a [frozen] table on the closed
-       derivative, and the Vt shares and leakage of both layouts.
+ D11   Mended in the plan and run. Section 11.8 plans the engine's ECO on
+       the derivative, its own configuration with a [frozen] table on the
+       closed derivative, and the Vt shares and leakage of both layouts. The
+       derivative's ECO, built with the margins measured on the derivative
+       (26.8 and 5.2 ps), passes sign-off at 1.3345 mW and +26.7 ps, with RVT
+       at 82.02% (run 43).
  D12   Mended in the text and CI. Section 11.8 lists the derivative's checks
        and hand-off views, and CI runs ``make compact-early`` and prints its
        time against 20 minutes.

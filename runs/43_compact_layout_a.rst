@@ -74,6 +74,12 @@ the record, which has no row for a new configuration until a run with
     record run | runs/signoff.csv has no row for lbm_engine_compact: run once with --record, and commit it
     SIGNOFF FAIL lbm_engine_compact (not signed off): 28 passed; failed: record
 
+The record run that followed wrote the rows and gave the same figures:
+
+.. code-block:: text
+
+    SIGNOFF PASS lbm_engine_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 ============================== ========================= =========================
  figure                         engine 1.5.1 closed       derivative closed
 ============================== ========================= =========================
@@ -118,11 +124,76 @@ denser core, and the clock power by 0.28 mW.
 Every SRAM clock pin leads its writers at FF, SS and TT by 13.8 ps at the
 least, and every group meets its margin (review finding D7).
 
-4. Not run or uncertain
+4. Vt ECO
+=========
+
+The engine's ECO, with its margins of 29.1 and 4.3 ps, on the closed
+derivative (``make eco VARIANT=compact``) read 1.3296 mW at TT by its own
+report. Its sign-off run, which wrote the configuration's record rows,
+gave:
+
+.. code-block:: text
+
+    goals leakage_power_mw | 1.3337 (at most 1.34)
+    goals setup_slack_ns | 0.028949 (at least 0.0262)
+    SIGNOFF PASS lbm_engine_compact_vt: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=============================== ========================= =========================
+ figure                          engine 1.5.1 ECO          derivative ECO
+=============================== ========================= =========================
+ setup, func, SS / TT / FF       +28.3 / +166.7 / +238.0   +28.9 / +164.9 / +232.4
+ hold, func, SS / TT / FF        +11.5 / +6.7 / +0.6       +12.0 / +8.0 / +2.5
+ slew, worst SS / TT / FF (ns)   0.268 / 0.173 / 0.125     0.248 / 0.171 / 0.141
+ power on the workload           71.890 mW                 72.499 mW
+ sequential, combinational       10.39, 6.59 mW            10.53, 6.81 mW
+ clock, SRAM                     4.66, 50.24 mW            4.94, 50.22 mW
+ TT leakage                      1.3365 mW                 1.3337 mW
+ SLVT share; RVT share           3.68%; 81.88%             3.17%; 81.87%
+ IR drop, VDD                    0.65%                     0.90%
+=============================== ========================= =========================
+
+``make eco-slack-compare VARIANT=compact`` (run 35's method) on the
+derivative's ECO:
+
+.. code-block:: text
+
+    scene check  endpoints    least   median     most  sign-off less the ECO's timing, ps
+    ss    setup       2355    -0.31     0.22    20.58
+    ss    hold        1384    -0.17     0.01    30.89
+    ff    hold       17987    -4.93     0.00    38.20
+
+By the method the derivative's margins would be 26.2 + 0.31 + 0.25 = 26.8
+ps for setup and 4.93 + 0.25 = 5.2 ps for hold. The ECO was built with
+the engine's 29.1 and 4.3 ps, so its hold margin is 0.9 ps short of the
+derivative's measured difference; sign-off still reads hold met at every
+corner (+2.5 ps at FF). The ECO was built again with the derivative's own
+margins (``flow/variants/compact_eco.tcl``, 35ca70e), which its own timing
+read at +26.6 ps and 1.3305 mW:
+
+.. code-block:: text
+
+    goals leakage_power_mw | 1.3345 (at most 1.34)
+    goals setup_slack_ns | 0.02671 (at least 0.0262)
+    SIGNOFF PASS lbm_engine_compact_vt: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+It reads +26.7 / +166.6 / +233.6 ps of setup and +10.4 / +8.0 / +2.3 ps of
+hold at SS, TT and FF, 72.496 mW on the workload, 1.3345 mW of TT
+leakage, SLVT 3.25% and RVT 82.02%, and it is the derivative's ECO. Its
+margins were not measured a second time.
+
+5. The engine
+=============
+
+After the variant's commits (up to 35ca70e), ``make final eco`` on the
+engine redid every stage from the floorplan, since the settings file
+changed, and rebuilt the closed DEF (c4264f89, MD5) and the ECO DEF
+(0f099d2b) byte for byte as release 1.5.1's record runs had them (run 41).
+
+6. Not run or uncertain
 =======================
 
-* The closed derivative's record run, its Vt ECO's sign-off, the margins
-  measured on the derivative, the hold trace, the hand-off views, the DRC
-  seeds and a release run are not part of this run.
+* The hold trace, the hand-off views with their checks, the scan shift
+  simulation of the derivative's chains, the DRC seeds and a release run
+  are not part of this run.
 * No second floorplan was tried, since the first closed with no overflow
   and every goal met.

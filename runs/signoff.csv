@@ -15,6 +15,38 @@ lbm_engine,setup_slack_ns,0.037979
 lbm_engine,synth_cells,52819
 lbm_engine,timed_endpoints,50582
 lbm_engine,wire_length_um,531176
+lbm_engine_compact,bench_between_step_cycles,84
+lbm_engine_compact,bench_node_interval,4.15
+lbm_engine_compact,bench_start_to_start_interval,4.79
+lbm_engine_compact,cell_area_um2,9567.35
+lbm_engine_compact,core_area_um2,28463.3
+lbm_engine_compact,die_area_um2,29982.2
+lbm_engine_compact,excepted_endpoints,488
+lbm_engine_compact,exceptions,18
+lbm_engine_compact,hold_slack_ns,0.001916
+lbm_engine_compact,max_delays_ns,0.8333
+lbm_engine_compact,period_ns,0.8333
+lbm_engine_compact,power_mw,72.8775
+lbm_engine_compact,setup_slack_ns,0.040116
+lbm_engine_compact,synth_cells,52819
+lbm_engine_compact,timed_endpoints,50582
+lbm_engine_compact,wire_length_um,575788
+lbm_engine_compact_vt,bench_between_step_cycles,84
+lbm_engine_compact_vt,bench_node_interval,4.15
+lbm_engine_compact_vt,bench_start_to_start_interval,4.79
+lbm_engine_compact_vt,cell_area_um2,9567.35
+lbm_engine_compact_vt,core_area_um2,28463.3
+lbm_engine_compact_vt,die_area_um2,29982.2
+lbm_engine_compact_vt,excepted_endpoints,488
+lbm_engine_compact_vt,exceptions,18
+lbm_engine_compact_vt,hold_slack_ns,0.002336
+lbm_engine_compact_vt,max_delays_ns,0.8333
+lbm_engine_compact_vt,period_ns,0.8333
+lbm_engine_compact_vt,power_mw,72.4964
+lbm_engine_compact_vt,setup_slack_ns,0.026706
+lbm_engine_compact_vt,synth_cells,52819
+lbm_engine_compact_vt,timed_endpoints,50582
+lbm_engine_compact_vt,wire_length_um,575788
 lbm_engine_metal,bench_between_step_cycles,84
 lbm_engine_metal,bench_node_interval,4.15
 lbm_engine_metal,bench_start_to_start_interval,4.79

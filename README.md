@@ -70,6 +70,8 @@ Closed: the specification and interface specification, the protocol check of the
 
 Open:
 
+- Release 1.6, the compact derivative `lbm_engine_compact` (`VARIANT=compact`, specification section 11): its first floorplan, a 219.024 x 136.890 um die of 29,982 um2, closes with no overflow, and both of its layouts pass sign-off at 72.878 and 72.496 mW, +40.1 and +26.7 ps, with the ECO at 1.3345 mW on margins measured on the derivative (run 43). Its hold trace, hand-off views, scan shift run, DRC seeds and release run are still to come.
+
 - Release 1.3's ECO leakage goal of 1.299 mW, below the all-RVT floor of the layout (run 31). Release 1.3.1 replaces it by release 1.2's 1.340 mW.
 - Release 1.2.1's slew misses (runs 28 and 29). The replay count is in release 1.3 instead.
 - The lane cell goal.
