@@ -12,6 +12,7 @@ module ring_frame (
 
   output logic [3:0]  read_addr,
   input  logic [39:0] read_value,
+  output logic        read_take,
 
   output logic        commit,
   output logic [3:0]  commit_addr,
@@ -131,6 +132,9 @@ module ring_frame (
   logic        replace;
 
   assign read_addr = ring_in_data[3:0];
+
+  // A read frame addressed to this engine takes its copy now.
+  assign read_take = frame_ok & (position == 3'd1) & addressed & ~ring_in_data[7];
 
   always_ff @(posedge ring_clk) begin
     if (frame_ok && position == 3'd1) begin

@@ -38,6 +38,7 @@ module ring_node (
 
   logic [3:0]  read_addr;
   logic [39:0] read_value;
+  logic        read_take;
   logic        commit;
   logic [3:0]  commit_addr;
   logic [15:0] commit_data;
@@ -58,6 +59,7 @@ module ring_node (
     .ring_out_frame (ring_out_frame),
     .read_addr      (read_addr),
     .read_value     (read_value),
+    .read_take      (read_take),
     .commit         (commit),
     .commit_addr    (commit_addr),
     .commit_data    (commit_data),
@@ -70,6 +72,7 @@ module ring_node (
     .core_rst_ring     (core_rst_ring),
     .read_addr         (read_addr),
     .read_value        (read_value),
+    .read_take         (read_take),
     .commit            (commit),
     .commit_addr       (commit_addr),
     .commit_data       (commit_data),

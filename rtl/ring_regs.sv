@@ -8,6 +8,7 @@ module ring_regs (
 
   input  logic [3:0]  read_addr,
   output logic [39:0] read_value,
+  input  logic        read_take,
 
   input  logic        commit,
   input  logic [3:0]  commit_addr,
@@ -193,13 +194,23 @@ module ring_regs (
   logic        status_error;
   logic        error_set;
   logic        error_clear;
+  logic        result_copy;
+
+  // MOMENTUM and STEP_CYCLES are copied from the core's result registers by
+  // each STATUS read that finds done set, at the byte that takes its copy,
+  // and hold until the next such read. The host that has seen done so keeps
+  // that step's results while the next one runs, however late it reads them
+  // and however soon the next step is done. While done is set, no start has
+  // been accepted since the results were taken, so the core's result
+  // registers and its replay count are held.
+  assign result_copy = read_take & (read_addr == ADDR_STATUS) & status_done;
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       momentum    <= 40'd0;
       step_cycles <= 16'd0;
       step_replays <= 16'd0;
-    end else if (result_take) begin
+    end else if (result_copy) begin
       momentum    <= core_momentum;
       step_cycles <= core_step_cycles;
       step_replays <= core_step_replays;

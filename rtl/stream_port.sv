@@ -379,9 +379,8 @@ module stream_port (
         end
       end
 
-      default: begin
-        state_next = ST_IDLE;
-      end
+      // State codes outside the six above
+      default: state_next = ST_IDLE;
 
     endcase
   end

@@ -66,12 +66,12 @@ reason = "configuration hold, held by the ring side while the start request is u
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.result_momentum", "u_ring_node.result_cycles"]
-reason = "MOMENTUM and STEP_CYCLES result copies, loaded before the acknowledge rises and read by the ring side only after the synchronized acknowledge"
+reason = "MOMENTUM and STEP_CYCLES result copies, loaded before the acknowledge rises and copied by the ring side only while STATUS.done is set, which the synchronized acknowledge sets and the next accepted start clears before any new request goes out"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_step_control.replay_count"]
-reason = "STEP_CYCLES replay count, cleared after the accepted start, settled before done and held until the next start, which comes only after the ring side has taken it on the synchronized acknowledge"
+reason = "STEP_CYCLES replay count, cleared after the accepted start, settled before done and held until the next start; the ring side copies it only while STATUS.done is set, which the synchronized acknowledge sets and the next accepted start clears before any new request goes out"
 
 [[crossing]]
 scheme = "reset"
@@ -86,8 +86,8 @@ reason = "ring reset pin, into a reset_sync in each domain"
 # Code that no input reaches
 [[coverage.exclude]]
 module = "stream_port"
-text   = ["default: begin"]
-reason = "the decoder state only ever holds the six codes that its own arms assign, so the default arm of the state case is never taken"
+text   = ["default: state_next = ST_IDLE;"]
+reason = "the decoder state only ever holds the six codes that its own arms assign, so the default arm of the state case, the only line of the module with this text, is never taken"
 
 [[coverage.exclude]]
 module = "collide_lane"
