@@ -174,19 +174,19 @@ low.
 
 The registers are listed below.
 
-====== =========== ======= ======== ====================================================
- addr   name        bytes   access   content
-====== =========== ======= ======== ====================================================
- 0      CTRL        1       W        bit 0 start, bit 1 error clear, reads 0
- 1      STATUS      1       R        bit 0 busy, bit 1 done, bit 2 error, bit 3 cur
- 2      NODES       1       RW       fluid nodes of the next step, reset 0
- 3      OMEGA       2       RW       relaxation rate, u16 with 14 fraction bits, reset 0
- 4      FORCE       2       RW       body force g, s16 with 18 fraction bits, reset 0
- 5      MOMENTUM    5       R        s40 sum of ux of the last step, reset 0
- 6      STEP_CYCLES 4       R        of the last step: bits 15:0 core cycles from start
-                                     to done, bits 31:16 replay cycles, each
-                                     saturating at 65535, reset 0
-====== =========== ======= ======== ====================================================
+====== ============ ======= ======== ====================================================
+ addr   name         bytes   access   content
+====== ============ ======= ======== ====================================================
+ 0      CTRL         1       W        bit 0 start, bit 1 error clear, reads 0
+ 1      STATUS       1       R        bit 0 busy, bit 1 done, bit 2 error, bit 3 cur
+ 2      NODES        1       RW       fluid nodes of the next step, reset 0
+ 3      OMEGA        2       RW       relaxation rate, u16 with 14 fraction bits, reset 0
+ 4      FORCE        2       RW       body force g, s16 with 18 fraction bits, reset 0
+ 5      MOMENTUM     5       R        s40 sum of ux of the step last seen done, reset 0
+ 6      STEP_CYCLES  4       R        of the step last seen done: bits 15:0 core cycles
+                                      from start to done, bits 31:16 replay cycles,
+                                      each saturating at 65535, reset 0
+====== ============ ======= ======== ====================================================
 
 STEP_CYCLES grew from two bytes to four in release 1.2.1. Bits 31:16 count
 the step's cycles in which the bank arbiter replayed a read after a conflict
@@ -194,12 +194,24 @@ the step's cycles in which the bank arbiter replayed a read after a conflict
 two data bytes, as before, so a host that reads only bits 15:0 sees no
 error; with three or four data bytes the engine also replaces the third and
 fourth with bits 23:16 and 31:24. Both fields are copied from the core
-together, so they always belong to the same step.
+together with MOMENTUM, so they always belong to the same step.
+
+MOMENTUM and STEP_CYCLES hold the results of the step that the host last saw
+done. Each STATUS read addressed to the engine that finds done set copies
+that step's results into both registers, at byte 1, where the frame takes
+its own copy of STATUS, and the registers keep them until the next STATUS
+read that finds done set. Done is cleared when a start is accepted, so the
+next step's results reach the registers only through a STATUS read that
+shows its done. A host that has seen a step done therefore reads that step's
+results however soon the next step ends and however late its reads arrive on
+the ring. A host that reads the results without first reading STATUS with
+done set gets those of the last step whose done it saw, or zero after a ring
+reset.
 
 STATUS.busy is high while a start is outstanding or held, while the core is
 running a step or is in reset, and after a ring reset until the start
-handshake is idle. STATUS.done is set when a step's results have been copied
-to MOMENTUM and STEP_CYCLES, and busy is low from then on. A start written
+handshake is idle. STATUS.done is set when the ring side has taken a step's
+results from the core, and busy is low from then on. A start written
 after done reads high is therefore accepted. If the handshake of the last
 step has not yet returned to idle, which takes a few ``ring_clk`` cycles, the
 start is held and issued as soon as it has. Done is cleared when a start is
@@ -227,7 +239,9 @@ requests can meet on one resource.
  start written while busy                            refused, STATUS.error set, nothing else
  start with NODES of 0 or above 192                  refused, STATUS.error set
  NODES, OMEGA or FORCE written during a step         stored, used by the next start only
- MOMENTUM or STEP_CYCLES read while busy             the last completed step's value
+ MOMENTUM or STEP_CYCLES read while busy             the values of the step last seen done
+ next step done before the last step's results       the last step's results, until a STATUS
+ are read                                            read finds the next step's done
  a frame cut short                                   dropped, STATUS.error set
  error clear and a new error in one frame or cycle   the clear acts first, the new error is set
  start and error clear in one CTRL write             the clear acts first, a refused start sets

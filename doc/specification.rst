@@ -317,13 +317,21 @@ accepted start, and the start-to-start interval per node is reported beside
 both. The workload has two samples, an open one of 89% porosity and a tight
 one of 26%, and the figure of the worse sample counts.
 
-The start-to-start interval is held to the same 5.0 cycles per node. Results
-of a step stay readable in MOMENTUM and STEP_CYCLES until the next done, so
-the host loop keeps the ring off the path between steps: it polls STATUS for
-done, exchanges the halo over the stream, writes the next start, and reads
-the finished step's results while the next step runs. A start written while
-the last handshake is still returning to idle is held rather than refused, so
-done is reported as soon as the results are copied.
+The start-to-start interval is held to the same 5.0 cycles per node and is
+measured with the host loop of the workload run, which keeps the result reads
+off the path between steps. The loop polls STATUS until it finds done set,
+which also copies the finished step's results into MOMENTUM and STEP_CYCLES
+(interface, section 3.2). It then exchanges the halo over the stream: one
+unload packet of the slots whose populations the halo images, and one load
+packet that writes those words into the halo slots of the same copy. It
+writes the next start only when the stream has taken the last beat of the
+load and returned the last beat of the unload, and then reads STEP_CYCLES and
+MOMENTUM of the finished step while the next step runs. The registers keep
+the finished step's results until the next STATUS read that finds done set,
+so these reads return them however soon the next step ends and however late
+they arrive on a ring shared with other engines. A start written while the
+last handshake is still returning to idle is held rather than refused, so
+done is reported as soon as the results are taken from the core.
 
 5.6 Replay count
 ----------------
@@ -367,12 +375,13 @@ further than one nibble in a cycle; the count settles at most three cycles
 after its last step; the last replay comes at least 17 cycles before
 done (the lanes and write-back of the last node), and an RTL assertion checks
 that neither a carry nor the flag is pending at done. The ring side copies it with the cycle
-count when the step's results are taken, under the same qualified crossing
-(section 6.3). The core count is cleared only by start and not by a core
-reset, since it is itself the held data of the crossing. The field follows
-every rule of the cycle count: 0 after a ring reset, renewed only when a
-step completes, unchanged by a refused start, and a read while busy gives
-the last completed step's value. A core reset during a step ends the step
+count and MOMENTUM at each STATUS read that finds done set, under the same
+qualified crossing (section 6.3). The core count is cleared only by start and
+not by a core reset, since it is itself the held data of the crossing. The
+field follows every rule of the cycle count: 0 after a ring reset, renewed
+only by a STATUS read that finds a completed step's done, unchanged by a
+refused start, and a read while busy gives the value of the step last seen
+done. A core reset during a step ends the step
 without done, so neither field changes.
 
 Replays happen only while reads are pending, which is strictly inside the

@@ -551,7 +551,9 @@ reference model. The core is reset between the samples, because each case
 starts from copy 0. The figures are in core cycles. STEP_CYCLES runs from the
 core's acceptance of a start to done. The between-step figure runs from the
 done seen by the bench's STATUS poll to the commit of the next CTRL start
-write, and holds the halo exchange and the ring reads of the results. The
+write, and holds the halo exchange of specification section 5.5; the ring
+reads of the finished step's results follow the start and run while the
+next step runs. The
 start-to-start figure divides the time between start commits by the nodes of
 the steps. The run prints each sample's figures on a line of its own, and its
 ``FIGURE`` lines give the worse of the two samples. The last figures are
