@@ -128,8 +128,9 @@ an edge without enable would show a smaller saving.
 
 After every core reset, once ``rst_n`` has risen, the fabric must send a
 one-beat no-operation packet (opcode 0, ``tlast`` set) before any other
-packet. The block answers with a reset-marker beat (opcode 15) before any
-other output. The interface specification gives both packets.
+packet. The block sends a reset-marker beat (opcode 15) before any other
+output as soon as the reset ends, without waiting for the no-operation
+packet. The interface specification gives both packets.
 
 5. Boundary timing
 ==================

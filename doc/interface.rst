@@ -115,14 +115,18 @@ below.
 
 Packets are served only while no step runs. ``s_axis_tready`` is low from
 the cycle in which the core accepts a start until the step is done, so a
-packet offered during a step waits. A start that reaches the core during a
+packet offered during a step waits. When the port is idle at the start, it
+is low for STEP_CYCLES[15:0] + 2 cycles. A start that reaches the core during a
 packet waits until the packet's last input beat has been taken and, for an
 unload, its last read has been issued. Response beats already read may leave
 during the step.
 
 After a core reset the stream port drops input beats up to and including the
 first beat with ``tlast``, and sends one reset-marker beat (opcode 15, all
-other bits 0) with ``tlast`` before any other output. The fabric must send a
+other bits 0) with ``tlast`` before any other output. The marker is queued
+in the first cycle after the core reset ends and leaves as soon as
+``m_axis_tready`` allows, without waiting for the no-operation packet. The
+fabric must send a
 one-beat no-operation packet first after every core reset, once ``rst_n``
 has risen. The reset acts within three ``clk`` cycles after ``rst_n``
 falls, and a beat taken in those cycles counts as part of the cut packet. That packet either
@@ -145,7 +149,8 @@ bytes of a frame are given below.
  byte     content
 ======== ==================================================================
  0        hop count
- 1        bit 7 write (1) or read (0), bits 3:0 register address
+ 1        bit 7 write (1) or read (0), bits 6:4 ignored, bits 3:0
+          register address
  2 ...    data, least significant byte first, as many bytes as the
           register is wide (STEP_CYCLES: two to four, section 3.2)
 ======== ==================================================================
@@ -156,16 +161,23 @@ of 0 executes the access and forwards the hop count as 255. For a read, the
 addressed engine replaces the data bytes with the register's bytes as they
 pass, from a copy of the whole register taken at byte 1, so a wide register
 is never torn. A write is committed in the cycle after the frame bit falls,
-and only if all its data bytes arrived inside the frame. A frame cut short is
-dropped and sets STATUS.error, read or write. Bytes past the register's
-width are forwarded unchanged and ignored. An access to an unknown register
-address sets STATUS.error and reads as zero. A write to a read-only register
-(STATUS, MOMENTUM, STEP_CYCLES) is ignored without an error, and CTRL reads
-as zero.
+and only if all its data bytes arrived inside the frame. A frame cut short,
+with fewer data bytes than the register's least width (two for STEP_CYCLES,
+the full width for the others), is dropped and sets STATUS.error, read or
+write, whatever the register. Bytes past the register's width are forwarded
+unchanged and ignored. An access to an unknown register address sets
+STATUS.error, and a read returns zero in every data byte. A complete write
+to a read-only register (STATUS, MOMENTUM, STEP_CYCLES) is ignored without an
+error, and CTRL reads as zero.
 
-After a ring reset an engine takes a frame only if its first byte follows a
-cycle with ``ring_in_frame`` low, which may lie within the reset. The tail of
-a frame whose head arrived during the reset is neither taken nor forwarded.
+A ring reset acts within three ``ring_clk`` cycles after ``ring_rst_n``
+falls and ends at the second ``ring_clk`` edge after it rises; a frame whose
+first byte comes at the third edge or later is taken. A frame whose first
+byte is sampled at the first or second edge is neither taken nor forwarded,
+so it is also lost to every engine downstream. After a ring reset an engine
+takes a frame only if its first byte follows a cycle with ``ring_in_frame``
+low, which may lie within the reset. The tail of a frame whose head arrived
+during the reset is neither taken nor forwarded.
 While the ring side is in reset ``ring_out_frame`` and ``ring_out_data`` are
 low.
 
@@ -177,7 +189,8 @@ The registers are listed below.
 ====== ============ ======= ======== ====================================================
  addr   name         bytes   access   content
 ====== ============ ======= ======== ====================================================
- 0      CTRL         1       W        bit 0 start, bit 1 error clear, reads 0
+ 0      CTRL         1       W        bit 0 start, bit 1 error clear, bits 7:2 ignored,
+                                      reads 0
  1      STATUS       1       R        bit 0 busy, bit 1 done, bit 2 error, bit 3 cur
  2      NODES        1       RW       fluid nodes of the next step, reset 0
  3      OMEGA        2       RW       relaxation rate, u16 with 14 fraction bits, reset 0
@@ -211,11 +224,13 @@ reset.
 STATUS.busy is high while a start is outstanding or held, while the core is
 running a step or is in reset, and after a ring reset until the start
 handshake is idle. STATUS.done is set when the ring side has taken a step's
-results from the core, and busy is low from then on. A start written
-after done reads high is therefore accepted. If the handshake of the last
-step has not yet returned to idle, which takes a few ``ring_clk`` cycles, the
-start is held and issued as soon as it has. Done is cleared when a start is
-accepted. STATUS.error is sticky. STATUS.cur
+results from the core, and busy is low from then on until a start is
+accepted or the core is reset; done stays set through a core reset. A start
+written after done reads high is therefore accepted. If the handshake of the
+last step has not yet returned to idle, the start is held and issued as soon
+as it has. A start reaches the core 4 ``clk`` cycles after the ring cycle of
+its commit, and a held start 10 to 16 ``clk`` cycles after it (specification,
+section 6.3). Done is cleared when a start is accepted. STATUS.error is sticky. STATUS.cur
 gives the copy that the next step reads, and is valid while busy is low. All
 bits are 0 after a ring reset, except busy, which stays high until the core
 is seen idle.

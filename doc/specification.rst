@@ -390,9 +390,14 @@ is the number of cycles of the step in which no read lost its bank. A window
 in which no read loses a bank reads 0; the conflict-free node of section 5.2
 is such a node. The count measures lost bank requests, not lost time: the
 window slots and the collide buffer absorb most replays, and both porous
-workload samples run within one cycle of the conflict-free schedule of 4
-cycles a node plus 27 while counting 172 and 219 replay cycles (cycle model
-record). It is therefore not the cycle count less the conflict-free
+workload samples run within one cycle of the conflict-free schedule while
+counting 172 and 219 replay cycles (cycle model record). That schedule is
+4N + 27 cycles for N nodes when no node reads one bank more than three
+times, as in the conflict-free window of section 5.2 (31 cycles for one
+node). A window whose nodes read one bank four times can take one cycle
+more: 32 cycles for one such node, 412 and 796 cycles for windows of 96 and
+192 nodes that read only their own five words, and 796 for both porous
+samples. The cycle model gives the same counts. It is therefore not the cycle count less the conflict-free
 schedule. The conflict-free test window also counts 15, all while its first
 ten nodes enter two cycles apart and lose reads to each other as the collide
 buffer fills. A node that reads one bank five or more times needs as many
@@ -554,20 +559,26 @@ A reset of the core alone (``rst_n``) has these effects:
 * A step in progress ends at once. Populations already written stay in
   copy ``!cur``, ``cur`` returns to 0 and the accumulator is cleared.
 * ``s_axis_tready`` and ``m_axis_tvalid`` are low while the core is in reset.
-  A packet in progress is cut. After the reset the stream port discards input
-  beats up to and including the first beat with ``tlast``, and sends a single
-  reset-marker beat with ``tlast`` before any other output.
+  A packet in progress is cut. A cut load has written the words of the beats
+  taken before ``rst_n`` fell, and no others. After the reset the stream port
+  discards input beats up to and including the first beat with ``tlast``,
+  and sends a single reset-marker beat with ``tlast`` before any other
+  output, as soon as the reset ends, without waiting for the no-operation
+  packet.
 * The ring side sees the core as busy, so a start is refused. A start that was
   outstanding is dropped, STATUS.busy clears and STATUS.error is set. A done
   that had already been returned before the reset reached the ring side is
-  reported as usual.
+  reported as usual. STATUS.done stays set through a core reset.
 
 A reset of the ring side alone (``ring_rst_n``) has these effects:
 
 * The ring registers return to their reset values and STATUS reads busy until
-  the core is seen idle. The engine neither takes nor forwards ring bytes
-  while in reset, and after it only takes a frame whose first byte follows a
-  cycle with ``ring_in_frame`` low.
+  the core is seen idle. The ring reset acts within three ``ring_clk`` cycles
+  after ``ring_rst_n`` falls and ends at the second ``ring_clk`` edge after it
+  rises; a frame whose first byte comes at the third edge or later is taken.
+  The engine neither takes nor forwards ring bytes while in reset, and after
+  it only takes a frame whose first byte follows a cycle with
+  ``ring_in_frame`` low.
 * An outstanding start is dropped on the ring side. A step that the core has
   already accepted runs to its end and returns no done. A start refused this
   way can have reached the core with part of its configuration reset, in
@@ -577,24 +588,49 @@ A reset of the ring side alone (``ring_rst_n``) has these effects:
 * The next start is accepted only once the core is idle, so a done always
   belongs to the start that it answers.
 
+An error event that has not reached STATUS when either reset acts can be
+lost, and the beats dropped after a core reset set no error.
+
 6.3 Crossings
 -------------
 
 The crossings between the two domains are listed below.
 
-==================== =========== =================================================
- signal               direction   scheme
-==================== =========== =================================================
- start request        ring > core two-flop synchronizer, four-phase level
- configuration hold   ring > core qualified by the synchronized start request
- done acknowledge     core > ring two-flop synchronizer, four-phase level
- core busy            core > ring two-flop synchronizer, resets to busy
- cur                  core > ring two-flop synchronizer, read when not busy
- error event          core > ring toggle, two-flop synchronizer and edge detect
- MOMENTUM, STEP_CYCLES core > ring qualified by the synchronized acknowledge
- rst_n                to ring     reset synchronizer
- ring_rst_n           to core     reset synchronizer
-==================== =========== =================================================
+======================= ============= =========================================== ====================================================
+ signal                  direction     scheme                                      latency, in cycles of the receiving clock
+======================= ============= =========================================== ====================================================
+ start request           ring > core   two-flop synchronizer, four-phase level     the core accepts the start 4 ``clk`` cycles after
+                                                                                   the ring cycle of its commit, or 10 to 16 when it
+                                                                                   is held behind the returning handshake; at most 16
+ configuration hold      ring > core   qualified by the synchronized start         copied with the start, within the same bound
+                                       request
+ done acknowledge        core > ring   two-flop synchronizer, four-phase level     STATUS.done reads 1 from the fourth ``ring_clk``
+                                                                                   edge after ``s_axis_tready`` rises at the end of
+                                                                                   the step; at most 4
+ core busy               core > ring   two-flop synchronizer, resets to busy       after a core reset, STATUS.busy reads 1 from the
+                                                                                   third ``ring_clk`` edge after ``rst_n`` falls, and
+                                                                                   an idle core reads idle from the fifth edge after
+                                                                                   ``rst_n`` rises; at most 3 and 5
+ cur                     core > ring   two-flop synchronizer, read when not busy   settled before STATUS.done is set
+ error event             core > ring   toggle, two-flop synchronizer and edge      STATUS.error reads 1 from the fourth or fifth
+                                       detect                                      ``ring_clk`` edge after a malformed one-beat
+                                                                                   header is taken, by the phase of the clocks; at
+                                                                                   most 5, plus up to 16 ``clk`` cycles when the
+                                                                                   toggle of an earlier event is still held
+ MOMENTUM, STEP_CYCLES   core > ring   qualified by STATUS.done, which the         copied by each STATUS read that finds done set,
+                                       synchronized acknowledge sets               at its byte 1; no latency beyond done
+ rst_n                   to ring       reset synchronizer                          acts at the second ``ring_clk`` edge after
+                                                                                   ``rst_n`` falls and ends at the second after it
+                                                                                   rises; at most 2
+ ring_rst_n              to core       reset synchronizer                          acts at the second ``clk`` edge after
+                                                                                   ``ring_rst_n`` falls and ends at the second after
+                                                                                   it rises; at most 2
+======================= ============= =========================================== ====================================================
+
+The latencies of the start, done, core busy and error rows were seen in a
+simulation of the RTL at the rated clocks, over windows of one to six nodes
+and twelve phases of the malformed header (run 44). Those of the reset rows
+follow from the two-flop depth of the reset synchronizer.
 
 7. Scan and clock gating
 ========================
