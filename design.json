@@ -68,6 +68,7 @@
       "+test=bounce_back",
       "+test=streams +seed=1",
       "+test=ring",
+      "+test=results",
       "+test=resets +seed=3",
       "+test=errors",
       "+test=random +seed=1",

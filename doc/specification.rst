@@ -153,8 +153,9 @@ saturation. Population 19 is written as zero.
 
 The momentum accumulator adds each fluid node's ``ux`` (Q.18, sign-extended)
 into 40 bits, wrapping. It is cleared when the core accepts a start, and its
-sum is loaded into the MOMENTUM result register at done. Software derives
-permeability from it.
+sum is loaded into the core's result register at done, from which the ring
+side copies it into MOMENTUM (section 5.1). Software derives permeability
+from it.
 
 4. Memory map
 =============
@@ -193,9 +194,11 @@ stay stable until the step ends, and crosses to the core. The core accepts it
 when no stream packet is in progress (a start that arrives during a packet
 waits until the packet has ended), copies the configuration, clears the
 momentum accumulator and walks the slots 0 to N-1 in order. Done is raised
-after the last write of the step has retired. The core then loads the
-MOMENTUM and STEP_CYCLES result registers, toggles ``cur`` and returns done to
-the ring side, which copies both results and sets STATUS.done.
+after the last write of the step has retired. The core then loads its result
+registers, toggles ``cur`` and returns done to the ring side, which sets
+STATUS.done. The first STATUS read that finds done set copies both results
+into MOMENTUM and STEP_CYCLES, which keep them until the next such read
+(interface, section 3.2).
 
 5.2 Pipeline
 ------------

@@ -120,6 +120,19 @@ the run draws random choices. The runs and what each covers are listed below.
                          written 0 to 39 ring cycles after the first, an error event
                          swept across a clear, STEP_CYCLES read with 2, 3, 4 and 6
                          data bytes
+ ``results``             the host loop of specification section 5.5 on a one-node
+                         window, eight rounds: STATUS polled until done, then the
+                         next start, a STEP_CYCLES read and a MOMENTUM read back to
+                         back, one idle ring cycle apart, so the next step ends
+                         before the reads; then a window of 192 nodes stepped at
+                         192 and 96 nodes in turn, eight rounds, with the reads made
+                         after the next step has ended at the ports, behind a STATUS
+                         read for hop 1 and a STATUS write, or between STATUS polls
+                         that find done clear. Every read must give the step last
+                         seen done: MOMENTUM against the bench model, STEP_CYCLES
+                         [15:0] against the step's ``s_axis_tready`` low time less
+                         2, and [31:16] against 0 (one node) or the count of a
+                         calibration step of the same node count
  ``resets``              each reset alone and both together, 40 ns long, at every core
                          cycle of a start crossing and of a done crossing, in mid-step,
                          in mid-packet (input and unload), a core reset in each of the
@@ -143,7 +156,7 @@ the run draws random choices. The runs and what each covers are listed below.
 ``make bench`` runs every run of the table. The runs of the sign-off
 configuration are all but ``replay_saturation``: ``+test=workload``,
 ``+test=conflict_free``, ``+test=bounce_back``, ``+test=streams +seed=1``,
-``+test=ring``, ``+test=resets +seed=3``, ``+test=errors``,
+``+test=ring``, ``+test=results``, ``+test=resets +seed=3``, ``+test=errors``,
 ``+test=random +seed=1``, ``+test=random +seed=2`` and ``+test=arbitration``.
 The results on the RTL of release 1.2.1 are given in section 2.5.
 
@@ -504,6 +517,38 @@ configuration (``signoff run signoff/lbm_engine_metal.toml --only bench
 -j 4``) passed its ten runs and four other items in 101 s, with the
 figures unchanged (node interval 4.15, start-to-start 4.79). No whole
 sign-off run and no mutant run was made for the assertions.
+
+2.6 Result registers
+--------------------
+
+The ``results`` run was made on the RTL before and after the change that
+copies MOMENTUM and STEP_CYCLES at the STATUS read that finds done set
+(commit 8aa626d). Before it, every round failed, for example::
+
+    one-node round 0: MOMENTUM fffffff7e0, the step seen done gives ffffffc410, that of the step started since
+    round 0 of 192 nodes, read after its end: STEP_CYCLES[15:0] 797, the step seen done took 413 at the ports, as the step started since
+
+and the run stopped after 25 errors. After it, the run passed with 25 pairs
+of result reads checked, one-node steps of 31 cycles that ended 2.9 to 3.1
+ring cycles before the MOMENTUM read, steps of 797 and 413 cycles with 392
+and 188 replay cycles at 192 and 96 nodes, and two polls that found done
+clear after the step had ended at the ports. The run takes 1.1 to 1.4 s.
+Every other run passed with its figures unchanged.
+
+Mutants of the new copy condition were built by hand and run. The run
+catches a copy at every STATUS read whatever done, a copy at any register's
+read, a copy by a write frame, a copy by a frame for another hop, a copy at
+done as well as at the read, and a copy taken at byte 0. Two survive it:
+``~busy`` in place of done, which differs only after a reset or a refused
+start and which the ``resets`` run catches, and ``ring_in_frame`` in place
+of the frame's own valid, which differs only in a ring reset or a dropped
+tail, where done is clear or the byte is not byte 1.
+
+The catch of the one-node loop depends on where the next step ends: steps of
+31 cycles end about three ring cycles before the MOMENTUM read and show the
+fault every round, while steps of 33 cycles, which end 2.6 to 2.7 ring
+cycles before it, did not show it in this loop. The window of 192 nodes
+shows it in every round whatever the step length.
 
 3. Running
 ==========

@@ -2182,6 +2182,261 @@ module lbm_engine_tb;
   endtask
 
   // ==========================================================================
+  // Results held for the host
+  // ==========================================================================
+  // At an idle port s_axis_tready is low for the counted cycles of a step
+  // and two more.
+  localparam int READY_EXTRA   = 2;
+  localparam int RESULTS_OMEGA = 15000;
+  localparam int RESULTS_FORCE = 300;
+  localparam int SMALL_ROUNDS  = 8;
+  localparam int LARGE_ROUNDS  = 8;
+
+  typedef struct {
+    logic [39:0] momentum;
+    bit          known;
+    int          cycles;
+    int          replays;
+  } step_record_t;
+
+  step_record_t held_record;
+  step_record_t started_record;
+  step_record_t previous_record;
+  bit           cycles_alternate = 0;
+  int           results_checked  = 0;
+  int           late_polls       = 0;
+
+  // s_axis_tready low run of each step
+  int           ready_runs [$];
+  int           ready_low      = 0;
+  bit           ready_armed    = 0;
+  realtime      ready_end_time = 0;
+
+  always @(negedge clk) begin
+    if (ready_armed && s_axis_tready === 1'b0) begin
+      ready_low++;
+    end else if (ready_armed && ready_low > 0) begin
+      ready_runs.push_back(ready_low);
+      ready_end_time = $realtime;
+      ready_low      = 0;
+      ready_armed    = 0;
+    end
+  end
+
+  task automatic results_start(int replays, string what);
+    realtime commit;
+    if (s_axis_tready !== 1'b1) fail($sformatf("%s: s_axis_tready low before the start", what));
+    ready_armed = 1;
+    start_step(1, commit);
+    previous_record = started_record;
+    started_record  = '{momentum: predicted_momentum, known: predicted_known, cycles: -1, replays: replays};
+    if (predicted_known && previous_record.known && predicted_momentum === previous_record.momentum)
+      fail($sformatf("bench: %s has the MOMENTUM of the step before it", what));
+  endtask
+
+  // A STATUS read that finds done makes the last step's results the held
+  // ones. Returns the time at which the frame's address byte was taken.
+  task automatic results_status(string what, output int status, output realtime taken);
+    ring_result_t result;
+    logic [39:0]  value;
+    u_ring.read_register(REG_STATUS, value, result);
+    if (!result.forwarded) fail("ring read of STATUS was not forwarded");
+    status = int'(value[7:0]);
+    taken  = result.commit_time - (register_width(REG_STATUS) + 1) * RING_PERIOD_NS;
+    if ((status & ST_ERROR) != 0) fail($sformatf("%s: STATUS %02h, error set", what, status));
+    if ((status & ST_DONE) == 0) return;
+    if ((status & ST_BUSY) != 0) fail($sformatf("%s: STATUS %02h has done and busy together", what, status));
+    if (step_running) begin
+      step_running = 0;
+      if (ready_runs.size() != 1) begin
+        fail($sformatf("%s: %0d s_axis_tready low runs for one step", what, ready_runs.size()));
+        ready_runs.delete();
+      end else begin
+        started_record.cycles = ready_runs.pop_front() - READY_EXTRA;
+      end
+      if (cycles_alternate && started_record.cycles == previous_record.cycles)
+        fail($sformatf("bench: %s takes %0d cycles as the step before it", what, started_record.cycles));
+    end
+    held_record = started_record;
+  endtask
+
+  task automatic results_wait_done(string what);
+    int      status;
+    realtime taken;
+    longint  deadline;
+    deadline = core_cycles + 20000;
+    forever begin
+      results_status(what, status, taken);
+      if ((status & ST_DONE) != 0) break;
+      if (core_cycles > deadline) begin
+        fail($sformatf("%s: no done within 20000 core cycles (STATUS %02h)", what, status));
+        return;
+      end
+    end
+  endtask
+
+  // STEP_CYCLES and MOMENTUM back to back, both of the step last seen done.
+  // Returns the time at which the MOMENTUM frame's address byte was taken.
+  task automatic results_reads(string what, output realtime momentum_taken);
+    ring_result_t result;
+    logic [39:0]  value;
+    string        later;
+
+    reg_read(REG_STEP_CYCLES, value);
+    later = "";
+    if (step_running && ready_runs.size() > 0 && int'(value[15:0]) == ready_runs[0] - READY_EXTRA)
+      later = ", as the step started since";
+    if (int'(value[15:0]) != held_record.cycles)
+      fail($sformatf("%s: STEP_CYCLES[15:0] %0d, the step seen done took %0d at the ports%s", what, value[15:0],
+                     held_record.cycles, later));
+    if (held_record.replays >= 0 && int'(value[31:16]) != held_record.replays)
+      fail($sformatf("%s: STEP_CYCLES[31:16] %0d, the step seen done replays %0d", what, value[31:16],
+                     held_record.replays));
+    cycles_reg  = int'(value[15:0]);
+    replays_reg = int'(value[31:16]);
+
+    u_ring.read_register(REG_MOMENTUM, value, result);
+    if (!result.forwarded) fail("ring read of MOMENTUM was not forwarded");
+    momentum_taken = result.commit_time - (register_width(REG_MOMENTUM) + 1) * RING_PERIOD_NS;
+    later = (step_running && started_record.known && value === started_record.momentum) ?
+            ", that of the step started since" : "";
+    if (!held_record.known) fail($sformatf("bench: %s, the model does not know the step seen done", what));
+    else if (value !== held_record.momentum)
+      fail($sformatf("%s: MOMENTUM %h, the step seen done gives %h%s", what, value, held_record.momentum, later));
+    momentum_reg = value;
+    results_checked++;
+  endtask
+
+  // New halo populations in the copy that the next step reads
+  function automatic void halo_exchange();
+    for (int w = 5 * window_nodes; w < 5 * window_slots; w++)
+      for (int p = 0; p < 4; p++) window_pop[w][16*p +: 16] = 16'(random_range(-1500, 1500));
+    load_pops(model.cur, 5 * window_nodes, 5 * (window_slots - window_nodes));
+  endfunction
+
+  // One fluid node, so the next step is done before the reads that follow
+  // its start. The halo is loaded again before every step, which changes the
+  // momentum from step to step.
+  task automatic results_small_window();
+    int      banks [19] = '{0, 1, 2, 3, 4, 5, 6, 7, 1, 2, 3, 4, 5, 6, 7, 1, 2, 3, 4};
+    realtime taken;
+    real     margin;
+    real     margin_least;
+    real     margin_most;
+    string   what;
+
+    // A lone node loses no read, since its writes follow its last read.
+    make_window(1, 11, 0, 1500);
+    route_node(0, banks);
+    load_window(1, 1);
+    set_config(1, RESULTS_OMEGA, RESULTS_FORCE);
+    drain(50000, "one-node window");
+    results_start(0, "one-node first step");
+    results_wait_done("one-node first step");
+    results_reads("one-node first step", taken);
+
+    // start, STEP_CYCLES and MOMENTUM back to back, then STATUS until done
+    margin_least = 1.0e9;
+    margin_most  = 0.0;
+    for (int round = 0; round < SMALL_ROUNDS; round++) begin
+      what = $sformatf("one-node round %0d", round);
+      halo_exchange();
+      drain(50000, what);
+      results_start(0, what);
+      results_reads(what, taken);
+      margin = (ready_runs.size() > 0) ? (taken - ready_end_time) / RING_PERIOD_NS : 0.0;
+      if (margin < margin_least) margin_least = margin;
+      if (margin > margin_most) margin_most = margin;
+      results_wait_done(what);
+    end
+    results_reads("one-node last step", taken);
+    $display("results: one-node steps of %0d cycles ended at the ports %0.1f to %0.1f ring cycles before the MOMENTUM read",
+             held_record.cycles, margin_least, margin_most);
+  endtask
+
+  // STATUS polled back to back, with the results read after the first poll
+  // and after every poll without done once the port has seen the step's end.
+  // The lead differs from round to round, so that some poll takes its
+  // address byte between the core's result load and STATUS.done.
+  task automatic results_polls(string what, int lead);
+    int      status;
+    realtime taken;
+    bit      first;
+    first = 1;
+    wait_ring_cycles(lead);
+    forever begin
+      results_status(what, status, taken);
+      if ((status & ST_DONE) != 0) break;
+      if (ready_runs.size() > 0 && taken > ready_end_time) late_polls++;
+      if (first || ready_runs.size() > 0) results_reads($sformatf("%s, read after a poll without done", what), taken);
+      first = 0;
+    end
+  endtask
+
+  // Reads delayed past the step's end, after a STATUS read for the next
+  // engine and a STATUS write, neither of which may take the results
+  task automatic results_late(string what, int gap);
+    ring_result_t result;
+    realtime      taken;
+    wait (ready_runs.size() > 0);
+    wait_ring_cycles(gap);
+    u_ring.access(1, 0, REG_STATUS, '0, 1, -1, 1, result);
+    u_ring.access(0, 1, REG_STATUS, 40'hff, 1, -1, 1, result);
+    results_reads($sformatf("%s, read after its end", what), taken);
+  endtask
+
+  // 192 fluid nodes, stepped over 192 and 96 in turn, with the reads late
+  // in two rounds of four and after polls in the other two
+  task automatic results_large_window();
+    int      counts [2] = '{192, 96};
+    int      replays [2];
+    int      cycles [2];
+    realtime taken;
+    string   what;
+
+    make_window(192, 12, 20, 1200);
+    load_window(1, 1);
+
+    // replay counts from steps read before the next start
+    foreach (counts[k]) begin
+      what = $sformatf("first step of %0d nodes", counts[k]);
+      set_config(counts[k], RESULTS_OMEGA, RESULTS_FORCE);
+      drain(50000, what);
+      results_start(-1, what);
+      results_wait_done(what);
+      results_reads(what, taken);
+      replays[k]             = replays_reg;
+      cycles[k]              = cycles_reg;
+      held_record.replays    = replays_reg;
+      started_record.replays = replays_reg;
+    end
+    $display("results: steps of %0d and %0d nodes take %0d and %0d cycles, %0d and %0d of them replays", counts[0],
+             counts[1], cycles[0], cycles[1], replays[0], replays[1]);
+
+    cycles_alternate = 1;
+    reg_write(REG_NODES, counts[0]);
+    for (int round = 0; round < LARGE_ROUNDS; round++) begin
+      what = $sformatf("round %0d of %0d nodes", round, counts[round % 2]);
+      drain(50000, what);
+      results_start(replays[round % 2], what);
+      reg_write(REG_NODES, counts[(round + 1) % 2]);
+      if ((round / 2) % 2 == 1) results_polls(what, round / 2);
+      else results_late(what, 4 + round % 4);
+      results_wait_done(what);
+    end
+    results_reads("last step of the window", taken);
+    cycles_alternate = 0;
+    $display("results: %0d polls found done clear after the step had ended at the ports", late_polls);
+    if (late_polls == 0) fail("bench: no poll fell between the end of a step and its done, so the polls prove little");
+  endtask
+
+  task automatic test_results();
+    results_small_window();
+    results_large_window();
+    $display("results: %0d reads of both results checked", results_checked);
+  endtask
+
+  // ==========================================================================
   // Replay count saturation
   // ==========================================================================
   // No real step reaches 65,535 replay cycles, so every bank is held by a
@@ -2285,7 +2540,7 @@ module lbm_engine_tb;
     power_on();
     ready = 1;
     case (test_name)
-      "workload", "conflict_free", "bounce_back", "streams", "ring", "resets", "errors", "random",
+      "workload", "conflict_free", "bounce_back", "streams", "ring", "results", "resets", "errors", "random",
       "arbitration", "replay_saturation": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -2333,6 +2588,14 @@ module lbm_engine_tb;
     wait (ready);
     if (test_name == "ring") begin
       test_ring();
+      finish_run();
+    end
+  end
+
+  initial begin : run_results
+    wait (ready);
+    if (test_name == "results") begin
+      test_results();
       finish_run();
     end
   end
