@@ -15,7 +15,7 @@ BENCH_PERIOD := 0.8333
 
 # A run is a test name, with its seed after a colon. replay_saturation forces
 # nets inside the RTL, so it needs LBM_BENCH_RTL and is not a sign-off run.
-BENCH_RUNS   := workload conflict_free bounce_back streams:1 ring resets:3 errors random:1 \
+BENCH_RUNS   := workload conflict_free bounce_back streams:1 ring results resets:3 errors random:1 \
                 random:2 arbitration replay_saturation
 BENCH_DEFINES := -DLBM_BENCH_RTL
 RUN          ?= $(BENCH_RUNS)
