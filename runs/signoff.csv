@@ -2,19 +2,19 @@ name,figure,value
 lbm_engine,bench_between_step_cycles,84
 lbm_engine,bench_node_interval,4.15
 lbm_engine,bench_start_to_start_interval,4.79
-lbm_engine,cell_area_um2,9541.47
+lbm_engine,cell_area_um2,9557.7
 lbm_engine,core_area_um2,33384.2
 lbm_engine,die_area_um2,35027.5
 lbm_engine,excepted_endpoints,488
 lbm_engine,exceptions,18
-lbm_engine,hold_slack_ns,0.000519
+lbm_engine,hold_slack_ns,0.001304
 lbm_engine,max_delays_ns,0.8333
 lbm_engine,period_ns,0.8333
-lbm_engine,power_mw,72.2464
-lbm_engine,setup_slack_ns,0.037979
-lbm_engine,synth_cells,52819
+lbm_engine,power_mw,72.355
+lbm_engine,setup_slack_ns,0.03215
+lbm_engine,synth_cells,53078
 lbm_engine,timed_endpoints,50582
-lbm_engine,wire_length_um,531176
+lbm_engine,wire_length_um,532446
 lbm_engine_compact,bench_between_step_cycles,84
 lbm_engine_compact,bench_node_interval,4.15
 lbm_engine_compact,bench_start_to_start_interval,4.79
@@ -66,16 +66,16 @@ lbm_engine_metal,wire_length_um,558496
 lbm_engine_vt,bench_between_step_cycles,84
 lbm_engine_vt,bench_node_interval,4.15
 lbm_engine_vt,bench_start_to_start_interval,4.79
-lbm_engine_vt,cell_area_um2,9541.47
+lbm_engine_vt,cell_area_um2,9557.7
 lbm_engine_vt,core_area_um2,33384.2
 lbm_engine_vt,die_area_um2,35027.5
 lbm_engine_vt,excepted_endpoints,488
 lbm_engine_vt,exceptions,18
-lbm_engine_vt,hold_slack_ns,0.000646
+lbm_engine_vt,hold_slack_ns,0.00066
 lbm_engine_vt,max_delays_ns,0.8333
 lbm_engine_vt,period_ns,0.8333
-lbm_engine_vt,power_mw,71.8897
-lbm_engine_vt,setup_slack_ns,0.028258
-lbm_engine_vt,synth_cells,52819
+lbm_engine_vt,power_mw,72.0476
+lbm_engine_vt,setup_slack_ns,0.028927
+lbm_engine_vt,synth_cells,53078
 lbm_engine_vt,timed_endpoints,50582
-lbm_engine_vt,wire_length_um,531176
+lbm_engine_vt,wire_length_um,532446
