@@ -33,7 +33,12 @@ sign-off's wires, which cuts the hold buffers from 2,936 to 322 (run 38).
 Its clock latencies are given in section 5.1, and its input hold figures in
 section 5.5. Release 1.5 gates each SRAM clock with the macro's enable
 (section 4) in a new layout with the same pins, outline and abstract
-(run 39).
+(run 39). Release 1.5.2 lays out a mended RTL afresh with the same pins,
+outline and abstract (run 44): MOMENTUM and STEP_CYCLES now hold the
+results of the step whose done the host last read in STATUS, so a host
+reads a step's results after a STATUS read that finds done set and before
+the next one, and keeps them while the next step runs (interface
+specification, section 3.2). Every mask changes.
 
 The outline and layer use are given below.
 

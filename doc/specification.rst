@@ -726,7 +726,8 @@ carries the replay count and the spare plan of section 8.2 (178.3 um2) and
 fills 53.42%. Release 1.5 adds the ten SRAM clock gates and fills 53.52%,
 over the check's 53.5%, because synthesis drew the logic anew with 33.3 um2
 more (section 8.1). Release 1.5.1 synthesizes the same text at high effort,
-with 199.5 um2 less, and fills 52.92% (run 41). The die stays as frozen,
+with 199.5 um2 less, and fills 52.92% (run 41). Release 1.5.2 synthesizes
+its mended RTL at high effort and fills 52.98% (run 44). The die stays as frozen,
 since the chip has a slot of this size for each engine, and the check
 fails only above 53.5%.
 
@@ -785,7 +786,7 @@ The requirements estimate about 50,000 placed cells. The block at
 routed layout places 68,646 cells with taps and spares (release 1.3, run
 31). Release 1.2 synthesized 55,862 cells and placed 67,669 (run 27), and
 release 1.5.1 synthesizes 52,819 at high effort and places 63,451 (run
-41).
+41), and release 1.5.2 53,078 and 63,555 (run 44).
 Neither is padded or cut: the difference comes from the pipeline that
 1.2 GHz needs and from what the layout adds. The table below gives the
 cells of each unit from a synthesis that keeps every unit of the top as a
@@ -870,18 +871,18 @@ replaces each flop by its SDFH twin in place, so it adds area but no cells
 apart from the scan-out inverters of chains of odd length.
 
 =============================  =============  =============  =============
- origin                          release 1.2    release 1.3  release 1.5.1
+ origin                          release 1.2    release 1.3  release 1.5.2
 =============================  =============  =============  =============
- synthesized logic and flops          54,404         55,276         51,679
- logic rebuilt by repair               1,474            606          1,640
+ synthesized logic and flops          54,404         55,276         52,528
+ logic rebuilt by repair               1,474            606            709
  scan-out inverters                        4              7              7
- clock tree                              649            741            678
- hold buffers                          2,355          2,936            206
- other repair buffers                  2,001          2,086          2,276
+ clock tree                              649            741            747
+ hold buffers                          2,355          2,936            240
+ other repair buffers                  2,001          2,086          2,363
  taps                                  5,484          5,484          5,484
  port buffers                             10              7             15
- spare cells                           1,288          1,503          1,466
- placed cells                         67,669         68,646         63,451
+ spare cells                           1,288          1,503          1,462
+ placed cells                         67,669         68,646         63,555
 =============================  =============  =============  =============
 
 In release 1.3, repair removed 488 synthesized cells and rebuilt their
@@ -952,7 +953,7 @@ no spare flop is clocked until a fix connects it. Spares are named
 its kind: ``s`` general, ``c`` control, ``t`` tap and ``k`` clock. The
 spares are placed after the first global placement and the scan stitching,
 legalized with the rest of the cells and then locked in place. The places
-of release 1.5.1 were planned on its own first placement. The
+of release 1.5.2 were planned on its own first placement. The
 optimizer may not resize, move or remove any spare except the flops, which
 stay free because a flop under dont-touch stops the clock tree builder. No
 spare flop is in a scan chain: a fix that uses one stitches it in. The Vt
@@ -978,24 +979,27 @@ of more than 20 registers moved by 2 to 14 um. The lane groups with tap
 spares moved by 21 to 94 um with their lanes, and the stream port groups
 by 3 to 43 um with the registers around them, so that 19 of the 28 tap
 spares stood 5.6 to 91.4 um from their groups (run 39). Release 1.5.1
-planned the places again (run 41).
+planned the places again (run 41), and so did release 1.5.2, whose mended
+netlist moved the lanes again, so that 18 of release 1.5.1's 23 tap
+spares stood up to 71.2 um from their groups (run 44).
 
 * Control islands are placed where a 20 um square holds the most registers
   of the step control, the bank arbiter and bank address unit, the ring
   node with the ring registers, the reset synchronizers and the stream port,
   each at the centre of those registers and at least 20 um, along x plus y,
   from the other control islands, until no square holds four. This gives
-  15 islands in release 1.5.1, eleven in the control, arbiter and ring band
-  along the south edge and four in the stream port (release 1.3: 16, ten
-  and six).
+  15 islands in release 1.5.2, ten in the control, arbiter and ring band
+  along the south edge and five in the stream port (release 1.5.1: 15,
+  eleven and four; release 1.3: 16, ten and six).
 * The 44 general islands are placed at the centres of equal shares of the
   other cells, taken band by band over seven bands of the core and leaving
   out the cells within 10 um of a control island, so that dense logic gets
   more islands and the macro channels few.
 * A tap buffer stands beside the register with the least slack of each of
-  23 groups in release 1.5.1 (28 in release 1.3): the 12 groups of the
-  design with the least setup slack at their outputs, and the 11 further
-  control groups with less than 150 ps (16 in release 1.3),
+  21 groups in release 1.5.2 (23 in release 1.5.1, 28 in release 1.3): the
+  12 groups of the design with the least setup slack at their outputs, and
+  the 9 further control groups with less than 150 ps (11 in release 1.5.1,
+  16 in release 1.3),
   the slack below which a metal fix takes a tapped net through a buffer
   beside its driver. A fix can then isolate such a group's outputs without
   taking an island's buffer.
@@ -1017,18 +1021,20 @@ without taps and fill. The table gives the count of each kind.
 ========= ======== ======= ========== ====== ================ ==========
  general  44       924     88         88     44               116.1
  control  15       375     30         60     30               54.0
- tap      23       23      23         0      23               3.4
+ tap      21       21      21         0      21               3.1
  clock    1        2       1          0      2 (clock)        0.5
- total    83       1,324   142        148    99               173.9
+ total    81       1,322   140        148    97               173.7
 ========= ======== ======= ========== ====== ================ ==========
 
-The table gives release 1.5.1's plan. Its spares take 173.9 um2, 0.52% of
-the core, against 178.3 um2 in releases 1.3 to 1.5 (16 control and 28 tap
-islands) and 147.8 um2 in release 1.2. The first placement of release
-1.5.1 holds 1,466 spare and tie cells, 2.61% of its 56,093 placed cells
-without taps and fill, and 76 spare flops within 40 um of the step
-control, arbiter slots and ring registers (66, 46 and 68 of each alone).
-That of release 1.3 held 1,503 (2.56% of 58,816) and 80 (62, 47 and 51).
+The table gives release 1.5.2's plan. Its spares take 173.7 um2, 0.52% of
+the core, against 173.9 um2 in release 1.5.1 (23 tap islands), 178.3 um2 in
+releases 1.3 to 1.5 (16 control and 28 tap islands) and 147.8 um2 in
+release 1.2. The first placement of release 1.5.2 holds 1,462 spare and tie
+cells, 2.59% of its 56,365 placed cells without taps and fill, and 82 spare
+flops within 40 um of the step control, arbiter slots and ring registers
+(62, 44 and 55 of each alone). That of release 1.5.1 held 1,466 (2.61% of
+56,093) and 76 (66, 46 and 68), and that of release 1.3 1,503 (2.56% of
+58,816) and 80 (62, 47 and 51).
 
 The metal change of release 1.2.1 took 55 spare flops, 87 buffers and 98
 repeater cells, most of them near the registers that the replay count
@@ -1040,46 +1046,44 @@ layout of each release, as ``make check-spares`` reports them. Release 1.2
 has no replay count, so it counts fewer registers.
 
 ============================================================== ============ ============ ==============
- figure                                                        release 1.2  release 1.3  release 1.5.1
+ figure                                                        release 1.2  release 1.3  release 1.5.2
 ============================================================== ============ ============ ==============
  registers counted                                             1,203        1,258        1,258
- spare flops within 40 um of them                              61 of 112    87 of 152    80 of 148
- spare buffers of BUFx4 or larger within 40 um                 30 of 56     54 of 104    48 of 97
- spare flops within 40 um of the step control, slots and ring  51           80           76
+ spare flops within 40 um of them                              61 of 112    87 of 152    88 of 148
+ spare buffers of BUFx4 or larger within 40 um                 30 of 56     54 of 104    55 of 95
+ spare flops within 40 um of the step control, slots and ring  51           80           82
  islands with four flops                                       none         16           15
- tap buffers, clock spares                                     none         28, 2        23, 2
+ tap buffers, clock spares                                     none         28, 2        21, 2
 ============================================================== ============ ============ ==============
 
-The register groups beside the tap buffers of release 1.5.1, with their
+The register groups beside the tap buffers of release 1.5.2, with their
 registers and the worst setup slack at their outputs in the first placement
 after its repair at SS, are:
 
 ======= ================================================== ========= ==========
  island register group                                     registers slack (ps)
 ======= ================================================== ========= ==========
- t00    ``g_lane[0].u_collide_lane.a_floor``                      26       27.1
- t01    ``u_force_constants.force_local``                         16       29.3
- t02    ``g_lane[1].u_collide_lane.base_hold``                    22       31.6
- t03    ``g_lane[0].u_collide_lane.square_ll``                    23       31.8
- t04    ``g_lane[2].u_collide_lane.uz_hold``                      20       33.4
- t05    ``g_lane[4].u_collide_lane.cu``                           22       33.8
- t06    ``g_lane[1].u_collide_lane.cu``                           22       34.2
- t07    ``g_lane[3].u_collide_lane.square_hl``                    22       34.5
- t08    ``g_lane[2].u_collide_lane.cu_square``                    42       34.6
- t09    ``g_lane[3].u_collide_lane.diff``                         21       34.7
- t10    ``g_lane[1].u_collide_lane.cu_square``                    42       35.3
- t11    ``g_lane[0].u_collide_lane.omega_local``                  16       35.7
- t12    ``u_stream_port.in_read_ptr``                              1       76.1
- t13    ``u_bank_arbiter.head``                                  304       78.4
- t14    ``u_stream_port.in_entry0``                              129       80.4
- t15    ``u_stream_port.in_entry1``                              129       84.9
- t16    ``u_bank_arbiter.busy``                                    2      118.6
- t17    ``u_stream_port.words_left``                              11      137.1
- t18    ``u_stream_port.out_count``                                3      138.1
- t19    ``u_bank_arbiter.pending``                               304      139.3
- t20    ``u_stream_port.word``                                    10      145.4
- t21    ``u_bank_addr.self_base``                                 10      147.8
- t22    ``u_stream_port.request_pop``                              1      148.2
+ t00    ``u_moments.square_ll``                                   63       27.5
+ t01    ``g_lane[0].u_collide_lane.a_round``                       1       27.6
+ t02    ``g_lane[4].u_collide_lane.omega_product_high``           30       27.7
+ t03    ``g_lane[4].u_collide_lane.cu``                           22       27.8
+ t04    ``g_lane[0].u_collide_lane.omega_local``                  16       28.3
+ t05    ``g_lane[2].u_collide_lane.omega_local``                  16       28.7
+ t06    ``u_force_constants.force_local``                         16       29.4
+ t07    ``g_lane[1].u_collide_lane.omega_product_high``           30       29.6
+ t08    ``g_lane[3].u_collide_lane.a_floor``                      26       29.6
+ t09    ``g_lane[0].u_collide_lane.a_floor``                      26       30.2
+ t10    ``g_lane[2].u_collide_lane.eq_floor``                     26       30.4
+ t11    ``g_lane[4].u_collide_lane.eq_floor``                     26       30.6
+ t12    ``u_bank_arbiter.head``                                  304       83.6
+ t13    ``u_bank_addr.self_base``                                 10       85.6
+ t14    ``u_stream_port.in_read_ptr``                              1       85.7
+ t15    ``u_stream_port.in_entry1``                              129      118.1
+ t16    ``u_stream_port.in_entry0``                              129      121.7
+ t17    ``u_stream_port.words_left``                              11      126.7
+ t18    ``u_bank_arbiter.any_read``                               16      134.0
+ t19    ``u_bank_arbiter.pending``                               304      138.2
+ t20    ``u_bank_arbiter.busy``                                    2      138.3
 ======= ================================================== ========= ==========
 
 The islands and their places, with the cell nearest to each place as the
@@ -1088,89 +1092,87 @@ anchor, are:
 ======= ========= ========== ========== ==================================================
  island kind          x (um)     y (um) region or register group
 ======= ========= ========== ========== ==================================================
- c00    control       30.758     19.932 bank arbiter
- c01    control       44.010     10.525 bank arbiter
- c02    control       61.335     14.314 bank arbiter
- c03    control       98.830      2.938 ring and control
- c04    control       41.423     30.346 bank arbiter
- c05    control       70.975     25.332 bank arbiter
- c06    control      101.004     21.775 ring and control
- c07    control       41.644     54.063 bank arbiter
- c08    control       77.887     45.250 ring and control
- c09    control       99.759     40.696 ring and control
- c10    control      140.855     45.685 ring and control
- c11    control       39.231     95.371 stream port
- c12    control       15.154    118.442 stream port
- c13    control       41.250    113.799 stream port
- c14    control       32.389    124.964 stream port
- s00    general      213.180     32.515 lane 3
- s01    general      204.279     33.039 lane 3
- s02    general      191.242     35.079 lane 3
- s03    general      177.384     35.461 moments
- s04    general       61.086     41.145 writeback
- s05    general       89.191     58.189 collide buffer
- s06    general      110.026     56.197 collide buffer
- s07    general      124.307     55.705 collide buffer
- s08    general      149.479     58.025 moments
- s09    general      161.645     55.630 lane 3
- s10    general      175.192     52.331 moments
- s11    general      188.874     51.616 moments
- s12    general      204.918     50.996 lane 2
- s13    general      218.990     53.902 lane 2
- s14    general      224.659     72.522 lane 0
- s15    general      211.517     75.506 lane 0
- s16    general      196.485     76.102 lane 4
- s17    general      184.554     73.717 lane 2
- s18    general      172.310     73.330 lane 3
- s19    general      159.495     73.320 moments
- s20    general      147.228     72.556 moments
- s21    general      130.282     73.349 collide buffer
- s22    general      118.193     73.950 collide buffer
- s23    general      105.165     74.318 population banks
- s24    general       93.174     73.190 population banks
- s25    general       77.444     75.339 population banks
- s26    general       66.203     90.265 writeback
- s27    general       79.481     94.047 writeback
- s28    general       96.577     94.821 writeback
- s29    general      108.605     92.080 population banks
- s30    general      124.542     92.072 collide buffer
- s31    general      150.748     93.302 lane 4
- s32    general      164.809     94.298 lane 4
- s33    general      176.944     94.042 lane 0
- s34    general      188.381     94.847 lane 0
- s35    general      201.332     94.473 lane 4
- s36    general      218.274     93.562 lane 0
- s37    general      226.422     93.718 lane 0
- s38    general      211.552    112.225 lane 1
- s39    general      200.113    114.859 lane 1
- s40    general      184.712    114.671 lane 1
- s41    general      171.667    114.092 lane 1
- s42    general       72.992    115.153 writeback
- s43    general       65.308    128.337 population banks
- t00    tap          225.504     85.320 g_lane[0].u_collide_lane.a_floor
- t01    tap          165.564     78.030 u_force_constants.force_local
- t02    tap          213.084    102.060 g_lane[1].u_collide_lane.base_hold
- t03    tap          225.342     71.280 g_lane[0].u_collide_lane.square_ll
- t04    tap          206.388     44.280 g_lane[2].u_collide_lane.uz_hold
- t05    tap          197.100     70.200 g_lane[4].u_collide_lane.cu
- t06    tap          208.926     95.850 g_lane[1].u_collide_lane.cu
- t07    tap          215.622     36.450 g_lane[3].u_collide_lane.square_hl
- t08    tap          226.692     42.120 g_lane[2].u_collide_lane.cu_square
- t09    tap          179.388     52.110 g_lane[3].u_collide_lane.diff
- t10    tap          213.570    114.210 g_lane[1].u_collide_lane.cu_square
- t11    tap          190.026     89.100 g_lane[0].u_collide_lane.omega_local
- t12    tap           17.010    110.160 u_stream_port.in_read_ptr
- t13    tap           42.228     12.150 u_bank_arbiter.head
- t14    tap           38.232     96.930 u_stream_port.in_entry0
- t15    tap           38.016     98.010 u_stream_port.in_entry1
- t16    tap           68.796     29.430 u_bank_arbiter.busy
- t17    tap           40.500    104.760 u_stream_port.words_left
- t18    tap           17.172    128.250 u_stream_port.out_count
- t19    tap           65.394     27.000 u_bank_arbiter.pending
- t20    tap           40.392     88.290 u_stream_port.word
- t21    tap           38.016     48.870 u_bank_addr.self_base
- t22    tap           65.286     31.860 u_stream_port.request_pop
- k00    clock        101.744     43.553 ring registers
+ c00    control       29.472     16.895 bank arbiter
+ c01    control       45.084      7.960 bank arbiter
+ c02    control       61.312     15.846 bank arbiter
+ c03    control      144.186     17.205 ring and control
+ c04    control       17.345     25.218 bank arbiter
+ c05    control       39.476     28.437 bank arbiter
+ c06    control       73.141     28.364 bank arbiter
+ c07    control       43.280     51.773 bank arbiter
+ c08    control       69.044     45.106 ring and control
+ c09    control      143.285     45.957 ring and control
+ c10    control       37.861     77.948 stream port
+ c11    control       40.443     96.767 stream port
+ c12    control       16.028    118.603 stream port
+ c13    control       42.615    115.008 stream port
+ c14    control       31.547    124.684 stream port
+ s00    general      202.399     21.081 lane 0
+ s01    general      208.593     32.978 lane 0
+ s02    general      197.319     31.156 lane 0
+ s03    general      184.474     34.952 moments
+ s04    general      144.231     34.652 lane 0
+ s05    general       68.601     55.556 collide buffer
+ s06    general       90.698     54.558 collide buffer
+ s07    general      103.901     54.106 collide buffer
+ s08    general      116.524     54.690 collide buffer
+ s09    general      137.873     58.881 collide buffer
+ s10    general      158.655     56.951 lane 0
+ s11    general      172.894     53.439 lane 0
+ s12    general      186.263     50.954 moments
+ s13    general      201.241     50.650 lane 1
+ s14    general      216.831     53.334 lane 1
+ s15    general      225.770     64.284 lane 1
+ s16    general      216.384     74.179 lane 2
+ s17    general      202.439     72.151 lane 3
+ s18    general      184.386     74.369 lane 1
+ s19    general      171.388     75.264 lane 1
+ s20    general      157.041     71.876 moments
+ s21    general      142.820     71.731 moments
+ s22    general      128.303     73.790 collide buffer
+ s23    general      113.523     74.186 collide buffer
+ s24    general      103.872     73.990 population banks
+ s25    general       91.812     73.323 collide buffer
+ s26    general       77.382     73.850 population banks
+ s27    general       66.666     91.721 writeback
+ s28    general       80.612     93.914 writeback
+ s29    general       98.410     95.204 population banks
+ s30    general      111.381     92.071 population banks
+ s31    general      131.502     91.251 collide buffer
+ s32    general      155.313     93.955 lane 4
+ s33    general      168.487     93.017 lane 4
+ s34    general      181.383     94.951 lane 2
+ s35    general      192.934     95.013 lane 2
+ s36    general      207.858     93.901 lane 2
+ s37    general      219.190     94.761 lane 3
+ s38    general      215.344    110.957 lane 3
+ s39    general      197.389    114.235 lane 4
+ s40    general      184.453    114.611 lane 4
+ s41    general      172.136    112.839 population banks
+ s42    general       73.552    114.121 writeback
+ s43    general       67.312    128.358 population banks
+ t00    tap          181.440     29.700 u_moments.square_ll
+ t01    tap          213.030     28.350 g_lane[0].u_collide_lane.a_round
+ t02    tap          161.460     95.310 g_lane[4].u_collide_lane.omega_product_high
+ t03    tap          196.344     97.470 g_lane[4].u_collide_lane.cu
+ t04    tap          171.558     46.440 g_lane[0].u_collide_lane.omega_local
+ t05    tap          189.594     84.780 g_lane[2].u_collide_lane.omega_local
+ t06    tap          159.840     78.570 u_force_constants.force_local
+ t07    tap          184.626     75.060 g_lane[1].u_collide_lane.omega_product_high
+ t08    tap          223.020    108.270 g_lane[3].u_collide_lane.a_floor
+ t09    tap          211.518     26.460 g_lane[0].u_collide_lane.a_floor
+ t10    tap          203.094     92.610 g_lane[2].u_collide_lane.eq_floor
+ t11    tap          194.238    117.180 g_lane[4].u_collide_lane.eq_floor
+ t12    tap           36.504      2.970 u_bank_arbiter.head
+ t13    tap           39.852     30.240 u_bank_addr.self_base
+ t14    tap           38.016     99.090 u_stream_port.in_read_ptr
+ t15    tap           38.124     92.610 u_stream_port.in_entry1
+ t16    tap           38.070     92.340 u_stream_port.in_entry0
+ t17    tap           40.932    101.250 u_stream_port.words_left
+ t18    tap           26.082     27.810 u_bank_arbiter.any_read
+ t19    tap           24.138     23.760 u_bank_arbiter.pending
+ t20    tap           61.506     26.730 u_bank_arbiter.busy
+ k00    clock        145.116     44.666 ring registers
 ======= ========= ========== ========== ==================================================
 
 9. Timing budget
