@@ -34,6 +34,7 @@ The releases are listed below with the runs that hold their figures.
  1.5       2d09ebf   39, 40         signed off; utilization and tap spare
                                     misses listed
  1.5.1     a936ecc   41, 42         signed off
+ 1.5.2     ba11823   44, 45         signed off
 ========= ========= ============== ============================================
 
 1. Release 1.0
@@ -604,3 +605,68 @@ Power, leakage and IR drop are estimates.
  static IR drop, worse rail, estimate  0.84%              0.65%              0.65%
 ===================================== ================== ================== ==================
 
+10. Release 1.5.2
+=================
+
+10.1 Changes
+------------
+
+Release 1.5.2 mends the result registers. MOMENTUM and STEP_CYCLES were
+loaded at the done of every step, so with the host loop of specification
+section 5.5 a step that ended before the finished step's result reads
+replaced those results unseen. From release 1.5.2 each STATUS read that
+finds done set copies the finished step's results into both registers,
+which keep them until the next such read (interface specification, section
+3.2; 8aa626d). The change adds no register. The testbench's ``results``
+run, which reads each step's results after the next step has ended, fails
+on release 1.5.1's RTL and passes on release 1.5.2's (verification record,
+section 2.6). The stream port's coverage exclusion now matches only the
+default arm of its state case, so a run that lost the malformed-opcode
+packets would show the opcode decode's default arm as uncovered (run 44).
+The interface and the specification give the port rules that read two
+ways or were missing, with a latency bound for every crossing.
+
+The mended netlist was laid out afresh on the same outline, pins and
+supply, with the spare places planned again on its first placement (21 tap
+islands, all within 5 um) and the Vt ECO at release 1.5.1's margins, which
+a new measurement on this layout covers (run 44).
+
+10.2 Sign-off
+-------------
+
+The record runs were made at commit c6eb162 (run 44). Both layouts gave
+SIGNOFF PASS: the closed layout with 28 checks passed at 72.355 mW against
+its goal of 73.69 mW and +32.2 ps, and the ECO with 29 passed at 1.3360 mW
+of TT leakage against 1.340 mW and +28.9 ps. Every own and hand-off check
+passed but the listed lane cell count (20,027 cells against 19,588).
+Sign-off's DRC judged the ECO over the ten seeds with no violation on 238
+of the 360 windows. A ``make signoff THREADS=8 SIGNOFF_ARGS=--release``
+from a clean clone of ba11823 rebuilt both DEFs as the record runs had
+them and gave SIGNOFF PASS for both layouts (29 and 30 passed), with every
+own and hand-off check passing but the listed lane cells, in 54 min 52 s
+(run 45). Release 1.5.2 is signed off.
+
+The figures of release 1.5.2 are given below against release 1.5.1 (run
+44). Power, leakage and IR drop are estimates.
+
+===================================== ================== ================== ==================
+ figure                                1.5.1 closed       1.5.2 closed       1.5.2 ECO
+===================================== ================== ================== ==================
+ setup, func, SS / TT / FF             +38.0 / +180.7     +32.2 / +180.7     +28.9 / +166.9
+                                       / +244.3 ps        / +244.4 ps        / +234.7 ps
+ hold, func, SS / TT / FF              +11.3 / +6.7 /     +12.7 / +6.5 /     +15.7 / +8.7 /
+                                       +0.5 ps            +1.3 ps            +0.7 ps
+ slew, worst at SS / TT / FF           0.268 / 0.173 /    0.237 / 0.165 /    0.242 / 0.165 /
+                                       0.125 ns           0.153 ns           0.153 ns
+ synthesized cells                     52,819             53,078             same
+ utilization, first placement, routed  52.91%, 54.30%     52.98%, 54.35%     same
+ cell area                             9,541.47 um2       9,557.70 um2       9,557.70 um2
+ tap spares within 5 um                23 of 23           21 of 21           21 of 21
+ hold buffers, of them not needed      206, 8             240, 9             as closed
+ power on the workload, estimate       72.246 mW          72.355 mW          72.048 mW
+ sequential, combinational, clock,     10.52, 6.82,       10.56, 6.83,       10.44, 6.65,
+ SRAM power, estimate                  4.67, 50.24 mW     4.75, 50.21 mW     4.75, 50.21 mW
+ TT leakage, estimate                  1.396 mW           1.385 mW           1.3360 mW
+ SLVT, RVT share                       12.88%, --         11.06%, --         3.58%, 82.40%
+ static IR drop, worse rail, estimate  0.65%              0.66%              0.66%
+===================================== ================== ================== ==================

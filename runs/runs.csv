@@ -43,3 +43,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 42_release_1_5_1,signoff,38.0,0,0.5,0,0,9541,release run of release 1.5.1 on a clean clone of a936ecc with the release bars: SIGNOFF PASS for the closed layout (29 passed) and the ECO (30 passed); DEFs as run 41; own and hand-off checks pass but the listed lane cells; DRC 0 violations on 239 of 360 windows over ten seeds; 49 min 41 s
 43_compact_layout_a,signoff,40.1,0,1.9,0,0,9567,compact derivative floorplan a (219.024 x 136.890 um, 29982 um2): first placement 62.01%, routed 63.74%; no overflow, centre band 40.1% of tracks; closed derivative passes every sign-off check but the record (no row yet) at 72.878 mW and +40.1 ps; every SRAM pin leads at FF, SS and TT; ECO with the derivative's own margins (26.8 and 5.2 ps) SIGNOFF PASS at 1.3345 mW and +26.7 ps
 44_result_registers_1_5_2,signoff,32.2,0,1.3,0,0,9558,release 1.5.2: MOMENTUM and STEP_CYCLES copied at the STATUS read that finds done set (results run fails before and passes after); coverage exclusion narrowed to the state case's default; 53078 cells; spare places planned again (21 of 21 tap spares within 5 um); first placement 52.98%; closed SIGNOFF PASS at 72.355 mW and +32.2 ps; ECO SIGNOFF PASS at 1.3360 mW and +28.9 ps; 240 hold buffers (9 margin)
+45_release_1_5_2,signoff,32.2,0,1.3,0,0,9558,release run of release 1.5.2 on a clean clone of ba11823 with the release bars: SIGNOFF PASS for the closed layout (29 passed) and the ECO (30 passed); DEFs as run 44; own and hand-off checks pass but the listed lane cells; DRC 0 violations on 238 of 360 windows over ten seeds; 54 min 52 s
