@@ -213,9 +213,9 @@ MOMENTUM and STEP_CYCLES hold the results of the step that the host last saw
 done. Each STATUS read addressed to the engine that finds done set copies
 that step's results into both registers, at byte 1, where the frame takes
 its own copy of STATUS, and the registers keep them until the next STATUS
-read that finds done set. Done is cleared when a start is accepted, so the
-next step's results reach the registers only through a STATUS read that
-shows its done. A host that has seen a step done therefore reads that step's
+read that finds done set. Since an accepted start clears done, the next
+step's results reach the registers only through a STATUS read that shows
+its done. A host that has seen a step done therefore reads that step's
 results however soon the next step ends and however late its reads arrive on
 the ring. A host that reads the results without first reading STATUS with
 done set gets those of the last step whose done it saw, or zero after a ring
@@ -223,8 +223,9 @@ reset.
 
 STATUS.busy is high while a start is outstanding or held, while the core is
 running a step or is in reset, and after a ring reset until the start
-handshake is idle. STATUS.done is set when the ring side has taken a step's
-results from the core, and busy is low from then on until a start is
+handshake is idle. STATUS.done is set when the ring side has seen the
+step's acknowledge, with the core's results held for the copy, and busy is
+low from then on until a start is
 accepted or the core is reset; done stays set through a core reset. A start
 written after done reads high is therefore accepted. If the handshake of the
 last step has not yet returned to idle, the start is held and issued as soon
