@@ -230,7 +230,7 @@ accepted or the core is reset; done stays set through a core reset. A start
 written after done reads high is therefore accepted. If the handshake of the
 last step has not yet returned to idle, the start is held and issued as soon
 as it has. A start reaches the core 4 ``clk`` cycles after the ring cycle of
-its commit, and a held start 10 to 16 ``clk`` cycles after it (specification,
+its commit, and a held start 9 to 17 ``clk`` cycles after it (specification,
 section 6.3). Done is cleared when a start is accepted. STATUS.error is sticky. STATUS.cur
 gives the copy that the next step reads, and is valid while busy is low. All
 bits are 0 after a ring reset, except busy, which stays high until the core

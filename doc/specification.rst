@@ -603,8 +603,8 @@ The crossings between the two domains are listed below.
  signal                  direction     scheme                                      latency, in cycles of the receiving clock
 ======================= ============= =========================================== ====================================================
  start request           ring > core   two-flop synchronizer, four-phase level     the core accepts the start 4 ``clk`` cycles after
-                                                                                   the ring cycle of its commit, or 10 to 16 when it
-                                                                                   is held behind the returning handshake; at most 16
+                                                                                   the ring cycle of its commit, or 9 to 17 when it
+                                                                                   is held behind the returning handshake; at most 17
  configuration hold      ring > core   qualified by the synchronized start         copied with the start, within the same bound
                                        request
  done acknowledge        core > ring   two-flop synchronizer, four-phase level     STATUS.done reads 1 from the fourth ``ring_clk``
@@ -630,10 +630,24 @@ The crossings between the two domains are listed below.
                                                                                    it rises; at most 2
 ======================= ============= =========================================== ====================================================
 
-The latencies of the start, done, core busy and error rows were seen in a
-simulation of the RTL at the rated clocks, over windows of one to six nodes
-and twelve phases of the malformed header (run 44). Those of the reset rows
-follow from the two-flop depth of the reset synchronizer.
+The latencies of the done, core busy and error rows, and the start row's 4
+cycles, were seen in a simulation of the RTL at the rated clocks, over
+windows of one to six nodes and twelve phases of the malformed header (run
+44). A held start is issued one or two ``ring_clk`` cycles after its commit
+and reaches the core 4 ``clk`` cycles later. One or two ring cycles span
+exactly 6 or 12 ``clk`` edges only when the clocks are in the exact 6:1
+ratio, where the held start takes 10 or 16 cycles, as that simulation saw.
+At any other ratio they span one edge more or fewer at some phases, so the
+held start takes 9 to 17 cycles. That bound follows from this count of
+edges for a ``ring_clk`` period of 5 to 6.5 ``clk`` periods; the project's
+runs simulate only the exact ratio. The counts of the done, core busy and
+error rows do not depend on the ratio: the acknowledge rises at the same
+``clk`` edge as ``s_axis_tready``, the busy of a core reset is set and held
+by the ring side's copy of the reset until the core's busy level has
+settled, and the error toggle flips within one ring cycle of the header,
+which the row's fourth or fifth edge covers at any phase. That follows from
+the RTL and was not simulated off the exact ratio. The latencies of the
+reset rows follow from the two-flop depth of the reset synchronizer.
 
 7. Scan and clock gating
 ========================
